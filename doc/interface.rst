@@ -1,0 +1,476 @@
+.. ============================================================================
+   interface.rst    Ports, registers and protocols of urtite-mnt
+   ============================================================================
+
+######################
+urtite-mnt interface
+######################
+
+1 Ports
+=======
+
+The block ``urtite_mnt`` has the ports below, in the order of its module header:
+the south edge from west to east, then the north edge. Every port is sampled or
+launched on the rising edge of its clock, except ``jtag_tdo``, which changes on
+the falling edge of ``jtag_tck``. The parameter ``ENGINES`` (default 8, legal 2
+to 8) sets the number of engines.
+
+===============  ===  =====  ====================  =====  ======================
+Port             Dir  Width  Clock                 Side   Budget
+===============  ===  =====  ====================  =====  ======================
+``smp_data``     in   32     ``core_clk``          south  input 300 ps
+``smp_dec``      in   4      ``core_clk``          south  input 300 ps
+``smp_zone``     in   5      ``core_clk``          south  input 300 ps
+``smp_sector``   in   1      ``core_clk``          south  input 300 ps
+``core_clk``     in   1                            south  clock, 740.7 ps
+``core_rst_n``   in   1      asynchronous          south  low for at least 40 ns
+``tap_ready``    in   1      ``core_clk``          south  input 330 ps
+``tap_valid``    out  1      ``core_clk``          south  output 330 ps
+``tap_zone``     out  5      ``core_clk``          south  output 330 ps
+``tap_ctx``      out  7      ``core_clk``          south  output 330 ps
+``tap_data``     out  64     ``core_clk``          south  output 330 ps
+``reg_clk``      in   1                            north  clock, 10 ns
+``reg_rst_n``    in   1      asynchronous          north  low for at least 40 ns
+``reg_req``      in   1      ``reg_clk``           north  input 4.5 ns
+``reg_we``       in   1      ``reg_clk``           north  input 4.5 ns
+``reg_addr``     in   16     ``reg_clk``           north  input 4.5 ns
+``reg_wdata``    in   32     ``reg_clk``           north  input 4.5 ns
+``reg_ack``      out  1      ``reg_clk``           north  output 4.5 ns
+``reg_rdata``    out  32     ``reg_clk``           north  output 4.5 ns
+``jtag_tck``     in   1                            north  clock, 20 ns
+``jtag_trst_n``  in   1      asynchronous          north  low for at least 80 ns
+``jtag_tms``     in   1      ``jtag_tck``          north  input 8 ns
+``jtag_tdi``     in   1      ``jtag_tck``          north  input 8 ns
+``jtag_tdo``     out  1      ``jtag_tck`` falling  north  output 8 ns
+``scan_en``      in   1      static in function    north  input 5 ns
+``scan_mode``    in   1      static in function    north  input 5 ns
+``scan_in``      in   16     shift clock           north  input 5 ns
+``scan_out``     out  16     shift clock           north  output 5 ns
+===============  ===  =====  ====================  =====  ======================
+
+An input budget is the delay outside the block after the clock edge, and an
+output budget is the time that the receiver needs before the next edge. Both
+count from the mean clock arrival at the block's registers. Every input is
+driven by a ``BUFx4_ASAP7_75t_R``, and outputs drive 5 fF on the south edge and
+10 fF on the north edge. ``scan_out`` is tied low until the scan chains are
+stitched. The three clocks are asynchronous to each other in function.
+
+2 Sample stream
+===============
+
+The detector sends four samples with their decisions in every ``core_clk``
+cycle, without backpressure. In cycle k, lane i (0 to 3) carries sample
+n = 4k + i as ``smp_data[8i+7:8i]`` (two's complement) and its decision as
+``smp_dec[i]`` (1 for the +1 symbol, 0 for -1). A data field is the run of
+cycles in which ``smp_sector`` is high. ``smp_zone`` is sampled only in the
+cycle in which ``smp_sector`` rises, and its value in other cycles is ignored.
+Fields may follow each other with any gap of one cycle or more.
+
+A transition is tracked when d[n] differs from d[n-1] in a cycle of the field.
+Its context is {d[n-4], d[n-3], d[n-2], d[n], d[n+1], d[n+2], d[n+3]}, and the
+decisions on either side are taken even where they lie outside the field. The
+arithmetic is given in the specification (sections 3 and 4).
+
+The example below shows a field in zone 5 that lasts from cycle 1 to cycle 3.
+
+=====  ==============  ============  =====================================
+Cycle  ``smp_sector``  ``smp_zone``  Effect
+=====  ==============  ============  =====================================
+0      0               7             outside a field
+1      1               5             field starts, zone 5 captured
+2      1               9             in the field, ``smp_zone`` ignored
+3      1               9             last cycle of the field
+4      0               9             field ended, fold of zone 5 requested
+=====  ==============  ============  =====================================
+
+The next example shows the contexts formed in cycle k of a field from the
+decisions of cycles k-1, k and k+1.
+
+=====  ================  ===========  ==========  =============  ==========
+Cycle  ``smp_dec[3:0]``  Lane 0       Lane 1      Lane 2         Lane 3
+=====  ================  ===========  ==========  =============  ==========
+k-1    4'b0011
+k      4'b1001           context 105  context 67  no transition  context 46
+k+1    4'b1011
+=====  ================  ===========  ==========  =============  ==========
+
+Samples are ignored while the core is in reset or in BIST hold. In-field
+transitions during the initial sweeps that follow (about 256 cycles) or while
+CONTROL.track_en is 0 are dropped and counted in DROP_COUNT.
+
+3 Tap stream
+============
+
+The block sends a complete tap table as 128 words, contexts 0 to 127 in order,
+each with ``tap_zone`` set to the table's zone and ``tap_data`` =
+{gain, p3, p2, p1} (16 bits each, p1 in bits [15:0]). The word format is given
+in the specification (section 6.3). A word moves at a rising edge of
+``core_clk`` where ``tap_valid`` and ``tap_ready`` are both high.
+
+- ``tap_valid``, ``tap_zone``, ``tap_ctx`` and ``tap_data`` come from flops.
+- Once ``tap_valid`` is high, the word holds and ``tap_valid`` stays high until
+  the word moves.
+- ``tap_valid`` never depends on ``tap_ready`` within a cycle.
+- ``tap_valid`` may be low between words, also within a table.
+- Nothing is sent after a core reset or a BIST hold until the first refresh
+  completes, and a new table follows only after the last word of the previous
+  one.
+
+The example below shows the detector lowering ``tap_ready`` for one cycle.
+
+=====  =============  ===========  =============  ==========
+Cycle  ``tap_valid``  ``tap_ctx``  ``tap_ready``  Word moved
+=====  =============  ===========  =============  ==========
+0      1              0            1              context 0
+1      1              1            1              context 1
+2      1              2            0              none
+3      1              2            1              context 2
+4      1              3            1              context 3
+=====  =============  ===========  =============  ==========
+
+If the detector holds ``tap_ready`` low, the refresh that follows waits once
+its table is complete, so no table is lost or overwritten.
+
+4 Register port
+===============
+
+4.1 Handshake
+-------------
+
+The register port is a four-phase handshake on ``reg_clk``. The requester
+raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable, and
+holds them until ``reg_ack`` is 1. It then lowers ``reg_req``, and ``reg_ack``
+falls after that. A new request may start once ``reg_ack`` is 0. For a read,
+``reg_rdata`` is valid while ``reg_ack`` is 1. Addresses select 32-bit words.
+
+The access itself runs in ``core_clk``, so the number of cycles between the
+edges is not fixed, and a requester must wait for each edge. The example below
+shows one possible timing of a read of ID.
+
+=====  ===========  ============  ===========  =============
+Cycle  ``reg_req``  ``reg_addr``  ``reg_ack``  ``reg_rdata``
+=====  ===========  ============  ===========  =============
+0      1            16'h0000      0
+1      1            16'h0000      0
+2      1            16'h0000      0
+3      1            16'h0000      0
+4      1            16'h0000      1            32'h4D4E_0100
+5      0                          1            32'h4D4E_0100
+6      0                          1            32'h4D4E_0100
+7      0                          0
+8      1            next address  0
+=====  ===========  ============  ===========  =============
+
+4.2 Register map
+----------------
+
+The registers are listed below. RO registers ignore writes, RW registers read
+back what was written in the fields given (other bits read 0), and CNT
+registers are 32-bit counters that count up, wrap, and load the written value
+(write 0 to clear). All CSRs and counters take their reset values at a core
+reset and keep them through a BIST run and a register reset.
+
+====================  ==================  ======  =====================  ================================================================================
+Address               Name                Access  Reset                  Fields
+====================  ==================  ======  =====================  ================================================================================
+16'h0000              ID                  RO      32'h4D4E_0100          identification
+16'h0001              CONTROL             RW      32'h0000_0003          [0] track_en, [1] refresh_en
+16'h0002              STATUS              RO      live                   [0] init_busy, [1] fold_busy, [2] refresh_busy, [3] stream_busy, [4] bist_hold
+16'h0003              ZONES               RO      32'h0000_0000          [4:0] latest field zone, [12:8] refresh zone, [20:16] zone of the streamed table
+16'h0004              TARGET              RW      32'h00F0_2040          [7:0] t0, [15:8] t1, [23:16] t2, signed
+16'h0005              PROJECT             RW      32'h0000_0004          [3:0] shift
+16'h0006              FOLD                RW      32'h0000_0013          [2:0] alpha, [15:4] min_count
+16'h0007              DEFAULT_VAR         RW      32'h0080_0400          [12:0] jitter variance, [25:13] width variance
+16'h0008              JIT_TEMPLATE0       RW      32'h0000_1000          [15:0] signed, lag 0 (4096)
+16'h0009              JIT_TEMPLATE1       RW      32'h0000_0800          [15:0] signed, lag 1 (2048)
+16'h000A              JIT_TEMPLATE2       RW      32'h0000_0200          [15:0] signed, lag 2 (512)
+16'h000B              JIT_TEMPLATE3       RW      32'h0000_0000          [15:0] signed, lag 3 (0)
+16'h000C              WID_TEMPLATE0       RW      32'h0000_1000          [15:0] signed, lag 0 (4096)
+16'h000D              WID_TEMPLATE1       RW      32'h0000_FC00          [15:0] signed, lag 1 (-1024)
+16'h000E              WID_TEMPLATE2       RW      32'h0000_0100          [15:0] signed, lag 2 (256)
+16'h000F              WID_TEMPLATE3       RW      32'h0000_0000          [15:0] signed, lag 3 (0)
+16'h0010              NOISE_FLOOR         RW      32'h0000_0040          [15:0] unsigned (64)
+16'h0020              DROP_COUNT          CNT     0                      dropped in-field transitions
+16'h0021              SAT_COUNT           CNT     0                      clipped means
+16'h0022              ECC_SINGLE_COUNT    CNT     0                      corrected words
+16'h0023              ECC_DOUBLE_COUNT    CNT     0                      uncorrectable words
+16'h0024              ECC_LAST            RO      0                      [11:0] {zone, context} of the last error, [16] it was double
+16'h0025              FIELD_COUNT         CNT     0                      completed sweeps
+16'h0026              FOLDED_TRANSITIONS  CNT     0                      sum of N over folded contexts
+16'h0027              MERGED_COUNT        CNT     0                      field ends that replaced a waiting fold
+16'h0028              REFRESH_COUNT       CNT     0                      completed tap tables
+16'h0029              REFRESH_CYCLES      RO      0                      first read to last tap write of the last completed refresh
+16'h002A              ENGINE_INFO         RO      ``ENGINES`` in [15:8]  [7:0] longest statistics read to tap write, [15:8] ``ENGINES``
+16'h0030              ECC_INJECT          RW      0                      XOR mask for the next statistics write
+16'h1000 to 16'h13FF  DERIV               RW      none                   derivative tables
+16'h2000 to 16'h2FFF  STATS               RW      DEFAULT_VAR            statistics words
+====================  ==================  ======  =====================  ================================================================================
+
+STATUS.init_busy is 1 while the initial sweeps run. DEFAULT_VAR is the value
+that the initial sweeps write and that a double error reads as, so a new value
+reaches the stored words only through a reset, a BIST run or STATS writes.
+DROP_COUNT counts transitions dropped at the 4,095 stop and while tracking is
+not accepted. SAT_COUNT counts each clipped mean, so a context can add two.
+ENGINE_INFO[7:0] is the longest latency seen since the core reset.
+
+4.3 Derivative and statistics windows
+-------------------------------------
+
+A derivative word is addressed as 16'h1000 + lane x 16'h100 + context x 2 +
+half. Half 0 is bits [31:0] (jitter taps) and half 1 is bits [63:32] (width
+taps). A write of half 0 goes to a staging register only. A write of half 1
+writes the whole word {``reg_wdata``, staging} to the table, so half 0 must be
+written first. A read returns the addressed half from the table.
+
+A statistics word is addressed as 16'h2000 + zone x 128 + context. A read
+returns the decoded data in bits [25:0] (a double error reads as DEFAULT_VAR)
+and the stored check bits {c5, ..., c0} in bits [31:26], and it counts any
+error like every other decode. A write takes bits [25:0], encodes them, XORs the
+32-bit result with ECC_INJECT and writes it. ECC_INJECT is then cleared, so a
+mask with one bit set plants a single error and one with two bits set a double
+error.
+
+Other addresses ignore writes and read 0, and they are acknowledged.
+
+5 Test access port
+==================
+
+5.1 Instructions and data registers
+-----------------------------------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures
+4'b0001. It is reset by ``jtag_trst_n`` or by five ``jtag_tck`` cycles with
+``jtag_tms`` high, and the reset selects IDCODE. ``jtag_tdo`` is driven from a
+register that changes on the falling edge of ``jtag_tck``, and it is 0 outside
+Shift-IR and Shift-DR. Registers shift from ``jtag_tdi`` towards ``jtag_tdo``,
+bit 0 first. The instructions are given in the table below.
+
+=======  ============  =============  =============  ===================
+Code     Instruction   Data register  Capture        Update
+=======  ============  =============  =============  ===================
+4'b0001  IDCODE        32 bits        32'h0A7E_1003  none
+4'b1000  MBIST_CTRL    1 bit          run level      loads the run level
+4'b1001  MBIST_STATUS  28 bits        status         none
+4'b1111  BYPASS        1 bit          0              none
+=======  ============  =============  =============  ===================
+
+Every other code selects BYPASS. MBIST_STATUS has the layout below.
+
+======  =====  =========================================================
+Bits    Field  Meaning
+======  =====  =========================================================
+[0]     done   the March sweep has ended, held until the run level falls
+[1]     pass   done and no macro failed
+[27:2]  fail   one sticky bit per macro, bit 2 + index
+======  =====  =========================================================
+
+The fail map indexes the macros as listed below.
+
+=======  =================================
+Index    Macro
+=======  =================================
+0 to 3   derivative tables of lanes 0 to 3
+4 to 7   accumulators of lanes 0 to 3
+8 to 23  statistics banks 0 to 15
+24, 25   tap tables 0 and 1
+=======  =================================
+
+Done is synchronized into ``jtag_tck``, and pass and the fail map are held
+stable from done on, so a status read that shows done also shows a settled
+result.
+
+5.2 Memory BIST procedure
+-------------------------
+
+A BIST run tests all 26 macros with March C- at the core clock, with ECC
+bypassed (specification, section 10.3). It is run through the TAP as follows:
+
+1. Reset the TAP, or move it to Run-Test/Idle.
+2. Optionally read IDCODE (the instruction after a reset) and check
+   32'h0A7E_1003.
+3. Load MBIST_CTRL, then shift 1 and pass Update-DR. The run level rises, and
+   the core starts the run on its 0 to 1 change. The functional units are held
+   in reset (STATUS.bist_hold = 1), ``tap_valid`` stays low and samples are
+   ignored.
+4. Load MBIST_STATUS and read it until done is 1. Pass is then 1 and the fail
+   map 0 when every macro passed. The sweep takes 2,560 core cycles plus a few.
+5. Load MBIST_CTRL and shift 0. The run level falls, done and pass clear, and
+   the functional units restart with the initial sweeps, which re-initialize
+   the statistics to DEFAULT_VAR and clear the accumulators.
+6. Reload the derivative tables through the register port, because the run has
+   overwritten them.
+
+Register accesses to CSRs are served during the run. Accesses to DERIV and
+STATS wait from step 3 until the initial sweeps of step 5 have ended. A core
+reset during a run ends it without done, and the functional units stay held
+until the run level is lowered. A new run needs the run level lowered and
+raised again.
+
+6 Requests that meet
+====================
+
+Requests can meet on one address or resource in the cases below, whose outcome
+is given. Where it says that the order is free, a testbench must accept either
+result.
+
++--------------------------------+------------------------------------------------------------------+
+| Requests                       | Outcome                                                          |
++================================+==================================================================+
+| Fold, refresh, register port   | They never meet. The fold uses even cycles, refresh reads use    |
+| and BIST on a statistics bank  | odd cycles, and the register port waits for a slot that neither  |
+|                                | uses in that bank. BIST owns every bank while the functional     |
+|                                | units are held, and register accesses wait.                      |
++--------------------------------+------------------------------------------------------------------+
+| Register read of a statistics  | The read returns the word before or after the fold's write-back. |
+| word that a fold or a refresh  | The order is free.                                               |
+| also accesses                  |                                                                  |
++--------------------------------+------------------------------------------------------------------+
+| Register write to a statistics | The write waits while any fold read-modify-write is between its  |
+| word during a fold             | read and its write-back, at most until the sweep ends, and is    |
+| read-modify-write              | then performed. It is never lost. On the same word it lands      |
+|                                | after the fold's write-back, and a later fold of that word       |
+|                                | blends into the written value.                                   |
++--------------------------------+------------------------------------------------------------------+
+| Register write to a statistics | The refresh reads the word before or after the write. The order  |
+| word and a refresh read of it  | is free, and the next refresh of the zone reads the written      |
+|                                | value.                                                           |
++--------------------------------+------------------------------------------------------------------+
+| Register write to a derivative | It is served in the first cycle in which that lane has no        |
+| table during a field           | derivative read, at the latest in the gap after the field.       |
+|                                | Transitions whose derivative read comes later use the new word,  |
+|                                | earlier ones the old word.                                       |
++--------------------------------+------------------------------------------------------------------+
+| Zone change in mid-refresh     | A field start with another zone stops the issue. The engines     |
+|                                | drain (at most 30 cycles) and the refresh restarts at context 0  |
+|                                | with the new zone into the same shadow table. A field start with |
+|                                | the same zone changes nothing.                                   |
++--------------------------------+------------------------------------------------------------------+
+| Sweep against lane reads       | The sweep reads a context in a free cycle of each lane and takes |
+|                                | every earlier increment, in the macro or in flight. A transition |
+|                                | of the next field into a context not yet swept is folded with    |
+|                                | the previous field. One into a context already swept is folded   |
+|                                | with the next field.                                             |
++--------------------------------+------------------------------------------------------------------+
+| Field end while a sweep runs   | The request waits while a sweep runs. If one already waits, the  |
+| or one waits                   | later zone replaces it and MERGED_COUNT increments, and the      |
+|                                | increments of both fields fold into the later zone. After the    |
+|                                | last sweep, FIELD_COUNT + MERGED_COUNT equals the number of      |
+|                                | field ends.                                                      |
++--------------------------------+------------------------------------------------------------------+
+| DERIV or STATS access during a | It is held without acknowledge until the logic behind it is out  |
+| core reset, the initial sweeps | of reset, out of BIST hold and past its initial sweeps, and it   |
+| or a BIST hold                 | is then performed normally.                                      |
++--------------------------------+------------------------------------------------------------------+
+| Any register access during a   | It is held without acknowledge until the core is out of reset    |
+| core reset                     | and is then performed on the reset values. A write performed     |
+|                                | just before the reset may therefore be performed again.          |
++--------------------------------+------------------------------------------------------------------+
+| Counter write and increment in | The counter holds the written value or one more. The order is    |
+| the same core cycle            | free.                                                            |
++--------------------------------+------------------------------------------------------------------+
+| Engines on the tap table       | They never meet, because the reads are spaced and the latency is |
+|                                | fixed. The RTL asserts that no two engines write in one cycle.   |
++--------------------------------+------------------------------------------------------------------+
+| Refresh and stream on the tap  | They never meet. The tables swap only when the shadow table is   |
+| tables                         | complete and the stream is idle.                                 |
++--------------------------------+------------------------------------------------------------------+
+
+7 Resets
+========
+
+7.1 Effect of each reset
+------------------------
+
+Each reset acts on its own domain and reaches the others only through the
+crossings. The table below gives, for each reset alone, the effect at each side
+of every crossing.
+
++------------------------+--------------------------+--------------------------+--------------------------+
+| Side                   | ``core_rst_n`` alone     | ``reg_rst_n`` alone      | ``jtag_trst_n`` alone    |
++========================+==========================+==========================+==========================+
+| Core units and CSRs    | All core logic is reset: | Unchanged.               | Unchanged unless a BIST  |
+|                        | CSRs and counters to     |                          | run or hold was on. Then |
+|                        | reset values, units      |                          | the run ends and the     |
+|                        | idle, BIST controller    |                          | units restart with the   |
+|                        | idle. Initial sweeps     |                          | initial sweeps.          |
+|                        | follow.                  |                          |                          |
++------------------------+--------------------------+--------------------------+--------------------------+
+| Register port, core    | Acknowledge level low. A | An access already seen   | Unchanged.               |
+| side                   | request still present    | completes (a write may   |                          |
+|                        | after the reset is       | or may not have been     |                          |
+|                        | performed.               | performed, the order is  |                          |
+|                        |                          | free). The core returns  |                          |
+|                        |                          | to idle when it sees the |                          |
+|                        |                          | request level low.       |                          |
++------------------------+--------------------------+--------------------------+--------------------------+
+| Register port,         | Sees the core in reset   | Returns to idle with     | Unchanged.               |
+| ``reg_clk`` side       | and passes no request,   | ``reg_ack`` low. An      |                          |
+|                        | acknowledges nothing. An | access in progress is    |                          |
+|                        | access in progress waits | not acknowledged and     |                          |
+|                        | and then completes       | must be repeated.        |                          |
+|                        | normally.                |                          |                          |
++------------------------+--------------------------+--------------------------+--------------------------+
+| BIST, core side        | Run aborted without      | Unchanged.               | The run level falls,     |
+|                        | done. No new run starts, |                          | which ends a run or a    |
+|                        | because the core's copy  |                          | hold normally.           |
+|                        | of the run level is      |                          |                          |
+|                        | loaded during the reset. |                          |                          |
+|                        | The hold stays while the |                          |                          |
+|                        | run level is 1.          |                          |                          |
++------------------------+--------------------------+--------------------------+--------------------------+
+| TAP side               | Unchanged. Status reads  | Unchanged.               | Test-Logic-Reset,        |
+|                        | done = 0 until a new     |                          | instruction IDCODE, run  |
+|                        | run.                     |                          | level 0.                 |
++------------------------+--------------------------+--------------------------+--------------------------+
+| Sample stream          | Ignored during the reset | Unchanged.               | As core side of BIST.    |
+|                        | and dropped during the   |                          |                          |
+|                        | initial sweeps.          |                          |                          |
++------------------------+--------------------------+--------------------------+--------------------------+
+| Tap stream             | ``tap_valid`` low until  | Unchanged.               | As core side of BIST.    |
+|                        | the first refresh        |                          |                          |
+|                        | completes.               |                          |                          |
++------------------------+--------------------------+--------------------------+--------------------------+
+
+When ``core_rst_n`` and ``reg_rst_n`` are low together, both sides of the
+register port return to idle with ``reg_ack`` low, all CSRs and counters take
+their reset values, and no access is pending afterwards. With all three resets
+low, the block starts as after power-up, and no BIST run starts. The resets may
+be applied and released in any order.
+
+7.2 Minimum lengths
+-------------------
+
+Each reset must be held low for at least the time below with every clock
+running. The lengths are derived in the specification (section 9.5).
+
+===============  =======
+Reset            Minimum
+===============  =======
+``core_rst_n``   40 ns
+``reg_rst_n``    40 ns
+``jtag_trst_n``  80 ns
+===============  =======
+
+7.3 First access after a reset
+------------------------------
+
+The logic leaves reset two to three edges of its clock after the port rises. An
+access that starts in the first cycle after a reset ends is served normally:
+
+- A register request raised in the first ``reg_clk`` cycle after
+  ``reg_rst_n`` or ``core_rst_n`` rises is held by the four-phase handshake
+  until the logic can take it, and is then performed and acknowledged.
+- The TAP ignores ``jtag_tms`` at the first three rising edges of ``jtag_tck``
+  after ``jtag_trst_n`` rises and stays in Test-Logic-Reset. An access that
+  begins with ``jtag_tms`` high for those three cycles, as it leaves
+  Test-Logic-Reset in any case, is served normally.
+- DERIV and STATS accesses after a core reset are acknowledged once the
+  initial sweeps have ended (about 256 core cycles).
+
+7.4 After BIST
+--------------
+
+After a BIST run the statistics are re-initialized to DEFAULT_VAR by the
+initial sweeps, and the accumulators are cleared. The derivative tables are not
+restored, so they must be reloaded through the register port before tracking.
+CSRs and counters keep their values through the run.
