@@ -1,0 +1,112 @@
+{
+ "top": "urtite_mnt",
+ "files": [
+  "rtl/mnt_pkg.sv",
+  "rtl/mnt_sync.sv",
+  "rtl/mnt_reset_sync.sv",
+  "rtl/mnt_clock_gate.sv",
+  "rtl/mnt_sram_128x64.sv",
+  "rtl/mnt_sram_256x32.sv",
+  "rtl/mnt_regfile_128x64.sv",
+  "rtl/mnt_ecc_encode.sv",
+  "rtl/mnt_ecc_decode.sv",
+  "rtl/mnt_divider.sv",
+  "rtl/mnt_samples.sv",
+  "rtl/mnt_lane.sv",
+  "rtl/mnt_fold.sv",
+  "rtl/mnt_stats.sv",
+  "rtl/mnt_multiplier.sv",
+  "rtl/mnt_recip_seed.sv",
+  "rtl/mnt_reciprocal.sv",
+  "rtl/mnt_engine.sv",
+  "rtl/mnt_refresh.sv",
+  "rtl/mnt_taps.sv",
+  "rtl/mnt_regs_port.sv",
+  "rtl/mnt_regs_core.sv",
+  "rtl/mnt_regs.sv",
+  "rtl/mnt_jtag.sv",
+  "rtl/mnt_bist.sv",
+  "rtl/urtite_mnt.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "core_clk",
+   "period_ns": 0.7407,
+   "target_ns": 0.7407
+  },
+  {
+   "port": "reg_clk",
+   "period_ns": 10.0,
+   "target_ns": 10.0
+  },
+  {
+   "port": "jtag_tck",
+   "period_ns": 20.0,
+   "target_ns": 20.0
+  }
+ ],
+ "reset": {
+  "port": "core_rst_n",
+  "active": "low",
+  "sync": false
+ },
+ "more_resets": [
+  {
+   "port": "reg_rst_n",
+   "active": "low",
+   "sync": false
+  },
+  {
+   "port": "jtag_trst_n",
+   "active": "low",
+   "sync": false
+  }
+ ],
+ "bench": {
+  "top": "urtite_mnt_tb",
+  "files": [
+   "tb/mnt_tb_pkg.sv",
+   "tb/urtite_mnt_tb.sv"
+  ],
+  "inc": [],
+  "data": [
+   "tests/cases/engine_cases.hex"
+  ],
+  "seconds": 40,
+  "timescale": "1ns/1ps",
+  "plusargs": [
+   "+test=workload",
+   "+test=bist",
+   "+test=stream +seed=3",
+   "+test=fields +seed=5",
+   "+test=clip",
+   "+test=ecc +seed=7",
+   "+test=regs",
+   "+test=resets +seed=11",
+   "+test=engine",
+   "+test=sweep +seed=13"
+  ]
+ },
+ "spec": "doc/specification.rst",
+ "model": "model/tracker.py",
+ "macros": [
+  "fakeram7_128x64",
+  "fakeram7_256x32",
+  "fakeregfile_128x64"
+ ],
+ "platform": "asap7",
+ "flow": {
+  "config": "flow/config.mk",
+  "sdc": [
+   "constraints/urtite_mnt.sdc"
+  ]
+ },
+ "goal": null,
+ "lineage": {
+  "kind": "own",
+  "documents": [
+   "Register Transfer Level Workflow for Application and Evaluation of Soft Error Mitigation Techniques"
+  ]
+ }
+}

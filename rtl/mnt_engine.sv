@@ -1,0 +1,410 @@
+// ============================================================================
+// mnt_engine.sv    Covariance and three-tap Levinson-Durbin solve
+// ============================================================================
+
+module mnt_engine #(
+  parameter int INDEX = 0
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        start,
+  input  logic [6:0]  start_ctx,
+  input  logic        rd_valid,
+  input  logic [25:0] rd_data,
+  input  logic [63:0] cfg_jit_template,
+  input  logic [63:0] cfg_wid_template,
+  input  logic [15:0] cfg_floor,
+  output logic        busy,
+  output logic        wr_valid,
+  output logic [6:0]  wr_ctx,
+  output logic [63:0] wr_data,
+  output logic [7:0]  latency
+);
+
+  // ==========================================================================
+  // Schedule
+  // ==========================================================================
+
+  // Cycles after the start, which is the statistics read. A product issued in cycle N
+  // is in its register at the end of cycle N + 1. The reciprocal normalizes energy as
+  // it is loaded, so its inverse is ready three cycles later. The last update ends in
+  // cycle 25, and the word then waits for cycle 29, the latency that the refresh
+  // schedule counts on.
+  localparam logic [4:0] TAKE       = 5'd2;
+  localparam logic [4:0] LAG0       = 5'd3;
+  localparam logic [4:0] LAG3       = 5'd6;
+  localparam logic [4:0] REFLECT1   = 5'd8;
+  localparam logic [4:0] UPDATE1    = 5'd10;
+  localparam logic [4:0] REFLECT2   = 5'd15;
+  localparam logic [4:0] UPDATE2    = 5'd17;
+  localparam logic [4:0] NUMERATOR3 = 5'd19;
+  localparam logic [4:0] REFLECT3   = 5'd22;
+  localparam logic [4:0] UPDATE3    = 5'd24;
+  localparam logic [4:0] OUTPUT     = 5'd28;
+  localparam logic [4:0] WRITE      = 5'd29;
+
+  // operations, one flag each
+  localparam int LAG_0      = 0;
+  localparam int LAG_1      = 1;
+  localparam int LAG_2      = 2;
+  localparam int LAG_3      = 3;
+  localparam int REFLECT_1  = 4;
+  localparam int REFLECT_2  = 5;
+  localparam int REFLECT_3  = 6;
+  localparam int UPDATE_1   = 7;
+  localparam int UPDATE_2   = 8;
+  localparam int UPDATE_3   = 9;
+  localparam int NUMERATOR  = 10;
+  localparam int OPERATIONS = 11;
+
+  logic [4:0] step;
+  logic [4:0] step_next;
+  logic [6:0] context_q;
+
+  always_comb begin
+    if (step == '0) begin
+      step_next = start ? 5'd1 : 5'd0;
+    end else begin
+      step_next = (step == WRITE) ? 5'd0 : step + 5'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      step <= '0;
+    end else begin
+      step <= step_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start && step == '0) begin
+      context_q <= start_ctx;
+    end
+  end
+
+  assign busy = (step != '0);
+
+  // The operand and result selects are decoded a cycle ahead, so that the multiplier
+  // inputs see flops rather than a decode of the step count.
+  logic [OPERATIONS-1:0] issue;
+  logic [OPERATIONS-1:0] finish;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue  <= '0;
+      finish <= '0;
+    end else begin
+      issue[LAG_0]     <= (step_next == LAG0);
+      issue[LAG_1]     <= (step_next == LAG0 + 5'd1);
+      issue[LAG_2]     <= (step_next == LAG0 + 5'd2);
+      issue[LAG_3]     <= (step_next == LAG3);
+      issue[REFLECT_1] <= (step_next == REFLECT1);
+      issue[REFLECT_2] <= (step_next == REFLECT2);
+      issue[REFLECT_3] <= (step_next == REFLECT3);
+      issue[UPDATE_1]  <= (step_next == UPDATE1);
+      issue[UPDATE_2]  <= (step_next == UPDATE2);
+      issue[UPDATE_3]  <= (step_next == UPDATE3);
+      issue[NUMERATOR] <= (step_next == NUMERATOR3);
+      finish           <= issue;
+    end
+  end
+
+  // ==========================================================================
+  // Arithmetic helpers
+  // ==========================================================================
+
+  function automatic logic [17:0] saturate18(input logic signed [23:0] value);
+    if (value > 24'sd131071) begin
+      return 18'h1_FFFF;
+    end
+    if (value < -24'sd131072) begin
+      return 18'h2_0000;
+    end
+    return value[17:0];
+  endfunction
+
+  function automatic logic [15:0] saturate16(input logic signed [17:0] value);
+    if (value > 18'sd32767) begin
+      return 16'h7FFF;
+    end
+    if (value < -18'sd32768) begin
+      return 16'h8000;
+    end
+    return value[15:0];
+  endfunction
+
+  // value * 2^14 + 2^14 - 1 as an addend: subtracting a product from it and dropping
+  // 14 bits gives value - floor(product / 2^14).
+  function automatic logic [35:0] update_addend(input logic signed [18:0] value);
+    return {{3{value[18]}}, value, 14'h3FFF};
+  endfunction
+
+  // ==========================================================================
+  // Datapath registers
+  // ==========================================================================
+
+  logic signed [17:0] energy_q;
+  logic signed [17:0] lag1_q;
+  logic signed [17:0] lag2_q;
+  logic signed [17:0] lag3_q;
+  logic signed [18:0] numerator_q;
+  logic signed [17:0] reflection_q;
+  logic signed [17:0] coefficient1_q;
+  logic signed [17:0] coefficient2_q;
+
+  // ==========================================================================
+  // Reciprocal
+  // ==========================================================================
+
+  logic signed [17:0] energy_next;
+  logic               energy_invalid;
+  logic [4:0]         energy_shift;
+  logic [16:0]        energy_mantissa;
+  logic [16:0]        inverse;
+
+  mnt_reciprocal u_reciprocal (
+    .clk      (clk),
+    .divisor  (energy_next),
+    .invalid  (energy_invalid),
+    .shift    (energy_shift),
+    .mantissa (energy_mantissa),
+    .inverse  (inverse)
+  );
+
+  // ==========================================================================
+  // Multiplier operands
+  // ==========================================================================
+
+  logic [17:0] multiplicand [3];
+  logic [17:0] multiplier   [3];
+  logic [35:0] addend       [3];
+  logic [2:0]  negate;
+  logic [35:0] product      [3];
+
+  logic [15:0] jitter_template_q;
+  logic [15:0] width_template_q;
+  logic [17:0] jitter_template;
+  logic [17:0] width_template;
+  logic        any_lag;
+  logic        any_update;
+
+  // The templates come from registers across the block, so each lag's pair is
+  // captured a cycle before its products.
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < 4; index++) begin
+      if (step_next == LAG0 + 5'(index)) begin
+        jitter_template_q <= cfg_jit_template[16*index +: 16];
+        width_template_q  <= cfg_wid_template[16*index +: 16];
+      end
+    end
+  end
+
+  assign any_lag         = issue[LAG_0] | issue[LAG_1] | issue[LAG_2] | issue[LAG_3];
+  assign any_update      = issue[UPDATE_1] | issue[UPDATE_2] | issue[UPDATE_3];
+  assign jitter_template = {18{any_lag}} & 18'($signed(jitter_template_q));
+  assign width_template  = {18{any_lag}} & 18'($signed(width_template_q));
+
+  // lags: TJ[k] * jitter + floor * 2^12 (lag 0) and TW[k] * width
+  // reflections: inverse * numerator
+  // updates: value - reflection * operand
+  // The Booth operands come straight from numerator_q and reflection_q. Those two
+  // registers also carry the variances during the lags, r1 for the first order and r2
+  // for the third numerator, while they are otherwise idle.
+  always_comb begin
+    multiplicand[0] = jitter_template
+                    | ({18{issue[REFLECT_1] | issue[REFLECT_2] | issue[REFLECT_3]}} & {1'b0, inverse})
+                    | ({18{any_update}} & reflection_q);
+
+    multiplier[0] = numerator_q[17:0];
+
+    addend[0] = ({36{issue[LAG_0]}} & {8'b0, cfg_floor, 12'b0})
+              | ({36{any_update}} & update_addend(19'(energy_q)));
+
+    negate[0] = any_update;
+  end
+
+  always_comb begin
+    multiplicand[1] = width_template
+                    | ({18{issue[UPDATE_1]}} & lag1_q)
+                    | ({18{issue[UPDATE_2]}} & coefficient1_q)
+                    | ({18{issue[UPDATE_3]}} & coefficient2_q);
+
+    multiplier[1] = reflection_q;
+
+    addend[1] = ({36{issue[UPDATE_1]}} & update_addend(19'(lag2_q)))
+              | ({36{issue[UPDATE_2] | issue[UPDATE_3]}} & update_addend(19'(coefficient1_q)));
+
+    negate[1] = any_update;
+  end
+
+  always_comb begin
+    multiplicand[2] = ({18{issue[UPDATE_2]}} & lag1_q)
+                    | ({18{issue[UPDATE_3] | issue[NUMERATOR]}} & coefficient1_q);
+
+    multiplier[2] = reflection_q;
+
+    addend[2] = ({36{issue[UPDATE_2]}} & update_addend(19'(lag3_q)))
+              | ({36{issue[UPDATE_3]}} & update_addend(19'(coefficient2_q)))
+              | ({36{issue[NUMERATOR]}} & update_addend(numerator_q));
+
+    negate[2] = 1'b1;
+  end
+
+  for (genvar unit = 0; unit < 3; unit++) begin : gen_multiplier
+    mnt_multiplier u_multiplier (
+      .clk          (clk),
+      .multiplicand (multiplicand[unit]),
+      .multiplier   (multiplier[unit]),
+      .addend       (addend[unit]),
+      .negate       (negate[unit]),
+      .product      (product[unit])
+    );
+  end
+
+  // ==========================================================================
+  // Product results
+  // ==========================================================================
+
+  logic [17:0]        lag_value;
+  logic [17:0]        updated [3];
+  logic signed [35:0] scaled;
+  logic signed [14:0] reflection;
+
+  assign lag_value = saturate18(24'((product[0] + product[1]) >> 12));
+
+  for (genvar unit = 0; unit < 3; unit++) begin : gen_updated
+    assign updated[unit] = saturate18(24'($signed(product[unit][35:14])));
+  end
+
+  // 1 / E = inverse * 2^(shift - 32) and the reflection is in Q14
+  assign scaled = $signed(product[0]) >>> (5'd18 - energy_shift);
+
+  always_comb begin
+    if (energy_invalid) begin
+      reflection = '0;
+    end else if (scaled > 36'sd16383) begin
+      reflection = 15'sd16383;
+    end else if (scaled < -36'sd16383) begin
+      reflection = -15'sd16383;
+    end else begin
+      reflection = scaled[14:0];
+    end
+  end
+
+  // ==========================================================================
+  // Register updates
+  // ==========================================================================
+
+  logic finish_update;
+  logic finish_reflect;
+
+  assign finish_update  = finish[UPDATE_1] | finish[UPDATE_2] | finish[UPDATE_3];
+  assign finish_reflect = finish[REFLECT_1] | finish[REFLECT_2] | finish[REFLECT_3];
+
+  always_comb begin
+    if (finish[LAG_0]) begin
+      energy_next = lag_value;
+    end else if (finish_update) begin
+      energy_next = updated[0];
+    end else begin
+      energy_next = energy_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    energy_q <= energy_next;
+
+    // lags 1 to 3
+    if (finish[LAG_1]) begin
+      lag1_q <= lag_value;
+    end
+    if (finish[LAG_2]) begin
+      lag2_q <= lag_value;
+    end
+    if (finish[LAG_3]) begin
+      lag3_q <= lag_value;
+    end
+
+    // width variance, then k1, k2, r2 and k3
+    if (step == TAKE) begin
+      reflection_q <= {5'b0, rd_data[25:13]};
+    end else if (finish_reflect) begin
+      reflection_q <= 18'(reflection);
+    end else if (finish[UPDATE_2]) begin
+      reflection_q <= lag2_q;
+    end
+
+    // a1
+    if (finish[REFLECT_1]) begin
+      coefficient1_q <= 18'(reflection);
+    end else if (finish[UPDATE_2] || finish[UPDATE_3]) begin
+      coefficient1_q <= updated[1];
+    end
+
+    // a2
+    if (finish[REFLECT_2]) begin
+      coefficient2_q <= 18'(reflection);
+    end else if (finish[UPDATE_3]) begin
+      coefficient2_q <= updated[2];
+    end
+
+    // jitter variance, then r1, n2, r3 - k2 * r1 and n3
+    if (step == TAKE) begin
+      numerator_q <= {6'b0, rd_data[12:0]};
+    end else if (step == REFLECT1 - 5'd1) begin
+      numerator_q <= 19'(lag1_q);
+    end else if (finish[UPDATE_1]) begin
+      numerator_q <= 19'($signed(updated[1]));
+    end else if (finish[UPDATE_2]) begin
+      numerator_q <= product[2][32:14];
+    end else if (finish[NUMERATOR]) begin
+      numerator_q <= 19'($signed(updated[2]));
+    end
+  end
+
+  // ==========================================================================
+  // Tap word
+  // ==========================================================================
+
+  logic [15:0] gain;
+  logic [63:0] tap_word;
+
+  assign gain     = energy_invalid ? 16'd0 : {5'd17 - energy_shift, 11'(energy_mantissa >> 5)};
+  assign tap_word = {gain, reflection_q[15:0], saturate16(coefficient2_q), saturate16(coefficient1_q)};
+
+  // The engines' write buses are ORed at the top, so every field is zero outside the write.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wr_valid <= 1'b0;
+      wr_ctx   <= '0;
+      wr_data  <= '0;
+      latency  <= '0;
+    end else begin
+      wr_valid <= (step == OUTPUT);
+      wr_ctx   <= (step == OUTPUT) ? context_q : 7'd0;
+      wr_data  <= (step == OUTPUT) ? tap_word : 64'd0;
+      if (step == WRITE) begin
+        latency <= 8'(step);
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  start_when_idle : assert property (@(posedge clk) disable iff (!rst_n)
+    start |-> !busy)
+    else $error("engine %0d started while busy", INDEX);
+
+  statistics_on_time : assert property (@(posedge clk) disable iff (!rst_n)
+    (step == TAKE) |-> rd_valid)
+    else $error("engine %0d found no statistics word in cycle %0d", INDEX, TAKE);
+
+  // step counts the cycles since the statistics read
+  latency_bound : assert property (@(posedge clk) disable iff (!rst_n)
+    wr_valid |-> step != 5'd0 && step <= 5'd30)
+    else $error("engine %0d took over 30 cycles from statistics read to tap write", INDEX);
+
+endmodule

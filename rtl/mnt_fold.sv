@@ -1,0 +1,422 @@
+// ============================================================================
+// mnt_fold.sv    Fold of the lane sums into zone variances
+// ============================================================================
+
+module mnt_fold (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         field_end,
+  input  logic [4:0]   field_zone,
+  output logic         sweep_req,
+  output logic [6:0]   sweep_ctx,
+  output logic         sweep_take,
+  input  logic [3:0]   hold_valid,
+  input  logic [255:0] hold_word,
+  input  logic [2:0]   cfg_alpha,
+  input  logic [11:0]  cfg_min_count,
+  input  logic         slot_even,
+  output logic         st_rd,
+  output logic [11:0]  st_rd_addr,
+  input  logic         st_rd_valid,
+  input  logic [25:0]  st_rd_data,
+  output logic         st_wr,
+  output logic [11:0]  st_wr_addr,
+  output logic [25:0]  st_wr_data,
+  output logic         rmw_open,
+  output logic         busy,
+  output logic [1:0]   sat_inc,
+  output logic         folded_valid,
+  output logic [13:0]  folded_count,
+  output logic         field_done,
+  output logic         merged
+);
+
+  // ==========================================================================
+  // Pending request and sweep pointer
+  // ==========================================================================
+
+  // The last transitions of a field read their accumulators five cycles after
+  // field_end. The sweep starts no earlier, so that all of them fold into that field.
+  localparam logic [1:0] START_DELAY = 2'd3;
+
+  logic       pending_valid;
+  logic [4:0] pending_zone;
+  logic [1:0] pending_delay;
+  logic       start;
+  logic [4:0] sweep_zone;
+  logic       take_next;
+
+  assign start     = pending_valid & (pending_delay == 2'd0) & ~sweep_req & ~sweep_take;
+  assign take_next = sweep_req & (&hold_valid) & ~sweep_take;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_valid <= 1'b0;
+      pending_zone  <= '0;
+      pending_delay <= '0;
+      merged        <= 1'b0;
+    end else begin
+      merged <= field_end & pending_valid & ~start;
+      if (field_end) begin
+        pending_valid <= 1'b1;
+        pending_zone  <= field_zone;
+        pending_delay <= START_DELAY;
+      end else begin
+        if (start) begin
+          pending_valid <= 1'b0;
+        end
+        if (pending_delay != 2'd0) begin
+          pending_delay <= pending_delay - 2'd1;
+        end
+      end
+    end
+  end
+
+  logic [11:0] take_addr;
+  logic        take_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sweep_req  <= 1'b0;
+      sweep_ctx  <= '0;
+      sweep_zone <= '0;
+      sweep_take <= 1'b0;
+    end else begin
+      sweep_take <= take_next;
+      if (start) begin
+        sweep_req  <= 1'b1;
+        sweep_ctx  <= '0;
+        sweep_zone <= pending_zone;
+      end else if (take_next) begin
+        sweep_ctx <= sweep_ctx + 7'd1;
+        if (sweep_ctx == 7'd127) begin
+          sweep_req <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_next) begin
+      take_addr <= {sweep_zone, sweep_ctx};
+      take_last <= sweep_ctx == 7'd127;
+    end
+  end
+
+  // ==========================================================================
+  // Lane sums
+  // ==========================================================================
+
+  // The lanes hold their words until the cycle after sweep_take, so the sums are
+  // formed straight from the hold registers.
+  logic [13:0] count_total;
+  logic [27:0] jitter_total;
+  logic [27:0] width_total;
+
+  always_comb begin
+    count_total  = '0;
+    jitter_total = '0;
+    width_total  = '0;
+    for (int lane = 0; lane < 4; lane++) begin
+      count_total  = count_total + 14'(hold_word[64*lane + 52 +: 12]);
+      width_total  = width_total + 28'(hold_word[64*lane + 26 +: 26]);
+      jitter_total = jitter_total + 28'(hold_word[64*lane +: 26]);
+    end
+  end
+
+  logic        sum_valid;
+  logic [11:0] sum_addr;
+  logic        sum_last;
+  logic [13:0] sum_count;
+  logic [27:0] sum_jitter;
+  logic [27:0] sum_width;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sum_valid <= 1'b0;
+    end else begin
+      sum_valid <= sweep_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sum_addr   <= take_addr;
+    sum_last   <= take_last;
+    sum_count  <= count_total;
+    sum_jitter <= jitter_total;
+    sum_width  <= width_total;
+  end
+
+  assign folded_valid = sum_valid;
+  assign folded_count = sum_count;
+
+  // ==========================================================================
+  // Means
+  // ==========================================================================
+
+  localparam int DIVIDE_STAGES = 6;
+
+  logic        enough;
+  logic [DIVIDE_STAGES-1:0] divide_valid;
+  logic [DIVIDE_STAGES-1:0] divide_enough;
+  logic [DIVIDE_STAGES-1:0] divide_last;
+  logic [11:0] divide_addr [DIVIDE_STAGES];
+
+  assign enough = (sum_count != 14'd0) & (sum_count >= {2'b00, cfg_min_count});
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      divide_valid <= '0;
+    end else begin
+      divide_valid <= {divide_valid[DIVIDE_STAGES-2:0], sum_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    divide_enough <= {divide_enough[DIVIDE_STAGES-2:0], enough};
+    divide_last   <= {divide_last[DIVIDE_STAGES-2:0], sum_last};
+    divide_addr[0] <= sum_addr;
+    for (int s = 1; s < DIVIDE_STAGES; s++) begin
+      divide_addr[s] <= divide_addr[s-1];
+    end
+  end
+
+  logic        arrive;
+  logic [12:0] jitter_mean;
+  logic [12:0] width_mean;
+  logic        jitter_saturated;
+  logic        width_saturated;
+
+  assign arrive = divide_valid[DIVIDE_STAGES-1];
+
+  mnt_divider u_jitter_divider (
+    .clk         (clk),
+    .dividend    (sum_jitter),
+    .divisor     (sum_count),
+    .load_result (arrive),
+    .quotient    (jitter_mean),
+    .saturated   (jitter_saturated)
+  );
+
+  mnt_divider u_width_divider (
+    .clk         (clk),
+    .dividend    (sum_width),
+    .divisor     (sum_count),
+    .load_result (arrive),
+    .quotient    (width_mean),
+    .saturated   (width_saturated)
+  );
+
+  // ==========================================================================
+  // Statistics read in an even slot
+  // ==========================================================================
+
+  // Takes are at least two cycles apart, so a context that arrives in an odd cycle
+  // waits one cycle and is gone before the next one arrives.
+  logic        mean_valid;
+  logic        mean_enough;
+  logic        mean_last;
+  logic [11:0] mean_addr;
+  logic        issue;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mean_valid <= 1'b0;
+    end else begin
+      mean_valid <= arrive | (mean_valid & ~slot_even);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (arrive) begin
+      mean_enough <= divide_enough[DIVIDE_STAGES-1];
+      mean_last   <= divide_last[DIVIDE_STAGES-1];
+      mean_addr   <= divide_addr[DIVIDE_STAGES-1];
+    end
+  end
+
+  assign issue      = mean_valid & slot_even;
+  assign st_rd      = issue & mean_enough;
+  assign st_rd_addr = mean_addr;
+
+  // Dither
+  logic [15:0] lfsr;
+  logic [6:0]  dither_mask;
+  logic [13:0] jitter_target;
+  logic [13:0] width_target;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lfsr <= 16'hACE1;
+    end else if (st_rd) begin
+      lfsr <= {lfsr[14:0], lfsr[15] ^ lfsr[13] ^ lfsr[12] ^ lfsr[10]};
+    end
+  end
+
+  assign dither_mask   = 7'((8'd1 << cfg_alpha) - 8'd1);
+  assign jitter_target = {1'b0, jitter_mean} + {7'd0, lfsr[6:0] & dither_mask};
+  assign width_target  = {1'b0, width_mean} + {7'd0, lfsr[14:8] & dither_mask};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sat_inc <= '0;
+    end else begin
+      sat_inc <= {width_saturated & st_rd, jitter_saturated & st_rd};
+    end
+  end
+
+  // ==========================================================================
+  // Blend
+  // ==========================================================================
+
+  // Read in cycle t, decoded word in t + 2, step in t + 3, sum in t + 4, and the
+  // write waits for the even slot t + 6.
+  logic        lookup_valid;
+  logic        lookup_access;
+  logic        lookup_last;
+  logic [11:0] lookup_addr;
+  logic [13:0] lookup_jitter;
+  logic [13:0] lookup_width;
+
+  logic        return_valid;
+  logic        return_access;
+  logic        return_last;
+  logic [11:0] return_addr;
+  logic [13:0] return_jitter;
+  logic [13:0] return_width;
+
+  logic        old_valid;
+  logic        old_access;
+  logic        old_last;
+  logic [11:0] old_addr;
+  logic [13:0] old_jitter_target;
+  logic [13:0] old_width_target;
+  logic [12:0] old_jitter;
+  logic [12:0] old_width;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lookup_valid <= 1'b0;
+      return_valid <= 1'b0;
+      old_valid    <= 1'b0;
+    end else begin
+      lookup_valid <= issue;
+      return_valid <= lookup_valid;
+      old_valid    <= return_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lookup_access     <= st_rd;
+    lookup_last       <= mean_last;
+    lookup_addr       <= mean_addr;
+    lookup_jitter     <= jitter_target;
+    lookup_width      <= width_target;
+    return_access     <= lookup_access;
+    return_last       <= lookup_last;
+    return_addr       <= lookup_addr;
+    return_jitter     <= lookup_jitter;
+    return_width      <= lookup_width;
+    old_access        <= return_access;
+    old_last          <= return_last;
+    old_addr          <= return_addr;
+    old_jitter_target <= return_jitter;
+    old_width_target  <= return_width;
+    old_jitter        <= st_rd_data[12:0];
+    old_width         <= st_rd_data[25:13];
+  end
+
+  function automatic logic signed [14:0] blend_step(input logic [13:0] target,
+                                                    input logic [12:0] variance,
+                                                    input logic [2:0] alpha);
+    logic signed [14:0] difference;
+    difference = signed'({1'b0, target}) - signed'({2'b00, variance});
+    return difference >>> alpha;
+  endfunction
+
+  logic               step_valid;
+  logic               step_access;
+  logic               step_last;
+  logic [11:0]        step_addr;
+  logic signed [14:0] step_jitter;
+  logic signed [14:0] step_width;
+  logic [12:0]        step_old_jitter;
+  logic [12:0]        step_old_width;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      step_valid <= 1'b0;
+    end else begin
+      step_valid <= old_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    step_access     <= old_access;
+    step_last       <= old_last;
+    step_addr       <= old_addr;
+    step_jitter     <= blend_step(old_jitter_target, old_jitter, cfg_alpha);
+    step_width      <= blend_step(old_width_target, old_width, cfg_alpha);
+    step_old_jitter <= old_jitter;
+    step_old_width  <= old_width;
+  end
+
+  // The new variance is held for the cycle after, which is the even write slot.
+  logic        new_valid;
+  logic        new_access;
+  logic        new_last;
+  logic [11:0] new_addr;
+  logic [12:0] new_jitter;
+  logic [12:0] new_width;
+  logic        write_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      new_valid   <= 1'b0;
+      write_valid <= 1'b0;
+    end else begin
+      new_valid   <= step_valid;
+      write_valid <= new_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (step_valid) begin
+      new_access <= step_access;
+      new_last   <= step_last;
+      new_addr   <= step_addr;
+      new_jitter <= 13'(signed'({2'b00, step_old_jitter}) + step_jitter);
+      new_width  <= 13'(signed'({2'b00, step_old_width}) + step_width);
+    end
+  end
+
+  assign st_wr      = write_valid & new_access;
+  assign st_wr_addr = new_addr;
+  assign st_wr_data = {new_width, new_jitter};
+  assign field_done = write_valid & new_last;
+
+  // ==========================================================================
+  // Status
+  // ==========================================================================
+
+  assign rmw_open = (mean_valid & mean_enough) | (lookup_valid & lookup_access)
+                  | (return_valid & return_access) | (old_valid & old_access)
+                  | (step_valid & step_access) | ((new_valid | write_valid) & new_access);
+
+  assign busy = pending_valid | sweep_req | sweep_take | sum_valid | (|divide_valid) | mean_valid
+              | lookup_valid | return_valid | old_valid | step_valid | new_valid | write_valid;
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  statistics_even_only : assert property (@(posedge clk) disable iff (!rst_n)
+    (st_rd || st_wr) |-> slot_even);
+
+  one_context_waiting : assert property (@(posedge clk) disable iff (!rst_n)
+    arrive |-> !mean_valid || slot_even);
+
+  read_data_returns : assert property (@(posedge clk) disable iff (!rst_n)
+    (return_valid && return_access) |-> st_rd_valid);
+
+endmodule

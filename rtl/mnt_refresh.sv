@@ -1,0 +1,174 @@
+// ============================================================================
+// mnt_refresh.sv    Context issue to the synthesis engines
+// ============================================================================
+
+module mnt_refresh #(
+  parameter int ENGINES = 8
+) (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               enable,
+  input  logic [4:0]         latest_zone,
+  input  logic               field_start,
+  input  logic               slot_even,
+  input  logic               shadow_free,
+  output logic               ref_rd,
+  output logic [11:0]        ref_rd_addr,
+  output logic [ENGINES-1:0] eng_start,
+  output logic [6:0]         eng_ctx,
+  input  logic [ENGINES-1:0] eng_busy,
+  input  logic               tap_wr,
+  input  logic [6:0]         tap_wr_ctx,
+  output logic               table_done,
+  output logic [4:0]         table_zone,
+  output logic               busy,
+  output logic [4:0]         refresh_zone,
+  output logic [15:0]        refresh_cycles
+);
+
+  // An engine takes a context every ROUND cycles and writes its taps LATENCY cycles
+  // after the statistics read. Engine e issues at offset 2e of each round.
+  localparam int ROUND    = 30;
+  localparam int LATENCY  = 29;
+  localparam int CONTEXTS = 128;
+
+  typedef enum logic [1:0] {
+    IDLE,
+    ISSUE,
+    DRAIN
+  } mode_t;
+
+  mode_t      mode;
+  logic [4:0] position;
+  logic [7:0] next_ctx;
+  logic [15:0] elapsed;
+
+  // ==========================================================================
+  // Issue schedule
+  // ==========================================================================
+
+  logic [4:0] position_next;
+  logic       zone_change;
+  logic       table_complete;
+  logic       issue_next;
+  logic       drained;
+
+  assign position_next  = (position == 5'(ROUND - 1)) ? 5'd0 : position + 5'd1;
+  assign zone_change    = field_start && (latest_zone != refresh_zone);
+  assign table_complete = tap_wr && (tap_wr_ctx == 7'(CONTEXTS - 1));
+  assign drained        = (eng_busy == '0) && (eng_start == '0);
+
+  assign issue_next = !position_next[0]
+                   && (position_next < 5'(2 * ENGINES))
+                   && (next_ctx < 8'(CONTEXTS));
+
+  // Outputs are registered, so every decision is taken for the following cycle. A start
+  // is taken in an even cycle, which makes the first read, and every read after it, odd.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mode           <= IDLE;
+      position       <= '0;
+      next_ctx       <= '0;
+      refresh_zone   <= '0;
+      ref_rd         <= 1'b0;
+      ref_rd_addr    <= '0;
+      eng_start      <= '0;
+      eng_ctx        <= '0;
+      table_done     <= 1'b0;
+      table_zone     <= '0;
+      refresh_cycles <= '0;
+    end else begin
+      ref_rd     <= 1'b0;
+      eng_start  <= '0;
+      table_done <= 1'b0;
+
+      case (mode)
+        IDLE: begin
+          if (enable && shadow_free && slot_even && !table_done) begin
+            mode         <= ISSUE;
+            position     <= '0;
+            next_ctx     <= 8'd1;
+            refresh_zone <= latest_zone;
+            ref_rd       <= 1'b1;
+            ref_rd_addr  <= {latest_zone, 7'd0};
+            eng_start    <= ENGINES'(1);
+            eng_ctx      <= '0;
+          end
+        end
+
+        ISSUE: begin
+          position <= position_next;
+          if (table_complete) begin
+            mode           <= IDLE;
+            table_done     <= 1'b1;
+            table_zone     <= refresh_zone;
+            refresh_cycles <= elapsed;
+          end else if (zone_change) begin
+            mode <= DRAIN;
+          end else if (issue_next) begin
+            next_ctx    <= next_ctx + 8'd1;
+            ref_rd      <= 1'b1;
+            ref_rd_addr <= {refresh_zone, next_ctx[6:0]};
+            eng_start   <= ENGINES'(1) << position_next[4:1];
+            eng_ctx     <= next_ctx[6:0];
+          end
+        end
+
+        // The engines still write the old zone's taps into the shadow table, which the
+        // restart at context 0 then overwrites.
+        DRAIN: begin
+          if (drained) begin
+            mode <= IDLE;
+          end
+        end
+
+        default: begin
+          mode <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  assign busy = (mode != IDLE);
+
+  // ==========================================================================
+  // Refresh length
+  // ==========================================================================
+
+  // elapsed counts from the read of context 0, so it holds the cycle count of the
+  // refresh in the cycle of the last tap write
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      elapsed <= '0;
+    end else if (ref_rd && eng_ctx == '0) begin
+      elapsed <= 16'd1;
+    end else if (mode != IDLE && elapsed != '1) begin
+      elapsed <= elapsed + 16'd1;
+    end
+  end
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  // Reads are at least two cycles apart and every engine writes exactly LATENCY cycles
+  // after its read, so no two engines write the tap table in one cycle. The top level
+  // checks the same on the engines' own valid bits.
+  one_start : assert property (@(posedge clk) disable iff (!rst_n)
+    $onehot0(eng_start) && (eng_start != '0) == ref_rd);
+
+  engine_idle : assert property (@(posedge clk) disable iff (!rst_n)
+    (eng_start & eng_busy) == '0);
+
+  odd_reads : assert property (@(posedge clk) disable iff (!rst_n)
+    ref_rd |-> !slot_even);
+
+  reads_apart : assert property (@(posedge clk) disable iff (!rst_n)
+    ref_rd |=> !ref_rd);
+
+  /* verilator lint_off TICKCOUNT */
+  write_follows_read : assert property (@(posedge clk) disable iff (!rst_n)
+    tap_wr |-> $past(ref_rd, LATENCY) && tap_wr_ctx == $past(eng_ctx, LATENCY));
+  /* verilator lint_on TICKCOUNT */
+
+endmodule

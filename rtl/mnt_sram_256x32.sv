@@ -1,0 +1,107 @@
+// ============================================================================
+// mnt_sram_256x32.sv    Statistics bank macro with BIST access
+// ============================================================================
+
+module mnt_sram_256x32
+  import mnt_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  core_rst_n,
+  input  logic                  scan_en,
+  input  logic                  ce,
+  input  logic                  we,
+  input  logic [7:0]            addr,
+  input  logic [31:0]           wdata,
+  output logic [31:0]           rdata,
+  input  logic [BIST_CMD_W-1:0] bist_cmd,
+  output logic                  bist_fail
+);
+
+  // ==========================================================================
+  // BIST command register
+  // ==========================================================================
+
+  logic                   bist_active;
+  logic                   bist_write;
+  logic                   bist_read;
+  logic                   bist_value;
+  logic                   bist_clear;
+  logic [BIST_ADDR_W-1:0] bist_addr;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      bist_active <= 1'b0;
+      bist_write  <= 1'b0;
+      bist_read   <= 1'b0;
+      bist_value  <= 1'b0;
+      bist_clear  <= 1'b0;
+      bist_addr   <= '0;
+    end else begin
+      bist_active <= bist_cmd[BIST_ACTIVE];
+      bist_write  <= bist_cmd[BIST_WRITE];
+      bist_read   <= bist_cmd[BIST_READ];
+      bist_value  <= bist_cmd[BIST_VALUE];
+      bist_clear  <= bist_cmd[BIST_CLEAR];
+      bist_addr   <= bist_cmd[BIST_ADDR_LSB +: BIST_ADDR_W];
+    end
+  end
+
+  // ==========================================================================
+  // Macro
+  // ==========================================================================
+
+  logic        macro_ce;
+  logic        macro_we;
+  logic [7:0]  macro_addr;
+  logic [31:0] macro_wdata;
+  logic        macro_clk;
+
+  assign macro_ce    = bist_active ? (bist_write | bist_read) : ce;
+  assign macro_we    = bist_active ? bist_write : we;
+  assign macro_addr  = bist_active ? bist_addr : addr;
+  assign macro_wdata = bist_active ? {32{bist_value}} : wdata;
+
+  mnt_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (macro_ce),
+    .test_enable (scan_en),
+    .gated_clk   (macro_clk)
+  );
+
+  fakeram7_256x32 u_macro (
+    .clk     (macro_clk),
+    .ce_in   (macro_ce),
+    .we_in   (macro_we),
+    .addr_in (macro_addr),
+    .wd_in   (macro_wdata),
+    .rd_out  (rdata)
+  );
+
+  // ==========================================================================
+  // Comparator
+  // ==========================================================================
+
+  logic bist_check;
+  logic bist_expect;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      bist_check  <= 1'b0;
+      bist_expect <= 1'b0;
+    end else begin
+      bist_check  <= bist_active & bist_read;
+      bist_expect <= bist_value;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      bist_fail <= 1'b0;
+    end else if (bist_clear) begin
+      bist_fail <= 1'b0;
+    end else if (bist_check && rdata != {32{bist_expect}}) begin
+      bist_fail <= 1'b1;
+    end
+  end
+
+endmodule
