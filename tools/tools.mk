@@ -1,0 +1,24 @@
+# ============================================================================
+# tools.mk    House tools and the commands that run them
+# ============================================================================
+
+ifndef TOOLS_MK
+TOOLS_MK := $(lastword $(MAKEFILE_LIST))
+TOOLS_DIR := $(patsubst %/,%,$(dir $(abspath $(TOOLS_MK))))
+
+GATESYN ?= gatesyn
+LAYPNR  ?= laypnr
+POPPY   ?= poppy
+EQCHECK ?= eqcheck
+
+# Synthesis runs inside the flow's make, as its Yosys step would, so that it
+# sees the platform's variables.
+SYNTH_MAKE_ARGS = YOSYS_EXE=$(shell command -v $(GATESYN)) RUN_YOSYS_ARGS=$(TOOLS_DIR)/synth.tcl run-yosys
+
+# Every OpenROAD step of the flow runs in the router.
+OPENROAD_EXE := $(shell command -v $(LAYPNR))
+
+# Simulation and equivalence
+SIM_CMD   = $(POPPY) sim
+EQUIV_CMD = $(EQCHECK) --config
+endif
