@@ -1,0 +1,101 @@
+# ============================================================================
+# config.mk    Flow settings of urtite_mnt, by stage
+# ============================================================================
+
+export DESIGN_NAME     = urtite_mnt
+export DESIGN_NICKNAME = urtite_mnt
+export PLATFORM        = asap7
+
+export FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+FLOW_ROOT       := $(patsubst %/,%,$(dir $(FLOW_DIR)))
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+export RTL_FILE_LIST      ?= $(FLOW_ROOT)/rtl/files.f
+export SDC_FILE           ?= $(FLOW_ROOT)/constraints/urtite_mnt.sdc
+export VERILOG_TOP_PARAMS ?= ENGINES 8
+
+# Synthesis maps at the slow corner. LVT comes first, so it gives the flops,
+# ties and clock buffers. SLVT is held to 28% of instances.
+export CORNER       = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# DFFHQx4 has no scan twin. The platform assigns this list, so it is
+# overridden here rather than appended to.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+# Macros
+MACRO_MASTERS = fakeram7_128x64 fakeram7_256x32 fakeregfile_128x64
+
+export ADDITIONAL_LEFS += $(foreach master,$(MACRO_MASTERS),$(PLATFORM_DIR)/lef/$(master).lef)
+export ADDITIONAL_LIBS += $(foreach master,$(MACRO_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(master).lib)
+
+# The macros have a typical view only, so it is read at both corners.
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+export PRE_FLOORPLAN_TCL     = $(FLOW_DIR)/floorplan.tcl
+export FLOORPLAN_UTILIZATION = 63
+export FLOORPLAN_ASPECT      = 1.6
+export CORE_MARGIN           = 2.16
+
+# Macro rows
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_CHANNEL       = 12.0
+export MACRO_CHANNEL_MIN   = 6.0
+export SOUTH_BAND          = 4.32
+
+# Keep-out around macros, in rows and sites removed
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+
+export TAPCELL_TCL    = $(FLOW_DIR)/taps.tcl
+export TAP_DISTANCE   = 25
+export TAP_SHORT_ROW  = 14.0
+
+# Pins are placed once the macros are, over the channels they serve.
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/pins.tcl
+export PIN_LAYER            = M5
+
+export PDN_TCL      = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/bumps.tcl
+export BUMP_PITCH   = 50.0
+export BUMP_ORIGIN  = 25.0 25.0
+export BUMP_PAD     = 20.0
+
+# Signals stay on M1 to M7, and M8 and M9 carry power only.
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+export PLACE_DENSITY         = 0.60
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/grid_check.tcl
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# Timing repair after the tree runs in the hook, against the constraints
+# read again with the propagated clocks.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
+export CTS_SDC_FILE          := $(SDC_FILE)
+export HOLD_SLACK_MARGIN      = 10
+
+# ============================================================================
+# Finishing
+# ============================================================================
+
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl
+export GDS_ALLOW_EMPTY      = fake.*

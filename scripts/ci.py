@@ -1,0 +1,54 @@
+#!/usr/bin/env python3
+# ============================================================================
+# ci.py    Continuous-integration steps and their summary
+# ============================================================================
+
+import os
+import subprocess
+import sys
+import time
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+LOGS = os.path.join(ROOT, "build", "ci")
+
+# Steps in order: name, make target
+STEPS = [
+    ("model", "model"),
+    ("lint", "lint"),
+    ("function", "function"),
+    ("flow", "route"),
+    ("floorplan", "floorplan-check"),
+    ("vt-share", "vt-share"),
+    ("early", "early"),
+    ("equivalence", "equiv"),
+]
+
+
+def run(name, target):
+    log = os.path.join(LOGS, name + ".log")
+    start = time.time()
+    with open(log, "w") as handle:
+        result = subprocess.run(["make", "--no-print-directory", target], cwd=ROOT,
+                                stdout=handle, stderr=subprocess.STDOUT)
+    minutes = (time.time() - start) / 60.0
+    passed = result.returncode == 0
+    print(f"{'PASS' if passed else 'FAIL'}  {name:12s} {minutes:6.1f} min  {log}", flush=True)
+    if not passed:
+        with open(log) as handle:
+            lines = handle.readlines()
+        sys.stdout.write("".join("    " + line for line in lines[-30:]))
+    return passed
+
+
+def main():
+    os.makedirs(LOGS, exist_ok=True)
+    only = sys.argv[1:]
+    results = [run(name, target) for name, target in STEPS if not only or name in only]
+    passed = sum(results)
+    failed = len(results) - passed
+    print(f"ci: {passed} passed, {failed} failed")
+    return 0 if failed == 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
