@@ -22,9 +22,11 @@ export VERILOG_TOP_PARAMS ?= ENGINES 8
 export CORNER       = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 
+# FAx1 is a weak, slow full adder: its sum output took 117 to 207 ps on the
+# multipliers' carry-save trees, so adders are built from other cells.
 # DFFHQx4 has no scan twin. The platform assigns this list, so it is
 # overridden here rather than appended to.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* FAx1_ASAP7_75t_*
 
 # Macros
 MACRO_MASTERS = fakeram7_128x64 fakeram7_256x32 fakeregfile_128x64
