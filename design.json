@@ -78,14 +78,14 @@
   "plusargs": [
    "+test=workload",
    "+test=bist",
-   "+test=stream +seed=3",
-   "+test=fields +seed=5",
+   "+test=stream +seed=2",
+   "+test=fields +seed=3",
    "+test=clip",
-   "+test=ecc +seed=7",
-   "+test=regs",
-   "+test=resets +seed=11",
+   "+test=ecc +seed=4",
+   "+test=regs +seed=5",
+   "+test=resets +seed=6",
    "+test=engine",
-   "+test=sweep +seed=13"
+   "+test=sweep +seed=7"
   ]
  },
  "spec": "doc/specification.rst",

@@ -1,0 +1,2410 @@
+// ============================================================================
+// urtite_mnt_tb.sv    Self-checking top-level testbench
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module urtite_mnt_tb;
+
+  import mnt_tb_pkg::*;
+
+  // ==========================================================================
+  // Design under test
+  // ==========================================================================
+
+  logic        core_clk    = 1'b0;
+  logic        core_rst_n  = 1'b0;
+  logic [31:0] smp_data    = '0;
+  logic [3:0]  smp_dec     = '0;
+  logic [4:0]  smp_zone    = '0;
+  logic        smp_sector  = 1'b0;
+  logic        tap_ready   = 1'b0;
+  logic        tap_valid;
+  logic [4:0]  tap_zone;
+  logic [6:0]  tap_ctx;
+  logic [63:0] tap_data;
+  logic        reg_clk     = 1'b0;
+  logic        reg_rst_n   = 1'b0;
+  logic        reg_req     = 1'b0;
+  logic        reg_we      = 1'b0;
+  logic [15:0] reg_addr    = '0;
+  logic [31:0] reg_wdata   = '0;
+  logic        reg_ack;
+  logic [31:0] reg_rdata;
+  logic        jtag_tck    = 1'b0;
+  logic        jtag_trst_n = 1'b0;
+  logic        jtag_tms    = 1'b1;
+  logic        jtag_tdi    = 1'b0;
+  logic        jtag_tdo;
+  logic        scan_en     = 1'b0;
+  logic        scan_mode   = 1'b0;
+  logic [15:0] scan_in     = '0;
+  logic [15:0] scan_out;
+
+  urtite_mnt dut (
+    .smp_data    (smp_data),
+    .smp_dec     (smp_dec),
+    .smp_zone    (smp_zone),
+    .smp_sector  (smp_sector),
+    .core_clk    (core_clk),
+    .core_rst_n  (core_rst_n),
+    .tap_ready   (tap_ready),
+    .tap_valid   (tap_valid),
+    .tap_zone    (tap_zone),
+    .tap_ctx     (tap_ctx),
+    .tap_data    (tap_data),
+    .reg_clk     (reg_clk),
+    .reg_rst_n   (reg_rst_n),
+    .reg_req     (reg_req),
+    .reg_we      (reg_we),
+    .reg_addr    (reg_addr),
+    .reg_wdata   (reg_wdata),
+    .reg_ack     (reg_ack),
+    .reg_rdata   (reg_rdata),
+    .jtag_tck    (jtag_tck),
+    .jtag_trst_n (jtag_trst_n),
+    .jtag_tms    (jtag_tms),
+    .jtag_tdi    (jtag_tdi),
+    .jtag_tdo    (jtag_tdo),
+    .scan_en     (scan_en),
+    .scan_mode   (scan_mode),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // ==========================================================================
+  // Run settings and failure reporting
+  // ==========================================================================
+
+  localparam int     ERROR_LIMIT    = 12;
+  localparam int     TRACE_DEPTH    = 24;
+  localparam int     REG_TIMEOUT    = 2000;
+  localparam int     MAX_FIELDS     = 64;
+  localparam int     TABLE_RING     = 16;
+  localparam realtime REG_PERIOD    = 10.0;
+  localparam realtime JTAG_PERIOD   = 20.0;
+  localparam realtime CORE_RESET_NS = 40.0;
+  localparam realtime REG_RESET_NS  = 40.0;
+  localparam realtime TAP_RESET_NS  = 80.0;
+  localparam string  CASES_FILE     = "tests/cases/engine_cases.hex";
+  localparam int     CASES          = 4;
+  localparam int     CASE_WORDS     = 393;
+
+  string   test_name     = "workload";
+  longint  seed_value    = 1;
+  realtime core_period   = 0.7407;
+  bit      trace_enabled = 1'b0;
+  int      errors        = 0;
+  longint  core_cycle    = 0;
+  int      engines       = 0;
+  string   trace_lines [TRACE_DEPTH];
+  int      trace_count   = 0;
+
+  function automatic void finish_bench();
+    $display("FIGURE cycles %0d", core_cycle);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %s: %0d errors", test_name, errors);
+    $finish;
+  endfunction
+
+  bit trace_dumped = 1'b0;
+
+  function automatic void dump_trace();
+    int first;
+    if (trace_dumped) return;
+    trace_dumped = 1'b1;
+    first = trace_count > TRACE_DEPTH ? trace_count - TRACE_DEPTH : 0;
+    $display("BENCH NOTE last register accesses before the first failure:");
+    for (int index = first; index < trace_count; index++) begin
+      $display("  %s", trace_lines[index % TRACE_DEPTH]);
+    end
+  endfunction
+
+  function automatic void fail(input string message);
+    errors++;
+    $display("BENCH FAIL %s: %s (core cycle %0d, %0.3f ns)", test_name, message, core_cycle, $realtime);
+  endfunction
+
+  // Trace dump and error limit
+  initial begin : failure_watch
+    wait (errors > 0);
+    dump_trace();
+    wait (errors >= ERROR_LIMIT);
+    $display("BENCH FAIL %s: stopped after %0d errors", test_name, errors);
+    $finish;
+  end
+
+  // Ends the run at once, because a wait that cannot end makes the rest meaningless.
+  function automatic void fatal(input string message);
+    fail(message);
+    dump_trace();
+    finish_bench();
+  endfunction
+
+  function automatic void note(input string message);
+    $display("BENCH NOTE %s (core cycle %0d)", message, core_cycle);
+  endfunction
+
+  function automatic void trace(input string line);
+    trace_lines[trace_count % TRACE_DEPTH] = line;
+    trace_count++;
+    if (trace_enabled) $display("TRACE %s", line);
+  endfunction
+
+  // ==========================================================================
+  // Random numbers
+  // ==========================================================================
+
+  mnt_random  random_numbers;
+  mnt_traffic generator;
+
+  function automatic logic [31:0] random_word();
+    return random_numbers.word();
+  endfunction
+
+  function automatic int random_below(input int limit);
+    return random_numbers.below(limit);
+  endfunction
+
+  function automatic int random_range(input int low, input int high);
+    return random_numbers.range(low, high);
+  endfunction
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  // Edges fall on whole picoseconds counted from the start, which keeps the
+  // average period at period_ns; a fractional delay stalls the simulator.
+  initial begin : core_clock
+    realtime start;
+    realtime step;
+    longint  half_cycles;
+    #0.137;
+    start = $realtime;
+    half_cycles = 0;
+    forever begin
+      core_clk = ~core_clk;
+      half_cycles++;
+      step = start + half_cycles * core_period / 2.0 - $realtime;
+      step = $floor(step * 1000.0 + 0.5) / 1000.0;
+      #(step);
+    end
+  end
+
+  initial begin : register_clock
+    #1.613;
+    forever begin
+      reg_clk = ~reg_clk;
+      #(REG_PERIOD / 2.0);
+    end
+  end
+
+  initial begin : test_clock
+    #3.291;
+    forever begin
+      jtag_tck = ~jtag_tck;
+      #(JTAG_PERIOD / 2.0);
+    end
+  end
+
+  always @(posedge core_clk) core_cycle <= core_cycle + 1;
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  bit      monitors_armed = 1'b0;
+  bit      reg_abort      = 1'b0;
+  bit      tap_abort      = 1'b0;
+  realtime core_reset_fall = 0.0;
+  realtime reg_reset_fall  = 0.0;
+  realtime reg_reset_rise  = 0.0;
+
+  always @(negedge core_rst_n) core_reset_fall = $realtime;
+  always @(negedge reg_rst_n) reg_reset_fall = $realtime;
+  always @(posedge reg_rst_n) reg_reset_rise = $realtime;
+
+  task automatic pulse_core_reset(input realtime length);
+    core_rst_n = 1'b0;
+    #(length);
+    core_rst_n = 1'b1;
+  endtask
+
+  // The requester is reset with the register domain and drops its request.
+  task automatic pulse_reg_reset(input realtime length);
+    reg_abort = 1'b1;
+    reg_rst_n = 1'b0;
+    #(length);
+    reg_rst_n = 1'b1;
+    reg_abort = 1'b0;
+  endtask
+
+  task automatic pulse_tap_reset(input realtime length);
+    tap_abort = 1'b1;
+    jtag_trst_n = 1'b0;
+    #(length);
+    jtag_trst_n = 1'b1;
+    tap_abort = 1'b0;
+  endtask
+
+  // Power-up resets
+  task automatic power_up();
+    core_rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    jtag_trst_n = 1'b0;
+    #100.0;
+    monitors_armed = 1'b1;
+    #100.3;
+    core_rst_n = 1'b1;
+    #1.4;
+    reg_rst_n = 1'b1;
+    #1.9;
+    jtag_trst_n = 1'b1;
+  endtask
+
+  // ==========================================================================
+  // Register port
+  // ==========================================================================
+
+  int          reg_requests      = 0;
+  int          reg_served        = 0;
+  bit          request_write     = 1'b0;
+  logic [15:0] request_address   = '0;
+  logic [31:0] request_data      = '0;
+  logic [31:0] response_data     = '0;
+  bit          response_complete = 1'b0;
+
+  // Tests post a request and wait for the driver process below. One copy of the
+  // handshake keeps the simulator's build small, since it inlines every task call.
+  task automatic reg_transfer(input bit write, input logic [15:0] address,
+                              input logic [31:0] write_data, output logic [31:0] read_data,
+                              output bit completed);
+    request_write = write;
+    request_address = address;
+    request_data = write_data;
+    reg_requests++;
+    wait (reg_served == reg_requests);
+    read_data = response_data;
+    completed = response_complete;
+  endtask
+
+  initial begin : register_driver
+    int     cycles;
+    longint start;
+    string  operation;
+    forever begin
+      wait (reg_served != reg_requests);
+      operation = request_write ? "write" : "read";
+      response_data = '0;
+      response_complete = 1'b0;
+
+      // previous handshake closed
+      cycles = 0;
+      @(negedge reg_clk);
+      while (reg_ack || reg_abort) begin
+        @(negedge reg_clk);
+        cycles++;
+        if (cycles > REG_TIMEOUT) fatal($sformatf("reg_ack stays high before the access to %04h", request_address));
+      end
+
+      // request until acknowledge or reset
+      reg_we = request_write;
+      reg_addr = request_address;
+      reg_wdata = request_data;
+      reg_req = 1'b1;
+      start = core_cycle;
+      cycles = 0;
+      do begin
+        @(negedge reg_clk);
+        cycles++;
+        if (cycles > REG_TIMEOUT) begin
+          reg_req = 1'b0;
+          fatal($sformatf("no reg_ack for the %s of %04h within %0d register cycles",
+                          operation, request_address, REG_TIMEOUT));
+        end
+      end while (!reg_ack && !reg_abort);
+      reg_req = 1'b0;
+      if (reg_abort) begin
+        trace($sformatf("cycle %0d %s %04h aborted by reg_rst_n", start, request_write ? "W" : "R", request_address));
+      end else begin
+        response_data = reg_rdata;
+        response_complete = 1'b1;
+        trace($sformatf("cycle %0d %s %04h %08h (%0d core cycles)", start, request_write ? "W" : "R",
+                        request_address, request_write ? request_data : response_data, core_cycle - start));
+      end
+      reg_served = reg_requests;
+    end
+  end
+
+  task automatic reg_write(input logic [15:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    bit          completed;
+    reg_transfer(1'b1, address, data, unused, completed);
+  endtask
+
+  task automatic reg_read(input logic [15:0] address, output logic [31:0] data);
+    bit completed;
+    reg_transfer(1'b0, address, '0, data, completed);
+  endtask
+
+  task automatic reg_check(input logic [15:0] address, input logic [31:0] expected, input string name);
+    logic [31:0] data;
+    reg_read(address, data);
+    if (data !== expected) fail($sformatf("%s reads %08h, expected %08h", name, data, expected));
+  endtask
+
+  // ==========================================================================
+  // Test access port
+  // ==========================================================================
+
+  bit          tap_sequence_aborted = 1'b0;
+  int          tap_requests         = 0;
+  int          tap_served           = 0;
+  bit          tap_request_ir       = 1'b0;
+  bit          tap_request_reset    = 1'b0;
+  logic [31:0] tap_request_value    = '0;
+  int          tap_request_length   = 0;
+  logic [31:0] tap_response         = '0;
+
+  // One scan from Run-Test/Idle back to it, stopped by jtag_trst_n. The controller
+  // ignores three edges after jtag_trst_n, so a scan after it starts with three
+  // cycles of TMS high, which keep it in Test-Logic-Reset.
+  task automatic tap_shift(input bit instruction, input bit after_reset, input logic [31:0] value,
+                           input int length, output logic [31:0] captured);
+    tap_request_ir = instruction;
+    tap_request_reset = after_reset;
+    tap_request_value = value;
+    tap_request_length = length;
+    tap_requests++;
+    wait (tap_served == tap_requests);
+    captured = tap_response;
+  endtask
+
+  initial begin : tap_driver
+    logic [63:0] moves;
+    int          count;
+    forever begin
+      wait (tap_served != tap_requests);
+      tap_response = '0;
+      tap_sequence_aborted = 1'b0;
+
+      // TMS sequence
+      moves = tap_request_ir ? 64'b001100 : 64'b00100;
+      count = tap_request_ir ? 6 : 5;
+      if (tap_request_reset) begin
+        moves = moves | (64'b111 << count);
+        count += 3;
+      end
+      for (int step = 0; step < count + tap_request_length + 2 && !tap_sequence_aborted; step++) begin
+        bit tms;
+        bit tdi;
+        int bit_index;
+        bit_index = step - count;
+        if (step < count) begin
+          tms = moves[count - 1 - step];
+          tdi = 1'b0;
+        end else if (bit_index < tap_request_length) begin
+          tms = bit_index == tap_request_length - 1;
+          tdi = tap_request_value[bit_index];
+        end else begin
+          tms = bit_index == tap_request_length;
+          tdi = 1'b0;
+        end
+        @(negedge jtag_tck);
+        #2.0;
+        if (tap_abort) begin
+          tap_sequence_aborted = 1'b1;
+          jtag_tms = 1'b0;
+          jtag_tdi = 1'b0;
+        end else begin
+          jtag_tms = tms;
+          jtag_tdi = tdi;
+        end
+        @(posedge jtag_tck);
+        if (step >= count && bit_index < tap_request_length) tap_response[bit_index] = jtag_tdo;
+      end
+      tap_served = tap_requests;
+    end
+  end
+
+  task automatic tap_instruction(input logic [3:0] code);
+    logic [31:0] captured;
+    tap_shift(1'b1, 1'b0, {28'b0, code}, 4, captured);
+    if (!tap_sequence_aborted && captured[3:0] !== IR_CAPTURE) begin
+      fail($sformatf("instruction register captures %04b, expected %04b", captured[3:0], IR_CAPTURE));
+    end
+  endtask
+
+  task automatic tap_data_scan(input logic [31:0] value, input int length, output logic [31:0] captured);
+    tap_shift(1'b0, 1'b0, value, length, captured);
+  endtask
+
+  // A scan without an instruction load follows a reset, which selects IDCODE.
+  task automatic tap_check_idcode(input bit load_instruction, input string when);
+    logic [31:0] captured;
+    if (load_instruction) tap_instruction(IR_IDCODE);
+    if (tap_sequence_aborted) return;
+    tap_shift(1'b0, !load_instruction, '0, 32, captured);
+    if (!tap_sequence_aborted && captured !== IDCODE_VALUE) begin
+      fail($sformatf("IDCODE %s reads %08h, expected %08h", when, captured, IDCODE_VALUE));
+    end
+  endtask
+
+  task automatic bist_set_run(input bit level);
+    logic [31:0] unused;
+    tap_instruction(IR_MBIST_CTRL);
+    tap_data_scan({31'b0, level}, 1, unused);
+  endtask
+
+  task automatic bist_status(output logic [27:0] status);
+    logic [31:0] captured;
+    tap_instruction(IR_MBIST_STATUS);
+    tap_data_scan('0, MBIST_STATUS_BITS, captured);
+    status = captured[27:0];
+  endtask
+
+  // Controller model
+  typedef enum logic [3:0] {
+    TAP_RESET, TAP_IDLE, TAP_SELECT_DR, TAP_CAPTURE_DR, TAP_SHIFT_DR, TAP_EXIT1_DR, TAP_PAUSE_DR,
+    TAP_EXIT2_DR, TAP_UPDATE_DR, TAP_SELECT_IR, TAP_CAPTURE_IR, TAP_SHIFT_IR, TAP_EXIT1_IR,
+    TAP_PAUSE_IR, TAP_EXIT2_IR, TAP_UPDATE_IR
+  } tap_state_t;
+
+  function automatic tap_state_t tap_next(input tap_state_t state, input bit tms);
+    case (state)
+      TAP_RESET:      return tms ? TAP_RESET : TAP_IDLE;
+      TAP_IDLE:       return tms ? TAP_SELECT_DR : TAP_IDLE;
+      TAP_SELECT_DR:  return tms ? TAP_SELECT_IR : TAP_CAPTURE_DR;
+      TAP_CAPTURE_DR: return tms ? TAP_EXIT1_DR : TAP_SHIFT_DR;
+      TAP_SHIFT_DR:   return tms ? TAP_EXIT1_DR : TAP_SHIFT_DR;
+      TAP_EXIT1_DR:   return tms ? TAP_UPDATE_DR : TAP_PAUSE_DR;
+      TAP_PAUSE_DR:   return tms ? TAP_EXIT2_DR : TAP_PAUSE_DR;
+      TAP_EXIT2_DR:   return tms ? TAP_UPDATE_DR : TAP_SHIFT_DR;
+      TAP_UPDATE_DR:  return tms ? TAP_SELECT_DR : TAP_IDLE;
+      TAP_SELECT_IR:  return tms ? TAP_RESET : TAP_CAPTURE_IR;
+      TAP_CAPTURE_IR: return tms ? TAP_EXIT1_IR : TAP_SHIFT_IR;
+      TAP_SHIFT_IR:   return tms ? TAP_EXIT1_IR : TAP_SHIFT_IR;
+      TAP_EXIT1_IR:   return tms ? TAP_UPDATE_IR : TAP_PAUSE_IR;
+      TAP_PAUSE_IR:   return tms ? TAP_EXIT2_IR : TAP_PAUSE_IR;
+      TAP_EXIT2_IR:   return tms ? TAP_UPDATE_IR : TAP_SHIFT_IR;
+      default:        return tms ? TAP_SELECT_DR : TAP_IDLE;
+    endcase
+  endfunction
+
+  tap_state_t tap_model      = TAP_RESET;
+  int         tap_free_edges = 0;
+
+  // TDO check
+  always @(posedge jtag_tck) begin : tdo_monitor
+    if (!jtag_trst_n) begin
+      tap_model = TAP_RESET;
+      tap_free_edges = 0;
+    end else if (tap_free_edges < 3) begin
+      tap_model = TAP_RESET;
+      tap_free_edges++;
+    end else begin
+      if (monitors_armed && tap_model != TAP_SHIFT_DR && tap_model != TAP_SHIFT_IR && jtag_tdo !== 1'b0) begin
+        fail($sformatf("jtag_tdo is %b outside a shift state", jtag_tdo));
+      end
+      tap_model = tap_next(tap_model, jtag_tms);
+    end
+  end
+
+  // ==========================================================================
+  // Register port monitor
+  // ==========================================================================
+
+  bit last_ack = 1'b0;
+  bit last_req = 1'b0;
+
+  // reg_ack seen at an edge was loaded at the edge before, so it is judged
+  // against reg_req as it was then.
+  always @(posedge reg_clk) begin : register_monitor
+    bit rose;
+    bit fell;
+    bit reg_reset_window;
+    rose = reg_ack === 1'b1 && !last_ack;
+    fell = reg_ack === 1'b0 && last_ack;
+    reg_reset_window = !reg_rst_n || ($realtime - reg_reset_rise) < 4.0 * REG_PERIOD;
+    if (monitors_armed) begin
+      if (rose && !last_req && !reg_reset_window) fail("reg_ack rose without a request");
+      if (rose && !core_rst_n && ($realtime - core_reset_fall) > 50.0) begin
+        fail("reg_ack rose while the core is in reset");
+      end
+      if (fell && last_req && !reg_reset_window) fail("reg_ack fell while reg_req is high");
+      if (!reg_rst_n && ($realtime - reg_reset_fall) > 45.0 && reg_ack !== 1'b0) begin
+        fail("reg_ack high during reg_rst_n");
+      end
+      if (reg_rst_n && reg_ack !== 1'b0 && reg_ack !== 1'b1) fail("reg_ack unknown");
+    end
+    last_ack = reg_ack === 1'b1;
+    last_req = reg_req === 1'b1;
+  end
+
+  // ==========================================================================
+  // Samples: driver and reference model
+  // ==========================================================================
+
+  sample_cycle_t sample_script [$];
+  bit            script_hold = 1'b0;
+
+  // Reference settings
+  logic [23:0] reference_target = TARGET_RESET[23:0];
+  int          reference_shift  = 4;
+  logic [63:0] deriv_words [LANES][CONTEXTS];
+  bit          deriv_known [LANES][CONTEXTS];
+
+  // Driven cycles, k at k % 8
+  logic [3:0] history_decisions [8];
+  logic       history_sector [8];
+  int         history_residual [8][4];
+  longint     driven_cycles = 0;
+  bit         zone_started [ZONES];
+  bit         driven_sector = 1'b0;
+
+  // Reference counts
+  longint sent_transitions = 0;
+  longint in_field_cycles  = 0;
+  int     reference_field  = 0;
+  int     field_unknown [MAX_FIELDS];
+  int     field_hits [MAX_FIELDS][LANES][CONTEXTS];
+  longint field_jitter_sum [MAX_FIELDS][CONTEXTS];
+  longint field_width_sum [MAX_FIELDS][CONTEXTS];
+  bit     square_seen [CONTEXTS];
+  bit     square_varies [CONTEXTS];
+  int     square_jitter [CONTEXTS];
+  int     square_width [CONTEXTS];
+
+  function automatic logic decision_at(input longint n);
+    if (n < 0) return 1'b0;
+    return history_decisions[int'((n >> 2) % 8)][int'(n % 4)];
+  endfunction
+
+  function automatic int residual_at(input longint n);
+    if (n < 0) return 0;
+    return history_residual[int'((n >> 2) % 8)][int'(n % 4)];
+  endfunction
+
+  function automatic void clear_squares();
+    for (int ctx = 0; ctx < CONTEXTS; ctx++) begin
+      square_seen[ctx] = 1'b0;
+      square_varies[ctx] = 1'b0;
+    end
+  endfunction
+
+  function automatic void record_transition(input int lane, input longint n, input int slot);
+    logic [6:0] ctx;
+    int         window [4];
+    int         jitter_square;
+    int         width_square;
+    ctx = {decision_at(n - 4), decision_at(n - 3), decision_at(n - 2), decision_at(n),
+           decision_at(n + 1), decision_at(n + 2), decision_at(n + 3)};
+    sent_transitions++;
+    field_hits[slot][lane][ctx]++;
+    if (!deriv_known[lane][ctx]) begin
+      field_unknown[slot]++;
+      return;
+    end
+
+    // projections
+    for (int j = 0; j < 4; j++) window[j] = residual_at(n - 2 + j);
+    jitter_square = mnt_reference::projection_square(deriv_words[lane][ctx][31:0], window, reference_shift);
+    width_square = mnt_reference::projection_square(deriv_words[lane][ctx][63:32], window, reference_shift);
+    field_jitter_sum[slot][ctx] += longint'(jitter_square);
+    field_width_sum[slot][ctx] += longint'(width_square);
+    if (!square_seen[ctx]) begin
+      square_seen[ctx] = 1'b1;
+      square_jitter[ctx] = jitter_square;
+      square_width[ctx] = width_square;
+    end else if (square_jitter[ctx] != jitter_square || square_width[ctx] != width_square) begin
+      square_varies[ctx] = 1'b1;
+    end
+  endfunction
+
+  function automatic void open_field();
+    int slot;
+    reference_field++;
+    slot = reference_field % MAX_FIELDS;
+    field_unknown[slot] = 0;
+    for (int ctx = 0; ctx < CONTEXTS; ctx++) begin
+      for (int lane = 0; lane < LANES; lane++) field_hits[slot][lane][ctx] = 0;
+      field_jitter_sum[slot][ctx] = 0;
+      field_width_sum[slot][ctx] = 0;
+    end
+  endfunction
+
+  // Transitions of centre cycle k, once cycle k + 1 is known
+  function automatic void reference_centre(input longint k);
+    int slot;
+    if (!history_sector[int'(k % 8)]) return;
+    if (!history_sector[int'((k - 1) % 8)]) open_field();
+    slot = reference_field % MAX_FIELDS;
+    in_field_cycles++;
+    for (int lane = 0; lane < LANES; lane++) begin
+      longint n;
+      n = 4 * k + lane;
+      if (decision_at(n) != decision_at(n - 1)) record_transition(lane, n, slot);
+    end
+  endfunction
+
+  function automatic void reference_cycle(input sample_cycle_t cycle);
+    longint k;
+    int     slot;
+    k = driven_cycles;
+    slot = int'(k % 8);
+    history_decisions[slot] = cycle.decisions;
+    history_sector[slot] = cycle.sector;
+    for (int lane = 0; lane < LANES; lane++) begin
+      longint m;
+      m = 4 * k + lane;
+      history_residual[slot][lane] = mnt_reference::residual(cycle.data[8 * lane +: 8], cycle.decisions[lane],
+                                                             decision_at(m - 1), decision_at(m - 2),
+                                                             reference_target);
+    end
+    driven_cycles = k + 1;
+    if (k >= 2) reference_centre(k - 1);
+  endfunction
+
+  // Sample driver, on the falling edge
+  always @(negedge core_clk) begin : sample_driver
+    sample_cycle_t cycle;
+    if (sample_script.size() != 0 && !script_hold) begin
+      cycle = sample_script.pop_front();
+      if (cycle.pause) script_hold = 1'b1;
+    end else begin
+      cycle.pause = 1'b0;
+      cycle.sector = 1'b0;
+      cycle.zone = smp_zone;
+      cycle.decisions = {4{smp_dec[3]}};
+      cycle.data = '0;
+    end
+    if (cycle.sector && !driven_sector) zone_started[cycle.zone] = 1'b1;
+    driven_sector = cycle.sector;
+    smp_sector = cycle.sector;
+    smp_zone = cycle.zone;
+    smp_dec = cycle.decisions;
+    smp_data = cycle.data;
+    reference_cycle(cycle);
+  end
+
+  // ==========================================================================
+  // Samples: traffic generator
+  // ==========================================================================
+
+  bit background_traffic = 1'b0;
+
+  function automatic void push_cycles(input traffic_kind_t kind, input bit sector, input int zone,
+                                      input int count);
+    for (int index = 0; index < count; index++) begin
+      sample_script.push_back(generator.make_cycle(kind, sector, sector ? zone : random_below(ZONES)));
+    end
+  endfunction
+
+  function automatic void push_field(input traffic_kind_t kind, input int zone, input int length,
+                                     input int gap);
+    push_cycles(kind, 1'b1, zone, length);
+    push_cycles(kind, 1'b0, zone, gap);
+  endfunction
+
+  task automatic wait_script_done();
+    while (sample_script.size() != 0) @(negedge core_clk);
+    repeat (4) @(negedge core_clk);
+  endtask
+
+  always @(negedge core_clk) begin : background_generator
+    if (background_traffic && sample_script.size() < 8) begin
+      push_field(KIND_RANDOM, random_below(ZONES), random_range(40, 300), random_range(1, 60));
+    end
+  end
+
+  // ==========================================================================
+  // Tap stream: ready driver and monitor
+  // ==========================================================================
+
+  typedef enum int {
+    READY_HIGH, READY_LOW, READY_RANDOM, READY_WORD_LOW, READY_SPARSE, READY_TOGGLE
+  } ready_mode_t;
+
+  ready_mode_t ready_mode    = READY_HIGH;
+  int          ready_percent = 50;
+  int          ready_stride  = 3;
+  int          ready_phase   = 0;
+  bit          ready_toggle  = 1'b0;
+
+  logic [63:0] expected_words [ZONES][CONTEXTS];
+  bit          expected_known [ZONES];
+
+  bit          stream_abort_allowed = 1'b0;
+  longint      last_core_reset_cycle = 0;
+  int          core_reset_low_cycles = 0;
+  bit          stall_pending   = 1'b0;
+  logic [4:0]  stall_zone      = '0;
+  logic [6:0]  stall_ctx       = '0;
+  logic [63:0] stall_data      = '0;
+  int          stream_next_ctx = 0;
+  bit          stream_in_table = 1'b0;
+  int          stream_zone     = 0;
+  int          stream_mismatch = 0;
+  logic [63:0] stream_words [CONTEXTS];
+  int          tables_complete = 0;
+  int          words_taken     = 0;
+  int          table_zone_ring [TABLE_RING];
+  logic [63:0] table_ring [TABLE_RING][CONTEXTS];
+
+  function automatic bit choose_ready(input bit valid, input logic [6:0] ctx, input bit fresh);
+    case (ready_mode)
+      READY_LOW:      return 1'b0;
+      READY_RANDOM:   return random_below(100) < ready_percent;
+      READY_WORD_LOW: return !(valid && fresh);
+      READY_SPARSE:   return !(valid && fresh && int'(ctx) % ready_stride == ready_phase);
+      READY_TOGGLE: begin
+        ready_toggle = !ready_toggle;
+        return ready_toggle;
+      end
+      default:        return 1'b1;
+    endcase
+  endfunction
+
+  function automatic void complete_table();
+    int slot;
+    slot = tables_complete % TABLE_RING;
+    table_zone_ring[slot] = stream_zone;
+    for (int ctx = 0; ctx < CONTEXTS; ctx++) table_ring[slot][ctx] = stream_words[ctx];
+    if (stream_zone != 0 && !zone_started[stream_zone]) begin
+      fail($sformatf("tap table of zone %0d, but no field of that zone has started", stream_zone));
+    end
+    if (stream_mismatch != 0) begin
+      fail($sformatf("tap table of zone %0d has %0d words that differ from the expected taps",
+                     stream_zone, stream_mismatch));
+    end
+    tables_complete++;
+    stream_in_table = 1'b0;
+  endfunction
+
+  function automatic void take_word(input logic [4:0] zone, input logic [6:0] ctx, input logic [63:0] data);
+    words_taken++;
+    if (int'(ctx) != stream_next_ctx) begin
+      fail($sformatf("tap word of context %0d where context %0d was due", ctx, stream_next_ctx));
+    end
+    if (ctx == 0) begin
+      stream_in_table = 1'b1;
+      stream_zone = int'(zone);
+      stream_mismatch = 0;
+    end else if (int'(zone) != stream_zone) begin
+      fail($sformatf("tap_zone changes from %0d to %0d inside a table", stream_zone, zone));
+    end
+    stream_words[ctx] = data;
+    if (expected_known[zone] && data !== expected_words[zone][ctx]) begin
+      if (stream_mismatch == 0) begin
+        note($sformatf("first differing tap word: zone %0d context %0d reads %016h, expected %016h",
+                       zone, ctx, data, expected_words[zone][ctx]));
+      end
+      stream_mismatch++;
+    end
+    stream_next_ctx = (int'(ctx) + 1) % CONTEXTS;
+    if (ctx == 7'd127 && stream_in_table) complete_table();
+  endfunction
+
+  // Stream monitor, on the falling edge. A word read here moves at the next
+  // rising edge if tap_ready is set high here.
+  always @(negedge core_clk) begin : stream_monitor
+    logic        valid_seen;
+    logic [4:0]  zone_seen;
+    logic [6:0]  ctx_seen;
+    logic [63:0] data_seen;
+    bit          ready_next;
+    bit          window;
+    valid_seen = tap_valid;
+    zone_seen = tap_zone;
+    ctx_seen = tap_ctx;
+    data_seen = tap_data;
+    if (!core_rst_n) begin
+      last_core_reset_cycle = core_cycle;
+      core_reset_low_cycles++;
+    end else begin
+      core_reset_low_cycles = 0;
+    end
+    window = stream_abort_allowed || (core_cycle - last_core_reset_cycle) < 8;
+    ready_next = choose_ready(valid_seen === 1'b1, ctx_seen, !stall_pending);
+    tap_ready = ready_next;
+
+    if (monitors_armed) begin
+      if (window) begin
+        stall_pending = 1'b0;
+        stream_next_ctx = 0;
+        stream_in_table = 1'b0;
+        if (core_reset_low_cycles > 6 && valid_seen !== 1'b0) fail("tap_valid high while the core is in reset");
+      end else begin
+        if (valid_seen !== 1'b0 && valid_seen !== 1'b1) fail("tap_valid unknown");
+        if (stall_pending) begin
+          if (valid_seen !== 1'b1) begin
+            fail($sformatf("tap_valid dropped without a transfer of context %0d", stall_ctx));
+          end else if (zone_seen !== stall_zone || ctx_seen !== stall_ctx || data_seen !== stall_data) begin
+            fail($sformatf("stalled tap word changed: context %0d to %0d", stall_ctx, ctx_seen));
+          end
+        end
+        if (valid_seen === 1'b1 && (core_cycle - last_core_reset_cycle) < 700) begin
+          fail("tap_valid high before a refresh can have completed after reset");
+        end
+        if (valid_seen === 1'b1 && ready_next) take_word(zone_seen, ctx_seen, data_seen);
+        stall_pending = valid_seen === 1'b1 && !ready_next;
+        stall_zone = zone_seen;
+        stall_ctx = ctx_seen;
+        stall_data = data_seen;
+      end
+    end
+
+    // no path from tap_ready
+    #0.05;
+    if (monitors_armed && !window && (tap_valid !== valid_seen || tap_ctx !== ctx_seen || tap_data !== data_seen)) begin
+      fail("tap stream outputs change with tap_ready inside a cycle");
+    end
+  end
+
+  task automatic wait_tables(input int count, input int limit_cycles, input string what);
+    int target;
+    int waited;
+    target = tables_complete + count;
+    waited = 0;
+    while (tables_complete < target) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > limit_cycles) fatal($sformatf("no tap table within %0d cycles (%s)", limit_cycles, what));
+    end
+  endtask
+
+  // Next table of a zone, by number
+  task automatic wait_table_of_zone(input int zone, input int limit_cycles, output int number);
+    int seen;
+    int waited;
+    seen = tables_complete;
+    waited = 0;
+    number = -1;
+    while (number < 0) begin
+      @(negedge core_clk);
+      waited++;
+      while (seen < tables_complete) begin
+        if (number < 0 && table_zone_ring[seen % TABLE_RING] == zone) number = seen;
+        seen++;
+      end
+      if (waited > limit_cycles) fatal($sformatf("no tap table of zone %0d within %0d cycles", zone, limit_cycles));
+    end
+  endtask
+
+  // ==========================================================================
+  // Expected contents
+  // ==========================================================================
+
+  logic [63:0] jitter_template = JIT_TEMPLATE_RESET;
+  logic [63:0] width_template  = WID_TEMPLATE_RESET;
+  logic [15:0] noise_floor     = FLOOR_RESET[15:0];
+  logic [25:0] default_var     = DEFAULT_VAR_RESET[25:0];
+  logic [25:0] model_stats [ZONES][CONTEXTS];
+  logic [15:0] model_lfsr      = 16'hACE1;
+  longint      model_folded    = 0;
+  int          model_saturated = 0;
+
+  function automatic logic [63:0] expected_tap(input logic [25:0] stats);
+    return mnt_reference::engine_word(int'(stats[12:0]), int'(stats[25:13]), jitter_template, width_template, noise_floor);
+  endfunction
+
+  // After the initial sweeps
+  function automatic void model_initial_sweep();
+    logic [63:0] word;
+    word = expected_tap(default_var);
+    model_lfsr = 16'hACE1;
+    for (int zone = 0; zone < ZONES; zone++) begin
+      for (int ctx = 0; ctx < CONTEXTS; ctx++) begin
+        model_stats[zone][ctx] = default_var;
+        expected_words[zone][ctx] = word;
+      end
+      expected_known[zone] = 1'b1;
+    end
+  endfunction
+
+  function automatic void forget_expected();
+    for (int zone = 0; zone < ZONES; zone++) expected_known[zone] = 1'b0;
+  endfunction
+
+  function automatic void expect_zone(input int zone);
+    for (int ctx = 0; ctx < CONTEXTS; ctx++) expected_words[zone][ctx] = expected_tap(model_stats[zone][ctx]);
+    expected_known[zone] = 1'b1;
+  endfunction
+
+  // Fold of one field that no other overlaps
+  function automatic void predict_fold(input int slot, input int zone, input int alpha, input int min_count);
+    int mask;
+    mask = (1 << alpha) - 1;
+    if (field_unknown[slot] != 0) fail($sformatf("fold prediction: %0d transitions with unknown derivatives", field_unknown[slot]));
+    for (int ctx = 0; ctx < CONTEXTS; ctx++) begin
+      longint count;
+      longint jitter_total;
+      longint width_total;
+      bit     stopped;
+      int     jitter_mean;
+      int     width_mean;
+      count = 0;
+      stopped = 1'b0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (field_hits[slot][lane][ctx] > COUNT_LIMIT) begin
+          stopped = 1'b1;
+          count += COUNT_LIMIT;
+        end else begin
+          count += field_hits[slot][lane][ctx];
+        end
+      end
+      jitter_total = field_jitter_sum[slot][ctx];
+      width_total = field_width_sum[slot][ctx];
+      if (stopped) begin
+        if (square_varies[ctx]) fail($sformatf("fold prediction: context %0d stops at 4095 with varying squares", ctx));
+        jitter_total = count * square_jitter[ctx];
+        width_total = count * square_width[ctx];
+      end
+      model_folded += count;
+      if (count >= (min_count > 1 ? min_count : 1)) begin
+        logic [25:0] stored;
+        int          jitter;
+        int          width;
+        jitter_mean = fold_mean(jitter_total, count);
+        width_mean = fold_mean(width_total, count);
+        if (jitter_total / count > VARIANCE_MAX) model_saturated++;
+        if (width_total / count > VARIANCE_MAX) model_saturated++;
+        stored = model_stats[zone][ctx];
+        jitter = blend(int'(stored[12:0]), jitter_mean, int'(model_lfsr[7:0]) & mask, alpha);
+        width = blend(int'(stored[25:13]), width_mean, int'(model_lfsr[15:8]) & mask, alpha);
+        model_stats[zone][ctx] = {13'(width), 13'(jitter)};
+        model_lfsr = lfsr_next(model_lfsr);
+      end
+    end
+  endfunction
+
+  function automatic int dropped_in_field(input int slot);
+    int dropped;
+    dropped = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int ctx = 0; ctx < CONTEXTS; ctx++) begin
+        if (field_hits[slot][lane][ctx] > COUNT_LIMIT) dropped += field_hits[slot][lane][ctx] - COUNT_LIMIT;
+      end
+    end
+    return dropped;
+  endfunction
+
+  // ==========================================================================
+  // Common steps
+  // ==========================================================================
+
+  task automatic read_status(output logic [31:0] status);
+    reg_read(REG_STATUS, status);
+  endtask
+
+  task automatic wait_status_clear(input logic [31:0] mask, input int limit_cycles, input string what);
+    logic [31:0] status;
+    longint      start;
+    start = core_cycle;
+    read_status(status);
+    while ((status & mask) != 0) begin
+      if (core_cycle - start > limit_cycles) fatal($sformatf("%s still busy after %0d cycles", what, limit_cycles));
+      read_status(status);
+    end
+  endtask
+
+  task automatic wait_init();
+    wait_status_clear(32'(1 << STATUS_INIT_BUSY), 4000, "initial sweeps");
+  endtask
+
+  // Two idle reads are needed, because a table can be handed over between them.
+  task automatic wait_refresh_quiet();
+    logic [31:0] mask;
+    mask = 32'((1 << STATUS_REFRESH_BUSY) | (1 << STATUS_STREAM_BUSY));
+    wait_status_clear(mask, 6000, "refresh and stream");
+    repeat (20) @(negedge core_clk);
+    wait_status_clear(mask, 6000, "refresh and stream");
+  endtask
+
+  task automatic wait_fold_idle();
+    repeat (24) @(negedge core_clk);
+    wait_status_clear(32'(1 << STATUS_FOLD_BUSY), 8000, "fold");
+  endtask
+
+  task automatic read_engines();
+    logic [31:0] info;
+    reg_read(REG_ENGINE_INFO, info);
+    engines = int'(info[15:8]);
+    if (engines < 2 || engines > 8) fatal($sformatf("ENGINE_INFO gives %0d engines, outside 2 to 8", engines));
+  endtask
+
+  // Time between tables
+  function automatic int table_cycles();
+    return mnt_reference::refresh_cycles(engines > 0 ? engines : 2, LATENCY_LIMIT) + 400;
+  endfunction
+
+  task automatic start_run();
+    model_initial_sweep();
+    power_up();
+    wait_init();
+    read_engines();
+  endtask
+
+  task automatic set_control(input logic [31:0] value);
+    reg_write(REG_CONTROL, value);
+  endtask
+
+  task automatic set_target(input logic [23:0] value);
+    reg_write(REG_TARGET, {8'b0, value});
+    reference_target = value;
+    generator.target = value;
+  endtask
+
+  task automatic set_shift(input int value);
+    reg_write(REG_PROJECT, 32'(value));
+    reference_shift = value;
+  endtask
+
+  task automatic set_fold(input int alpha, input int min_count);
+    reg_write(REG_FOLD, 32'(alpha | (min_count << 4)));
+  endtask
+
+  task automatic write_derivative(input int lane, input int ctx, input logic [63:0] word);
+    reg_write(deriv_address(lane, ctx, 0), word[31:0]);
+    reg_write(deriv_address(lane, ctx, 1), word[63:32]);
+    deriv_words[lane][ctx] = word;
+    deriv_known[lane][ctx] = 1'b1;
+  endtask
+
+  task automatic write_stats(input int zone, input int ctx, input logic [25:0] data);
+    reg_write(stats_address(zone, ctx), {6'b0, data});
+    model_stats[zone][ctx] = data;
+  endtask
+
+  task automatic read_stats(input int zone, input int ctx, output logic [31:0] word);
+    reg_read(stats_address(zone, ctx), word);
+  endtask
+
+  task automatic check_stats(input int zone, input int ctx, input logic [25:0] expected, input string what);
+    logic [31:0] word;
+    read_stats(zone, ctx, word);
+    if (word[25:0] !== expected) begin
+      fail($sformatf("%s: statistics of zone %0d context %0d read jitter %0d width %0d, expected %0d and %0d",
+                     what, zone, ctx, word[12:0], word[25:13], expected[12:0], expected[25:13]));
+    end
+    if (word[31:26] !== mnt_reference::ecc_encode(word[25:0])[31:26]) begin
+      fail($sformatf("%s: check bits of zone %0d context %0d read %06b, expected %06b",
+                     what, zone, ctx, word[31:26], mnt_reference::ecc_encode(word[25:0])[31:26]));
+    end
+  endtask
+
+  task automatic write_templates(input logic [63:0] jitter, input logic [63:0] width, input logic [15:0] floor_value);
+    for (int lag = 0; lag < 4; lag++) begin
+      reg_write(REG_JIT_TEMPLATE + 16'(lag), {16'b0, jitter[16 * lag +: 16]});
+      reg_write(REG_WID_TEMPLATE + 16'(lag), {16'b0, width[16 * lag +: 16]});
+    end
+    reg_write(REG_NOISE_FLOOR, {16'b0, floor_value});
+    jitter_template = jitter;
+    width_template = width;
+    noise_floor = floor_value;
+  endtask
+
+  function automatic logic [63:0] random_derivative(input int amplitude);
+    logic [63:0] word;
+    for (int tap = 0; tap < 8; tap++) word[8 * tap +: 8] = 8'(random_range(-amplitude, amplitude));
+    return word;
+  endfunction
+
+  task automatic load_random_derivatives(input int amplitude);
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int ctx = 0; ctx < CONTEXTS; ctx++) write_derivative(lane, ctx, random_derivative(amplitude));
+    end
+  endtask
+
+  task automatic check_counter(input logic [15:0] address, input longint expected, input string name);
+    reg_check(address, 32'(expected), name);
+  endtask
+
+  // ==========================================================================
+  // Test: workload
+  // ==========================================================================
+
+  task automatic test_workload();
+    int          fields;
+    int          zone;
+    int          last_zone;
+    int          index;
+    logic [31:0] folded;
+    logic [31:0] dropped;
+    logic [31:0] cycles;
+    logic [31:0] info;
+    logic [31:0] refreshes;
+    logic [31:0] zones;
+    real         samples_per_cycle;
+    longint      lost;
+    int          latency;
+
+    start_run();
+    load_random_derivatives(40);
+    forget_expected();
+
+    // full-rate fields
+    $display("FIGURE workload_start_ns %0d", longint'($realtime));
+    fields = 5;
+    last_zone = 0;
+    for (int field = 0; field < fields; field++) begin
+      do zone = random_below(ZONES); while (zone == last_zone);
+      push_field(KIND_RANDOM, zone, random_range(600, 1000), 40);
+      last_zone = zone;
+    end
+    wait_script_done();
+    $display("FIGURE workload_end_ns %0d", longint'($realtime));
+
+    // settle
+    wait_fold_idle();
+    wait_table_of_zone(last_zone, 4 * table_cycles(), index);
+    wait_tables(1, 2 * table_cycles(), "settled refresh");
+
+    // counters
+    reg_read(REG_FOLDED_TRANSITIONS, folded);
+    reg_read(REG_DROP_COUNT, dropped);
+    reg_read(REG_REFRESH_CYCLES, cycles);
+    reg_read(REG_ENGINE_INFO, info);
+    reg_read(REG_ZONES, zones);
+    lost = sent_transitions - longint'(folded);
+    samples_per_cycle = real'(4 * in_field_cycles - lost) / real'(in_field_cycles);
+    latency = int'(info[7:0]);
+    $display("FIGURE samples_per_cycle %0.4f", samples_per_cycle);
+    $display("FIGURE engines %0d", engines);
+    $display("FIGURE refresh_cycles %0d", cycles);
+    $display("FIGURE engine_latency_cycles %0d", latency);
+    $display("FIGURE drop_count %0d", dropped);
+    note($sformatf("%0d in-field cycles, %0d transitions sent, %0d folded, %0d tables",
+                   in_field_cycles, sent_transitions, folded, tables_complete));
+
+    // figure checks
+    if (samples_per_cycle < 4.0) fail($sformatf("samples_per_cycle %0.4f is below 4.0", samples_per_cycle));
+    if (longint'(folded) != sent_transitions) begin
+      fail($sformatf("FOLDED_TRANSITIONS %0d, but %0d transitions were sent", folded, sent_transitions));
+    end
+    if (dropped != 0) fail($sformatf("DROP_COUNT %0d in full-rate tracking", dropped));
+    if (int'(cycles) * engines > REFRESH_BUDGET) begin
+      fail($sformatf("refresh_cycles %0d times %0d engines exceeds %0d", cycles, engines, REFRESH_BUDGET));
+    end
+    if (latency > LATENCY_LIMIT || latency < 3) fail($sformatf("engine latency %0d outside 3 to %0d", latency, LATENCY_LIMIT));
+    if (int'(cycles) != mnt_reference::refresh_cycles(engines, latency)) begin
+      fail($sformatf("REFRESH_CYCLES %0d, the issue schedule gives %0d for %0d engines and latency %0d",
+                     cycles, mnt_reference::refresh_cycles(engines, latency), engines, latency));
+    end
+    if (int'(zones[4:0]) != last_zone || int'(zones[12:8]) != last_zone) begin
+      fail($sformatf("ZONES reads %08h after the last field of zone %0d", zones, last_zone));
+    end
+    if (tables_complete < fields) fail($sformatf("only %0d tap tables for %0d fields", tables_complete, fields));
+
+    // completed tables streamed
+    set_control(CONTROL_TRACK);
+    wait_refresh_quiet();
+    reg_read(REG_REFRESH_COUNT, refreshes);
+    if (int'(refreshes) != tables_complete) begin
+      fail($sformatf("REFRESH_COUNT %0d, but %0d tables were streamed", refreshes, tables_complete));
+    end
+  endtask
+
+  // ==========================================================================
+  // Test: bist
+  // ==========================================================================
+
+  bit          held_read_done  = 1'b0;
+  logic [31:0] held_read_value = '0;
+
+  task automatic bist_wait_done(input int poll_limit, output logic [27:0] status);
+    int polls;
+    polls = 0;
+    do begin
+      bist_status(status);
+      polls++;
+      if (polls > poll_limit) fatal($sformatf("MBIST_STATUS shows no done after %0d reads", poll_limit));
+    end while (!status[0]);
+  endtask
+
+  task automatic check_bypass(input logic [3:0] code);
+    logic [31:0] pattern;
+    logic [31:0] captured;
+    pattern = random_word() & 32'h0000_FFFF;
+    tap_instruction(code);
+    tap_data_scan(pattern, 16, captured);
+    if (captured[15:0] !== {pattern[14:0], 1'b0}) begin
+      fail($sformatf("instruction %04b shifts %04h through, expected the one-bit bypass %04h",
+                     code, captured[15:0], {pattern[14:0], 1'b0}));
+    end
+  endtask
+
+  task automatic test_bist();
+    logic [25:0] new_default;
+    logic [27:0] status;
+    logic [31:0] value;
+    longint      start;
+    int          bist_cycles;
+    int          index;
+    int          waited;
+
+    start_run();
+
+    // contents to replace or keep
+    new_default = {13'(random_range(1, 8191)), 13'(random_range(1, 8191))};
+    reg_write(REG_DEFAULT_VAR, {6'b0, new_default});
+    reg_write(REG_FOLD, 32'h0000_0025);
+    for (int ctx = 0; ctx < 8; ctx++) write_stats(5, ctx, 26'(random_word()));
+    check_stats(5, 3, model_stats[5][3], "before BIST");
+
+    // March C- run
+    stream_abort_allowed = 1'b1;
+    start = core_cycle;
+    tap_check_idcode(1'b0, "as the reset instruction");
+    bist_set_run(1'b1);
+    bist_wait_done(40, status);
+    bist_cycles = int'(core_cycle - start);
+    $display("FIGURE bist_cycles %0d", bist_cycles);
+    if (!status[1]) fail($sformatf("BIST done without pass, fail map %07h", status[27:2]));
+    if (status[27:2] != 0) fail($sformatf("BIST fail map %07h, expected all zero", status[27:2]));
+    if (bist_cycles > BIST_CYCLE_LIMIT) fail($sformatf("bist_cycles %0d exceeds %0d", bist_cycles, BIST_CYCLE_LIMIT));
+
+    // hold
+    reg_read(REG_STATUS, value);
+    if (!value[STATUS_BIST_HOLD]) fail("STATUS.bist_hold low while the run level is high");
+    if (tap_valid !== 1'b0) fail("tap_valid high during BIST hold");
+    bist_status(status);
+    if (status[1:0] !== 2'b11) fail($sformatf("MBIST_STATUS %07h on a second read, done and pass must hold", status));
+
+    // statistics read held
+    held_read_done = 1'b0;
+    fork
+      begin
+        reg_read(stats_address(5, 3), held_read_value);
+        held_read_done = 1'b1;
+      end
+    join_none
+    repeat (400) @(negedge core_clk);
+    if (held_read_done) fail("STATS read acknowledged during BIST hold");
+
+    // run level low, statistics re-initialized
+    default_var = new_default;
+    model_initial_sweep();
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int ctx = 0; ctx < CONTEXTS; ctx++) deriv_known[lane][ctx] = 1'b0;
+    end
+    bist_set_run(1'b0);
+    repeat (20) @(negedge core_clk);
+    stream_abort_allowed = 1'b0;
+    waited = 0;
+    while (!held_read_done) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > 5000) fatal("STATS read held during BIST never completes");
+    end
+    if (held_read_value[25:0] !== new_default) begin
+      fail($sformatf("STATS read after BIST gives %07h, expected DEFAULT_VAR %07h", held_read_value[25:0], new_default));
+    end
+    wait_init();
+    for (int ctx = 0; ctx < 8; ctx++) check_stats(5, ctx, new_default, "after BIST");
+    check_stats(0, 100, new_default, "after BIST");
+    check_stats(31, 127, new_default, "after BIST");
+    reg_check(REG_DEFAULT_VAR, {6'b0, new_default}, "DEFAULT_VAR after BIST");
+    reg_check(REG_FOLD, 32'h0000_0025, "FOLD after BIST");
+    bist_status(status);
+    if (status[0]) fail("MBIST_STATUS done stays high after the run level falls");
+
+    // taps after BIST
+    wait_table_of_zone(0, 4 * table_cycles(), index);
+
+    // bypass
+    check_bypass(IR_BYPASS);
+    check_bypass(4'b0011);
+  endtask
+
+  // ==========================================================================
+  // Test: stream
+  // ==========================================================================
+
+  // Tables that start after the call
+  task automatic wait_full_tables(input int count, input string what);
+    wait_tables(count + (stream_in_table ? 1 : 0), (count + 2) * table_cycles(), what);
+  endtask
+
+  task automatic test_stream();
+    logic [31:0] refreshes;
+    int          words_before;
+
+    start_run();
+
+    // distinct statistics
+    set_control(CONTROL_TRACK);
+    wait_refresh_quiet();
+    for (int ctx = 0; ctx < CONTEXTS; ctx++) write_stats(0, ctx, 26'(random_word()));
+    expect_zone(0);
+    set_control(CONTROL_TRACK | CONTROL_REFRESH);
+
+    // one low cycle per word
+    ready_mode = READY_WORD_LOW;
+    wait_full_tables(1, "low cycle at every word");
+
+    // sparse low cycles
+    ready_mode = READY_SPARSE;
+    ready_stride = 3;
+    for (int phase = 0; phase < 3; phase++) begin
+      ready_phase = phase;
+      wait_full_tables(1, "sparse low cycles");
+    end
+
+    ready_mode = READY_TOGGLE;
+    wait_full_tables(1, "alternating ready");
+
+    ready_mode = READY_RANDOM;
+    ready_percent = 50;
+    wait_full_tables(2, "random ready");
+
+    // long stall
+    ready_mode = READY_LOW;
+    words_before = words_taken;
+    repeat (1500) @(negedge core_clk);
+    if (words_taken != words_before) fail("tap words moved while tap_ready was low");
+    ready_mode = READY_RANDOM;
+    ready_percent = 80;
+    wait_full_tables(2, "after the stall");
+
+    // completed tables streamed
+    ready_mode = READY_HIGH;
+    set_control(CONTROL_TRACK);
+    wait_refresh_quiet();
+    reg_read(REG_REFRESH_COUNT, refreshes);
+    if (int'(refreshes) != tables_complete) begin
+      fail($sformatf("REFRESH_COUNT %0d, but %0d tables were streamed", refreshes, tables_complete));
+    end
+    note($sformatf("%0d tables, %0d words streamed", tables_complete, words_taken));
+  endtask
+
+  // ==========================================================================
+  // Test: fields
+  // ==========================================================================
+
+  task automatic test_fields();
+    logic [31:0] value;
+    logic [31:0] word;
+    int          changed;
+    int          index;
+    int          ctx;
+    int          tables_at_change;
+    int          found;
+
+    start_run();
+    forget_expected();
+
+    // back-to-back fields
+    push_cycles(KIND_RANDOM, 1'b0, 0, 8);
+    push_field(KIND_RANDOM, 3, 900, 1);
+    push_field(KIND_RANDOM, 9, 700, 40);
+    push_field(KIND_RANDOM, 9, 800, 1);
+    push_field(KIND_RANDOM, 21, 10, 40);
+    push_field(KIND_RANDOM, 4, 10, 1);
+    push_field(KIND_RANDOM, 12, 10, 600);
+    wait_script_done();
+    wait_fold_idle();
+
+    // The short fields end within one sweep's minimum of 128 cycles, so the
+    // last two replace a waiting fold.
+    reg_read(REG_FOLDED_TRANSITIONS, value);
+    if (longint'(value) != sent_transitions) begin
+      fail($sformatf("FOLDED_TRANSITIONS %0d, but %0d transitions were sent", value, sent_transitions));
+    end
+    check_counter(REG_FIELD_COUNT, 4, "FIELD_COUNT after six fields with two merged");
+    check_counter(REG_MERGED_COUNT, 2, "MERGED_COUNT after six fields");
+    check_counter(REG_DROP_COUNT, 0, "DROP_COUNT");
+    reg_read(REG_ZONES, value);
+    if (value[4:0] !== 5'd12) fail($sformatf("ZONES latest zone %0d, expected 12", value[4:0]));
+
+    // sweep time
+    push_field(KIND_RANDOM, 12, 20, 4);
+    wait_script_done();
+    begin
+      longint field_end;
+      logic [31:0] status;
+      field_end = core_cycle;
+      do read_status(status); while (status[STATUS_FOLD_BUSY] && core_cycle - field_end < 5000);
+      note($sformatf("a sweep with idle lanes ends within %0d cycles of the field end (register polls)",
+                     core_cycle - field_end));
+    end
+    check_counter(REG_FIELD_COUNT, 5, "FIELD_COUNT after a short field");
+
+    // fold zone latch
+    push_field(KIND_RANDOM, 25, 600, 1);
+    push_field(KIND_QUIET, 26, 300, 500);
+    wait_script_done();
+    wait_fold_idle();
+    check_counter(REG_FIELD_COUNT, 7, "FIELD_COUNT after nine fields with two merged");
+    changed = 0;
+    for (int sample = 0; sample < 8; sample++) begin
+      ctx = random_below(CONTEXTS);
+      check_stats(26, ctx, default_var, "zone of a field without transitions");
+      read_stats(25, ctx, word);
+      if (word[25:0] !== default_var) changed++;
+    end
+    if (changed < 6) fail($sformatf("only %0d of 8 sampled contexts of zone 25 changed by its fold", changed));
+
+    // zone change in mid-refresh
+    for (ctx = 0; ctx < CONTEXTS; ctx++) write_stats(17, ctx, 26'(random_word()));
+    expect_zone(17);
+    expect_zone(30);
+    push_field(KIND_QUIET, 30, 20, 60);
+    found = 0;
+    while (!(stream_in_table && stream_zone == 30)) begin
+      @(negedge core_clk);
+      found++;
+      if (found > 4 * table_cycles()) fatal("no table of zone 30 starts");
+    end
+    repeat (random_range(150, 300)) @(negedge core_clk);
+    tables_at_change = tables_complete + 1;
+    push_field(KIND_QUIET, 17, 20, 60);
+    wait_table_of_zone(17, 4 * table_cycles(), index);
+    for (int entry = tables_at_change; entry < index; entry++) begin
+      if (table_zone_ring[entry % TABLE_RING] == 30) fail("a table of zone 30 completed after the zone changed to 17");
+    end
+    reg_read(REG_ZONES, value);
+    if (value[12:8] !== 5'd17 || value[20:16] !== 5'd17) begin
+      fail($sformatf("ZONES reads %08h, refresh and stream zone must be 17", value));
+    end
+  endtask
+
+  // ==========================================================================
+  // Test: clip
+  // ==========================================================================
+
+  task automatic test_clip();
+    localparam int CLIPPED = 'h5A;
+    localparam int QUIET   = 'h25;
+    int slot;
+    int alpha;
+
+    start_run();
+    forget_expected();
+    set_target('0);
+    set_shift(0);
+    for (int lane = 0; lane < LANES; lane++) begin
+      write_derivative(lane, CLIPPED, {32'h8181_8181, 32'h7F7F_7F7F});
+      write_derivative(lane, QUIET, 64'h0);
+    end
+    clear_squares();
+
+    // Each field gets a lead-in, because the decisions stop alternating
+    // while the port idles.
+    for (int field = 0; field < 3; field++) begin
+      alpha = field == 1 ? 0 : 3;
+      set_fold(alpha, 1);
+      push_cycles(KIND_CLIP, 1'b0, 0, 8);
+      push_field(KIND_CLIP, 11, 200, 300);
+      wait_script_done();
+      wait_fold_idle();
+      slot = reference_field % MAX_FIELDS;
+      predict_fold(slot, 11, alpha, 1);
+      check_stats(11, CLIPPED, model_stats[11][CLIPPED], $sformatf("clipped context after field %0d", field));
+      check_stats(11, QUIET, model_stats[11][QUIET], $sformatf("quiet context after field %0d", field));
+      check_counter(REG_SAT_COUNT, model_saturated, "SAT_COUNT");
+      check_counter(REG_FOLDED_TRANSITIONS, model_folded, "FOLDED_TRANSITIONS");
+      check_counter(REG_DROP_COUNT, 0, "DROP_COUNT");
+    end
+    if (model_stats[11][CLIPPED] !== {13'd8191, 13'd8191}) begin
+      fail("the clip case does not reach 8191 in the reference, the test data are wrong");
+    end
+
+    // taps of saturated statistics
+    expect_zone(11);
+    wait_full_tables(1, "taps of zone 11");
+  endtask
+
+  // ==========================================================================
+  // Test: ecc
+  // ==========================================================================
+
+  task automatic check_ecc_counts(input longint corrected, input longint uncorrectable, input int zone, input int ctx,
+                                  input bit was_uncorrectable);
+    check_counter(REG_ECC_SINGLE_COUNT, corrected, "ECC_SINGLE_COUNT");
+    check_counter(REG_ECC_DOUBLE_COUNT, uncorrectable, "ECC_DOUBLE_COUNT");
+    reg_check(REG_ECC_LAST, {15'b0, was_uncorrectable, 4'b0, 5'(zone), 7'(ctx)}, "ECC_LAST");
+  endtask
+
+  task automatic inject_and_write(input int zone, input int ctx, input logic [25:0] data, input logic [31:0] mask);
+    reg_write(REG_ECC_INJECT, mask);
+    reg_write(stats_address(zone, ctx), {6'b0, data});
+  endtask
+
+  task automatic test_ecc();
+    logic [25:0] error_default;
+    logic [25:0] data;
+    logic [31:0] word;
+    logic [31:0] mask;
+    logic [31:0] single_before;
+    logic [31:0] double_before;
+    logic [31:0] single_after;
+    logic [31:0] double_after;
+    logic [31:0] last;
+    longint      corrected;
+    longint      uncorrectable;
+    int          zone;
+    int          ctx;
+    int          first;
+    int          second;
+    int          index;
+
+    start_run();
+    error_default = {13'(random_range(0, 8191)), 13'(random_range(0, 8191))};
+    reg_write(REG_DEFAULT_VAR, {6'b0, error_default});
+    corrected = 0;
+    uncorrectable = 0;
+
+    // clean words
+    for (int sample = 0; sample < 10; sample++) begin
+      zone = random_range(1, 31);
+      ctx = random_below(CONTEXTS);
+      write_stats(zone, ctx, 26'(random_word()));
+      check_stats(zone, ctx, model_stats[zone][ctx], "clean word");
+    end
+    check_counter(REG_ECC_SINGLE_COUNT, 0, "ECC_SINGLE_COUNT after clean reads");
+    check_counter(REG_ECC_DOUBLE_COUNT, 0, "ECC_DOUBLE_COUNT after clean reads");
+    check_counter(REG_ECC_LAST, 0, "ECC_LAST after clean reads");
+
+    // single errors
+    for (int position = 0; position < 32; position++) begin
+      zone = 1 + position % 31;
+      ctx = random_below(CONTEXTS);
+      data = 26'(random_word());
+      mask = 32'h1 << position;
+      reg_write(REG_ECC_INJECT, mask);
+      if (position < 2) reg_check(REG_ECC_INJECT, mask, "ECC_INJECT before use");
+      reg_write(stats_address(zone, ctx), {6'b0, data});
+      if (position < 2) reg_check(REG_ECC_INJECT, 0, "ECC_INJECT after use");
+      read_stats(zone, ctx, word);
+      corrected++;
+      if (word[25:0] !== data) fail($sformatf("bit %0d flipped: data reads %07h, expected %07h", position, word[25:0], data));
+      if (word[31:26] !== (mnt_reference::ecc_encode(data) ^ mask) >> 26) begin
+        fail($sformatf("bit %0d flipped: stored check bits read %06b, expected %06b", position, word[31:26],
+                       6'((mnt_reference::ecc_encode(data) ^ mask) >> 26)));
+      end
+      check_ecc_counts(corrected, uncorrectable, zone, ctx, 1'b0);
+    end
+
+    // repeated decode
+    read_stats(zone, ctx, word);
+    corrected++;
+    check_ecc_counts(corrected, uncorrectable, zone, ctx, 1'b0);
+
+    // double errors
+    for (int sample = 0; sample < 10; sample++) begin
+      case (sample)
+        0:       begin first = 26; second = 27; end
+        1:       begin first = 0; second = 31; end
+        2:       begin first = 3; second = 25; end
+        default: begin
+          first = random_below(32);
+          do second = random_below(32); while (second == first);
+        end
+      endcase
+      zone = random_range(1, 31);
+      ctx = random_below(CONTEXTS);
+      data = 26'(random_word());
+      mask = (32'h1 << first) | (32'h1 << second);
+      inject_and_write(zone, ctx, data, mask);
+      read_stats(zone, ctx, word);
+      uncorrectable++;
+      if (word[25:0] !== error_default) begin
+        fail($sformatf("bits %0d and %0d flipped: data reads %07h, expected DEFAULT_VAR %07h",
+                       first, second, word[25:0], error_default));
+      end
+      if (word[31:26] !== (mnt_reference::ecc_encode(data) ^ mask) >> 26) begin
+        fail($sformatf("bits %0d and %0d flipped: stored check bits read %06b", first, second, word[31:26]));
+      end
+      check_ecc_counts(corrected, uncorrectable, zone, ctx, 1'b1);
+    end
+
+    // counter load
+    reg_write(REG_ECC_SINGLE_COUNT, 32'd1000);
+    reg_write(REG_ECC_DOUBLE_COUNT, 32'd77);
+    check_counter(REG_ECC_SINGLE_COUNT, 1000, "ECC_SINGLE_COUNT after a write");
+    check_counter(REG_ECC_DOUBLE_COUNT, 77, "ECC_DOUBLE_COUNT after a write");
+
+    // refresh decoder
+    set_control(CONTROL_TRACK);
+    wait_refresh_quiet();
+    data = 26'(random_word());
+    inject_and_write(0, 3, data, 32'h1 << 9);
+    model_stats[0][3] = data;
+    data = 26'(random_word());
+    inject_and_write(0, 77, data, (32'h1 << 4) | (32'h1 << 17));
+    model_stats[0][77] = error_default;
+    expect_zone(0);
+    reg_read(REG_ECC_SINGLE_COUNT, single_before);
+    reg_read(REG_ECC_DOUBLE_COUNT, double_before);
+    set_control(CONTROL_TRACK | CONTROL_REFRESH);
+    wait_full_tables(2, "refresh over injected errors");
+    wait_table_of_zone(0, 4 * table_cycles(), index);
+    reg_read(REG_ECC_SINGLE_COUNT, single_after);
+    reg_read(REG_ECC_DOUBLE_COUNT, double_after);
+    reg_read(REG_ECC_LAST, last);
+    if (single_after <= single_before) fail("ECC_SINGLE_COUNT does not count the refresh's corrected reads");
+    if (double_after <= double_before) fail("ECC_DOUBLE_COUNT does not count the refresh's uncorrectable reads");
+    if (last[11:0] != 12'd3 && last[11:0] != 12'd77) fail($sformatf("ECC_LAST %08h after refresh errors", last));
+    if (last[11:0] == 12'd3 && last[16]) fail("ECC_LAST marks the corrected word as uncorrectable");
+    if (last[11:0] == 12'd77 && !last[16]) fail("ECC_LAST marks the uncorrectable word as corrected");
+  endtask
+
+  // ==========================================================================
+  // Test: regs
+  // ==========================================================================
+
+  localparam int CSR_COUNT     = 15;
+  localparam int COUNTER_COUNT = 8;
+
+  logic [15:0] csr_address [CSR_COUNT];
+  logic [31:0] csr_reset [CSR_COUNT];
+  logic [31:0] csr_mask [CSR_COUNT];
+  logic [15:0] counter_address [COUNTER_COUNT];
+
+  function automatic void csr_table();
+    logic [15:0] addresses [CSR_COUNT];
+    logic [31:0] resets [CSR_COUNT];
+    logic [31:0] masks [CSR_COUNT];
+    addresses = '{REG_CONTROL, REG_TARGET, REG_PROJECT, REG_FOLD, REG_DEFAULT_VAR,
+                  REG_JIT_TEMPLATE, REG_JIT_TEMPLATE + 16'd1, REG_JIT_TEMPLATE + 16'd2, REG_JIT_TEMPLATE + 16'd3,
+                  REG_WID_TEMPLATE, REG_WID_TEMPLATE + 16'd1, REG_WID_TEMPLATE + 16'd2, REG_WID_TEMPLATE + 16'd3,
+                  REG_NOISE_FLOOR, REG_ECC_INJECT};
+    resets = '{CONTROL_RESET, TARGET_RESET, PROJECT_RESET, FOLD_RESET, DEFAULT_VAR_RESET,
+               32'h1000, 32'h0800, 32'h0200, 32'h0000, 32'h1000, 32'hFC00, 32'h0100, 32'h0000,
+               FLOOR_RESET, 32'h0};
+    masks = '{32'h3, 32'hFF_FFFF, 32'hF, 32'hFFF7, 32'h3FF_FFFF,
+              32'hFFFF, 32'hFFFF, 32'hFFFF, 32'hFFFF, 32'hFFFF, 32'hFFFF, 32'hFFFF, 32'hFFFF,
+              32'hFFFF, 32'hFFFF_FFFF};
+    for (int index = 0; index < CSR_COUNT; index++) begin
+      csr_address[index] = addresses[index];
+      csr_reset[index] = resets[index];
+      csr_mask[index] = masks[index];
+    end
+    counter_address = '{REG_DROP_COUNT, REG_SAT_COUNT, REG_ECC_SINGLE_COUNT, REG_ECC_DOUBLE_COUNT,
+                        REG_FIELD_COUNT, REG_FOLDED_TRANSITIONS, REG_MERGED_COUNT, REG_REFRESH_COUNT};
+  endfunction
+
+  task automatic check_reset_values(input string when);
+    for (int index = 0; index < CSR_COUNT; index++) begin
+      reg_check(csr_address[index], csr_reset[index], $sformatf("register %04h %s", csr_address[index], when));
+    end
+    for (int index = 0; index < COUNTER_COUNT - 1; index++) begin
+      reg_check(counter_address[index], 0, $sformatf("counter %04h %s", counter_address[index], when));
+    end
+    reg_check(REG_ID, ID_VALUE, $sformatf("ID %s", when));
+    reg_check(REG_ECC_LAST, 0, $sformatf("ECC_LAST %s", when));
+  endtask
+
+  task automatic test_regs();
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [31:0] low_half;
+    logic [31:0] high_half;
+    logic [31:0] staged;
+    longint      sent;
+    int          zone;
+    int          ctx;
+    int          contexts [3];
+    logic [15:0] unmapped [12];
+
+    csr_table();
+    model_initial_sweep();
+    power_up();
+
+    // first reads
+    reg_read(REG_STATUS, value);
+    if (!value[STATUS_INIT_BUSY] || value[STATUS_BIST_HOLD]) begin
+      fail($sformatf("STATUS %08h right after reset, expected init_busy 1 and bist_hold 0", value));
+    end
+    check_counter(REG_REFRESH_COUNT, 0, "REFRESH_COUNT at reset");
+    check_counter(REG_REFRESH_CYCLES, 0, "REFRESH_CYCLES at reset");
+    reg_read(REG_ENGINE_INFO, value);
+    engines = int'(value[15:8]);
+    if (value[7:0] > LATENCY_LIMIT || engines < 2 || engines > 8 || value[31:16] != 0) begin
+      fail($sformatf("ENGINE_INFO %08h after reset", value));
+    end
+    check_counter(REG_ZONES, 0, "ZONES at reset");
+    check_reset_values("at reset");
+    wait_init();
+
+    // read-only registers
+    reg_write(REG_ID, random_word());
+    reg_write(REG_ZONES, random_word());
+    reg_write(REG_ECC_LAST, random_word());
+    reg_write(REG_REFRESH_CYCLES, random_word());
+    reg_write(REG_ENGINE_INFO, random_word());
+    reg_check(REG_ID, ID_VALUE, "ID after a write");
+    check_counter(REG_ZONES, 0, "ZONES after a write");
+    check_counter(REG_ECC_LAST, 0, "ECC_LAST after a write");
+    reg_read(REG_ENGINE_INFO, value);
+    if (int'(value[15:8]) != engines) fail("ENGINE_INFO changed by a write");
+
+    // Read-back. Random templates and CONTROL values leave the taps unknown.
+    forget_expected();
+    set_control(CONTROL_TRACK);
+    wait_refresh_quiet();
+    for (int index = 1; index < CSR_COUNT; index++) begin
+      data = random_word();
+      reg_write(csr_address[index], data);
+      reg_check(csr_address[index], data & csr_mask[index], $sformatf("register %04h read-back", csr_address[index]));
+    end
+    reg_write(REG_ECC_INJECT, 0);
+    data = random_word();
+    reg_write(REG_CONTROL, data);
+    reg_check(REG_CONTROL, data & 32'h3, "CONTROL read-back");
+    write_templates(JIT_TEMPLATE_RESET, WID_TEMPLATE_RESET, FLOOR_RESET[15:0]);
+    set_target(TARGET_RESET[23:0]);
+    set_shift(4);
+    set_fold(3, 1);
+    set_control(CONTROL_TRACK);
+    wait_refresh_quiet();
+
+    // counter load
+    for (int index = 0; index < COUNTER_COUNT; index++) begin
+      data = random_word();
+      reg_write(counter_address[index], data);
+      reg_check(counter_address[index], data, $sformatf("counter %04h after a write", counter_address[index]));
+    end
+
+    // counting from a loaded value
+    reg_write(REG_DROP_COUNT, 32'hFFFF_FFF0);
+    reg_write(REG_FIELD_COUNT, 32'hFFFF_FFFF);
+    reg_write(REG_FOLDED_TRANSITIONS, 32'hFFFF_FFF8);
+    reg_write(REG_MERGED_COUNT, 32'h1234_5678);
+    set_control(0);
+    sent = sent_transitions;
+    push_cycles(KIND_RANDOM, 1'b0, 0, 4);
+    push_field(KIND_RANDOM, 6, 60, 300);
+    wait_script_done();
+    wait_fold_idle();
+    check_counter(REG_DROP_COUNT, 32'hFFFF_FFF0 + (sent_transitions - sent), "DROP_COUNT with tracking off");
+    check_counter(REG_FIELD_COUNT, 0, "FIELD_COUNT wrap");
+    check_counter(REG_FOLDED_TRANSITIONS, 32'hFFFF_FFF8, "FOLDED_TRANSITIONS with tracking off");
+    set_control(CONTROL_TRACK);
+    sent = sent_transitions;
+    push_field(KIND_RANDOM, 6, 60, 300);
+    wait_script_done();
+    wait_fold_idle();
+    check_counter(REG_FOLDED_TRANSITIONS, (64'hFFFF_FFF8 + (sent_transitions - sent)) & 64'hFFFF_FFFF, "FOLDED_TRANSITIONS wrap");
+    check_counter(REG_FIELD_COUNT, 1, "FIELD_COUNT after the wrap");
+    check_counter(REG_MERGED_COUNT, 32'h1234_5678, "MERGED_COUNT");
+    reg_read(REG_ZONES, value);
+    if (value[4:0] !== 5'd6) fail($sformatf("ZONES latest zone %0d, expected 6", value[4:0]));
+    reg_write(REG_REFRESH_COUNT, 32'hFFFF_FFFF);
+    set_control(CONTROL_TRACK | CONTROL_REFRESH);
+    wait_full_tables(1, "refresh count wrap");
+    set_control(CONTROL_TRACK);
+    wait_refresh_quiet();
+    reg_read(REG_REFRESH_COUNT, value);
+    if (value > 32'd3) fail($sformatf("REFRESH_COUNT %08h after wrapping from FFFFFFFF", value));
+
+    // derivative tables
+    for (int lane = 0; lane < LANES; lane++) begin
+      contexts = '{0, 127, random_range(1, 126)};
+      for (int pick = 0; pick < 3; pick++) begin
+        ctx = contexts[pick];
+        low_half = random_word();
+        high_half = random_word();
+        reg_write(deriv_address(lane, ctx, 0), low_half);
+        reg_write(deriv_address(lane, ctx, 1), high_half);
+        reg_check(deriv_address(lane, ctx, 0), low_half, $sformatf("DERIV lane %0d context %0d low half", lane, ctx));
+        reg_check(deriv_address(lane, ctx, 1), high_half, $sformatf("DERIV lane %0d context %0d high half", lane, ctx));
+        deriv_words[lane][ctx] = {high_half, low_half};
+        deriv_known[lane][ctx] = 1'b1;
+      end
+      staged = random_word();
+      reg_write(deriv_address(lane, ctx, 0), staged);
+      reg_check(deriv_address(lane, ctx, 0), low_half, $sformatf("DERIV lane %0d low half before its high half", lane));
+      high_half = random_word();
+      reg_write(deriv_address(lane, ctx, 1), high_half);
+      reg_check(deriv_address(lane, ctx, 0), staged, $sformatf("DERIV lane %0d staged low half", lane));
+      reg_check(deriv_address(lane, ctx, 1), high_half, $sformatf("DERIV lane %0d high half", lane));
+      deriv_words[lane][ctx] = {high_half, staged};
+    end
+
+    // statistics
+    for (int sample = 0; sample < 8; sample++) begin
+      zone = random_below(ZONES);
+      ctx = random_below(CONTEXTS);
+      write_stats(zone, ctx, 26'(random_word()));
+      check_stats(zone, ctx, model_stats[zone][ctx], "STATS read-back");
+    end
+
+    // unmapped addresses
+    unmapped = '{16'h0011, 16'h001F, 16'h002B, 16'h002F, 16'h0031, 16'h00FF,
+                 16'h0FFF, 16'h1400, 16'h1FFF, 16'h3000, 16'h8000, 16'hFFFF};
+    for (int index = 0; index < 12; index++) begin
+      reg_write(unmapped[index], random_word());
+      reg_check(unmapped[index], 0, $sformatf("unmapped address %04h", unmapped[index]));
+    end
+
+    // reset values after core_rst_n
+    for (int index = 0; index < CSR_COUNT - 1; index++) reg_write(csr_address[index], random_word());
+    for (int index = 0; index < COUNTER_COUNT; index++) reg_write(counter_address[index], random_word());
+    reg_write(REG_ECC_INJECT, 0);
+    #3.3;
+    pulse_core_reset(CORE_RESET_NS);
+    model_initial_sweep();
+    check_reset_values("after core_rst_n");
+  endtask
+
+  // ==========================================================================
+  // Test: resets
+  // ==========================================================================
+
+  // Register and TAP accesses in the first cycle after a reset
+  task automatic first_accesses(input logic [15:0] address, input logic [31:0] expected, input string when);
+    fork
+      reg_check(address, expected, $sformatf("register %04h in the first register cycle after %s", address, when));
+      tap_check_idcode(1'b1, $sformatf("in the first test clock cycle after %s", when));
+    join
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] value;
+    logic [31:0] previous;
+    logic [31:0] data;
+    logic [27:0] status;
+    logic [27:0] later;
+    bit          completed;
+    bit          write;
+    longint      release_cycle;
+    longint      ack_cycle;
+    int          waited;
+    int          tap_offsets [12];
+
+    start_run();
+    forget_expected();
+    ready_mode = READY_RANDOM;
+    ready_percent = 85;
+    background_traffic = 1'b1;
+    repeat (600) @(negedge core_clk);
+
+    // core reset alone
+    for (int offset = 0; offset < 10; offset++) begin
+      write = offset % 2 == 0;
+      previous = 32'(random_below(65536));
+      value = 32'(random_below(65536));
+      reg_write(REG_NOISE_FLOOR, previous);
+      fork
+        reg_transfer(write, REG_NOISE_FLOOR, value, data, completed);
+        begin
+          @(posedge reg_req);
+          #(offset * REG_PERIOD + 3.7);
+          pulse_core_reset(CORE_RESET_NS);
+        end
+      join
+      if (!write && data !== previous && data !== FLOOR_RESET) begin
+        fail($sformatf("NOISE_FLOOR read across core_rst_n gives %08h, expected %08h or the reset value", data, previous));
+      end
+      reg_read(REG_NOISE_FLOOR, data);
+      if (write && data !== value && data !== FLOOR_RESET) begin
+        fail($sformatf("NOISE_FLOOR written across core_rst_n reads %08h, expected %08h or the reset value", data, value));
+      end
+      repeat (random_range(300, 400)) @(negedge core_clk);
+      #0.21;
+      pulse_core_reset(CORE_RESET_NS);
+      first_accesses(REG_FOLD, FOLD_RESET, "core_rst_n");
+      wait_init();
+    end
+
+    // statistics and derivative reads during core reset
+    value = random_word();
+    reg_write(deriv_address(2, 9, 0), value);
+    reg_write(deriv_address(2, 9, 1), ~value);
+    for (int length = 0; length < 2; length++) begin
+      core_rst_n = 1'b0;
+      #7.9;
+      fork
+        begin
+          reg_read(length == 0 ? stats_address(9, 40) : deriv_address(2, 9, 1), data);
+          ack_cycle = core_cycle;
+        end
+        begin
+          #((length == 0 ? CORE_RESET_NS : 300.0) - 7.9);
+          core_rst_n = 1'b1;
+          release_cycle = core_cycle;
+        end
+      join
+      if (ack_cycle - release_cycle < (length == 0 ? 256 : 128)) begin
+        fail($sformatf("%s read acknowledged %0d cycles after core_rst_n, before the initial sweeps can end",
+                       length == 0 ? "STATS" : "DERIV", ack_cycle - release_cycle));
+      end
+      if (length == 0 && data[25:0] !== DEFAULT_VAR_RESET[25:0]) begin
+        fail($sformatf("STATS read after core_rst_n gives %07h, expected DEFAULT_VAR", data[25:0]));
+      end
+      if (length == 1 && data !== ~value) begin
+        fail($sformatf("DERIV read after core_rst_n gives %08h, expected %08h", data, ~value));
+      end
+    end
+
+    // register reset alone
+    for (int offset = 0; offset < 10; offset++) begin
+      previous = 32'(random_below(65536));
+      value = 32'(random_below(65536));
+      reg_write(REG_NOISE_FLOOR, previous);
+      reg_write(REG_TARGET, 32'h0000_1020);
+      reference_target = 24'h00_1020;
+      generator.target = 24'h00_1020;
+      fork
+        begin
+          case (offset % 4)
+            0:       reg_transfer(1'b1, REG_NOISE_FLOOR, value, data, completed);
+            1:       reg_transfer(1'b0, REG_TARGET, '0, data, completed);
+            2:       reg_transfer(1'b0, stats_address(2, offset), '0, data, completed);
+            default: reg_transfer(1'b1, deriv_address(1, offset, 0), value, data, completed);
+          endcase
+        end
+        begin
+          @(posedge reg_req);
+          #(offset * REG_PERIOD + 2.9);
+          pulse_reg_reset(REG_RESET_NS);
+        end
+      join
+      first_accesses(REG_ID, ID_VALUE, "reg_rst_n");
+      reg_read(REG_NOISE_FLOOR, data);
+      if (data !== previous && !(offset % 4 == 0 && data === value)) begin
+        fail($sformatf("NOISE_FLOOR reads %08h after reg_rst_n, expected %08h%s", data, previous,
+                       offset % 4 == 0 ? " or the interrupted write" : ""));
+      end
+    end
+
+    // TAP reset alone
+    tap_offsets = '{0, 1, 2, 3, 4, 5, 6, 8, 12, 20, 30, 38};
+    for (int index = 0; index < 12; index++) begin
+      fork
+        tap_check_idcode(1'b1, "interrupted by jtag_trst_n");
+        begin
+          repeat (tap_offsets[index]) @(posedge jtag_tck);
+          #3.1;
+          pulse_tap_reset(TAP_RESET_NS);
+        end
+      join
+      fork
+        reg_check(REG_ID, ID_VALUE, "ID in the first register cycle after jtag_trst_n");
+        tap_check_idcode(1'b0, "in the first test clock cycle after jtag_trst_n");
+      join
+    end
+
+    // core and register resets together
+    value = 32'(random_below(65536));
+    fork
+      reg_transfer(1'b1, REG_NOISE_FLOOR, value, data, completed);
+      begin
+        @(posedge reg_req);
+        #13.3;
+        fork
+          pulse_core_reset(CORE_RESET_NS);
+          pulse_reg_reset(REG_RESET_NS);
+        join
+      end
+    join
+    first_accesses(REG_FOLD, FOLD_RESET, "core_rst_n and reg_rst_n");
+    wait_init();
+
+    // all three resets
+    fork
+      reg_transfer(1'b0, REG_ID, '0, data, completed);
+      tap_check_idcode(1'b1, "interrupted by all resets");
+      begin
+        #27.1;
+        fork
+          pulse_core_reset(CORE_RESET_NS);
+          begin
+            pulse_reg_reset(REG_RESET_NS);
+            reg_check(REG_FOLD, FOLD_RESET, "FOLD in the first register cycle after all resets");
+          end
+          begin
+            pulse_tap_reset(TAP_RESET_NS);
+            tap_check_idcode(1'b0, "in the first test clock cycle after all resets");
+          end
+        join
+      end
+    join
+    wait_init();
+
+    // core reset after BIST
+    background_traffic = 1'b0;
+    wait_script_done();
+    stream_abort_allowed = 1'b1;
+    bist_set_run(1'b1);
+    bist_wait_done(40, status);
+    if (status[1:0] !== 2'b11) fail($sformatf("MBIST_STATUS %07h before the core reset", status));
+    #1.7;
+    pulse_core_reset(CORE_RESET_NS);
+    bist_status(status);
+    repeat (3200) @(negedge core_clk);
+    bist_status(later);
+    if (status[0] || later[0]) begin
+      fail($sformatf("MBIST_STATUS done reads %b then %b after core_rst_n with the run level high, expected 0 until a new run",
+                     status[0], later[0]));
+    end
+    reg_read(REG_STATUS, value);
+    if (!value[STATUS_BIST_HOLD]) fail("STATUS.bist_hold low after core_rst_n with the run level high");
+    bist_set_run(1'b0);
+    repeat (20) @(negedge core_clk);
+    stream_abort_allowed = 1'b0;
+    wait_init();
+    check_stats(3, 3, DEFAULT_VAR_RESET[25:0], "after BIST and core_rst_n");
+
+    // TAP reset during BIST
+    stream_abort_allowed = 1'b1;
+    bist_set_run(1'b1);
+    repeat (1000) @(negedge core_clk);
+    #2.3;
+    pulse_tap_reset(TAP_RESET_NS);
+    fork
+      tap_check_idcode(1'b0, "after jtag_trst_n during BIST");
+      begin
+        repeat (40) @(negedge core_clk);
+        stream_abort_allowed = 1'b0;
+      end
+    join
+    waited = 0;
+    do begin
+      reg_read(REG_STATUS, value);
+      waited++;
+      if (waited > 100) fatal("STATUS.bist_hold stays high after jtag_trst_n");
+    end while (value[STATUS_BIST_HOLD]);
+    wait_init();
+    check_stats(7, 9, DEFAULT_VAR_RESET[25:0], "after jtag_trst_n during BIST");
+    bist_status(status);
+    if (status[0]) fail("MBIST_STATUS done high after the run level was reset");
+
+    // clean traffic
+    release_cycle = sent_transitions;
+    push_cycles(KIND_RANDOM, 1'b0, 0, 8);
+    push_field(KIND_RANDOM, 14, 400, 600);
+    wait_script_done();
+    wait_fold_idle();
+    check_counter(REG_FOLDED_TRANSITIONS, sent_transitions - release_cycle, "FOLDED_TRANSITIONS after the resets");
+    check_counter(REG_DROP_COUNT, 0, "DROP_COUNT after the resets");
+    check_counter(REG_FIELD_COUNT, 1, "FIELD_COUNT after the resets");
+  endtask
+
+  // ==========================================================================
+  // Test: engine
+  // ==========================================================================
+
+  logic [31:0] engine_cases [CASES * CASE_WORDS];
+
+  task automatic read_engine_cases();
+    int    file;
+    int    lines;
+    string line;
+    file = $fopen(CASES_FILE, "r");
+    if (file == 0) begin
+      fatal($sformatf("%s is missing; the engine run compares against it", CASES_FILE));
+      return;
+    end
+    lines = 0;
+    while (!$feof(file)) begin
+      if ($fgets(line, file) > 1) lines++;
+    end
+    $fclose(file);
+    if (lines != CASES * CASE_WORDS) begin
+      fatal($sformatf("%s holds %0d words, expected %0d", CASES_FILE, lines, CASES * CASE_WORDS));
+      return;
+    end
+    $readmemh(CASES_FILE, engine_cases);
+  endtask
+
+  function automatic logic [63:0] case_template(input int base);
+    logic [63:0] template;
+    for (int lag = 0; lag < 4; lag++) template[16 * lag +: 16] = engine_cases[base + lag][15:0];
+    return template;
+  endfunction
+
+  function automatic logic [63:0] case_tap(input int base, input int ctx);
+    return {engine_cases[base + 137 + 2 * ctx + 1], engine_cases[base + 137 + 2 * ctx]};
+  endfunction
+
+  task automatic test_engine();
+    int          zones [CASES];
+    int          base;
+    int          zone;
+    int          index;
+    int          differing;
+    logic [31:0] drops_before;
+    logic [31:0] value;
+    longint      sent;
+
+    read_engine_cases();
+    if (errors != 0) return;
+
+    // own arithmetic against the file
+    for (int number = 0; number < CASES; number++) begin
+      base = number * CASE_WORDS;
+      differing = 0;
+      for (int ctx = 0; ctx < CONTEXTS; ctx++) begin
+        if (mnt_reference::engine_word(int'(engine_cases[base + 9 + ctx][12:0]), int'(engine_cases[base + 9 + ctx][25:13]),
+                        case_template(base), case_template(base + 4), engine_cases[base + 8][15:0])
+            !== case_tap(base, ctx)) differing++;
+      end
+      if (differing != 0) fail($sformatf("case %0d: the bench's engine arithmetic differs from the case file in %0d words",
+                                         number, differing));
+    end
+
+    start_run();
+    zones = '{7, 19, 26, 2};
+    for (int number = 0; number < CASES; number++) begin
+      base = number * CASE_WORDS;
+      zone = zones[number];
+
+      // templates and statistics
+      forget_expected();
+      set_control(0);
+      wait_refresh_quiet();
+      write_templates(case_template(base), case_template(base + 4), engine_cases[base + 8][15:0]);
+      for (int ctx = 0; ctx < CONTEXTS; ctx++) write_stats(zone, ctx, engine_cases[base + 9 + ctx][25:0]);
+      for (int ctx = 0; ctx < CONTEXTS; ctx++) expected_words[zone][ctx] = case_tap(base, ctx);
+      expected_known[zone] = 1'b1;
+
+      // A field points the refresh at the zone. With tracking off it only drops.
+      reg_read(REG_DROP_COUNT, drops_before);
+      sent = sent_transitions;
+      push_cycles(KIND_RANDOM, 1'b0, 0, 4);
+      push_field(KIND_RANDOM, zone, 30, 30);
+      wait_script_done();
+      reg_read(REG_ZONES, value);
+      if (int'(value[4:0]) != zone) fail($sformatf("ZONES latest zone %0d, expected %0d", value[4:0], zone));
+      check_counter(REG_DROP_COUNT, longint'(drops_before) + sent_transitions - sent, "DROP_COUNT with tracking off");
+
+      // first table of the zone
+      set_control(CONTROL_REFRESH);
+      wait_table_of_zone(zone, 4 * table_cycles(), index);
+      differing = 0;
+      for (int ctx = 0; ctx < CONTEXTS; ctx++) begin
+        if (table_ring[index % TABLE_RING][ctx] !== case_tap(base, ctx)) differing++;
+      end
+      if (differing != 0) fail($sformatf("case %0d: %0d of 128 streamed tap words differ from the case file", number, differing));
+    end
+  endtask
+
+  // ==========================================================================
+  // Test: sweep
+  // ==========================================================================
+
+  // Hits of the staged script
+  function automatic void staged_hits(output bit hits [LANES][CONTEXTS]);
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int ctx = 0; ctx < CONTEXTS; ctx++) hits[lane][ctx] = 1'b0;
+    end
+    for (int k = 1; k < sample_script.size() - 1; k++) begin
+      if (sample_script[k].sector) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          int         n;
+          logic       bits [8];
+          logic [6:0] ctx;
+          n = 4 * k + lane;
+          for (int offset = -4; offset < 4; offset++) begin
+            bits[offset + 4] = sample_script[(n + offset) / 4].decisions[(n + offset) % 4];
+          end
+          if (bits[4] != bits[3]) begin
+            ctx = {bits[0], bits[1], bits[2], bits[4], bits[5], bits[6], bits[7]};
+            hits[lane][ctx] = 1'b1;
+          end
+        end
+      end
+    end
+  endfunction
+
+  function automatic logic [25:0] square_value(input int ctx);
+    int jitter;
+    int width;
+    jitter = square_jitter[ctx] > VARIANCE_MAX ? VARIANCE_MAX : square_jitter[ctx];
+    width = square_width[ctx] > VARIANCE_MAX ? VARIANCE_MAX : square_width[ctx];
+    return {13'(width), 13'(jitter)};
+  endfunction
+
+  function automatic bit field_hit(input int slot, input int ctx);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (field_hits[slot][lane][ctx] != 0) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic test_sweep();
+    bit          hits [LANES][CONTEXTS];
+    logic [63:0] context_word [CONTEXTS];
+    logic [31:0] word;
+    logic [31:0] earlier;
+    int          first_field;
+    int          slots [4];
+    int          zones [4];
+    int          dropped;
+    int          loaded;
+    int          ctx;
+
+    start_run();
+    forget_expected();
+    set_fold(0, 1);
+    for (int index = 0; index < 8; index++) generator.mapped_sample[index] = random_range(-100, 100);
+    clear_squares();
+
+    // Staged script: mixed patterns, a fully busy field one cycle after the
+    // first ends, then after pauses a mixed field and one past the count stop.
+    script_hold = 1'b1;
+    zones = '{5, 6, 7, 8};
+    generator.select(2, 0);
+    push_cycles(KIND_MAPPED, 1'b0, 0, 6);
+    for (int segment = 0; segment < 5; segment++) begin
+      generator.select(random_range(2, 8) / 2 * 2, random_below(8));
+      if (segment == 2) generator.select(3, random_below(3));
+      push_cycles(KIND_MAPPED, 1'b1, zones[0], 100);
+    end
+    push_cycles(KIND_MAPPED, 1'b0, 0, 1);
+    generator.select(2, 0);
+    push_cycles(KIND_MAPPED, 1'b1, zones[1], 400);
+    push_cycles(KIND_MAPPED, 1'b0, 0, 8);
+    sample_script[sample_script.size() - 1].pause = 1'b1;
+    push_cycles(KIND_MAPPED, 1'b0, 0, 6);
+    for (int segment = 0; segment < 3; segment++) begin
+      generator.select(random_range(2, 8) / 2 * 2, random_below(8));
+      push_cycles(KIND_MAPPED, 1'b1, zones[2], 100);
+    end
+    push_cycles(KIND_MAPPED, 1'b0, 0, 8);
+    sample_script[sample_script.size() - 1].pause = 1'b1;
+    generator.select(2, 1);
+    push_cycles(KIND_MAPPED, 1'b0, 0, 8);
+    push_cycles(KIND_MAPPED, 1'b1, zones[3], 4200);
+    push_cycles(KIND_MAPPED, 1'b0, 0, 8);
+
+    // derivative words
+    staged_hits(hits);
+    loaded = 0;
+    for (ctx = 0; ctx < CONTEXTS; ctx++) context_word[ctx] = random_derivative(12);
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (ctx = 0; ctx < CONTEXTS; ctx++) begin
+        if (hits[lane][ctx]) begin
+          write_derivative(lane, ctx, context_word[ctx]);
+          loaded++;
+        end
+      end
+    end
+    note($sformatf("%0d lane contexts loaded for the sweep script", loaded));
+
+    // play, folding each part
+    first_field = reference_field + 1;
+    for (int part = 0; part < 3; part++) begin
+      script_hold = 1'b0;
+      while (!script_hold && sample_script.size() != 0) @(negedge core_clk);
+      wait_fold_idle();
+    end
+    wait_script_done();
+    for (int field = 0; field < 4; field++) slots[field] = (first_field + field) % MAX_FIELDS;
+    if (reference_field != first_field + 3) fail($sformatf("the sweep script made %0d fields, not 4", reference_field - first_field + 1));
+    for (ctx = 0; ctx < CONTEXTS; ctx++) begin
+      if (square_varies[ctx]) fail($sformatf("the sweep data give context %0d varying squares", ctx));
+    end
+    for (int field = 0; field < 4; field++) begin
+      if (field_unknown[slots[field]] != 0) fail("the sweep script hit a context without a loaded derivative");
+    end
+
+    // conservation
+    dropped = dropped_in_field(slots[3]);
+    note($sformatf("%0d transitions sent, %0d past the count stop", sent_transitions, dropped));
+    if (dropped == 0) fail("the long field does not reach the count stop");
+    check_counter(REG_DROP_COUNT, dropped, "DROP_COUNT");
+    check_counter(REG_FOLDED_TRANSITIONS, sent_transitions - dropped, "FOLDED_TRANSITIONS");
+    check_counter(REG_FIELD_COUNT, 4, "FIELD_COUNT");
+    check_counter(REG_MERGED_COUNT, 0, "MERGED_COUNT");
+
+    // fields folded alone
+    for (int field = 2; field < 4; field++) begin
+      for (ctx = 0; ctx < CONTEXTS; ctx++) begin
+        if (field_hit(slots[field], ctx)) check_stats(zones[field], ctx, square_value(ctx), "field folded alone");
+      end
+    end
+
+    // The busy field's transitions may fold into the first field's zone.
+    for (ctx = 0; ctx < CONTEXTS; ctx++) begin
+      if (field_hit(slots[0], ctx)) check_stats(zones[0], ctx, square_value(ctx), "field ended before a busy field");
+      if (field_hit(slots[1], ctx)) begin
+        read_stats(zones[1], ctx, word);
+        read_stats(zones[0], ctx, earlier);
+        if (word[25:0] !== square_value(ctx) && word[25:0] !== default_var) begin
+          fail($sformatf("zone %0d context %0d reads %07h, expected %07h or DEFAULT_VAR", zones[1], ctx, word[25:0],
+                         square_value(ctx)));
+        end
+        if (earlier[25:0] !== square_value(ctx) && earlier[25:0] !== default_var) begin
+          fail($sformatf("zone %0d context %0d reads %07h, expected %07h or DEFAULT_VAR", zones[0], ctx, earlier[25:0],
+                         square_value(ctx)));
+        end
+        if (word[25:0] !== square_value(ctx) && earlier[25:0] !== square_value(ctx)) begin
+          fail($sformatf("context %0d of the busy field reached neither zone %0d nor zone %0d", ctx, zones[1], zones[0]));
+        end
+      end
+    end
+
+    // contexts without transitions
+    for (int zone = 0; zone < 4; zone++) begin
+      for (int sample = 0; sample < 3; sample++) begin
+        ctx = random_below(CONTEXTS);
+        if (!field_hit(slots[zone], ctx) && !(zone == 0 && field_hit(slots[1], ctx))) begin
+          check_stats(zones[zone], ctx, default_var, "context without transitions");
+        end
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Run selection and watchdog
+  // ==========================================================================
+
+  initial begin : main
+    realtime watchdog;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed_value));
+    void'($value$plusargs("period_ns=%f", core_period));
+    trace_enabled = $test$plusargs("trace");
+    random_numbers = new(seed_value);
+    generator = new(random_numbers);
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int ctx = 0; ctx < CONTEXTS; ctx++) deriv_known[lane][ctx] = 1'b0;
+    end
+    for (int zone = 0; zone < ZONES; zone++) zone_started[zone] = 1'b0;
+    for (int slot = 0; slot < 8; slot++) begin
+      history_decisions[slot] = '0;
+      history_sector[slot] = 1'b0;
+      for (int lane = 0; lane < LANES; lane++) history_residual[slot][lane] = 0;
+    end
+    clear_squares();
+    $display("BENCH NOTE test %s, seed %0d, core period %0.4f ns", test_name, seed_value, core_period);
+
+    // watchdog, about three times a normal run
+    case (test_name)
+      "workload": watchdog = 300_000.0;
+      "resets":   watchdog = 200_000.0;
+      "engine":   watchdog = 200_000.0;
+      "ecc":      watchdog = 100_000.0;
+      "regs":     watchdog = 100_000.0;
+      default:    watchdog = 80_000.0;
+    endcase
+    fork
+      begin
+        #(watchdog);
+        fatal($sformatf("watchdog: the run did not end within %0.0f ns", watchdog));
+      end
+    join_none
+
+    case (test_name)
+      "workload": test_workload();
+      "bist":     test_bist();
+      "stream":   test_stream();
+      "fields":   test_fields();
+      "clip":     test_clip();
+      "ecc":      test_ecc();
+      "regs":     test_regs();
+      "resets":   test_resets();
+      "engine":   test_engine();
+      "sweep":    test_sweep();
+      default:    fail($sformatf("unknown test %s", test_name));
+    endcase
+    repeat (50) @(negedge core_clk);
+    finish_bench();
+  end
+
+endmodule
