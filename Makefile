@@ -6,6 +6,7 @@ SHELL := /bin/bash
 ROOT  := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 
 include flow/flow.mk
+include tools/sim.mk
 
 PYTHON  ?= python3
 SIGNOFF ?= signoff

@@ -318,19 +318,22 @@ module mnt_regs_core
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
-      cfg_jit_template <= RESET_JIT_TEMPLATE;
-    end else if (write_jit_template) begin
-      cfg_jit_template[16*access_addr[1:0] +: 16] <= access_wdata[15:0];
+  // One register per lag, selected by the two low address bits
+  for (genvar lag = 0; lag < 4; lag++) begin : gen_template
+    always_ff @(posedge clk) begin
+      if (!core_rst_n) begin
+        cfg_jit_template[16*lag +: 16] <= RESET_JIT_TEMPLATE[16*lag +: 16];
+      end else if (write_jit_template && (access_addr[1:0] == 2'(lag))) begin
+        cfg_jit_template[16*lag +: 16] <= access_wdata[15:0];
+      end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
-      cfg_wid_template <= RESET_WID_TEMPLATE;
-    end else if (write_wid_template) begin
-      cfg_wid_template[16*access_addr[1:0] +: 16] <= access_wdata[15:0];
+    always_ff @(posedge clk) begin
+      if (!core_rst_n) begin
+        cfg_wid_template[16*lag +: 16] <= RESET_WID_TEMPLATE[16*lag +: 16];
+      end else if (write_wid_template && (access_addr[1:0] == 2'(lag))) begin
+        cfg_wid_template[16*lag +: 16] <= access_wdata[15:0];
+      end
     end
   end
 
@@ -556,6 +559,34 @@ module mnt_regs_core
   // ==========================================================================
 
   logic [31:0] csr_rdata;
+  logic [15:0] jit_lag;
+  logic [15:0] wid_lag;
+  logic [31:0] template_rdata;
+
+  // Template lags
+  always_comb begin
+    case (access_addr[1:0])
+      2'd0:    jit_lag = cfg_jit_template[15:0];
+      2'd1:    jit_lag = cfg_jit_template[31:16];
+      2'd2:    jit_lag = cfg_jit_template[47:32];
+      default: jit_lag = cfg_jit_template[63:48];
+    endcase
+
+    case (access_addr[1:0])
+      2'd0:    wid_lag = cfg_wid_template[15:0];
+      2'd1:    wid_lag = cfg_wid_template[31:16];
+      2'd2:    wid_lag = cfg_wid_template[47:32];
+      default: wid_lag = cfg_wid_template[63:48];
+    endcase
+
+    if (access_addr[15:2] == ADDR_JIT_TEMPLATE0[15:2]) begin
+      template_rdata = {16'd0, jit_lag};
+    end else if (access_addr[15:2] == ADDR_WID_TEMPLATE0[15:2]) begin
+      template_rdata = {16'd0, wid_lag};
+    end else begin
+      template_rdata = '0;
+    end
+  end
 
   always_comb begin
     csr_rdata = '0;
@@ -568,14 +599,6 @@ module mnt_regs_core
       ADDR_PROJECT:            csr_rdata = {28'd0, cfg_shift};
       ADDR_FOLD:               csr_rdata = {16'd0, cfg_min_count, 1'b0, cfg_alpha};
       ADDR_DEFAULT_VAR:        csr_rdata = {6'd0, cfg_default};
-      ADDR_JIT_TEMPLATE0:      csr_rdata = {16'd0, cfg_jit_template[15:0]};
-      ADDR_JIT_TEMPLATE0 + 1:  csr_rdata = {16'd0, cfg_jit_template[31:16]};
-      ADDR_JIT_TEMPLATE0 + 2:  csr_rdata = {16'd0, cfg_jit_template[47:32]};
-      ADDR_JIT_TEMPLATE0 + 3:  csr_rdata = {16'd0, cfg_jit_template[63:48]};
-      ADDR_WID_TEMPLATE0:      csr_rdata = {16'd0, cfg_wid_template[15:0]};
-      ADDR_WID_TEMPLATE0 + 1:  csr_rdata = {16'd0, cfg_wid_template[31:16]};
-      ADDR_WID_TEMPLATE0 + 2:  csr_rdata = {16'd0, cfg_wid_template[47:32]};
-      ADDR_WID_TEMPLATE0 + 3:  csr_rdata = {16'd0, cfg_wid_template[63:48]};
       ADDR_NOISE_FLOOR:        csr_rdata = {16'd0, cfg_floor};
       ADDR_DROP_COUNT:         csr_rdata = drop_count;
       ADDR_SAT_COUNT:          csr_rdata = sat_count;
@@ -589,7 +612,7 @@ module mnt_regs_core
       ADDR_REFRESH_CYCLES:     csr_rdata = {16'd0, refresh_cycles};
       ADDR_ENGINE_INFO:        csr_rdata = {16'd0, 8'(ENGINES), latency_max};
       ADDR_ECC_INJECT:         csr_rdata = sreg_inject;
-      default:                 csr_rdata = '0;
+      default:                 csr_rdata = template_rdata;
     endcase
   end
 

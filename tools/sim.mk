@@ -1,0 +1,15 @@
+# ============================================================================
+# sim.mk    Four-state reset check in the house simulator
+# ============================================================================
+
+RESET_CHECK_LOG = build/reset_check/poppy.log
+
+.PHONY: reset-check
+
+# The bench flags any unknown control output once the resets have acted, and
+# the simulator exits 1 on $error or a failed assertion.
+reset-check:
+	@mkdir -p $(dir $(RESET_CHECK_LOG))
+	poppy sim models/icg_cell.sv -f models/files.f -f rtl/files.f tests/reset/reset_xcheck_tb.sv \
+		--top reset_xcheck_tb --threads 2 > $(RESET_CHECK_LOG) 2>&1 || { tail -n 20 $(RESET_CHECK_LOG); exit 1; }
+	grep -q "RESET CHECK PASS" $(RESET_CHECK_LOG)
