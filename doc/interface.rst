@@ -293,7 +293,8 @@ bypassed (specification, section 10.3). It is run through the TAP as follows:
    in reset (STATUS.bist_hold = 1), ``tap_valid`` stays low and samples are
    ignored.
 4. Load MBIST_STATUS and read it until done is 1. Pass is then 1 and the fail
-   map 0 when every macro passed. The sweep takes 2,560 core cycles plus a few.
+   map 0 when every macro passed. The sweep length is given in the
+   specification (section 10.3).
 5. Load MBIST_CTRL and shift 0. The run level falls, done and pass clear, and
    the functional units restart with the initial sweeps, which re-initialize
    the statistics to DEFAULT_VAR and clear the accumulators.
@@ -473,4 +474,6 @@ access that starts in the first cycle after a reset ends is served normally:
 After a BIST run the statistics are re-initialized to DEFAULT_VAR by the
 initial sweeps, and the accumulators are cleared. The derivative tables are not
 restored, so they must be reloaded through the register port before tracking.
+After a complete run every derivative table word reads 0, the background that
+the last March element leaves.
 CSRs and counters keep their values through the run.

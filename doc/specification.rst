@@ -709,11 +709,18 @@ When it falls they restart with the initial sweeps, so the statistics read
 DEFAULT_VAR again and the accumulators are zero. The derivative tables must be
 reloaded.
 
-The sweep takes 10 x 256 = 2,560 cycles plus a few. The TAP adds its
-programming and polling at 27 core cycles per ``jtag_tck`` cycle, as counted in
-the table below (planned, with status polls back to back). The requirement
-allows 30,000 core cycles from the first TAP access to the status read that
-shows the pass.
+A run takes exactly 2,565 core cycles from the cycle in which the controller
+leaves idle to the cycle in which done rises: one cycle clears the fail bits,
+10 x 256 = 2,560 cycles carry the operations, and four more let the last reads
+reach the fail bits. The controller leaves idle two to three core cycles after
+the Update-DR that raises the run level, because the level passes a two-flop
+synchronizer and an edge detector. Done reaches an MBIST_STATUS capture two to
+three ``jtag_tck`` cycles after it rises.
+
+The TAP adds its programming and polling at 27 core cycles per ``jtag_tck``
+cycle, as counted in the table below (planned, with status polls back to
+back). The requirement allows 30,000 core cycles from the first TAP access to
+the status read that shows the pass.
 
 ==========================================================  ===================  ===========
 Step                                                        ``jtag_tck`` cycles  Core cycles

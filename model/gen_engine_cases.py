@@ -3,8 +3,10 @@
 # ============================================================================
 
 import argparse
+import functools
 import random
 from pathlib import Path
+from unittest import mock
 
 from model import engine, stats
 
@@ -23,6 +25,30 @@ RESET_FLOOR = 64
 CORNER_JITTER = (26012, -5213, 8067, -9194)
 CORNER_WIDTH = (-77, -32768, -32768, -32768)
 CORNER_FLOOR = 0
+
+# The RTL's seed table holds {seed, shortfall} for each index, with
+# shortfall = 2^24 - seed * (256 + index), so that its Newton-Raphson product
+# needs only the mantissa bits below the index.
+SEED_ENTRIES = tuple((seed << 16) | ((1 << 24) - seed * (256 + index)) for index, seed in enumerate(engine.SEED))
+
+# Faults: one bit of every entry stuck at 0 or 1
+SEED_FAULTS = tuple((bit, value) for bit in range(32) for value in (0, 1))
+FAULT_TABLES = tuple(tuple(entry | (1 << bit) if value else entry & ~(1 << bit) for entry in SEED_ENTRIES)
+                     for bit, value in SEED_FAULTS)
+
+# Context c goes to engine c mod ENGINES, here at the block's default of 8.
+ENGINES = 8
+SLOTS = 128 // ENGINES
+DIVISOR_MAX = 2 * VARIANCE_MAX
+
+# Lag 0 of both templates is 4096, so r0 is exactly jitter + width, and r1 sits
+# just below r0, so that the low bits of k1 follow every bit of the reciprocal.
+SEED_JITTER = (4096, 4064, 3900, 3700)
+SEED_WIDTH = (4096, 3000, 1500, 500)
+SEED_FLOOR = 0
+SEED_FINDERS = 2 * ENGINES
+SEED_TRIES = 400
+SEED_RANDOM = 800
 
 
 def random_template(rng: random.Random) -> tuple[int, ...]:
@@ -72,11 +98,108 @@ def small_case(rng: random.Random):
     return jitter, width, floor, variances
 
 
+def table_reciprocal(error: int, entries: tuple[int, ...]) -> tuple[int, int]:
+    """The RTL's reciprocal, step by step, from a seed table that may be faulty."""
+    shift = 17 - error.bit_length()
+    mantissa = error << shift
+    entry = entries[(mantissa >> 8) & 0xFF]
+    seed = entry >> 16
+    shortfall = entry & 0xFFFF
+    residue = ((mantissa >> 1) & 0x7F) * seed - (shortfall << 7)
+    deviation = ((residue >> 15) + 128) % 256 - 128
+    return (seed - ((seed * deviation) >> 16)) % (1 << 17), shift
+
+
+def seed_index(divisor: int) -> int:
+    return ((divisor << (17 - divisor.bit_length())) >> 8) & 0xFF
+
+
+@functools.cache
+def divisor_faults(divisor: int) -> frozenset[int]:
+    """Faults of the seed table that change the reciprocal of one divisor."""
+    index = seed_index(divisor)
+    good = table_reciprocal(divisor, SEED_ENTRIES)
+    return frozenset(fault for fault, table in enumerate(FAULT_TABLES)
+                     if table[index] != SEED_ENTRIES[index] and table_reciprocal(divisor, table) != good)
+
+
+def seed_solution(jitter: int, width: int, templates: tuple, entries: tuple[int, ...]) -> tuple[int, list[int]]:
+    """Tap word and the divisors of the three reflections, with the given seed table."""
+    def reciprocal(error: int) -> tuple[int, int]:
+        return table_reciprocal(error, entries)
+
+    # The model's own solve runs with the table's reciprocal in place of its own.
+    with mock.patch.object(engine, "recip", reciprocal):
+        word = engine.solve(jitter, width, *templates)
+        errors = engine.levinson(engine.covariance(jitter, width, *templates)).errors
+    return word, [error for error in errors[:3] if error > 0]
+
+
+def seed_detections(jitter: int, width: int, templates: tuple) -> tuple[set[int], set[int]]:
+    """Seed faults that change the tap word of a context, and the seed indices it reads."""
+    good, divisors = seed_solution(jitter, width, templates, SEED_ENTRIES)
+    if good != engine.solve(jitter, width, *templates):
+        raise RuntimeError("the seed table no longer matches the model's reciprocal")
+    candidates = set().union(*(divisor_faults(divisor) for divisor in divisors))
+    found = {fault for fault in candidates
+             if seed_solution(jitter, width, templates, FAULT_TABLES[fault])[0] != good}
+    return found, {seed_index(divisor) for divisor in divisors}
+
+
+def seed_case(rng: random.Random):
+    """Contexts on which any seed table bit stuck at 0 or 1 changes a tap word, for every engine."""
+    templates = (SEED_JITTER, SEED_WIDTH, SEED_FLOOR)
+
+    # Every fault gets contexts that find it, drawn from the divisors that it changes.
+    scored = []
+    for fault in range(len(SEED_FAULTS)):
+        divisors = [divisor for divisor in range(1, DIVISOR_MAX + 1) if fault in divisor_faults(divisor)]
+        finders = 0
+        for _ in range(SEED_TRIES if divisors else 0):
+            divisor = rng.choice(divisors)
+            width = rng.randrange(max(0, divisor - VARIANCE_MAX), min(VARIANCE_MAX, divisor) + 1)
+            pair = (divisor - width, width)
+            faults, indices = seed_detections(*pair, templates)
+            if fault in faults:
+                scored.append((pair, faults, indices))
+                finders += 1
+                if finders == SEED_FINDERS:
+                    break
+    for _ in range(SEED_RANDOM):
+        pair = (rng.randrange(VARIANCE_MAX + 1), rng.randrange(VARIANCE_MAX + 1))
+        scored.append((pair, *seed_detections(*pair, templates)))
+
+    # Each engine in turn takes the context that adds the most faults, then the most seed indices.
+    covered = [set() for _ in range(ENGINES)]
+    indices = [set() for _ in range(ENGINES)]
+    variances = []
+    for _ in range(SLOTS):
+        for engine_index in range(ENGINES):
+            best = max(scored, key=lambda item: (len(item[1] - covered[engine_index]),
+                                                 len(item[2] - indices[engine_index])))
+            scored.remove(best)
+            covered[engine_index] |= best[1]
+            indices[engine_index] |= best[2]
+            variances.append(best[0])
+    return SEED_JITTER, SEED_WIDTH, SEED_FLOOR, variances
+
+
+def seed_coverage(jitter, width, floor, variances) -> tuple[list[int], int]:
+    """Seed faults found by each engine's contexts, and how many faults change any entry."""
+    found = [set() for _ in range(ENGINES)]
+    for context, (jitter_variance, width_variance) in enumerate(variances):
+        faults, _ = seed_detections(jitter_variance, width_variance, (jitter, width, floor))
+        found[context % ENGINES] |= faults
+    live = sum(table != SEED_ENTRIES for table in FAULT_TABLES)
+    return [len(faults) for faults in found], live
+
+
 CASES = (
     ("reset templates, random variances", reset_case),
     ("random templates, random variances", random_case),
     ("corner variances, r0 <= 0 and clamped solutions", corner_case),
     ("random templates, small variances", small_case),
+    ("r1 just below r0, contexts that expose every seed table fault", seed_case),
 )
 
 
@@ -117,6 +240,8 @@ def generate(report: bool = False) -> list[int]:
             print(f"case {index}: {title}")
             print(f"  templates {jitter} / {width}, floor {floor}")
             print(f"  contexts with {found}")
+            engines_found, live = seed_coverage(jitter, width, floor, variances)
+            print(f"  seed table faults found per engine (of {live}): {engines_found}")
     return words
 
 

@@ -69,6 +69,9 @@ package mnt_tb_pkg;
   localparam int          MBIST_STATUS_BITS = 28;
   localparam int          BIST_CYCLE_LIMIT  = 30000;
 
+  // Controller start to done: fail clear, 10 x 256 operations, comparator drain
+  localparam int          BIST_SWEEP_CYCLES = 2565;
+
   // ==========================================================================
   // Sizes and limits
   // ==========================================================================

@@ -86,8 +86,9 @@ module urtite_mnt_tb;
   localparam realtime CORE_RESET_NS = 40.0;
   localparam realtime REG_RESET_NS  = 40.0;
   localparam realtime TAP_RESET_NS  = 80.0;
+  localparam int     POLL_CYCLES    = 5;
   localparam string  CASES_FILE     = "tests/cases/engine_cases.hex";
-  localparam int     CASES          = 4;
+  localparam int     CASES          = 5;
   localparam int     CASE_WORDS     = 393;
 
   string   test_name     = "workload";
@@ -363,9 +364,13 @@ module urtite_mnt_tb;
   int          tap_served           = 0;
   bit          tap_request_ir       = 1'b0;
   bit          tap_request_reset    = 1'b0;
+  bit          tap_request_poll     = 1'b0;
   logic [31:0] tap_request_value    = '0;
   int          tap_request_length   = 0;
   logic [31:0] tap_response         = '0;
+  realtime     tap_edge_time        = 0.0;
+  realtime     tap_capture_time     = 0.0;
+  int          tap_polls            = 0;
 
   // One scan from Run-Test/Idle back to it, stopped by jtag_trst_n. The controller
   // ignores three edges after jtag_trst_n, so a scan after it starts with three
@@ -381,48 +386,74 @@ module urtite_mnt_tb;
     captured = tap_response;
   endtask
 
+  // TMS and TDI change after the falling edge, and TDO is taken at the rising edge.
+  task automatic tap_cycle(input bit tms, input bit tdi, output logic tdo);
+    @(negedge jtag_tck);
+    #2.0;
+    if (tap_abort) begin
+      tap_sequence_aborted = 1'b1;
+      jtag_tms = 1'b0;
+      jtag_tdi = 1'b0;
+    end else begin
+      jtag_tms = tms;
+      jtag_tdi = tdi;
+    end
+    @(posedge jtag_tck);
+    tap_edge_time = $realtime;
+    tdo = jtag_tdo;
+  endtask
+
   initial begin : tap_driver
     logic [63:0] moves;
     int          count;
+    logic        tdo;
     forever begin
       wait (tap_served != tap_requests);
       tap_response = '0;
       tap_sequence_aborted = 1'b0;
 
-      // TMS sequence
-      moves = tap_request_ir ? 64'b001100 : 64'b00100;
-      count = tap_request_ir ? 6 : 5;
-      if (tap_request_reset) begin
-        moves = moves | (64'b111 << count);
-        count += 3;
-      end
-      for (int step = 0; step < count + tap_request_length + 2 && !tap_sequence_aborted; step++) begin
-        bit tms;
-        bit tdi;
-        int bit_index;
-        bit_index = step - count;
-        if (step < count) begin
-          tms = moves[count - 1 - step];
-          tdi = 1'b0;
-        end else if (bit_index < tap_request_length) begin
-          tms = bit_index == tap_request_length - 1;
-          tdi = tap_request_value[bit_index];
-        end else begin
-          tms = bit_index == tap_request_length;
-          tdi = 1'b0;
+      // Status polls: Capture-DR, one shift for done, then Update-DR and Select-DR
+      // again, five test clock cycles a poll.
+      if (tap_request_poll) begin
+        tap_polls = 0;
+        tap_cycle(1'b1, 1'b0, tdo);
+        do begin
+          tap_cycle(1'b0, 1'b0, tdo);
+          tap_cycle(1'b0, 1'b0, tdo);
+          tap_capture_time = tap_edge_time;
+          tap_cycle(1'b1, 1'b0, tdo);
+          tap_response[0] = tdo;
+          tap_cycle(1'b1, 1'b0, tdo);
+          tap_polls++;
+          if (!tap_response[0] && tap_polls < tap_request_length) tap_cycle(1'b1, 1'b0, tdo);
+        end while (!tap_response[0] && tap_polls < tap_request_length && !tap_sequence_aborted);
+        tap_cycle(1'b0, 1'b0, tdo);
+      end else begin
+        // TMS sequence
+        moves = tap_request_ir ? 64'b001100 : 64'b00100;
+        count = tap_request_ir ? 6 : 5;
+        if (tap_request_reset) begin
+          moves = moves | (64'b111 << count);
+          count += 3;
         end
-        @(negedge jtag_tck);
-        #2.0;
-        if (tap_abort) begin
-          tap_sequence_aborted = 1'b1;
-          jtag_tms = 1'b0;
-          jtag_tdi = 1'b0;
-        end else begin
-          jtag_tms = tms;
-          jtag_tdi = tdi;
+        for (int step = 0; step < count + tap_request_length + 2 && !tap_sequence_aborted; step++) begin
+          bit tms;
+          bit tdi;
+          int bit_index;
+          bit_index = step - count;
+          if (step < count) begin
+            tms = moves[count - 1 - step];
+            tdi = 1'b0;
+          end else if (bit_index < tap_request_length) begin
+            tms = bit_index == tap_request_length - 1;
+            tdi = tap_request_value[bit_index];
+          end else begin
+            tms = bit_index == tap_request_length;
+            tdi = 1'b0;
+          end
+          tap_cycle(tms, tdi, tdo);
+          if (step >= count && bit_index < tap_request_length) tap_response[bit_index] = tdo;
         end
-        @(posedge jtag_tck);
-        if (step >= count && bit_index < tap_request_length) tap_response[bit_index] = jtag_tdo;
       end
       tap_served = tap_requests;
     end
@@ -462,6 +493,16 @@ module urtite_mnt_tb;
     tap_instruction(IR_MBIST_STATUS);
     tap_data_scan('0, MBIST_STATUS_BITS, captured);
     status = captured[27:0];
+  endtask
+
+  // MBIST_STATUS must be the instruction. Ends at the first poll that shows done,
+  // whose capture edge is left in tap_capture_time.
+  task automatic bist_poll_done(input int poll_limit, output bit done);
+    logic [31:0] captured;
+    tap_request_poll = 1'b1;
+    tap_shift(1'b0, 1'b0, '0, poll_limit, captured);
+    tap_request_poll = 1'b0;
+    done = captured[0];
   endtask
 
   // Controller model
@@ -1213,14 +1254,16 @@ module urtite_mnt_tb;
   bit          held_read_done  = 1'b0;
   logic [31:0] held_read_value = '0;
 
+  // Short polls until done, then the whole status register
   task automatic bist_wait_done(input int poll_limit, output logic [27:0] status);
-    int polls;
-    polls = 0;
-    do begin
-      bist_status(status);
-      polls++;
-      if (polls > poll_limit) fatal($sformatf("MBIST_STATUS shows no done after %0d reads", poll_limit));
-    end while (!status[0]);
+    logic [31:0] captured;
+    bit          done;
+    tap_instruction(IR_MBIST_STATUS);
+    bist_poll_done(poll_limit, done);
+    if (!done) fatal($sformatf("MBIST_STATUS shows no done after %0d polls", poll_limit));
+    tap_data_scan('0, MBIST_STATUS_BITS, captured);
+    status = captured[27:0];
+    if (!status[0]) fail("MBIST_STATUS done falls after a poll has shown it");
   endtask
 
   task automatic check_bypass(input logic [3:0] code);
@@ -1243,6 +1286,11 @@ module urtite_mnt_tb;
     int          bist_cycles;
     int          index;
     int          waited;
+    int          deriv_contexts [LANES][3];
+    realtime     run_update;
+    realtime     sweep_ns;
+    realtime     sweep_low;
+    realtime     sweep_high;
 
     start_run();
 
@@ -1252,18 +1300,39 @@ module urtite_mnt_tb;
     reg_write(REG_FOLD, 32'h0000_0025);
     for (int ctx = 0; ctx < 8; ctx++) write_stats(5, ctx, 26'(random_word()));
     check_stats(5, 3, model_stats[5][3], "before BIST");
+    for (int lane = 0; lane < LANES; lane++) begin
+      deriv_contexts[lane] = '{0, 127, random_range(1, 126)};
+      for (int pick = 0; pick < 3; pick++) begin
+        write_derivative(lane, deriv_contexts[lane][pick], {random_word() | 32'h1, random_word() | 32'h1});
+      end
+    end
 
     // March C- run
     stream_abort_allowed = 1'b1;
     start = core_cycle;
     tap_check_idcode(1'b0, "as the reset instruction");
     bist_set_run(1'b1);
+    run_update = tap_edge_time;
     bist_wait_done(40, status);
     bist_cycles = int'(core_cycle - start);
     $display("FIGURE bist_cycles %0d", bist_cycles);
     if (!status[1]) fail($sformatf("BIST done without pass, fail map %07h", status[27:2]));
     if (status[27:2] != 0) fail($sformatf("BIST fail map %07h, expected all zero", status[27:2]));
     if (bist_cycles > BIST_CYCLE_LIMIT) fail($sformatf("bist_cycles %0d exceeds %0d", bist_cycles, BIST_CYCLE_LIMIT));
+
+    // Sweep length. The controller starts two to three core cycles after Update-DR,
+    // with one more allowed for a late synchronizer sample, and done reaches a
+    // capture two to three test clock cycles after it rises, plus up to one poll.
+    sweep_ns = tap_capture_time - run_update;
+    sweep_low = (BIST_SWEEP_CYCLES + 2) * core_period + 2.0 * JTAG_PERIOD;
+    sweep_high = (BIST_SWEEP_CYCLES + 4) * core_period + (3 + POLL_CYCLES - 1) * JTAG_PERIOD;
+    note($sformatf("done captured %0.1f ns after Update-DR, %0d polls, expected %0.1f to %0.1f ns",
+                   sweep_ns, tap_polls, sweep_low, sweep_high));
+    if (tap_polls < 2) fail("the first status poll already shows done, so the sweep is not timed");
+    if (sweep_ns <= sweep_low || sweep_ns > sweep_high) begin
+      fail($sformatf("done captured %0.1f ns after Update-DR, outside %0.1f to %0.1f ns for a sweep of %0d cycles",
+                     sweep_ns, sweep_low, sweep_high, BIST_SWEEP_CYCLES));
+    end
 
     // hold
     reg_read(REG_STATUS, value);
@@ -1307,6 +1376,16 @@ module urtite_mnt_tb;
     check_stats(31, 127, new_default, "after BIST");
     reg_check(REG_DEFAULT_VAR, {6'b0, new_default}, "DEFAULT_VAR after BIST");
     reg_check(REG_FOLD, 32'h0000_0025, "FOLD after BIST");
+
+    // derivative tables keep the March's last background
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int pick = 0; pick < 3; pick++) begin
+        for (int half = 0; half < 2; half++) begin
+          reg_check(deriv_address(lane, deriv_contexts[lane][pick], half), 0,
+                    $sformatf("DERIV lane %0d context %0d half %0d after BIST", lane, deriv_contexts[lane][pick], half));
+        end
+      end
+    end
     bist_status(status);
     if (status[0]) fail("MBIST_STATUS done stays high after the run level falls");
 
@@ -1697,6 +1776,53 @@ module urtite_mnt_tb;
     reg_check(REG_ECC_LAST, 0, $sformatf("ECC_LAST %s", when));
   endtask
 
+  // Template lags in ascending, descending and shuffled order, each write with
+  // a value that no lag holds, and every lag read back after it
+  task automatic check_template_orders();
+    logic [15:0] lag_address [8];
+    logic [15:0] lag_value [8];
+    int          order [8];
+    logic [31:0] data;
+    logic [15:0] value;
+    bit          taken;
+
+    for (int lag = 0; lag < 4; lag++) begin
+      lag_address[lag] = REG_JIT_TEMPLATE + 16'(lag);
+      lag_address[4 + lag] = REG_WID_TEMPLATE + 16'(lag);
+    end
+    for (int index = 0; index < 8; index++) begin
+      reg_read(lag_address[index], data);
+      lag_value[index] = data[15:0];
+    end
+
+    for (int pass = 0; pass < 3; pass++) begin
+      for (int index = 0; index < 8; index++) order[index] = pass == 1 ? 7 - index : index;
+      if (pass == 2) begin
+        for (int index = 7; index > 0; index--) begin
+          int other;
+          int swap;
+          other = random_below(index + 1);
+          swap = order[index];
+          order[index] = order[other];
+          order[other] = swap;
+        end
+      end
+      for (int step = 0; step < 8; step++) begin
+        do begin
+          value = 16'(random_word());
+          taken = 1'b0;
+          for (int index = 0; index < 8; index++) taken |= lag_value[index] == value;
+        end while (taken);
+        reg_write(lag_address[order[step]], {16'b0, value});
+        lag_value[order[step]] = value;
+        for (int index = 0; index < 8; index++) begin
+          reg_check(lag_address[index], {16'b0, lag_value[index]},
+                    $sformatf("template %04h after a write to %04h", lag_address[index], lag_address[order[step]]));
+        end
+      end
+    end
+  endtask
+
   task automatic test_regs();
     logic [31:0] value;
     logic [31:0] data;
@@ -1754,6 +1880,7 @@ module urtite_mnt_tb;
     data = random_word();
     reg_write(REG_CONTROL, data);
     reg_check(REG_CONTROL, data & 32'h3, "CONTROL read-back");
+    check_template_orders();
     write_templates(JIT_TEMPLATE_RESET, WID_TEMPLATE_RESET, FLOOR_RESET[15:0]);
     set_target(TARGET_RESET[23:0]);
     set_shift(4);
@@ -2148,7 +2275,7 @@ module urtite_mnt_tb;
     end
 
     start_run();
-    zones = '{7, 19, 26, 2};
+    zones = '{7, 19, 26, 2, 13};
     for (int number = 0; number < CASES; number++) begin
       base = number * CASE_WORDS;
       zone = zones[number];
