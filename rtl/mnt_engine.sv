@@ -26,20 +26,21 @@ module mnt_engine #(
   // ==========================================================================
 
   // Cycles after the start, which is the statistics read. A product issued in cycle N
-  // is in its register at the end of cycle N + 1. The reciprocal normalizes energy as
-  // it is loaded, so its inverse is ready three cycles later. The last update ends in
-  // cycle 25, and the word then waits for cycle 29, the latency that the refresh
+  // is in its register at the end of cycle N + 1, and a lag, the sum of two products,
+  // one cycle later. Energy is registered before the reciprocal normalizes it, and the
+  // inverse is ready three cycles after that register is loaded. The last update ends
+  // in cycle 26, and the word then waits for cycle 29, the latency that the refresh
   // schedule counts on.
   localparam logic [4:0] TAKE       = 5'd2;
   localparam logic [4:0] LAG0       = 5'd3;
   localparam logic [4:0] LAG3       = 5'd6;
-  localparam logic [4:0] REFLECT1   = 5'd8;
-  localparam logic [4:0] UPDATE1    = 5'd10;
-  localparam logic [4:0] REFLECT2   = 5'd15;
-  localparam logic [4:0] UPDATE2    = 5'd17;
-  localparam logic [4:0] NUMERATOR3 = 5'd19;
-  localparam logic [4:0] REFLECT3   = 5'd22;
-  localparam logic [4:0] UPDATE3    = 5'd24;
+  localparam logic [4:0] REFLECT1   = 5'd9;
+  localparam logic [4:0] UPDATE1    = 5'd11;
+  localparam logic [4:0] REFLECT2   = 5'd16;
+  localparam logic [4:0] UPDATE2    = 5'd18;
+  localparam logic [4:0] NUMERATOR3 = 5'd20;
+  localparam logic [4:0] REFLECT3   = 5'd23;
+  localparam logic [4:0] UPDATE3    = 5'd25;
   localparam logic [4:0] OUTPUT     = 5'd28;
   localparam logic [4:0] WRITE      = 5'd29;
 
@@ -85,28 +86,24 @@ module mnt_engine #(
 
   assign busy = (step != '0);
 
-  // The operand and result selects are decoded a cycle ahead, so that the multiplier
-  // inputs see flops rather than a decode of the step count.
-  logic [OPERATIONS-1:0] issue;
+  // Result selects are decoded a cycle ahead, so that the result multiplexers see flops.
   logic [OPERATIONS-1:0] finish;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      issue  <= '0;
       finish <= '0;
     end else begin
-      issue[LAG_0]     <= (step_next == LAG0);
-      issue[LAG_1]     <= (step_next == LAG0 + 5'd1);
-      issue[LAG_2]     <= (step_next == LAG0 + 5'd2);
-      issue[LAG_3]     <= (step_next == LAG3);
-      issue[REFLECT_1] <= (step_next == REFLECT1);
-      issue[REFLECT_2] <= (step_next == REFLECT2);
-      issue[REFLECT_3] <= (step_next == REFLECT3);
-      issue[UPDATE_1]  <= (step_next == UPDATE1);
-      issue[UPDATE_2]  <= (step_next == UPDATE2);
-      issue[UPDATE_3]  <= (step_next == UPDATE3);
-      issue[NUMERATOR] <= (step_next == NUMERATOR3);
-      finish           <= issue;
+      finish[LAG_0]     <= (step_next == LAG0 + 5'd2);
+      finish[LAG_1]     <= (step_next == LAG0 + 5'd3);
+      finish[LAG_2]     <= (step_next == LAG0 + 5'd4);
+      finish[LAG_3]     <= (step_next == LAG3 + 5'd2);
+      finish[REFLECT_1] <= (step_next == REFLECT1 + 5'd1);
+      finish[REFLECT_2] <= (step_next == REFLECT2 + 5'd1);
+      finish[REFLECT_3] <= (step_next == REFLECT3 + 5'd1);
+      finish[UPDATE_1]  <= (step_next == UPDATE1 + 5'd1);
+      finish[UPDATE_2]  <= (step_next == UPDATE2 + 5'd1);
+      finish[UPDATE_3]  <= (step_next == UPDATE3 + 5'd1);
+      finish[NUMERATOR] <= (step_next == NUMERATOR3 + 5'd1);
     end
   end
 
@@ -165,12 +162,100 @@ module mnt_engine #(
 
   mnt_reciprocal u_reciprocal (
     .clk      (clk),
-    .divisor  (energy_next),
+    .divisor  (energy_q),
     .invalid  (energy_invalid),
     .shift    (energy_shift),
     .mantissa (energy_mantissa),
     .inverse  (inverse)
   );
+
+  // ==========================================================================
+  // Templates
+  // ==========================================================================
+
+  logic [15:0] jitter_template_q;
+  logic [15:0] width_template_q;
+
+  // The templates come from registers across the block, so each lag's pair is
+  // captured a cycle before its products. Outside the lags both registers hold zero,
+  // which takes them off the multiplicand buses without a select.
+  always_ff @(posedge clk) begin
+    jitter_template_q <= '0;
+    width_template_q  <= '0;
+    for (int index = 0; index < 4; index++) begin
+      if (step_next == LAG0 + 5'(index)) begin
+        jitter_template_q <= cfg_jit_template[16*index +: 16];
+        width_template_q  <= cfg_wid_template[16*index +: 16];
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Operand selects
+  // ==========================================================================
+
+  // Every operand bus has select flops of its own, decoded a cycle ahead, so that no
+  // select fans out across the three multipliers in front of their partial products.
+  // Equal flops below are kept apart on purpose.
+  logic issue_reflect;
+  logic issue_update;
+
+  assign issue_reflect = (step_next == REFLECT1) || (step_next == REFLECT2) || (step_next == REFLECT3);
+  assign issue_update  = (step_next == UPDATE1) || (step_next == UPDATE2) || (step_next == UPDATE3);
+
+  logic       pick_inverse;
+  logic       pick_reflection;
+  logic       add_floor;
+  logic       add_energy;
+  logic [2:1] pick_lag1;
+  logic [2:1] pick_coefficient1;
+  logic       pick_coefficient2;
+  logic       add_lag2;
+  logic       add_lag3;
+  logic       add_coefficient1;
+  logic       add_coefficient2;
+  logic       add_numerator;
+  logic [1:0] negate_update;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pick_inverse      <= 1'b0;
+      pick_reflection   <= 1'b0;
+      add_floor         <= 1'b0;
+      add_energy        <= 1'b0;
+      pick_lag1         <= '0;
+      pick_coefficient1 <= '0;
+      pick_coefficient2 <= 1'b0;
+      add_lag2          <= 1'b0;
+      add_lag3          <= 1'b0;
+      add_coefficient1  <= 1'b0;
+      add_coefficient2  <= 1'b0;
+      add_numerator     <= 1'b0;
+      negate_update     <= '0;
+    end else begin
+      // unit 0
+      pick_inverse    <= issue_reflect;
+      pick_reflection <= issue_update;
+      add_floor       <= (step_next == LAG0);
+      add_energy      <= issue_update;
+
+      // unit 1
+      pick_lag1[1]         <= (step_next == UPDATE1);
+      pick_coefficient1[1] <= (step_next == UPDATE2);
+      pick_coefficient2    <= (step_next == UPDATE3);
+      add_lag2             <= (step_next == UPDATE1);
+      add_coefficient1     <= (step_next == UPDATE2) || (step_next == UPDATE3);
+
+      // unit 2
+      pick_lag1[2]         <= (step_next == UPDATE2);
+      pick_coefficient1[2] <= (step_next == UPDATE3) || (step_next == NUMERATOR3);
+      add_lag3             <= (step_next == UPDATE2);
+      add_coefficient2     <= (step_next == UPDATE3);
+      add_numerator        <= (step_next == NUMERATOR3);
+
+      negate_update <= {2{issue_update}};
+    end
+  end
 
   // ==========================================================================
   // Multiplier operands
@@ -182,29 +267,6 @@ module mnt_engine #(
   logic [2:0]  negate;
   logic [35:0] product      [3];
 
-  logic [15:0] jitter_template_q;
-  logic [15:0] width_template_q;
-  logic [17:0] jitter_template;
-  logic [17:0] width_template;
-  logic        any_lag;
-  logic        any_update;
-
-  // The templates come from registers across the block, so each lag's pair is
-  // captured a cycle before its products.
-  always_ff @(posedge clk) begin
-    for (int index = 0; index < 4; index++) begin
-      if (step_next == LAG0 + 5'(index)) begin
-        jitter_template_q <= cfg_jit_template[16*index +: 16];
-        width_template_q  <= cfg_wid_template[16*index +: 16];
-      end
-    end
-  end
-
-  assign any_lag         = issue[LAG_0] | issue[LAG_1] | issue[LAG_2] | issue[LAG_3];
-  assign any_update      = issue[UPDATE_1] | issue[UPDATE_2] | issue[UPDATE_3];
-  assign jitter_template = {18{any_lag}} & 18'($signed(jitter_template_q));
-  assign width_template  = {18{any_lag}} & 18'($signed(width_template_q));
-
   // lags: TJ[k] * jitter + floor * 2^12 (lag 0) and TW[k] * width
   // reflections: inverse * numerator
   // updates: value - reflection * operand
@@ -212,41 +274,41 @@ module mnt_engine #(
   // registers also carry the variances during the lags, r1 for the first order and r2
   // for the third numerator, while they are otherwise idle.
   always_comb begin
-    multiplicand[0] = jitter_template
-                    | ({18{issue[REFLECT_1] | issue[REFLECT_2] | issue[REFLECT_3]}} & {1'b0, inverse})
-                    | ({18{any_update}} & reflection_q);
+    multiplicand[0] = 18'($signed(jitter_template_q))
+                    | ({18{pick_inverse}} & {1'b0, inverse})
+                    | ({18{pick_reflection}} & reflection_q);
 
     multiplier[0] = numerator_q[17:0];
 
-    addend[0] = ({36{issue[LAG_0]}} & {8'b0, cfg_floor, 12'b0})
-              | ({36{any_update}} & update_addend(19'(energy_q)));
+    addend[0] = ({36{add_floor}} & {8'b0, cfg_floor, 12'b0})
+              | ({36{add_energy}} & update_addend(19'(energy_q)));
 
-    negate[0] = any_update;
+    negate[0] = negate_update[0];
   end
 
   always_comb begin
-    multiplicand[1] = width_template
-                    | ({18{issue[UPDATE_1]}} & lag1_q)
-                    | ({18{issue[UPDATE_2]}} & coefficient1_q)
-                    | ({18{issue[UPDATE_3]}} & coefficient2_q);
+    multiplicand[1] = 18'($signed(width_template_q))
+                    | ({18{pick_lag1[1]}} & lag1_q)
+                    | ({18{pick_coefficient1[1]}} & coefficient1_q)
+                    | ({18{pick_coefficient2}} & coefficient2_q);
 
     multiplier[1] = reflection_q;
 
-    addend[1] = ({36{issue[UPDATE_1]}} & update_addend(19'(lag2_q)))
-              | ({36{issue[UPDATE_2] | issue[UPDATE_3]}} & update_addend(19'(coefficient1_q)));
+    addend[1] = ({36{add_lag2}} & update_addend(19'(lag2_q)))
+              | ({36{add_coefficient1}} & update_addend(19'(coefficient1_q)));
 
-    negate[1] = any_update;
+    negate[1] = negate_update[1];
   end
 
   always_comb begin
-    multiplicand[2] = ({18{issue[UPDATE_2]}} & lag1_q)
-                    | ({18{issue[UPDATE_3] | issue[NUMERATOR]}} & coefficient1_q);
+    multiplicand[2] = ({18{pick_lag1[2]}} & lag1_q)
+                    | ({18{pick_coefficient1[2]}} & coefficient1_q);
 
     multiplier[2] = reflection_q;
 
-    addend[2] = ({36{issue[UPDATE_2]}} & update_addend(19'(lag3_q)))
-              | ({36{issue[UPDATE_3]}} & update_addend(19'(coefficient2_q)))
-              | ({36{issue[NUMERATOR]}} & update_addend(numerator_q));
+    addend[2] = ({36{add_lag3}} & update_addend(19'(lag3_q)))
+              | ({36{add_coefficient2}} & update_addend(19'(coefficient2_q)))
+              | ({36{add_numerator}} & update_addend(numerator_q));
 
     negate[2] = 1'b1;
   end
@@ -268,27 +330,94 @@ module mnt_engine #(
 
   logic [17:0]        lag_value;
   logic [17:0]        updated [3];
-  logic signed [35:0] scaled;
   logic signed [14:0] reflection;
 
-  assign lag_value = saturate18(24'((product[0] + product[1]) >> 12));
+  // The two products of a lag are summed into a register of their own, because their
+  // four-row add, the saturation and the result multiplexer did not fit in one cycle.
+  // Only lag 0 is on the schedule's critical chain, and it pays the cycle.
+  logic        sum_lags;
+  logic [23:0] lag_sum_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sum_lags <= 1'b0;
+    end else begin
+      sum_lags <= (step_next > LAG0) && (step_next <= LAG3 + 5'd1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sum_lags) begin
+      lag_sum_q <= 24'((product[0] + product[1]) >> 12);
+    end
+  end
+
+  assign lag_value = saturate18(lag_sum_q);
 
   for (genvar unit = 0; unit < 3; unit++) begin : gen_updated
     assign updated[unit] = saturate18(24'($signed(product[unit][35:14])));
   end
 
-  // 1 / E = inverse * 2^(shift - 32) and the reflection is in Q14
-  assign scaled = $signed(product[0]) >>> (5'd18 - energy_shift);
+  // 1 / E = inverse * 2^(shift - 32) and the reflection is in Q14, so the product
+  // drops 18 - shift bits. The clamp tests the product against masks of the bits that
+  // reach 2^14 and of the bits that the shift keeps, beside the shifter rather than
+  // after it. Both masks and the shift are registered while the reciprocal runs,
+  // which leaves only the product adder in front of the clamp.
+  logic [4:0]  reflect_shift;
+  logic [18:3] reach;
+  logic [35:0] upper_mask;
+  logic [35:0] lower_mask;
+  logic [35:0] middle_mask;
+  logic [35:0] quotient;
+  logic        above_range;
+  logic        below_range;
+
+  // reach[n] is set when the reflection drops n or more product bits
+  always_ff @(posedge clk) begin
+    reflect_shift <= 5'd18 - energy_shift;
+    for (int bits = 3; bits <= 18; bits++) begin
+      reach[bits] <= (5'd18 - energy_shift) >= 5'(bits);
+    end
+  end
+
+  always_comb begin
+    for (int position = 0; position < 36; position++) begin
+      if (position < 16) begin
+        upper_mask[position] = 1'b0;
+      end else if (position > 31) begin
+        upper_mask[position] = 1'b1;
+      end else begin
+        upper_mask[position] = !reach[position - 13];
+      end
+
+      if (position < 2) begin
+        lower_mask[position] = 1'b0;
+      end else if (position > 17) begin
+        lower_mask[position] = 1'b1;
+      end else begin
+        lower_mask[position] = !reach[position + 1];
+      end
+    end
+  end
+
+  assign middle_mask = lower_mask & ~upper_mask;
+  assign quotient    = product[0] >> reflect_shift;
+
+  // quotient at or above 2^14
+  assign above_range = !product[0][35] && ((product[0] & upper_mask) != '0);
+
+  // quotient at or below -2^14
+  assign below_range = product[0][35] && (((~product[0] & upper_mask) != '0) || ((product[0] & middle_mask) == '0));
 
   always_comb begin
     if (energy_invalid) begin
       reflection = '0;
-    end else if (scaled > 36'sd16383) begin
+    end else if (above_range) begin
       reflection = 15'sd16383;
-    end else if (scaled < -36'sd16383) begin
+    end else if (below_range) begin
       reflection = -15'sd16383;
     end else begin
-      reflection = scaled[14:0];
+      reflection = quotient[14:0];
     end
   end
 
@@ -394,16 +523,19 @@ module mnt_engine #(
   // Assertions
   // ==========================================================================
 
-  start_when_idle : assert property (@(posedge clk) disable iff (!rst_n)
+  // The checks stay off while the reset is low or unknown, so that a four-state run
+  // from an unknown start does not trip them before the reset has acted.
+
+  start_when_idle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     start |-> !busy)
     else $error("engine %0d started while busy", INDEX);
 
-  statistics_on_time : assert property (@(posedge clk) disable iff (!rst_n)
+  statistics_on_time : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (step == TAKE) |-> rd_valid)
     else $error("engine %0d found no statistics word in cycle %0d", INDEX, TAKE);
 
   // step counts the cycles since the statistics read
-  latency_bound : assert property (@(posedge clk) disable iff (!rst_n)
+  latency_bound : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     wr_valid |-> step != 5'd0 && step <= 5'd30)
     else $error("engine %0d took over 30 cycles from statistics read to tap write", INDEX);
 

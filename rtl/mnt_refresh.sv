@@ -151,23 +151,26 @@ module mnt_refresh #(
   // Assertions
   // ==========================================================================
 
+  // The checks stay off while the reset is low or unknown, so that a four-state run
+  // from an unknown start does not trip them before the reset has acted.
+
   // Reads are at least two cycles apart and every engine writes exactly LATENCY cycles
   // after its read, so no two engines write the tap table in one cycle. The top level
   // checks the same on the engines' own valid bits.
-  one_start : assert property (@(posedge clk) disable iff (!rst_n)
+  one_start : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     $onehot0(eng_start) && (eng_start != '0) == ref_rd);
 
-  engine_idle : assert property (@(posedge clk) disable iff (!rst_n)
+  engine_idle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (eng_start & eng_busy) == '0);
 
-  odd_reads : assert property (@(posedge clk) disable iff (!rst_n)
+  odd_reads : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     ref_rd |-> !slot_even);
 
-  reads_apart : assert property (@(posedge clk) disable iff (!rst_n)
+  reads_apart : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     ref_rd |=> !ref_rd);
 
   /* verilator lint_off TICKCOUNT */
-  write_follows_read : assert property (@(posedge clk) disable iff (!rst_n)
+  write_follows_read : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     tap_wr |-> $past(ref_rd, LATENCY) && tap_wr_ctx == $past(eng_ctx, LATENCY));
   /* verilator lint_on TICKCOUNT */
 

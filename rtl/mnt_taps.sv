@@ -36,25 +36,28 @@ module mnt_taps (
   logic [4:0] shadow_zone;
   logic       swap;
 
+  // shadow_free is a flop of its own with the value of ~shadow_full, because the
+  // refresh unit that reads it sits across the block from the tables. It falls in the
+  // cycle after table_done, so the refresh does not restart in the cycle of its own
+  // table_done.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       active      <= 1'b0;
       shadow_full <= 1'b0;
+      shadow_free <= 1'b1;
       shadow_zone <= '0;
       stream_zone <= '0;
     end else if (swap) begin
       active      <= ~active;
       shadow_full <= 1'b0;
+      shadow_free <= 1'b1;
       stream_zone <= shadow_zone;
     end else if (table_done) begin
       shadow_full <= 1'b1;
+      shadow_free <= 1'b0;
       shadow_zone <= table_zone;
     end
   end
-
-  // shadow_free falls in the cycle after table_done, so the refresh does not restart
-  // in the cycle of its own table_done.
-  assign shadow_free = ~shadow_full;
 
   // ==========================================================================
   // Table writes
@@ -85,6 +88,8 @@ module mnt_taps (
   // read_ctx is the next word to read, STREAM_IDLE once all 128 are read. The skid
   // buffer holds the words between the output stage and read_ctx, at most two, counted
   // from the output stage's own context: head is the word that it loads next.
+  logic        stage_valid;
+  logic [6:0]  stage_ctx;
   logic [7:0]  read_ctx;
   logic [6:0]  head;
   logic [6:0]  queued;
@@ -93,7 +98,7 @@ module mnt_taps (
   logic [6:0]  read_word_q;
   logic [63:0] read_data;
 
-  assign head       = tap_ctx + 7'd1;
+  assign head       = stage_ctx + 7'd1;
   assign queued     = read_ctx[6:0] - head;
   assign read_issue = (read_ctx != STREAM_IDLE) && (queued < 7'd2);
 
@@ -113,7 +118,7 @@ module mnt_taps (
     end
   end
 
-  assign stream_busy = (read_ctx != STREAM_IDLE) || (queued != '0) || tap_valid;
+  assign stream_busy = (read_ctx != STREAM_IDLE) || (queued != '0) || stage_valid;
   assign swap        = shadow_full && !stream_busy;
 
   // ==========================================================================
@@ -192,23 +197,31 @@ module mnt_taps (
   // ==========================================================================
 
   // tap_ready drives nothing but this load enable, which leaves it most of the cycle
-  // for its buffer tree. An empty load keeps tap_ctx, so head stays the next word.
+  // for its buffer tree. An empty load keeps the context, so head stays the next word.
+  // The stage's valid and context flops are kept twice. One copy drives only the pins
+  // and the other the skid buffer's bookkeeping, because with the internal loads on
+  // them the path to the pins missed its budget in synthesis, which then slowed every
+  // path of the core clock.
   logic load;
 
-  assign load = ~tap_valid | tap_ready;
+  assign load = ~stage_valid | tap_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      tap_valid <= 1'b0;
-      tap_zone  <= '0;
-      tap_ctx   <= 7'd127;
-      tap_data  <= '0;
+      tap_valid   <= 1'b0;
+      stage_valid <= 1'b0;
+      tap_zone    <= '0;
+      tap_ctx     <= 7'd127;
+      stage_ctx   <= 7'd127;
+      tap_data    <= '0;
     end else if (load) begin
-      tap_valid <= head_valid;
+      tap_valid   <= head_valid;
+      stage_valid <= head_valid;
       if (head_valid) begin
-        tap_zone <= stream_zone;
-        tap_ctx  <= head;
-        tap_data <= head_data;
+        tap_zone  <= stream_zone;
+        tap_ctx   <= head;
+        stage_ctx <= head;
+        tap_data  <= head_data;
       end
     end
   end
@@ -217,13 +230,22 @@ module mnt_taps (
   // Assertions
   // ==========================================================================
 
-  shadow_written_once : assert property (@(posedge clk) disable iff (!rst_n)
+  // The checks stay off while the reset is low or unknown, so that a four-state run
+  // from an unknown start does not trip them before the reset has acted.
+
+  shadow_written_once : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     write_valid_q |-> !shadow_full);
 
-  table_done_free : assert property (@(posedge clk) disable iff (!rst_n)
+  table_done_free : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     table_done |-> !shadow_full);
 
-  skid_bound : assert property (@(posedge clk) disable iff (!rst_n)
+  skid_bound : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     queued <= 7'd2);
+
+  stage_copies : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    stage_valid == tap_valid && stage_ctx == tap_ctx);
+
+  free_copy : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    shadow_free == !shadow_full);
 
 endmodule
