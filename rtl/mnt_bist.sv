@@ -53,15 +53,15 @@ module mnt_bist
   // March C- elements: up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)
   localparam logic [2:0] LAST_ELEMENT = 3'd5;
 
-  // Reads reach the sticky fail bits three cycles after they leave here.
-  localparam logic [1:0] DRAIN_CYCLES = 2'd3;
+  // Reads reach the sticky fail bits four cycles after they leave here.
+  localparam logic [2:0] DRAIN_CYCLES = 3'd4;
 
   bist_state_t state;
   logic [2:0]  element;
   logic [7:0]  step;
   logic        second;
   logic        element_single;
-  logic [1:0]  drain;
+  logic [2:0]  drain;
   logic        element_down;
   logic        address_done;
 
@@ -104,7 +104,7 @@ module mnt_bist
           end
         end
         BIST_DRAIN: begin
-          drain <= drain + 1'b1;
+          drain <= drain + 3'd1;
           if (drain == DRAIN_CYCLES) begin
             state <= BIST_DONE;
           end

@@ -3,20 +3,27 @@
 // ============================================================================
 
 module mnt_divider (
-  input  logic        clk,
-  input  logic [27:0] dividend,
-  input  logic [13:0] divisor,
-  input  logic        load_result,
-  output logic [12:0] quotient,
-  output logic        saturated
+  input  logic             clk,
+  input  logic [1:0][27:0] dividend,
+  input  logic [13:0]      divisor,
+  input  logic             load_result,
+  output logic [1:0][12:0] quotient,
+  output logic [1:0]       saturated
 );
 
-  // Restoring division, two quotient bits a stage. A quotient above 8191 is known at
-  // once from dividend >= divisor * 8192. Otherwise the partial remainder stays below
-  // the divisor, so it fits 14 bits, and bit 14 of a trial difference is its borrow.
-  localparam int STAGES = 6;
+  // Both means share the divisor. A quotient above 8191 is known at once from
+  // dividend >= divisor * 8192. Otherwise the partial remainder stays below the
+  // divisor, so it fits 14 bits. The first stage finds quotient bit 12 by one
+  // restoring step, and each later stage two bits by comparing against one, two
+  // and three times the divisor at once, so no stage chains two subtractions.
+  localparam int STAGES = 7;
 
-  function automatic logic [14:0] divide_step(input logic [13:0] partial,
+  // ==========================================================================
+  // Steps
+  // ==========================================================================
+
+  // Returns {quotient bit, remainder}
+  function automatic logic [14:0] radix2_step(input logic [13:0] partial,
                                               input logic next_bit,
                                               input logic [13:0] divisor_value);
     logic [14:0] shifted;
@@ -29,56 +36,100 @@ module mnt_divider (
     return {1'b1, difference[13:0]};
   endfunction
 
-  logic [13:0] stage_partial [STAGES];
-  logic [10:0] stage_low [STAGES];
-  logic [12:0] stage_quotient [STAGES];
+  // Returns {quotient digit, remainder}
+  function automatic logic [15:0] radix4_step(input logic [13:0] partial,
+                                              input logic [1:0] next_bits,
+                                              input logic [13:0] divisor_value,
+                                              input logic [15:0] triple_value);
+    logic [16:0] shifted;
+    logic [16:0] minus_one;
+    logic [16:0] minus_two;
+    logic [16:0] minus_three;
+    shifted     = {1'b0, partial, next_bits};
+    minus_one   = shifted - {3'b000, divisor_value};
+    minus_two   = shifted - {2'b00, divisor_value, 1'b0};
+    minus_three = shifted - {1'b0, triple_value};
+    if (!minus_three[16]) begin
+      return {2'd3, minus_three[13:0]};
+    end
+    if (!minus_two[16]) begin
+      return {2'd2, minus_two[13:0]};
+    end
+    if (!minus_one[16]) begin
+      return {2'd1, minus_one[13:0]};
+    end
+    return {2'd0, shifted[13:0]};
+  endfunction
+
+  // ==========================================================================
+  // Pipeline
+  // ==========================================================================
+
+  // The tail holds the dividend bits not yet used, high first, and takes in the
+  // quotient bits from the bottom, two a stage.
   logic [13:0] stage_divisor [STAGES];
-  logic        stage_saturated [STAGES];
+  logic [15:0] stage_triple [STAGES];
+  logic [13:0] stage_partial [2][STAGES];
+  logic [11:0] stage_tail [2][STAGES];
+  logic        stage_top_bit [2][STAGES];
+  logic        stage_saturated [2][STAGES];
 
-  // First stage: saturation and quotient bits 12 and 11
-  logic [14:0] first_step;
-  logic [14:0] second_step;
-
-  assign first_step  = divide_step(dividend[26:13], dividend[12], divisor);
-  assign second_step = divide_step(first_step[13:0], dividend[11], divisor);
+  // The inputs are registered on entry, so that the wires from the fold's sums end
+  // in flops and not in the first step.
+  logic [1:0][27:0] entry_dividend;
+  logic [13:0]      entry_divisor;
 
   always_ff @(posedge clk) begin
-    stage_saturated[0] <= dividend[27:13] >= {1'b0, divisor};
-    stage_partial[0]   <= second_step[13:0];
-    stage_low[0]       <= dividend[10:0];
-    stage_quotient[0]  <= {first_step[14], second_step[14], 11'd0};
-    stage_divisor[0]   <= divisor;
+    entry_dividend <= dividend;
+    entry_divisor  <= divisor;
   end
 
-  // Middle stages: two bits each, from the top of the remaining dividend
-  for (genvar s = 1; s < STAGES; s++) begin : gen_stage
-    logic [14:0] upper_step;
-    logic [14:0] lower_step;
-
-    assign upper_step = divide_step(stage_partial[s-1], stage_low[s-1][10], stage_divisor[s-1]);
-    assign lower_step = divide_step(upper_step[13:0], stage_low[s-1][9], stage_divisor[s-1]);
-
-    always_ff @(posedge clk) begin
-      stage_saturated[s] <= stage_saturated[s-1];
-      stage_partial[s]   <= lower_step[13:0];
-      stage_low[s]       <= {stage_low[s-1][8:0], 2'b00};
-      stage_quotient[s]  <= stage_quotient[s-1] | (13'({upper_step[14], lower_step[14]}) << (11 - 2*s));
-      stage_divisor[s]   <= stage_divisor[s-1];
+  always_ff @(posedge clk) begin
+    stage_divisor[0] <= entry_divisor;
+    stage_triple[0]  <= {2'b00, entry_divisor} + {1'b0, entry_divisor, 1'b0};
+    for (int s = 1; s < STAGES; s++) begin
+      stage_divisor[s] <= stage_divisor[s-1];
+      stage_triple[s]  <= stage_triple[s-1];
     end
   end
 
-  // Last stage: bit 0 and the clip, held until the next load
-  logic last_bit;
+  for (genvar i = 0; i < 2; i++) begin : gen_mean
 
-  assign last_bit = {stage_partial[STAGES-1], stage_low[STAGES-1][10]} >= {1'b0, stage_divisor[STAGES-1]};
+    // First stage: saturation and quotient bit 12
+    logic [14:0] first_step;
 
+    assign first_step = radix2_step(entry_dividend[i][26:13], entry_dividend[i][12], entry_divisor);
+
+    always_ff @(posedge clk) begin
+      stage_saturated[i][0] <= entry_dividend[i][27:13] >= {1'b0, entry_divisor};
+      stage_top_bit[i][0]   <= first_step[14];
+      stage_partial[i][0]   <= first_step[13:0];
+      stage_tail[i][0]      <= entry_dividend[i][11:0];
+    end
+
+    // Later stages: two quotient bits each
+    for (genvar s = 1; s < STAGES; s++) begin : gen_stage
+      logic [15:0] step;
+
+      assign step = radix4_step(stage_partial[i][s-1], stage_tail[i][s-1][11:10],
+                                stage_divisor[s-1], stage_triple[s-1]);
+
+      always_ff @(posedge clk) begin
+        stage_saturated[i][s] <= stage_saturated[i][s-1];
+        stage_top_bit[i][s]   <= stage_top_bit[i][s-1];
+        stage_partial[i][s]   <= step[13:0];
+        stage_tail[i][s]      <= {stage_tail[i][s-1][9:0], step[15:14]};
+      end
+    end
+  end
+
+  // Result, held until the next load
   always_ff @(posedge clk) begin
     if (load_result) begin
-      saturated <= stage_saturated[STAGES-1];
-      if (stage_saturated[STAGES-1]) begin
-        quotient <= 13'h1FFF;
-      end else begin
-        quotient <= stage_quotient[STAGES-1] | {12'd0, last_bit};
+      for (int i = 0; i < 2; i++) begin
+        saturated[i] <= stage_saturated[i][STAGES-1];
+        quotient[i]  <= stage_saturated[i][STAGES-1] ? 13'h1FFF
+                                                     : {stage_top_bit[i][STAGES-1], stage_tail[i][STAGES-1]};
       end
     end
   end

@@ -20,12 +20,12 @@ module mnt_ecc_decode (
 
   // Syndrome and parity, registered with the word
   // The check runs in the cycle the word arrives and the correction in the next, so
-  // that neither half holds the whole decode. Parity is kept as two halves to take one
-  // level off the first cycle, which also selects the bank.
+  // that neither half holds the whole decode. Parity is kept as four quarters to take
+  // one level off the first cycle, which also selects the bank. In the second cycle
+  // the quarters are joined beside the syndrome compare, which is as deep.
   logic [4:0] syndrome_next;
   logic [4:0] syndrome;
-  logic       parity_high;
-  logic       parity_low;
+  logic [3:0] parity_quarter;
   logic       parity;
 
   always_comb begin
@@ -42,11 +42,12 @@ module mnt_ecc_decode (
   always_ff @(posedge clk) begin
     stored      <= word;
     syndrome    <= syndrome_next;
-    parity_high <= ^word[31:16];
-    parity_low  <= ^word[15:0];
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      parity_quarter[quarter] <= ^word[8*quarter +: 8];
+    end
   end
 
-  assign parity = parity_high ^ parity_low;
+  assign parity = ^parity_quarter;
 
   // Classify
   // Odd parity is a single error. A syndrome of zero or a power of two then points at a

@@ -32,21 +32,35 @@ module mnt_fold (
 );
 
   // ==========================================================================
+  // Settings
+  // ==========================================================================
+
+  // Copies of the fold settings, because the register block that holds them is
+  // across the die.
+  logic [2:0]  alpha;
+  logic [11:0] min_count;
+
+  always_ff @(posedge clk) begin
+    alpha     <= cfg_alpha;
+    min_count <= cfg_min_count;
+  end
+
+  // ==========================================================================
   // Pending request and sweep pointer
   // ==========================================================================
 
-  // The last transitions of a field read their accumulators five cycles after
-  // field_end. The sweep starts no earlier, so that all of them fold into that field.
-  localparam logic [1:0] START_DELAY = 2'd3;
+  // The last transitions of a field read their accumulators eight cycles after
+  // field_end. The sweep reads no earlier, so that all of them fold into that field.
+  localparam logic [2:0] START_DELAY = 3'd6;
 
   logic       pending_valid;
   logic [4:0] pending_zone;
-  logic [1:0] pending_delay;
+  logic [2:0] pending_delay;
   logic       start;
   logic [4:0] sweep_zone;
   logic       take_next;
 
-  assign start     = pending_valid & (pending_delay == 2'd0) & ~sweep_req & ~sweep_take;
+  assign start     = pending_valid & (pending_delay == 3'd0) & ~sweep_req & ~sweep_take;
   assign take_next = sweep_req & (&hold_valid) & ~sweep_take;
 
   always_ff @(posedge clk) begin
@@ -65,8 +79,8 @@ module mnt_fold (
         if (start) begin
           pending_valid <= 1'b0;
         end
-        if (pending_delay != 2'd0) begin
-          pending_delay <= pending_delay - 2'd1;
+        if (pending_delay != 3'd0) begin
+          pending_delay <= pending_delay - 3'd1;
         end
       end
     end
@@ -107,20 +121,30 @@ module mnt_fold (
   // Lane sums
   // ==========================================================================
 
-  // The lanes hold their words until the cycle after sweep_take, so the sums are
-  // formed straight from the hold registers.
-  logic [13:0] count_total;
-  logic [27:0] jitter_total;
-  logic [27:0] width_total;
+  // The lanes hold their words from the cycle of take_next until the cycle after
+  // sweep_take. Lanes 0 and 1, and lanes 2 and 3, are added in the first of these
+  // cycles and the two pairs in the second, so that the long wires from the lanes end
+  // in registers after a two-row sum.
+  typedef struct packed {
+    logic [12:0] count;
+    logic [26:0] width;
+    logic [26:0] jitter;
+  } pair_t;
 
-  always_comb begin
-    count_total  = '0;
-    jitter_total = '0;
-    width_total  = '0;
-    for (int lane = 0; lane < 4; lane++) begin
-      count_total  = count_total + 14'(hold_word[64*lane + 52 +: 12]);
-      width_total  = width_total + 28'(hold_word[64*lane + 26 +: 26]);
-      jitter_total = jitter_total + 28'(hold_word[64*lane +: 26]);
+  function automatic pair_t pair_total(input logic [63:0] first, input logic [63:0] second);
+    pair_t total;
+    total.count  = 13'(first[63:52]) + 13'(second[63:52]);
+    total.width  = 27'(first[51:26]) + 27'(second[51:26]);
+    total.jitter = 27'(first[25:0]) + 27'(second[25:0]);
+    return total;
+  endfunction
+
+  pair_t pair [2];
+
+  always_ff @(posedge clk) begin
+    if (take_next) begin
+      pair[0] <= pair_total(hold_word[63:0], hold_word[127:64]);
+      pair[1] <= pair_total(hold_word[191:128], hold_word[255:192]);
     end
   end
 
@@ -142,9 +166,9 @@ module mnt_fold (
   always_ff @(posedge clk) begin
     sum_addr   <= take_addr;
     sum_last   <= take_last;
-    sum_count  <= count_total;
-    sum_jitter <= jitter_total;
-    sum_width  <= width_total;
+    sum_count  <= 14'(pair[0].count) + 14'(pair[1].count);
+    sum_jitter <= 28'(pair[0].jitter) + 28'(pair[1].jitter);
+    sum_width  <= 28'(pair[0].width) + 28'(pair[1].width);
   end
 
   assign folded_valid = sum_valid;
@@ -154,7 +178,8 @@ module mnt_fold (
   // Means
   // ==========================================================================
 
-  localparam int DIVIDE_STAGES = 6;
+  // The divider registers its inputs and then takes one cycle a stage.
+  localparam int DIVIDE_STAGES = 8;
 
   logic        enough;
   logic [DIVIDE_STAGES-1:0] divide_valid;
@@ -162,7 +187,7 @@ module mnt_fold (
   logic [DIVIDE_STAGES-1:0] divide_last;
   logic [11:0] divide_addr [DIVIDE_STAGES];
 
-  assign enough = (sum_count != 14'd0) & (sum_count >= {2'b00, cfg_min_count});
+  assign enough = (sum_count != 14'd0) & (sum_count >= {2'b00, min_count});
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -189,22 +214,13 @@ module mnt_fold (
 
   assign arrive = divide_valid[DIVIDE_STAGES-1];
 
-  mnt_divider u_jitter_divider (
+  mnt_divider u_divider (
     .clk         (clk),
-    .dividend    (sum_jitter),
+    .dividend    ({sum_width, sum_jitter}),
     .divisor     (sum_count),
     .load_result (arrive),
-    .quotient    (jitter_mean),
-    .saturated   (jitter_saturated)
-  );
-
-  mnt_divider u_width_divider (
-    .clk         (clk),
-    .dividend    (sum_width),
-    .divisor     (sum_count),
-    .load_result (arrive),
-    .quotient    (width_mean),
-    .saturated   (width_saturated)
+    .quotient    ({width_mean, jitter_mean}),
+    .saturated   ({width_saturated, jitter_saturated})
   );
 
   // ==========================================================================
@@ -253,7 +269,7 @@ module mnt_fold (
     end
   end
 
-  assign dither_mask   = 7'((8'd1 << cfg_alpha) - 8'd1);
+  assign dither_mask   = 7'((8'd1 << alpha) - 8'd1);
   assign jitter_target = {1'b0, jitter_mean} + {7'd0, lfsr[6:0] & dither_mask};
   assign width_target  = {1'b0, width_mean} + {7'd0, lfsr[14:8] & dither_mask};
 
@@ -269,14 +285,21 @@ module mnt_fold (
   // Blend
   // ==========================================================================
 
-  // Read in cycle t, decoded word in t + 2, step in t + 3, sum in t + 4, and the
-  // write waits for the even slot t + 6.
+  // Read in cycle t, decoded word in t + 3, step in t + 4, sum in t + 5, and the
+  // write in the even slot t + 6.
   logic        lookup_valid;
   logic        lookup_access;
   logic        lookup_last;
   logic [11:0] lookup_addr;
   logic [13:0] lookup_jitter;
   logic [13:0] lookup_width;
+
+  logic        check_valid;
+  logic        check_access;
+  logic        check_last;
+  logic [11:0] check_addr;
+  logic [13:0] check_jitter;
+  logic [13:0] check_width;
 
   logic        return_valid;
   logic        return_access;
@@ -297,11 +320,13 @@ module mnt_fold (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lookup_valid <= 1'b0;
+      check_valid  <= 1'b0;
       return_valid <= 1'b0;
       old_valid    <= 1'b0;
     end else begin
       lookup_valid <= issue;
-      return_valid <= lookup_valid;
+      check_valid  <= lookup_valid;
+      return_valid <= check_valid;
       old_valid    <= return_valid;
     end
   end
@@ -312,11 +337,16 @@ module mnt_fold (
     lookup_addr       <= mean_addr;
     lookup_jitter     <= jitter_target;
     lookup_width      <= width_target;
-    return_access     <= lookup_access;
-    return_last       <= lookup_last;
-    return_addr       <= lookup_addr;
-    return_jitter     <= lookup_jitter;
-    return_width      <= lookup_width;
+    check_access      <= lookup_access;
+    check_last        <= lookup_last;
+    check_addr        <= lookup_addr;
+    check_jitter      <= lookup_jitter;
+    check_width       <= lookup_width;
+    return_access     <= check_access;
+    return_last       <= check_last;
+    return_addr       <= check_addr;
+    return_jitter     <= check_jitter;
+    return_width      <= check_width;
     old_access        <= return_access;
     old_last          <= return_last;
     old_addr          <= return_addr;
@@ -328,10 +358,10 @@ module mnt_fold (
 
   function automatic logic signed [14:0] blend_step(input logic [13:0] target,
                                                     input logic [12:0] variance,
-                                                    input logic [2:0] alpha);
+                                                    input logic [2:0] shift);
     logic signed [14:0] difference;
     difference = signed'({1'b0, target}) - signed'({2'b00, variance});
-    return difference >>> alpha;
+    return difference >>> shift;
   endfunction
 
   logic               step_valid;
@@ -355,56 +385,50 @@ module mnt_fold (
     step_access     <= old_access;
     step_last       <= old_last;
     step_addr       <= old_addr;
-    step_jitter     <= blend_step(old_jitter_target, old_jitter, cfg_alpha);
-    step_width      <= blend_step(old_width_target, old_width, cfg_alpha);
+    step_jitter     <= blend_step(old_jitter_target, old_jitter, alpha);
+    step_width      <= blend_step(old_width_target, old_width, alpha);
     step_old_jitter <= old_jitter;
     step_old_width  <= old_width;
   end
 
-  // The new variance is held for the cycle after, which is the even write slot.
   logic        new_valid;
   logic        new_access;
   logic        new_last;
   logic [11:0] new_addr;
   logic [12:0] new_jitter;
   logic [12:0] new_width;
-  logic        write_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      new_valid   <= 1'b0;
-      write_valid <= 1'b0;
+      new_valid <= 1'b0;
     end else begin
-      new_valid   <= step_valid;
-      write_valid <= new_valid;
+      new_valid <= step_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (step_valid) begin
-      new_access <= step_access;
-      new_last   <= step_last;
-      new_addr   <= step_addr;
-      new_jitter <= 13'(signed'({2'b00, step_old_jitter}) + step_jitter);
-      new_width  <= 13'(signed'({2'b00, step_old_width}) + step_width);
-    end
+    new_access <= step_access;
+    new_last   <= step_last;
+    new_addr   <= step_addr;
+    new_jitter <= 13'(signed'({2'b00, step_old_jitter}) + step_jitter);
+    new_width  <= 13'(signed'({2'b00, step_old_width}) + step_width);
   end
 
-  assign st_wr      = write_valid & new_access;
+  assign st_wr      = new_valid & new_access;
   assign st_wr_addr = new_addr;
   assign st_wr_data = {new_width, new_jitter};
-  assign field_done = write_valid & new_last;
+  assign field_done = new_valid & new_last;
 
   // ==========================================================================
   // Status
   // ==========================================================================
 
   assign rmw_open = (mean_valid & mean_enough) | (lookup_valid & lookup_access)
-                  | (return_valid & return_access) | (old_valid & old_access)
-                  | (step_valid & step_access) | ((new_valid | write_valid) & new_access);
+                  | (check_valid & check_access) | (return_valid & return_access)
+                  | (old_valid & old_access) | (step_valid & step_access) | (new_valid & new_access);
 
   assign busy = pending_valid | sweep_req | sweep_take | sum_valid | (|divide_valid) | mean_valid
-              | lookup_valid | return_valid | old_valid | step_valid | new_valid | write_valid;
+              | lookup_valid | check_valid | return_valid | old_valid | step_valid | new_valid;
 
   // ==========================================================================
   // Assertions

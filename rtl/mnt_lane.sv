@@ -32,6 +32,57 @@ module mnt_lane #(
 );
 
   // ==========================================================================
+  // Adders
+  // ==========================================================================
+
+  // The late sums of the lane are written as carry-save rows and a prefix carry
+  // network. Written as operators, synthesis built them as ripple carries wherever its
+  // estimate showed slack, and placement took that slack back.
+  localparam int SUM_WIDTH = 20;
+
+  typedef logic [SUM_WIDTH-1:0] sum_t;
+
+  // Kogge-Stone sum of two words, modulo 2^SUM_WIDTH
+  function automatic sum_t prefix_add(input sum_t first, input sum_t second);
+    sum_t propagate;
+    sum_t group_generate;
+    sum_t group_propagate;
+    propagate       = first ^ second;
+    group_generate  = first & second;
+    group_propagate = propagate;
+    for (int distance = 1; distance < SUM_WIDTH; distance = 2 * distance) begin
+      for (int position = SUM_WIDTH - 1; position >= distance; position--) begin
+        group_generate[position]  = group_generate[position]
+                                  | (group_propagate[position] & group_generate[position - distance]);
+        group_propagate[position] = group_propagate[position] & group_propagate[position - distance];
+      end
+    end
+    return propagate ^ {group_generate[SUM_WIDTH-2:0], 1'b0};
+  endfunction
+
+  // Three words to two: a row of full adders
+  typedef struct packed {
+    sum_t carry;
+    sum_t sum;
+  } redundant_t;
+
+  function automatic redundant_t compress(input sum_t first, input sum_t second, input sum_t third);
+    redundant_t result;
+    result.sum   = first ^ second ^ third;
+    result.carry = ((first & second) | (first & third) | (second & third)) << 1;
+    return result;
+  endfunction
+
+  function automatic sum_t sum_of_four(input sum_t first, input sum_t second,
+                                       input sum_t third, input sum_t fourth);
+    redundant_t level_one;
+    redundant_t level_two;
+    level_one = compress(first, second, third);
+    level_two = compress(level_one.sum, level_one.carry, fourth);
+    return prefix_add(level_two.sum, level_two.carry);
+  endfunction
+
+  // ==========================================================================
   // Transition and context
   // ==========================================================================
 
@@ -51,7 +102,7 @@ module mnt_lane #(
   logic        look_update;
   logic        look_reject;
   logic [6:0]  look_ctx;
-  logic [43:0] look_residual;
+  logic [39:0] look_residual;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -65,7 +116,9 @@ module mnt_lane #(
 
   always_ff @(posedge clk) begin
     look_ctx      <= pattern;
-    look_residual <= res_win[11*(LANE + 2) +: 44];
+    for (int j = 0; j < 4; j++) begin
+      look_residual[10*j +: 10] <= res_win[11*(LANE + 2 + j) +: 10];
+    end
   end
 
   // ==========================================================================
@@ -112,7 +165,7 @@ module mnt_lane #(
   logic        read_update;
   logic        read_reject;
   logic [6:0]  read_ctx;
-  logic [43:0] read_residual;
+  logic [39:0] read_residual;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -138,7 +191,7 @@ module mnt_lane #(
   logic        taps_update;
   logic        taps_reject;
   logic [6:0]  taps_ctx;
-  logic [43:0] taps_residual;
+  logic [39:0] taps_residual;
   logic [63:0] taps_word;
 
   always_ff @(posedge clk) begin
@@ -160,21 +213,23 @@ module mnt_lane #(
   assign dreg_rdata = taps_word;
 
   // Each tap is split into a signed high and an unsigned low nibble, so a stage holds
-  // two 4 x 11 products. A full 8 x 11 product leaves almost no margin at SS in RVT.
-  function automatic logic signed [14:0] nibble_product(input logic signed [4:0] nibble,
-                                                       input logic signed [10:0] residual);
+  // two 4 x 10 products. A full 8 x 10 product leaves almost no margin at SS in RVT.
+  // A residual is a sample less three taps, so it lies in -512..511 and its ten low
+  // bits carry it whole.
+  function automatic logic signed [13:0] nibble_product(input logic signed [4:0] nibble,
+                                                       input logic signed [9:0] residual);
     return nibble * residual;
   endfunction
 
-  logic signed [14:0] jitter_high [4];
-  logic signed [14:0] jitter_low [4];
-  logic signed [14:0] width_high [4];
-  logic signed [14:0] width_low [4];
+  logic signed [13:0] jitter_high [4];
+  logic signed [13:0] jitter_low [4];
+  logic signed [13:0] width_high [4];
+  logic signed [13:0] width_low [4];
 
   for (genvar j = 0; j < 4; j++) begin : gen_product
-    logic signed [10:0] residual;
+    logic signed [9:0] residual;
 
-    assign residual = signed'(taps_residual[11*j +: 11]);
+    assign residual = signed'(taps_residual[10*j +: 10]);
 
     assign jitter_high[j] = nibble_product(signed'({taps_word[8*j + 7], taps_word[8*j + 4 +: 4]}), residual);
     assign jitter_low[j]  = nibble_product(signed'({1'b0, taps_word[8*j +: 4]}), residual);
@@ -185,10 +240,10 @@ module mnt_lane #(
   logic               prod_update;
   logic               prod_reject;
   logic [6:0]         prod_ctx;
-  logic signed [14:0] prod_jitter_high [4];
-  logic signed [14:0] prod_jitter_low [4];
-  logic signed [14:0] prod_width_high [4];
-  logic signed [14:0] prod_width_low [4];
+  logic signed [13:0] prod_jitter_high [4];
+  logic signed [13:0] prod_jitter_low [4];
+  logic signed [13:0] prod_width_high [4];
+  logic signed [13:0] prod_width_low [4];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -212,21 +267,43 @@ module mnt_lane #(
   // Projections
   // ==========================================================================
 
-  function automatic logic signed [19:0] projection(input logic signed [14:0] high [4],
-                                                   input logic signed [14:0] low [4]);
-    logic signed [19:0] total;
-    total = '0;
-    for (int j = 0; j < 4; j++) begin
-      total = total + (20'(high[j]) <<< 4) + 20'(low[j]);
-    end
-    return total;
+  // The four products of a derivative are summed in two steps: taps 0 and 1, and taps
+  // 2 and 3, then the two pair sums. Neither step holds more than a four-row sum.
+  function automatic logic signed [18:0] pair_sum(input logic signed [13:0] first_high,
+                                                  input logic signed [13:0] first_low,
+                                                  input logic signed [13:0] second_high,
+                                                  input logic signed [13:0] second_low);
+    sum_t total;
+    total = sum_of_four(sum_t'(SUM_WIDTH'(first_high)) << 4, sum_t'(SUM_WIDTH'(first_low)),
+                        sum_t'(SUM_WIDTH'(second_high)) << 4, sum_t'(SUM_WIDTH'(second_low)));
+    return total[18:0];
   endfunction
 
-  logic signed [19:0] jitter_projection;
-  logic signed [19:0] width_projection;
+  logic               pair_update;
+  logic               pair_reject;
+  logic [6:0]         pair_ctx;
+  logic signed [18:0] pair_jitter [2];
+  logic signed [18:0] pair_width [2];
 
-  assign jitter_projection = projection(prod_jitter_high, prod_jitter_low);
-  assign width_projection  = projection(prod_width_high, prod_width_low);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pair_update <= 1'b0;
+      pair_reject <= 1'b0;
+    end else begin
+      pair_update <= prod_update;
+      pair_reject <= prod_reject;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pair_ctx <= prod_ctx;
+    for (int half = 0; half < 2; half++) begin
+      pair_jitter[half] <= pair_sum(prod_jitter_high[2*half], prod_jitter_low[2*half],
+                                    prod_jitter_high[2*half + 1], prod_jitter_low[2*half + 1]);
+      pair_width[half]  <= pair_sum(prod_width_high[2*half], prod_width_low[2*half],
+                                    prod_width_high[2*half + 1], prod_width_low[2*half + 1]);
+    end
+  end
 
   logic               proj_update;
   logic               proj_reject;
@@ -239,39 +316,56 @@ module mnt_lane #(
       proj_update <= 1'b0;
       proj_reject <= 1'b0;
     end else begin
-      proj_update <= prod_update;
-      proj_reject <= prod_reject;
+      proj_update <= pair_update;
+      proj_reject <= pair_reject;
     end
   end
 
   always_ff @(posedge clk) begin
-    proj_ctx    <= prod_ctx;
-    proj_jitter <= jitter_projection;
-    proj_width  <= width_projection;
+    proj_ctx    <= pair_ctx;
+    proj_jitter <= prefix_add(SUM_WIDTH'(pair_jitter[0]), SUM_WIDTH'(pair_jitter[1]));
+    proj_width  <= prefix_add(SUM_WIDTH'(pair_width[0]), SUM_WIDTH'(pair_width[1]));
   end
 
-  // Scale, clip to -127..127 and keep the magnitude
+  // ==========================================================================
+  // Scale and clip
+  // ==========================================================================
+
   // For a negative projection p, floor(p / 2^s) is -(floor(~p / 2^s) + 1), so the
-  // magnitude comes from a logical shift of the ones' complement and an increment.
-  function automatic logic [6:0] clipped_magnitude(input logic signed [19:0] projection_value,
-                                                   input logic [3:0] shift);
-    logic        negative;
+  // magnitude is a logical shift of the ones' complement plus one. The shift and the
+  // range check are registered here, and the increment is left to the square stage.
+  typedef struct packed {
+    logic       overflow;
+    logic       negative;
+    logic [6:0] scaled;
+  } clip_t;
+
+  function automatic clip_t scale(input logic signed [19:0] projection_value,
+                                  input logic [3:0] shift_value);
+    clip_t       result;
     logic [18:0] folded;
-    logic [18:0] scaled;
-    negative = projection_value[19];
-    folded   = projection_value[18:0] ^ {19{negative}};
-    scaled   = folded >> shift;
-    if ((|scaled[18:7]) || (negative && (&scaled[6:0]))) begin
-      return 7'd127;
-    end
-    return scaled[6:0] + {6'd0, negative};
+    logic [18:0] shifted;
+    result.negative = projection_value[19];
+    folded          = projection_value[18:0] ^ {19{result.negative}};
+    shifted         = folded >> shift_value;
+    result.scaled   = shifted[6:0];
+    result.overflow = (|shifted[18:7]) | (result.negative & (&shifted[6:0]));
+    return result;
   endfunction
+
+  // The shift is copied beside the clip, because the register block that holds it
+  // is across the die.
+  logic [3:0] shift;
+
+  always_ff @(posedge clk) begin
+    shift <= cfg_shift;
+  end
 
   logic       clip_update;
   logic       clip_reject;
   logic [6:0] clip_ctx;
-  logic [6:0] clip_jitter;
-  logic [6:0] clip_width;
+  clip_t      clip_jitter;
+  clip_t      clip_width;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -285,8 +379,73 @@ module mnt_lane #(
 
   always_ff @(posedge clk) begin
     clip_ctx    <= proj_ctx;
-    clip_jitter <= clipped_magnitude(proj_jitter, cfg_shift);
-    clip_width  <= clipped_magnitude(proj_width, cfg_shift);
+    clip_jitter <= scale(proj_jitter, shift);
+    clip_width  <= scale(proj_width, shift);
+  end
+
+  // ==========================================================================
+  // Relay
+  // ==========================================================================
+
+  // The clipped values are registered once more before the squares. The front of
+  // the lane sits near the sample registers, which all four lanes read, and its
+  // accumulator can be far along the macro row, so this stage carries only wire.
+  logic       relay_update;
+  logic       relay_reject;
+  logic [6:0] relay_ctx;
+  clip_t      relay_jitter;
+  clip_t      relay_width;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      relay_update <= 1'b0;
+      relay_reject <= 1'b0;
+    end else begin
+      relay_update <= clip_update;
+      relay_reject <= clip_reject;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    relay_ctx    <= clip_ctx;
+    relay_jitter <= clip_jitter;
+    relay_width  <= clip_width;
+  end
+
+  // ==========================================================================
+  // Squares
+  // ==========================================================================
+
+  function automatic logic [13:0] square(input clip_t value);
+    logic [6:0] magnitude;
+    if (value.overflow) begin
+      magnitude = 7'd127;
+    end else begin
+      magnitude = value.scaled + {6'd0, value.negative};
+    end
+    return 14'(magnitude * magnitude);
+  endfunction
+
+  logic        square_update;
+  logic        square_reject;
+  logic [6:0]  square_ctx;
+  logic [13:0] square_jitter;
+  logic [13:0] square_width;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      square_update <= 1'b0;
+      square_reject <= 1'b0;
+    end else begin
+      square_update <= relay_update;
+      square_reject <= relay_reject;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    square_ctx    <= relay_ctx;
+    square_jitter <= square(relay_jitter);
+    square_width  <= square(relay_width);
   end
 
   // ==========================================================================
@@ -307,10 +466,10 @@ module mnt_lane #(
   assign sweep_pending = sweep_outstanding - {1'b0, sweep_take};
   assign sweep_next    = {1'b0, sweep_ctx} + {6'd0, sweep_pending};
 
-  assign sweep_issue = sweep_req & ~clear_busy & ~clip_update & ~sweep_pending[1] & ~sweep_next[7];
+  assign sweep_issue = sweep_req & ~clear_busy & ~square_update & ~sweep_pending[1] & ~sweep_next[7];
 
-  assign accum_rd_en   = clip_update | sweep_issue;
-  assign accum_rd_addr = clip_update ? clip_ctx : sweep_next[6:0];
+  assign accum_rd_en   = square_update | sweep_issue;
+  assign accum_rd_addr = square_update ? square_ctx : sweep_next[6:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -328,14 +487,16 @@ module mnt_lane #(
   // operations on the same context are not yet in the macro then: the one in the result
   // register is written at the end of the add cycle (distance 1), and the one in the
   // written register was written at the edge that sampled the read address, where the
-  // macro returns the old word (distance 2). Both matches are found a cycle early so that
-  // the loop is only the select, the adds and the result register.
+  // macro returns the old word (distance 2). The source is chosen a cycle early and
+  // registered one-hot, so that the macro's late read data passes one AND-OR level
+  // before the adds.
   logic        add_update;
   logic        add_reject;
   logic        add_sweep;
   logic [6:0]  add_ctx;
   logic [13:0] add_jitter;
   logic [13:0] add_width;
+  logic        add_from_memory;
   logic        add_from_result;
   logic        add_from_written;
 
@@ -344,26 +505,34 @@ module mnt_lane #(
   logic [63:0] result_word;
   logic [63:0] written_word;
 
+  logic hit_result;
+  logic hit_written;
+
+  assign hit_result  = (add_update | add_sweep) & (add_ctx == accum_rd_addr);
+  assign hit_written = result_valid & (result_ctx == accum_rd_addr);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       add_update       <= 1'b0;
       add_reject       <= 1'b0;
       add_sweep        <= 1'b0;
+      add_from_memory  <= 1'b1;
       add_from_result  <= 1'b0;
       add_from_written <= 1'b0;
     end else begin
-      add_update       <= clip_update;
-      add_reject       <= clip_reject;
+      add_update       <= square_update;
+      add_reject       <= square_reject;
       add_sweep        <= sweep_issue;
-      add_from_result  <= (add_update | add_sweep) & (add_ctx == accum_rd_addr);
-      add_from_written <= result_valid & (result_ctx == accum_rd_addr);
+      add_from_memory  <= ~hit_result & ~hit_written;
+      add_from_result  <= hit_result;
+      add_from_written <= hit_written & ~hit_result;
     end
   end
 
   always_ff @(posedge clk) begin
     add_ctx    <= accum_rd_addr;
-    add_jitter <= 14'(clip_jitter * clip_jitter);
-    add_width  <= 14'(clip_width * clip_width);
+    add_jitter <= square_jitter;
+    add_width  <= square_width;
   end
 
   logic [63:0] current;
@@ -371,22 +540,33 @@ module mnt_lane #(
   logic [63:0] increment;
   logic [63:0] next_word;
 
-  always_comb begin
-    if (add_from_result) begin
-      current = result_word;
-    end else if (add_from_written) begin
-      current = written_word;
-    end else begin
-      current = accum_rd_data;
-    end
-  end
+  assign current = ({64{add_from_memory}} & accum_rd_data)
+                 | ({64{add_from_result}} & result_word)
+                 | ({64{add_from_written}} & written_word);
+
+  // A square has 14 bits, so only the low 14 bits of a sum need an adder. The upper
+  // 12 bits are either kept or incremented, as the carry out of the low part selects.
+  function automatic logic [25:0] add_square(input logic [25:0] sum,
+                                             input logic [13:0] square_value);
+    sum_t low;
+    sum_t high;
+    low  = prefix_add(SUM_WIDTH'(sum[13:0]), SUM_WIDTH'(square_value));
+    high = prefix_add(SUM_WIDTH'(sum[25:14]), SUM_WIDTH'(1));
+    return {low[14] ? high[11:0] : sum[25:14], low[13:0]};
+  endfunction
+
+  function automatic logic [11:0] add_one(input logic [11:0] count);
+    sum_t total;
+    total = prefix_add(SUM_WIDTH'(count), SUM_WIDTH'(1));
+    return total[11:0];
+  endfunction
 
   // A context stops at a count of 4095, so neither sum can overflow 26 bits.
   assign saturated = &current[63:52];
 
-  assign increment = {current[63:52] + 12'd1,
-                      current[51:26] + 26'(add_width),
-                      current[25:0] + 26'(add_jitter)};
+  assign increment = {add_one(current[63:52]),
+                      add_square(current[51:26], add_width),
+                      add_square(current[25:0], add_jitter)};
 
   always_comb begin
     if (add_sweep) begin
@@ -491,6 +671,15 @@ module mnt_lane #(
   // ==========================================================================
   // Assertions
   // ==========================================================================
+
+  residual_in_range : assert property (@(posedge clk) disable iff (!rst_n)
+    transition |-> res_win[11*(LANE + 2) + 10] == res_win[11*(LANE + 2) + 9]
+                && res_win[11*(LANE + 3) + 10] == res_win[11*(LANE + 3) + 9]
+                && res_win[11*(LANE + 4) + 10] == res_win[11*(LANE + 4) + 9]
+                && res_win[11*(LANE + 5) + 10] == res_win[11*(LANE + 5) + 9]);
+
+  one_source : assert property (@(posedge clk) disable iff (!rst_n)
+    (add_update || add_sweep) |-> $onehot({add_from_memory, add_from_result, add_from_written}));
 
   count_never_wraps : assert property (@(posedge clk) disable iff (!rst_n)
     add_update |-> next_word[63:52] >= current[63:52]);

@@ -99,6 +99,7 @@ module mnt_regs_core
   access_state_t state;
   logic          capture;
   logic          executing;
+  logic          decoded;
   logic          finish;
   logic          withdrawn;
   logic          withdrawn_now;
@@ -122,6 +123,17 @@ module mnt_regs_core
       access_we    <= hold_we;
       access_addr  <= hold_addr;
       access_wdata <= hold_wdata;
+    end
+  end
+
+  // The address is decoded into registered selects in the first cycle of an
+  // access. Register writes finish in the second, and reads once their word has
+  // been gathered.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      decoded <= 1'b0;
+    end else begin
+      decoded <= executing & ~finish;
     end
   end
 
@@ -175,6 +187,72 @@ module mnt_regs_core
   // Address decode
   // ==========================================================================
 
+  // Registers of the map, in the order of their selects
+  typedef enum int {
+    REG_ID,
+    REG_CONTROL,
+    REG_STATUS,
+    REG_ZONES,
+    REG_TARGET,
+    REG_PROJECT,
+    REG_FOLD,
+    REG_DEFAULT_VAR,
+    REG_JIT_TEMPLATE0,
+    REG_JIT_TEMPLATE1,
+    REG_JIT_TEMPLATE2,
+    REG_JIT_TEMPLATE3,
+    REG_WID_TEMPLATE0,
+    REG_WID_TEMPLATE1,
+    REG_WID_TEMPLATE2,
+    REG_WID_TEMPLATE3,
+    REG_NOISE_FLOOR,
+    REG_DROP_COUNT,
+    REG_SAT_COUNT,
+    REG_ECC_SINGLE_COUNT,
+    REG_ECC_DOUBLE_COUNT,
+    REG_FIELD_COUNT,
+    REG_FOLDED_TRANSITIONS,
+    REG_MERGED_COUNT,
+    REG_REFRESH_COUNT,
+    REG_ECC_LAST,
+    REG_REFRESH_CYCLES,
+    REG_ENGINE_INFO,
+    REG_ECC_INJECT,
+    REGISTERS
+  } register_index_t;
+
+  localparam logic [15:0] REGISTER_ADDRESS [REGISTERS] = '{
+    ADDR_ID,
+    ADDR_CONTROL,
+    ADDR_STATUS,
+    ADDR_ZONES,
+    ADDR_TARGET,
+    ADDR_PROJECT,
+    ADDR_FOLD,
+    ADDR_DEFAULT_VAR,
+    ADDR_JIT_TEMPLATE0,
+    ADDR_JIT_TEMPLATE0 + 16'd1,
+    ADDR_JIT_TEMPLATE0 + 16'd2,
+    ADDR_JIT_TEMPLATE0 + 16'd3,
+    ADDR_WID_TEMPLATE0,
+    ADDR_WID_TEMPLATE0 + 16'd1,
+    ADDR_WID_TEMPLATE0 + 16'd2,
+    ADDR_WID_TEMPLATE0 + 16'd3,
+    ADDR_NOISE_FLOOR,
+    ADDR_DROP_COUNT,
+    ADDR_SAT_COUNT,
+    ADDR_ECC_SINGLE_COUNT,
+    ADDR_ECC_DOUBLE_COUNT,
+    ADDR_FIELD_COUNT,
+    ADDR_FOLDED_TRANSITIONS,
+    ADDR_MERGED_COUNT,
+    ADDR_REFRESH_COUNT,
+    ADDR_ECC_LAST,
+    ADDR_REFRESH_CYCLES,
+    ADDR_ENGINE_INFO,
+    ADDR_ECC_INJECT
+  };
+
   logic       deriv_access;
   logic       stats_access;
   logic       unit_access;
@@ -189,7 +267,32 @@ module mnt_regs_core
   assign deriv_lane    = access_addr[9:8];
   assign deriv_half    = access_addr[0];
   assign staging_write = deriv_access & access_we & ~deriv_half;
-  assign csr_write     = executing & access_we & ~unit_access;
+  assign csr_write     = executing & decoded & access_we & ~unit_access;
+
+  // The read word is gathered through these one-hot selects, which are valid from the
+  // second cycle of an access on, before any unit can acknowledge.
+  logic [REGISTERS-1:0] register_select;
+  logic [3:0]           lane_select;
+  logic                 stats_select;
+
+  // The derivative read word arrives from four lanes across the die, so its half
+  // select is kept once for each byte of the word, and each copy drives eight bits.
+  (* keep *) logic [7:0] half_select [4];
+
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < REGISTERS; index++) begin
+      register_select[index] <= access_addr == REGISTER_ADDRESS[index];
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_select[lane] <= deriv_access & (deriv_lane == 2'(lane));
+    end
+    for (int byte_index = 0; byte_index < 4; byte_index++) begin
+      for (int half = 0; half < 8; half++) begin
+        half_select[byte_index][half] <= deriv_access & ({deriv_lane, deriv_half} == 3'(half));
+      end
+    end
+    stats_select <= stats_access;
+  end
 
   // ==========================================================================
   // Derivative tables and statistics
@@ -209,10 +312,12 @@ module mnt_regs_core
 
   logic        unit_issue;
   logic        unit_ack;
+  logic        unit_acked;
+  logic [31:0] unit_rdata;
   logic [31:0] staging;
   logic [31:0] deriv_rdata;
 
-  assign unit_issue = executing & unit_ready & ~staging_write;
+  assign unit_issue = executing & unit_ready & ~staging_write & ~unit_acked;
 
   for (genvar lane = 0; lane < 4; lane++) begin : gen_deriv_request
     assign dreg_req[lane] = unit_issue & deriv_access & (deriv_lane == lane);
@@ -227,9 +332,31 @@ module mnt_regs_core
   assign sreg_addr  = access_addr[11:0];
   assign sreg_wdata = access_wdata;
 
-  assign unit_ack = deriv_access ? dreg_ack[deriv_lane] : sreg_ack;
+  assign unit_ack = (|(dreg_ack & lane_select)) | (sreg_ack & stats_select);
 
-  assign deriv_rdata = dreg_rdata[64*deriv_lane + 32*deriv_half +: 32];
+  // The acknowledge and the read word come from across the die, so both are
+  // registered here, and the access finishes one cycle after the acknowledge.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      unit_acked <= 1'b0;
+    end else begin
+      unit_acked <= executing & unit_ack;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    unit_rdata <= deriv_rdata | (sreg_rdata & {32{stats_select}});
+  end
+
+  always_comb begin
+    deriv_rdata = '0;
+    for (int byte_index = 0; byte_index < 4; byte_index++) begin
+      for (int half = 0; half < 8; half++) begin
+        deriv_rdata[8*byte_index +: 8] = deriv_rdata[8*byte_index +: 8]
+                                       | (dreg_rdata[32*half + 8*byte_index +: 8] & {8{half_select[byte_index][half]}});
+      end
+    end
+  end
 
   // Half 0 of a derivative word waits in the staging register for half 1.
   always_ff @(posedge clk) begin
@@ -240,39 +367,29 @@ module mnt_regs_core
     end
   end
 
-  always_comb begin
-    if (!unit_access) begin
-      finish = 1'b1;
-    end else if (staging_write) begin
-      finish = unit_ready;
-    end else begin
-      finish = unit_ack;
-    end
-  end
-
   // ==========================================================================
   // Configuration registers
   // ==========================================================================
 
-  logic write_control;
-  logic write_target;
-  logic write_project;
-  logic write_fold;
-  logic write_default_var;
-  logic write_noise_floor;
-  logic write_ecc_inject;
-  logic write_jit_template;
-  logic write_wid_template;
+  logic       write_control;
+  logic       write_target;
+  logic       write_project;
+  logic       write_fold;
+  logic       write_default_var;
+  logic       write_noise_floor;
+  logic       write_ecc_inject;
+  logic [3:0] write_jit_template;
+  logic [3:0] write_wid_template;
 
-  assign write_control      = csr_write & (access_addr == ADDR_CONTROL);
-  assign write_target       = csr_write & (access_addr == ADDR_TARGET);
-  assign write_project      = csr_write & (access_addr == ADDR_PROJECT);
-  assign write_fold         = csr_write & (access_addr == ADDR_FOLD);
-  assign write_default_var  = csr_write & (access_addr == ADDR_DEFAULT_VAR);
-  assign write_noise_floor  = csr_write & (access_addr == ADDR_NOISE_FLOOR);
-  assign write_ecc_inject   = csr_write & (access_addr == ADDR_ECC_INJECT);
-  assign write_jit_template = csr_write & (access_addr[15:2] == ADDR_JIT_TEMPLATE0[15:2]);
-  assign write_wid_template = csr_write & (access_addr[15:2] == ADDR_WID_TEMPLATE0[15:2]);
+  assign write_control      = csr_write & register_select[REG_CONTROL];
+  assign write_target       = csr_write & register_select[REG_TARGET];
+  assign write_project      = csr_write & register_select[REG_PROJECT];
+  assign write_fold         = csr_write & register_select[REG_FOLD];
+  assign write_default_var  = csr_write & register_select[REG_DEFAULT_VAR];
+  assign write_noise_floor  = csr_write & register_select[REG_NOISE_FLOOR];
+  assign write_ecc_inject   = csr_write & register_select[REG_ECC_INJECT];
+  assign write_jit_template = {4{csr_write}} & register_select[REG_JIT_TEMPLATE0 +: 4];
+  assign write_wid_template = {4{csr_write}} & register_select[REG_WID_TEMPLATE0 +: 4];
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -318,12 +435,12 @@ module mnt_regs_core
     end
   end
 
-  // One register per lag, selected by the two low address bits
+  // One register per lag, each with its own select
   for (genvar lag = 0; lag < 4; lag++) begin : gen_template
     always_ff @(posedge clk) begin
       if (!core_rst_n) begin
         cfg_jit_template[16*lag +: 16] <= RESET_JIT_TEMPLATE[16*lag +: 16];
-      end else if (write_jit_template && (access_addr[1:0] == 2'(lag))) begin
+      end else if (write_jit_template[lag]) begin
         cfg_jit_template[16*lag +: 16] <= access_wdata[15:0];
       end
     end
@@ -331,7 +448,7 @@ module mnt_regs_core
     always_ff @(posedge clk) begin
       if (!core_rst_n) begin
         cfg_wid_template[16*lag +: 16] <= RESET_WID_TEMPLATE[16*lag +: 16];
-      end else if (write_wid_template && (access_addr[1:0] == 2'(lag))) begin
+      end else if (write_wid_template[lag]) begin
         cfg_wid_template[16*lag +: 16] <= access_wdata[15:0];
       end
     end
@@ -368,7 +485,6 @@ module mnt_regs_core
   logic [11:0] event_last_addr;
   logic        event_last_double;
   logic        event_field;
-  logic        event_folded;
   logic [13:0] event_folded_count;
   logic        event_merged;
   logic        event_table;
@@ -383,7 +499,6 @@ module mnt_regs_core
       event_last_addr    <= '0;
       event_last_double  <= 1'b0;
       event_field        <= 1'b0;
-      event_folded       <= 1'b0;
       event_folded_count <= '0;
       event_merged       <= 1'b0;
       event_table        <= 1'b0;
@@ -396,8 +511,7 @@ module mnt_regs_core
       event_last_addr    <= ecc_last_addr;
       event_last_double  <= ecc_last_double;
       event_field        <= field_done;
-      event_folded       <= folded_valid;
-      event_folded_count <= folded_count;
+      event_folded_count <= folded_valid ? folded_count : '0;
       event_merged       <= merged;
       event_table        <= table_done;
     end
@@ -407,105 +521,134 @@ module mnt_regs_core
   // Counters
   // ==========================================================================
 
-  logic [2:0]  drop_increment;
-  logic [1:0]  sat_increment;
-  logic [1:0]  single_increment;
-  logic [1:0]  double_increment;
-  logic [13:0] folded_increment;
+  // Counters in the order of their selects, from REG_DROP_COUNT on
+  localparam int COUNTERS = 8;
 
-  assign drop_increment   = 3'(event_drop[0]) + 3'(event_drop[1]) + 3'(event_drop[2]) + 3'(event_drop[3]);
-  assign sat_increment    = 2'(event_sat[0]) + 2'(event_sat[1]);
-  assign single_increment = 2'(event_single[0]) + 2'(event_single[1]) + 2'(event_single[2]);
-  assign double_increment = 2'(event_double[0]) + 2'(event_double[1]) + 2'(event_double[2]);
-  assign folded_increment = event_folded ? event_folded_count : '0;
+  logic [13:0] counter_increment [COUNTERS];
 
-  // A write in the cycle of an event loads the written value, and the event is lost.
-  logic [31:0] drop_count;
-  logic [31:0] sat_count;
-  logic [31:0] single_count;
-  logic [31:0] double_count;
-  logic [31:0] field_count;
-  logic [31:0] folded_transitions;
-  logic [31:0] merged_count;
-  logic [31:0] refresh_count;
+  assign counter_increment[0] = 14'(event_drop[0]) + 14'(event_drop[1]) + 14'(event_drop[2]) + 14'(event_drop[3]);
+  assign counter_increment[1] = 14'(event_sat[0]) + 14'(event_sat[1]);
+  assign counter_increment[2] = 14'(event_single[0]) + 14'(event_single[1]) + 14'(event_single[2]);
+  assign counter_increment[3] = 14'(event_double[0]) + 14'(event_double[1]) + 14'(event_double[2]);
+  assign counter_increment[4] = 14'(event_field);
+  assign counter_increment[5] = event_folded_count;
+  assign counter_increment[6] = 14'(event_merged);
+  assign counter_increment[7] = 14'(event_table);
+
+  // Each counter is split into a low segment and bytes above it. The carry out of a
+  // segment is registered and added to the next one a cycle later. The value is exact
+  // whenever no carry is waiting, and a read waits for such a cycle: a low segment
+  // wraps far less often than its carry takes to reach the top byte. A write in the
+  // cycle of an event loads the written value, and the event is lost.
+  // FOLDED_TRANSITIONS takes 14-bit increments, so its low segment is a half word.
+  // The other counters take at most four a cycle and count in bytes throughout.
+  localparam int FOLDED = REG_FOLDED_TRANSITIONS - REG_DROP_COUNT;
+
+  logic [31:0]         counter_value [COUNTERS];
+  logic [COUNTERS-1:0] counter_settling;
+
+  // The half word is added through a prefix carry network. Written as an operator,
+  // synthesis built it as a chain of OR gates where its estimate showed slack, and
+  // placement took that slack back.
+  function automatic logic [16:0] prefix_add(input logic [15:0] first, input logic [15:0] second);
+    logic [16:0] propagate;
+    logic [16:0] group_generate;
+    logic [16:0] group_propagate;
+    propagate       = {1'b0, first ^ second};
+    group_generate  = {1'b0, first & second};
+    group_propagate = propagate;
+    for (int distance = 1; distance < 17; distance = 2 * distance) begin
+      for (int position = 16; position >= distance; position--) begin
+        group_generate[position]  = group_generate[position]
+                                  | (group_propagate[position] & group_generate[position - distance]);
+        group_propagate[position] = group_propagate[position] & group_propagate[position - distance];
+      end
+    end
+    return propagate ^ {group_generate[15:0], 1'b0};
+  endfunction
+
+  for (genvar counter = 0; counter < COUNTERS; counter++) begin : gen_counter
+    localparam int LOW_WIDTH = (counter == FOLDED) ? 16 : 8;
+    localparam int BYTES     = (32 - LOW_WIDTH) / 8;
+
+    logic                 write;
+    logic [LOW_WIDTH-1:0] low;
+    logic [LOW_WIDTH:0]   low_sum;
+    logic [7:0]           upper [BYTES];
+    logic [8:0]           upper_sum [BYTES];
+    logic [BYTES-1:0]     carry;
+
+    assign write = csr_write & register_select[REG_DROP_COUNT + counter];
+
+    if (counter == FOLDED) begin : gen_half_word
+      assign low_sum = prefix_add(low, 16'(counter_increment[counter]));
+    end else begin : gen_byte
+      assign low_sum = {1'b0, low} + 9'(counter_increment[counter]);
+    end
+
+    always_comb begin
+      for (int index = 0; index < BYTES; index++) begin
+        upper_sum[index] = {1'b0, upper[index]} + 9'(carry[index]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!core_rst_n) begin
+        low   <= '0;
+        carry <= '0;
+        for (int index = 0; index < BYTES; index++) begin
+          upper[index] <= '0;
+        end
+      end else if (write) begin
+        low   <= access_wdata[LOW_WIDTH-1:0];
+        carry <= '0;
+        for (int index = 0; index < BYTES; index++) begin
+          upper[index] <= access_wdata[LOW_WIDTH + 8*index +: 8];
+        end
+      end else begin
+        low      <= low_sum[LOW_WIDTH-1:0];
+        carry[0] <= low_sum[LOW_WIDTH];
+        for (int index = 0; index < BYTES; index++) begin
+          upper[index] <= upper_sum[index][7:0];
+        end
+        for (int index = 1; index < BYTES; index++) begin
+          carry[index] <= upper_sum[index-1][8];
+        end
+      end
+    end
+
+    always_comb begin
+      counter_value[counter][LOW_WIDTH-1:0] = low;
+      for (int index = 0; index < BYTES; index++) begin
+        counter_value[counter][LOW_WIDTH + 8*index +: 8] = upper[index];
+      end
+    end
+
+    assign counter_settling[counter] = |carry;
+  end
+
+  // A register read finishes once its word has been gathered in a cycle in which no
+  // counter carry was waiting. A register write finishes at once.
+  logic counter_waiting;
+  logic csr_gathered;
+
+  assign counter_waiting = |(counter_settling & register_select[REG_DROP_COUNT +: COUNTERS]);
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      drop_count <= '0;
-    end else if (csr_write && access_addr == ADDR_DROP_COUNT) begin
-      drop_count <= access_wdata;
+      csr_gathered <= 1'b0;
     end else begin
-      drop_count <= drop_count + 32'(drop_increment);
+      csr_gathered <= executing & decoded & ~finish & ~counter_waiting;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
-      sat_count <= '0;
-    end else if (csr_write && access_addr == ADDR_SAT_COUNT) begin
-      sat_count <= access_wdata;
+  always_comb begin
+    if (!unit_access) begin
+      finish = decoded & (access_we | csr_gathered);
+    end else if (staging_write) begin
+      finish = unit_ready;
     end else begin
-      sat_count <= sat_count + 32'(sat_increment);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
-      single_count <= '0;
-    end else if (csr_write && access_addr == ADDR_ECC_SINGLE_COUNT) begin
-      single_count <= access_wdata;
-    end else begin
-      single_count <= single_count + 32'(single_increment);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
-      double_count <= '0;
-    end else if (csr_write && access_addr == ADDR_ECC_DOUBLE_COUNT) begin
-      double_count <= access_wdata;
-    end else begin
-      double_count <= double_count + 32'(double_increment);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
-      field_count <= '0;
-    end else if (csr_write && access_addr == ADDR_FIELD_COUNT) begin
-      field_count <= access_wdata;
-    end else begin
-      field_count <= field_count + 32'(event_field);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
-      folded_transitions <= '0;
-    end else if (csr_write && access_addr == ADDR_FOLDED_TRANSITIONS) begin
-      folded_transitions <= access_wdata;
-    end else begin
-      folded_transitions <= folded_transitions + 32'(folded_increment);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
-      merged_count <= '0;
-    end else if (csr_write && access_addr == ADDR_MERGED_COUNT) begin
-      merged_count <= access_wdata;
-    end else begin
-      merged_count <= merged_count + 32'(event_merged);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
-      refresh_count <= '0;
-    end else if (csr_write && access_addr == ADDR_REFRESH_COUNT) begin
-      refresh_count <= access_wdata;
-    end else begin
-      refresh_count <= refresh_count + 32'(event_table);
+      finish = unit_acked;
     end
   end
 
@@ -558,74 +701,64 @@ module mnt_regs_core
   // Read data
   // ==========================================================================
 
-  logic [31:0] csr_rdata;
-  logic [15:0] jit_lag;
-  logic [15:0] wid_lag;
-  logic [31:0] template_rdata;
+  logic [31:0] register_value [REGISTERS];
 
-  // Template lags
+  assign register_value[REG_ID]             = ID_VALUE;
+  assign register_value[REG_CONTROL]        = {30'd0, cfg_refresh_en, cfg_track_en};
+  assign register_value[REG_STATUS]         = {27'd0, bist_hold, stream_busy, refresh_busy, fold_busy, init_busy | clear_busy};
+  assign register_value[REG_ZONES]          = {11'd0, stream_zone, 3'd0, refresh_zone, 3'd0, latest_zone};
+  assign register_value[REG_TARGET]         = {8'd0, cfg_target};
+  assign register_value[REG_PROJECT]        = {28'd0, cfg_shift};
+  assign register_value[REG_FOLD]           = {16'd0, cfg_min_count, 1'b0, cfg_alpha};
+  assign register_value[REG_DEFAULT_VAR]    = {6'd0, cfg_default};
+  assign register_value[REG_NOISE_FLOOR]    = {16'd0, cfg_floor};
+  assign register_value[REG_ECC_LAST]       = {15'd0, ecc_last_was_double, 4'd0, ecc_last_location};
+  assign register_value[REG_REFRESH_CYCLES] = {16'd0, refresh_cycles};
+  assign register_value[REG_ENGINE_INFO]    = {16'd0, 8'(ENGINES), latency_max};
+  assign register_value[REG_ECC_INJECT]     = sreg_inject;
+
+  for (genvar lag = 0; lag < 4; lag++) begin : gen_template_value
+    assign register_value[REG_JIT_TEMPLATE0 + lag] = {16'd0, cfg_jit_template[16*lag +: 16]};
+    assign register_value[REG_WID_TEMPLATE0 + lag] = {16'd0, cfg_wid_template[16*lag +: 16]};
+  end
+
+  for (genvar counter = 0; counter < COUNTERS; counter++) begin : gen_counter_value
+    assign register_value[REG_DROP_COUNT + counter] = counter_value[counter];
+  end
+
+  // The word is gathered into registers in two groups: the engine settings, whose
+  // flops sit near the engines, and the rest. So each group's selection stays local,
+  // and only the registered group words cross the die to the holding register.
+  // Addresses outside the map select nothing and read as zero.
+  localparam logic [REGISTERS-1:0] ENGINE_SETTINGS = (REGISTERS'(8'hFF) << REG_JIT_TEMPLATE0)
+                                                   | (REGISTERS'(1) << REG_NOISE_FLOOR);
+
+  logic [31:0] settings_rdata;
+  logic [31:0] local_rdata;
+  logic [31:0] settings_word;
+  logic [31:0] local_word;
+
   always_comb begin
-    case (access_addr[1:0])
-      2'd0:    jit_lag = cfg_jit_template[15:0];
-      2'd1:    jit_lag = cfg_jit_template[31:16];
-      2'd2:    jit_lag = cfg_jit_template[47:32];
-      default: jit_lag = cfg_jit_template[63:48];
-    endcase
-
-    case (access_addr[1:0])
-      2'd0:    wid_lag = cfg_wid_template[15:0];
-      2'd1:    wid_lag = cfg_wid_template[31:16];
-      2'd2:    wid_lag = cfg_wid_template[47:32];
-      default: wid_lag = cfg_wid_template[63:48];
-    endcase
-
-    if (access_addr[15:2] == ADDR_JIT_TEMPLATE0[15:2]) begin
-      template_rdata = {16'd0, jit_lag};
-    end else if (access_addr[15:2] == ADDR_WID_TEMPLATE0[15:2]) begin
-      template_rdata = {16'd0, wid_lag};
-    end else begin
-      template_rdata = '0;
+    settings_rdata = '0;
+    local_rdata    = '0;
+    for (int index = 0; index < REGISTERS; index++) begin
+      if (ENGINE_SETTINGS[index]) begin
+        settings_rdata = settings_rdata | (register_value[index] & {32{register_select[index]}});
+      end else begin
+        local_rdata = local_rdata | (register_value[index] & {32{register_select[index]}});
+      end
     end
   end
 
-  always_comb begin
-    csr_rdata = '0;
-    case (access_addr)
-      ADDR_ID:                 csr_rdata = ID_VALUE;
-      ADDR_CONTROL:            csr_rdata = {30'd0, cfg_refresh_en, cfg_track_en};
-      ADDR_STATUS:             csr_rdata = {27'd0, bist_hold, stream_busy, refresh_busy, fold_busy, init_busy | clear_busy};
-      ADDR_ZONES:              csr_rdata = {11'd0, stream_zone, 3'd0, refresh_zone, 3'd0, latest_zone};
-      ADDR_TARGET:             csr_rdata = {8'd0, cfg_target};
-      ADDR_PROJECT:            csr_rdata = {28'd0, cfg_shift};
-      ADDR_FOLD:               csr_rdata = {16'd0, cfg_min_count, 1'b0, cfg_alpha};
-      ADDR_DEFAULT_VAR:        csr_rdata = {6'd0, cfg_default};
-      ADDR_NOISE_FLOOR:        csr_rdata = {16'd0, cfg_floor};
-      ADDR_DROP_COUNT:         csr_rdata = drop_count;
-      ADDR_SAT_COUNT:          csr_rdata = sat_count;
-      ADDR_ECC_SINGLE_COUNT:   csr_rdata = single_count;
-      ADDR_ECC_DOUBLE_COUNT:   csr_rdata = double_count;
-      ADDR_ECC_LAST:           csr_rdata = {15'd0, ecc_last_was_double, 4'd0, ecc_last_location};
-      ADDR_FIELD_COUNT:        csr_rdata = field_count;
-      ADDR_FOLDED_TRANSITIONS: csr_rdata = folded_transitions;
-      ADDR_MERGED_COUNT:       csr_rdata = merged_count;
-      ADDR_REFRESH_COUNT:      csr_rdata = refresh_count;
-      ADDR_REFRESH_CYCLES:     csr_rdata = {16'd0, refresh_cycles};
-      ADDR_ENGINE_INFO:        csr_rdata = {16'd0, 8'(ENGINES), latency_max};
-      ADDR_ECC_INJECT:         csr_rdata = sreg_inject;
-      default:                 csr_rdata = template_rdata;
-    endcase
+  always_ff @(posedge clk) begin
+    settings_word <= settings_rdata;
+    local_word    <= local_rdata;
   end
 
   // No reset: the register clock reads this only after the acknowledge.
   always_ff @(posedge clk) begin
     if (executing && finish && !access_we) begin
-      if (deriv_access) begin
-        hold_rdata <= deriv_rdata;
-      end else if (stats_access) begin
-        hold_rdata <= sreg_rdata;
-      end else begin
-        hold_rdata <= csr_rdata;
-      end
+      hold_rdata <= (stats_select | (|lane_select)) ? unit_rdata : (settings_word | local_word);
     end
   end
 

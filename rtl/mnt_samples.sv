@@ -39,6 +39,14 @@ module mnt_samples (
     end
   end
 
+  // The target taps are copied beside the residual arithmetic, because the register
+  // block that holds them is across the die.
+  logic [23:0] target;
+
+  always_ff @(posedge clk) begin
+    target <= cfg_target;
+  end
+
   // Residuals
   // Sample n of lane i needs d[n-1] and d[n-2], which for lanes 0 and 1 come from the
   // previous cycle, held in new_dec.
@@ -63,9 +71,9 @@ module mnt_samples (
 
     assign sample = 11'(signed'(in_data[8*lane +: 8]));
 
-    assign expected = 11'(signed_tap(cfg_target[7:0], history[lane + 2]))
-                    + 11'(signed_tap(cfg_target[15:8], history[lane + 1]))
-                    + 11'(signed_tap(cfg_target[23:16], history[lane]));
+    assign expected = 11'(signed_tap(target[7:0], history[lane + 2]))
+                    + 11'(signed_tap(target[15:8], history[lane + 1]))
+                    + 11'(signed_tap(target[23:16], history[lane]));
 
     assign residual[11*lane +: 11] = sample - expected;
   end

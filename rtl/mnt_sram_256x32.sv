@@ -94,12 +94,24 @@ module mnt_sram_256x32
     end
   end
 
+  // The compare is registered beside the macro, and the sticky bit is set a cycle
+  // later, so that the wire towards the controller does not follow the compare.
+  logic bist_mismatch;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      bist_mismatch <= 1'b0;
+    end else begin
+      bist_mismatch <= bist_check & (rdata != {32{bist_expect}});
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       bist_fail <= 1'b0;
     end else if (bist_clear) begin
       bist_fail <= 1'b0;
-    end else if (bist_check && rdata != {32{bist_expect}}) begin
+    end else if (bist_mismatch) begin
       bist_fail <= 1'b1;
     end
   end

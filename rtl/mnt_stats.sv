@@ -68,6 +68,18 @@ module mnt_stats (
   assign slot_even = ~slot_odd;
 
   // ==========================================================================
+  // Default variance
+  // ==========================================================================
+
+  // A copy of DEFAULT_VAR, because the register block that holds it is across the
+  // die, and the corrected word falls back to it on the engines' path.
+  logic [25:0] default_var;
+
+  always_ff @(posedge clk) begin
+    default_var <= cfg_default;
+  end
+
+  // ==========================================================================
   // Encoders
   // ==========================================================================
 
@@ -78,7 +90,7 @@ module mnt_stats (
   logic [31:0] register_word;
 
   mnt_ecc_encode u_encode_default (
-    .data (cfg_default),
+    .data (default_var),
     .word (default_code)
   );
 
@@ -111,19 +123,22 @@ module mnt_stats (
 
   // The register port takes its bank in any cycle that neither the fold nor the refresh
   // uses it. A write also waits for an open fold read-modify-write, which would
-  // otherwise write the older word back over it.
+  // otherwise write the older word back over it. A read waits for a cycle in which
+  // neither reads at all, because all reads share the bank multiplexers.
   logic [3:0] register_bank;
   logic       register_armed;
   logic       register_blocked;
   logic       register_issue;
   logic       register_pending;
+  logic       register_reading;
 
   assign register_bank = sreg_addr[3:0];
 
   assign register_blocked = (fold_rd & (fold_rd_addr[3:0] == register_bank))
                           | (fold_wr & (fold_wr_addr[3:0] == register_bank))
                           | (ref_rd & (ref_rd_addr[3:0] == register_bank))
-                          | (sreg_we & fold_rmw_open);
+                          | (sreg_we & fold_rmw_open)
+                          | (~sreg_we & (fold_rd | ref_rd));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -133,16 +148,19 @@ module mnt_stats (
     end
   end
 
-  assign register_issue = sreg_req & register_armed & ~init_busy & ~register_blocked & ~register_pending & ~sreg_ack;
+  assign register_issue = sreg_req & register_armed & ~init_busy & ~register_blocked
+                        & ~register_pending & ~register_reading & ~sreg_ack;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       register_pending <= 1'b0;
+      register_reading <= 1'b0;
       sreg_ack         <= 1'b0;
       sreg_inject_used <= 1'b0;
     end else begin
       register_pending <= register_issue;
-      sreg_ack         <= register_pending;
+      register_reading <= register_pending;
+      sreg_ack         <= register_reading;
       sreg_inject_used <= register_issue & sreg_we;
     end
   end
@@ -213,76 +231,159 @@ module mnt_stats (
   // Read paths
   // ==========================================================================
 
-  // Each user has its own path. The bank is selected and checked in the cycle after
-  // the read, and the word is corrected in the cycle after that.
+  // All reads share the bank multiplexers and decoders, so each bank's read data goes
+  // to a single reader. The word is checked in the cycle after the read and corrected
+  // in the next, as the engines' fixed schedule needs. Each half of the row (banks 0
+  // to 7 and 8 to 15) has its own multiplexer and check, so that no read data crosses
+  // more than half the row in the first cycle, and the corrected words of the two
+  // halves are chosen in the second. The fold and register paths take the decoded word one cycle later
+  // from registers beside the decoders, which keeps them off the engines' broadcast.
   localparam int FOLD     = 0;
   localparam int REFRESH  = 1;
   localparam int REGISTER = 2;
 
   logic [2:0]  request;
-  logic [11:0] request_addr [3];
-  logic [2:0]  select_valid;
-  logic [11:0] select_addr [3];
-  logic [2:0]  decode_valid;
-  logic [11:0] decode_addr [3];
-  logic [31:0] stored_word [3];
-  logic [25:0] decoded [3];
-  logic [2:0]  corrected;
-  logic [2:0]  uncorrectable;
+  logic [11:0] request_addr;
+  logic [2:0]  select_owner;
+  logic [11:0] select_addr;
+  logic [2:0]  direct_owner;
+  logic [11:0] direct_addr;
+  logic        held_fold;
+  logic        held_register;
+  logic [11:0] held_addr;
 
   assign request[FOLD]     = fold_rd;
   assign request[REFRESH]  = ref_rd;
   assign request[REGISTER] = register_issue & ~sreg_we;
 
-  assign request_addr[FOLD]     = fold_rd_addr;
-  assign request_addr[REFRESH]  = ref_rd_addr;
-  assign request_addr[REGISTER] = sreg_addr;
+  always_comb begin
+    if (fold_rd) begin
+      request_addr = fold_rd_addr;
+    end else if (ref_rd) begin
+      request_addr = ref_rd_addr;
+    end else begin
+      request_addr = sreg_addr;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      select_valid <= '0;
-      decode_valid <= '0;
+      select_owner  <= '0;
+      direct_owner  <= '0;
+      held_fold     <= 1'b0;
+      held_register <= 1'b0;
     end else begin
-      select_valid <= request;
-      decode_valid <= select_valid;
+      select_owner  <= request;
+      direct_owner  <= select_owner;
+      held_fold     <= direct_owner[FOLD];
+      held_register <= direct_owner[REGISTER];
     end
   end
 
-  for (genvar p = 0; p < 3; p++) begin : gen_path
-    always_ff @(posedge clk) begin
-      select_addr[p] <= request_addr[p];
-      decode_addr[p] <= select_addr[p];
-    end
+  always_ff @(posedge clk) begin
+    select_addr <= request_addr;
+    direct_addr <= select_addr;
+    held_addr   <= direct_addr;
+  end
 
+  // The bank select is kept as one-hot copies, one for each half of the row and
+  // each byte of the word, so that no select register drives more than eight
+  // multiplexer inputs.
+  (* keep *) logic [7:0] bank_select [2][4];
+
+  always_ff @(posedge clk) begin
+    for (int half = 0; half < 2; half++) begin
+      for (int byte_index = 0; byte_index < 4; byte_index++) begin
+        for (int bank = 0; bank < 8; bank++) begin
+          bank_select[half][byte_index][bank] <= request_addr[3:0] == 4'(8*half + bank);
+        end
+      end
+    end
+  end
+
+  logic [1:0]  half_selected;
+  logic [31:0] half_word [2];
+  logic [31:0] half_stored [2];
+  logic [25:0] half_data [2];
+  logic [1:0]  half_corrected;
+  logic [1:0]  half_uncorrectable;
+
+  always_ff @(posedge clk) begin
+    half_selected <= {select_addr[3], ~select_addr[3]};
+  end
+
+  always_comb begin
+    for (int half = 0; half < 2; half++) begin
+      half_word[half] = '0;
+      for (int byte_index = 0; byte_index < 4; byte_index++) begin
+        for (int bank = 0; bank < 8; bank++) begin
+          half_word[half][8*byte_index +: 8] = half_word[half][8*byte_index +: 8]
+            | (bank_rdata[8*half + bank][8*byte_index +: 8] & {8{bank_select[half][byte_index][bank]}});
+        end
+      end
+    end
+  end
+
+  for (genvar half = 0; half < 2; half++) begin : gen_half
     mnt_ecc_decode u_decode (
       .clk           (clk),
-      .word          (bank_rdata[select_addr[p][3:0]]),
-      .fallback      (cfg_default),
-      .stored        (stored_word[p]),
-      .data          (decoded[p]),
-      .corrected     (corrected[p]),
-      .uncorrectable (uncorrectable[p])
+      .word          (half_word[half]),
+      .fallback      (default_var),
+      .stored        (half_stored[half]),
+      .data          (half_data[half]),
+      .corrected     (half_corrected[half]),
+      .uncorrectable (half_uncorrectable[half])
     );
   end
 
-  assign fold_rd_valid = decode_valid[FOLD];
-  assign fold_rd_data  = decoded[FOLD];
-  assign ref_rd_valid  = decode_valid[REFRESH];
-  assign ref_rd_data   = decoded[REFRESH];
-  assign sreg_rdata    = {stored_word[REGISTER][31:26], decoded[REGISTER]};
+  logic [31:0] direct_stored;
+  logic [25:0] direct_data;
+  logic        direct_corrected;
+  logic        direct_uncorrectable;
+  logic [5:0]  held_check;
+  logic [25:0] held_data;
+  logic        held_corrected;
+  logic        held_uncorrectable;
+
+  assign direct_stored        = ({32{half_selected[0]}} & half_stored[0]) | ({32{half_selected[1]}} & half_stored[1]);
+  assign direct_data          = ({26{half_selected[0]}} & half_data[0]) | ({26{half_selected[1]}} & half_data[1]);
+  assign direct_corrected     = |(half_selected & half_corrected);
+  assign direct_uncorrectable = |(half_selected & half_uncorrectable);
+
+  always_ff @(posedge clk) begin
+    held_check         <= direct_stored[31:26];
+    held_data          <= direct_data;
+    held_corrected     <= direct_corrected;
+    held_uncorrectable <= direct_uncorrectable;
+  end
+
+  assign fold_rd_valid = held_fold;
+  assign fold_rd_data  = held_data;
+  assign ref_rd_valid  = direct_owner[REFRESH];
+  assign ref_rd_data   = direct_data;
+  assign sreg_rdata    = {held_check, held_data};
 
   // ==========================================================================
   // Error events
   // ==========================================================================
 
   // When two paths see an error in one cycle, the lower path number is recorded.
-  logic [2:0] event_single;
-  logic [2:0] event_double;
-  logic [2:0] event_any;
+  logic [2:0]  event_single;
+  logic [2:0]  event_double;
+  logic [2:0]  event_any;
+  logic [11:0] event_addr [3];
 
-  assign event_single = decode_valid & corrected;
-  assign event_double = decode_valid & uncorrectable;
-  assign event_any    = event_single | event_double;
+  assign event_single[FOLD]     = held_fold & held_corrected;
+  assign event_single[REFRESH]  = direct_owner[REFRESH] & direct_corrected;
+  assign event_single[REGISTER] = held_register & held_corrected;
+  assign event_double[FOLD]     = held_fold & held_uncorrectable;
+  assign event_double[REFRESH]  = direct_owner[REFRESH] & direct_uncorrectable;
+  assign event_double[REGISTER] = held_register & held_uncorrectable;
+  assign event_any              = event_single | event_double;
+
+  assign event_addr[FOLD]     = held_addr;
+  assign event_addr[REFRESH]  = direct_addr;
+  assign event_addr[REGISTER] = held_addr;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -299,7 +400,7 @@ module mnt_stats (
   always_ff @(posedge clk) begin
     for (int p = 2; p >= 0; p--) begin
       if (event_any[p]) begin
-        ecc_last_addr   <= decode_addr[p];
+        ecc_last_addr   <= event_addr[p];
         ecc_last_double <= event_double[p];
       end
     end
@@ -317,6 +418,9 @@ module mnt_stats (
 
   fold_banks_differ : assert property (@(posedge clk) disable iff (!rst_n)
     (fold_rd && fold_wr) |-> fold_rd_addr[3:0] != fold_wr_addr[3:0]);
+
+  one_reader : assert property (@(posedge clk) disable iff (!rst_n)
+    $onehot0(request));
 
   idle_during_init : assert property (@(posedge clk) disable iff (!rst_n)
     init_busy |-> !(fold_rd || fold_wr || ref_rd));
