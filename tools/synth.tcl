@@ -72,7 +72,8 @@ read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 # Synthesis and results
 # ============================================================================
 
-synthesize
+# The inner stages guide the equivalence proof of the flow's netlists.
+synthesize -stages $results/1_synth_stages
 
 write_netlist $results/1_2_yosys.v
 file copy -force $results/1_2_yosys.v $results/1_synth.v

@@ -20,5 +20,6 @@ OPENROAD_EXE := $(shell command -v $(LAYPNR))
 
 # Simulation and equivalence
 SIM_CMD   = $(POPPY) sim
-EQUIV_CMD = $(EQCHECK) --config
+
+include $(TOOLS_DIR)/equiv.mk
 endif
