@@ -13,7 +13,7 @@ SIGNOFF ?= signoff
 CONFIG   = signoff/urtite_mnt.toml
 JOBS    ?= 4
 
-.PHONY: help model lint function early floorplan-check ci signoff views clean
+.PHONY: help model lint function early floorplan-check layout-check ci signoff views clean
 
 help:
 	@echo "make model       reference model tests"
@@ -44,6 +44,11 @@ function:
 
 early: $(FLOW_RESULTS)/3_place.def
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --early $(FLOW_RESULTS)/3_place.def --out build/signoff/early
+
+# The routed layout against sign-off's own layout and timing checks; an item
+# fails unless signoff/pending lists it.
+layout-check: $(FLOW_RESULTS)/6_final.gds
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only placement,macros,grid,routing,antenna,constrained,slack --out build/signoff/layout
 
 floorplan-check: $(FLOW_RESULTS)/3_place.def
 	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_RESULTS)/3_place.def --config flow/config.mk

@@ -58,6 +58,11 @@ export SOUTH_BAND          = 4.32
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 
+# Every flop outside the TAP becomes a scan flop once the core is sized.
+# The swap reads the constraints again for the new instances.
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export SCAN_SDC_FILE     := $(SDC_FILE)
+
 export TAPCELL_TCL    = $(FLOW_DIR)/taps.tcl
 export TAP_DISTANCE   = 25
 export TAP_SHORT_ROW  = 14.0
@@ -82,18 +87,27 @@ export MAX_ROUTING_LAYER     = M7
 # ============================================================================
 
 export PLACE_DENSITY         = 0.60
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/grid_check.tcl
 
 # ============================================================================
 # Clock tree
 # ============================================================================
 
+# LVT buffers of one strong size, with the clock wires priced on M5, keep
+# the insertion delay short without adding to the SLVT share.
+export PRE_CTS_TCL  = $(FLOW_DIR)/pre_cts.tcl
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+
 # Timing repair after the tree runs in the hook, against the constraints
 # read again with the propagated clocks.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 export CTS_SDC_FILE          := $(SDC_FILE)
-export HOLD_SLACK_MARGIN      = 10
+
+# Hold is repaired to 10 ps beyond the 8 ps uncertainty at both corners.
+# Extraction took up to 0.5 ps of it back at the final report.
+export HOLD_SLACK_MARGIN = 10
 
 # ============================================================================
 # Finishing

@@ -8,10 +8,16 @@
 # flush with either edge sit on rows and on M4 tracks.
 
 set block [ord::get_db_block]
+set db [ord::get_db]
 
+# Flops count at the size of the scan twin that replaces them once the core
+# is made. The few TAP flops that stay plain are counted as twins too.
 set area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if { [regsub {^DFFHQN(x\d+_ASAP7_75t_\w+)$} [$master getName] {SDFH\1} twin] && [$db findMaster $twin] ne "NULL" } {
+    set master [$db findMaster $twin]
+  }
   set area [expr { $area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]] }]
 }
 

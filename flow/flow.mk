@@ -9,7 +9,7 @@ include $(FLOW_ROOT)/tools/tools.mk
 
 FLOW_HOME    ?= /opt/orfs/flow
 FLOW_BUILD   ?= $(FLOW_ROOT)/build/flow
-FLOW_THREADS ?= 6
+FLOW_THREADS ?= 4
 FLOW_RTL     ?= $(FLOW_ROOT)/rtl/files.f
 FLOW_SDC     ?= $(FLOW_ROOT)/constraints/urtite_mnt.sdc
 FLOW_PYTHON  ?= python3
@@ -45,6 +45,11 @@ define write_def
 	@ODB_FILE=$(1) DEF_FILE=$(2) $(OPENROAD_EXE) -exit -no_init -threads $(FLOW_THREADS) $(FLOW_HOME)/scripts/write_def.tcl > $(2).log 2>&1 || { cat $(2).log; exit 1; }
 endef
 
+# write_netlist: database, Verilog
+define write_netlist
+	@ODB_FILE=$(1) VERILOG_FILE=$(2) $(OPENROAD_EXE) -exit -no_init -threads $(FLOW_THREADS) $(FLOW_MK_DIR)/netlist.tcl > $(2).log 2>&1 || { cat $(2).log; exit 1; }
+endef
+
 # ============================================================================
 # Stage stamps
 # ============================================================================
@@ -64,9 +69,10 @@ endef
 FLOW_RTL_SOURCES = $(if $(wildcard $(FLOW_RTL)),$(shell sed -e 's@//.*@@' -e 's@\#.*@@' $(FLOW_RTL) | grep -v -e '^[[:space:]]*[-+]' -e '^[[:space:]]*$$'))
 
 SYNTH_INPUTS     = $(FLOW_RTL) $(FLOW_RTL_SOURCES) $(FLOW_SDC) $(TOOLS_DIR)/synth.tcl $(TOOLS_MK) $(FLOW_MK_DIR)/config.mk
-FLOORPLAN_INPUTS = $(addprefix $(FLOW_MK_DIR)/,floorplan.tcl macros.tcl pins.tcl taps.tcl pdn.tcl bumps.tcl config.mk)
-PLACE_INPUTS     = $(addprefix $(FLOW_MK_DIR)/,grid_check.tcl config.mk)
-CTS_INPUTS       = $(addprefix $(FLOW_MK_DIR)/,post_cts.tcl config.mk)
+FLOORPLAN_INPUTS = $(addprefix $(FLOW_MK_DIR)/,floorplan.tcl scan_swap.tcl macros.tcl pins.tcl taps.tcl pdn.tcl bumps.tcl config.mk)
+PLACE_INPUTS     = $(addprefix $(FLOW_MK_DIR)/,scan_stitch.tcl grid_check.tcl config.mk)
+CTS_INPUTS       = $(addprefix $(FLOW_MK_DIR)/,pre_cts.tcl post_cts.tcl config.mk)
+GRT_INPUTS       = $(FLOW_MK_DIR)/config.mk
 ROUTE_INPUTS     = $(FLOW_MK_DIR)/config.mk
 FINAL_INPUTS     = $(addprefix $(FLOW_MK_DIR)/,layer_rc.tcl config.mk)
 
@@ -85,7 +91,10 @@ $(FLOW_STAMPS)/place: $(FLOW_STAMPS)/floorplan flow-always
 $(FLOW_STAMPS)/cts: $(FLOW_STAMPS)/place flow-always
 	$(call stamp,$(CTS_INPUTS),$<)
 
-$(FLOW_STAMPS)/route: $(FLOW_STAMPS)/cts flow-always
+$(FLOW_STAMPS)/grt: $(FLOW_STAMPS)/cts flow-always
+	$(call stamp,$(GRT_INPUTS),$<)
+
+$(FLOW_STAMPS)/route: $(FLOW_STAMPS)/grt flow-always
 	$(call stamp,$(ROUTE_INPUTS),$<)
 
 $(FLOW_STAMPS)/final: $(FLOW_STAMPS)/route flow-always
@@ -95,17 +104,19 @@ $(FLOW_STAMPS)/final: $(FLOW_STAMPS)/route flow-always
 # Stages
 # ============================================================================
 
-.PHONY: synth floorplan place cts route final
+.PHONY: synth floorplan place cts grt route final
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place: $(FLOW_RESULTS)/3_place.odb
 cts: $(FLOW_RESULTS)/4_cts.odb
+grt: $(FLOW_RESULTS)/5_1_grt.odb
 route: $(FLOW_RESULTS)/5_route.odb
-final: $(FLOW_RESULTS)/6_final.odb
+final: $(FLOW_RESULTS)/6_final.gds
 
 # Later stages and other tools read the layout as DEF, written beside the
-# database of each stage.
+# database of each stage. The routed stages also leave a netlist without
+# the physical cells, for the equivalence proof.
 
 $(FLOW_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/synth
 	$(call run_stage,1_synthesis,$(ORFS) $(SYNTH_MAKE_ARGS))
@@ -118,27 +129,83 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_STAMPS)/floorplan | $(FLOW_RESULTS)/1_sy
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_STAMPS)/place | $(FLOW_RESULTS)/2_floorplan.odb
 	$(call run_stage,3_place,$(ORFS) do-place)
 	$(call write_def,$@,$(FLOW_RESULTS)/3_place.def)
+	$(call write_netlist,$@,$(FLOW_RESULTS)/3_place.v)
 
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/cts | $(FLOW_RESULTS)/3_place.odb
 	$(call run_stage,4_cts,$(ORFS) do-cts)
 	$(call write_def,$@,$(FLOW_RESULTS)/4_cts.def)
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/route | $(FLOW_RESULTS)/4_cts.odb
-	$(call run_stage,5_route,$(ORFS) do-route)
-	$(call write_def,$@,$(FLOW_RESULTS)/5_route.def)
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/grt | $(FLOW_RESULTS)/4_cts.odb
+	$(call run_stage,5_1_grt,$(ORFS) do-5_1_grt)
 
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/route | $(FLOW_RESULTS)/5_1_grt.odb
+	$(call run_stage,5_2_route,$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call write_def,$@,$(FLOW_RESULTS)/5_route.def)
+	$(call write_netlist,$@,$(FLOW_RESULTS)/5_route.v)
+
+# The final report writes 6_final.def and 6_final.v itself, after it has
+# taken out the routing obstructions.
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_STAMPS)/final | $(FLOW_RESULTS)/5_route.odb
 	$(call run_stage,6_final,$(ORFS) do-finish)
-	$(call write_def,$@,$(FLOW_RESULTS)/6_final.def)
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
+	$(call run_stage,6_gds,$(ORFS) do-gds)
 
 # The DEF files are made with their databases.
 $(FLOW_RESULTS)/%.def: $(FLOW_RESULTS)/%.odb ;
 
 # ============================================================================
+# Workload activity, power and drop
+# ============================================================================
+
+# The RTL testbench's workload run gives the activity. A first run finds
+# the full-rate window from its FIGURE lines, and a second dumps only that.
+# Tracing the testbench's own code stops Verilator 5.046 with an internal
+# error in its localize step, which -O0 leaves out.
+POWER_BUILD   = $(FLOW_BUILD)/power
+POWER_SOURCES = $(FLOW_ROOT)/models/icg_cell.sv -f $(FLOW_ROOT)/models/files.f -f $(FLOW_ROOT)/rtl/files.f \
+	-f $(FLOW_ROOT)/tb/files.f $(FLOW_MK_DIR)/power_dump.sv
+POWER_INPUTS  = $(FLOW_RTL_SOURCES) $(wildcard $(FLOW_ROOT)/tb/*.sv $(FLOW_ROOT)/models/*.sv) $(FLOW_MK_DIR)/power_dump.sv
+
+# Each macro counts the specification's 1.5 mW (in watts here) beyond its
+# access power, and each feed point covers a square as wide as an M9 strap.
+IR_MACRO_W     = 0.0015
+IR_SOURCE_SIZE = 1.6
+
+.PHONY: ir
+
+$(POWER_BUILD)/obj/bench: $(POWER_INPUTS)
+	@mkdir -p $(POWER_BUILD)
+	@echo "flow: workload bench"
+	@cd $(FLOW_ROOT) && verilator --binary --timing --trace -O0 -j $(FLOW_THREADS) --timescale 1ns/1ps \
+		-Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP --Mdir $(POWER_BUILD)/obj $(POWER_SOURCES) -o bench \
+		> $(POWER_BUILD)/build.log 2>&1 || { tail -n 20 $(POWER_BUILD)/build.log; exit 1; }
+
+$(POWER_BUILD)/workload.vcd: $(POWER_BUILD)/obj/bench
+	@echo "flow: workload dump"
+	@cd $(POWER_BUILD) && ./obj/bench +test=workload > window.log 2>&1 || { tail -n 20 window.log; exit 1; }
+	@cd $(POWER_BUILD) && start=$$(awk '/FIGURE workload_start_ns/ { print $$3 }' window.log) && \
+	end=$$(awk '/FIGURE workload_end_ns/ { print $$3 }' window.log) && \
+	[ -n "$$start" ] && [ -n "$$end" ] || { echo "flow: the workload run printed no window"; exit 1; }; \
+	./obj/bench +test=workload +dump_start_ns=$$start +dump_length_ns=$$((end - start)) > workload.log 2>&1 && \
+	echo "$$start $$end" > window.txt
+
+$(POWER_BUILD)/activity.tcl: $(POWER_BUILD)/workload.vcd $(FLOW_RESULTS)/6_final.odb $(FLOW_MK_DIR)/activity.py
+	@read start end < $(POWER_BUILD)/window.txt && \
+	$(FLOW_PYTHON) $(FLOW_MK_DIR)/activity.py --vcd $(POWER_BUILD)/workload.vcd --scope urtite_mnt_tb.dut \
+		--start-ns $$start --end-ns $$end --period-ps 740.7 --macro fakeram --macro fakeregfile \
+		--netlist $(FLOW_RESULTS)/6_final.v --output $@
+
+ir: $(POWER_BUILD)/activity.tcl $(FLOW_RESULTS)/6_final.odb
+	$(call run_stage,7_ir,$(ORFS) -f $(FLOW_MK_DIR)/ir.mk flow-ir IR_ACTIVITY=$(POWER_BUILD)/activity.tcl \
+		IR_SDC_FILE=$(FLOW_SDC) IR_BUMPS=$(FLOW_RESULTS)/bumps.toml IR_MACRO_W=$(IR_MACRO_W) IR_SOURCE_SIZE=$(IR_SOURCE_SIZE))
+	@grep -h -A 8 "IR report" $(FLOW_LOGS)/7_ir.log | grep -e "Net" -e "Worstcase" -e "Percentage" -e "Average"
+
+# ============================================================================
 # Checks, feed points and pictures
 # ============================================================================
 
-.PHONY: check-floorplan vt-share bumps flow-picture
+.PHONY: check-floorplan vt-share bumps flow-picture final-picture
 
 check-floorplan: $(FLOW_RESULTS)/3_place.odb
 	$(FLOW_PYTHON) $(FLOW_ROOT)/scripts/check_floorplan.py \
@@ -156,7 +223,23 @@ vt-share: $(FLOW_RESULTS)/3_place.odb
 bumps: $(FLOW_RESULTS)/2_floorplan.odb
 	cp $(FLOW_RESULTS)/bumps.toml $(FLOW_MK_DIR)/bumps.toml
 
-flow-picture: $(FLOW_RESULTS)/3_place.odb
-	QT_QPA_PLATFORM=offscreen DEF_FILE=$(FLOW_RESULTS)/3_place.def IMAGE_FILE=$(FLOW_REPORTS)/placed.png \
-		LEF_FILES="$(FLOW_LEFS)/asap7_tech_1x_201209.lef $(wildcard $(FLOW_LEFS)/asap7sc7p5t_28_*_1x_220121a.lef) $(FLOW_LEFS)/fakeram7_128x64.lef $(FLOW_LEFS)/fakeram7_256x32.lef $(FLOW_LEFS)/fakeregfile_128x64.lef" \
+PICTURE_LEFS = $(FLOW_LEFS)/asap7_tech_1x_201209.lef $(wildcard $(FLOW_LEFS)/asap7sc7p5t_28_*_1x_220121a.lef) \
+	$(FLOW_LEFS)/fakeram7_128x64.lef $(FLOW_LEFS)/fakeram7_256x32.lef $(FLOW_LEFS)/fakeregfile_128x64.lef
+
+# picture: DEF, PNG
+define picture
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(1) IMAGE_FILE=$(2) LEF_FILES="$(PICTURE_LEFS)" \
 		openroad -exit -no_init -threads $(FLOW_THREADS) $(FLOW_MK_DIR)/picture.tcl
+endef
+
+flow-picture: $(FLOW_RESULTS)/3_place.odb
+	$(call picture,$(FLOW_RESULTS)/3_place.def,$(FLOW_REPORTS)/placed.png)
+
+final-picture: $(FLOW_RESULTS)/6_final.odb
+	$(call picture,$(FLOW_RESULTS)/6_final.def,$(FLOW_REPORTS)/final.png)
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+include $(FLOW_ROOT)/scripts/scan.mk

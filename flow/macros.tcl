@@ -58,6 +58,40 @@ foreach { kind found expected } [list statistics $banks 16 derivative $derivs 4 
 # Placement procedures
 # ============================================================================
 
+# Every macro pin is a 24 nm square on the pin edge, 24 nm from the macro's
+# own M4 supply bars. Where an M5 track crossed a pin, the router dropped a
+# via onto it whose M4 cover broke spacing to those bars, so each macro moves
+# a few nm towards its channel until its pins lie midway between two M5
+# tracks.
+set grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer M5]]
+lassign [$grid getGridX] first second
+set ::m5_origin $first
+set ::m5_step [expr { $second - $first }]
+
+# snap: macro, x of its lower-left corner in database units, orientation and
+# direction of the channel (1 east, -1 west); returns the new x
+proc snap { inst x orientation direction } {
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if { [$mterm getSigType] eq "SIGNAL" } {
+      set box [$mterm getBBox]
+      break
+    }
+  }
+  set centre [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  if { $orientation eq "MY" } {
+    set centre [expr { [[$inst getMaster] getWidth] - $centre }]
+  }
+  set middle [expr { $::m5_step / 2 }]
+  for { set shift 0 } { $shift < $::m5_step } { incr shift } {
+    set moved [expr { $x + $direction * $shift }]
+    set offset [expr { ($moved + $centre - $::m5_origin) % $::m5_step }]
+    if { abs($offset - $middle) <= $::m5_step / 8 } {
+      return $moved
+    }
+  }
+  utl::error FLW 914 "No place near [ord::dbu_to_microns $x] um keeps M5 tracks off the pins of [$inst getName]."
+}
+
 # place_pair: west macro (mirrored), east macro, centre of the channel, row
 # bottom and channel width, all in microns. Positions are worked out in
 # database units, so that pairs that abut do not overlap by rounding.
@@ -66,8 +100,8 @@ proc place_pair { west east centre bottom channel } {
   set half [expr { [ord::microns_to_dbu $channel] / 2 }]
   set west_x [expr { $centre - $half - [[$west getMaster] getWidth] }]
   set east_x [expr { $centre + $half }]
-  place_at $west $west_x $bottom MY
-  place_at $east $east_x $bottom R0
+  place_at $west [snap $west $west_x MY 1] $bottom MY
+  place_at $east [snap $east $east_x R0 -1] $bottom R0
 }
 
 # place_at: macro, x of the lower-left corner in database units, y in
@@ -100,8 +134,12 @@ for { set pair 0 } { $pair < 8 } { incr pair } {
 # South row: lanes west to east, then the tap tables
 # ============================================================================
 
-# The tap pair is flush with the east edge, under the tap stream pins, and
-# the four lanes share the width to the west of it.
+# The tap pair is flush with the east edge, under the tap stream pins. The
+# lanes abut from the west edge, each derivative table against the
+# accumulator of the lane before it, and the free width between lane 3 and
+# the tap pair holds the tap write and stream logic. Cells in a gap between
+# two lanes read macros whose pins face away from them, so their wires
+# crossed the macros on M6, the only horizontal layer over the row.
 set south_y [expr { $core_lly + $::env(SOUTH_BAND) }]
 set channel $::env(MACRO_CHANNEL)
 
@@ -109,16 +147,22 @@ set table_width [ord::dbu_to_microns [[[dict get $tables 0] getMaster] getWidth]
 set taps_centre [expr { $core_urx - $table_width - $channel / 2.0 }]
 place_pair [dict get $tables 0] [dict get $tables 1] $taps_centre $south_y $channel
 
-set lanes_urx [expr { $taps_centre - $channel / 2.0 - $table_width }]
-set lane_pitch [expr { ($lanes_urx - $core_llx) / 4.0 }]
-set deriv_width [ord::dbu_to_microns [[[dict get $derivs 0] getMaster] getWidth]]
-set accum_width [ord::dbu_to_microns [[[dict get $accums 0] getMaster] getWidth]]
+set channel_dbu [ord::microns_to_dbu $channel]
+set left [ord::microns_to_dbu $core_llx]
 for { set lane 0 } { $lane < 4 } { incr lane } {
-  set group [expr { $deriv_width + $channel + $accum_width }]
-  set left [expr { $core_llx + $lane * $lane_pitch + ($lane_pitch - $group) / 2.0 }]
-  place_pair [dict get $derivs $lane] [dict get $accums $lane] \
-    [expr { $left + $deriv_width + $channel / 2.0 }] $south_y $channel
+  set deriv [dict get $derivs $lane]
+  set accum [dict get $accums $lane]
+  set deriv_x [snap $deriv $left MY 1]
+  set accum_x [snap $accum [expr { $left + [[$deriv getMaster] getWidth] + $channel_dbu }] R0 -1]
+  place_at $deriv $deriv_x $south_y MY
+  place_at $accum $accum_x $south_y R0
+  set left [expr { $accum_x + [[$accum getMaster] getWidth] }]
 }
 
-utl::info FLW 912 [format "Statistics pairs %.2f um apart with %.2f um channels; lane pitch %.2f um." \
-  $pair_pitch $bank_channel $lane_pitch]
+set free [expr { $taps_centre - $channel / 2.0 - $table_width - [ord::dbu_to_microns $left] }]
+if { $free < 0 } {
+  utl::error FLW 913 "The south row is [format %.1f [expr { -$free }]] um wider than the core."
+}
+
+utl::info FLW 912 [format "Statistics pairs %.2f um apart with %.2f um channels; %.2f um free west of the tap tables." \
+  $pair_pitch $bank_channel $free]

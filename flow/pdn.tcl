@@ -19,10 +19,13 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 
 # M5 and M6 straps run over the macros as well, so that the macros' M4
-# supply pins are reached from M5.
-add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.400 -offset 0.300
+# supply pins are reached from M5. The M5 pitch sets how far the thin M1
+# and M2 rails carry the current of busy adder rows and how many vias feed
+# each macro, and at 5.4 um these alone read 10 mV of the workload's drop.
+# M7 takes only the widths of its width table, so it gains by pitch.
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 1.800 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.400 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.800 -offset 2.700
+add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 5.400 -offset 2.700
 
 # Power-only mesh under the bumps. The 1.1 um gap between the nets is the
 # spacing of wide M8 and M9 wires.

@@ -1,5 +1,5 @@
 # ============================================================================
-# picture.tcl    Layout picture of a placed DEF
+# picture.tcl    Layout picture of a placed or routed DEF
 # ============================================================================
 
 foreach lef $::env(LEF_FILES) {

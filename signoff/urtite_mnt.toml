@@ -86,3 +86,8 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the scan flops are swapped in after the floorplan and stitched after global placement, and scan_en selects them"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches where a scan chain passes between core_clk and reg_clk flops"
