@@ -50,6 +50,19 @@ SEED_FINDERS = 2 * ENGINES
 SEED_TRIES = 400
 SEED_RANDOM = 800
 
+# Lag 0 of the jitter template is full scale and that of the width template small,
+# so r0 runs from 1 to above 65535. Lags 1 to 3 sit just below lag 0 for jitter and
+# near -32768 for width, so r1 and r2 cancel close to the largest variances and E1
+# and E2 reach the top range as well.
+RECIP_JITTER = (32767, 32700, 32600, 32400)
+RECIP_WIDTH = (256, -32768, -32700, -32600)
+RECIP_FLOOR = 0
+RECIP_RANDOM = 2000
+RECIP_CANCEL = 300
+
+# Faults: leading[position] stuck at 0 or 1 where it selects the seed index bits
+INDEX_FAULTS = tuple((position, value) for position in range(1, 17) for value in (0, 1))
+
 
 def random_template(rng: random.Random) -> tuple[int, ...]:
     peak = rng.randrange(4096, 32768)
@@ -98,20 +111,20 @@ def small_case(rng: random.Random):
     return jitter, width, floor, variances
 
 
-def table_reciprocal(error: int, entries: tuple[int, ...]) -> tuple[int, int]:
-    """The RTL's reciprocal, step by step, from a seed table that may be faulty."""
+def seed_index(divisor: int) -> int:
+    return ((divisor << (17 - divisor.bit_length())) >> 8) & 0xFF
+
+
+def table_reciprocal(error: int, entries: tuple[int, ...], index_of=seed_index) -> tuple[int, int]:
+    """The RTL's reciprocal, step by step, from a seed table or seed index that may be faulty."""
     shift = 17 - error.bit_length()
     mantissa = error << shift
-    entry = entries[(mantissa >> 8) & 0xFF]
+    entry = entries[index_of(error)]
     seed = entry >> 16
     shortfall = entry & 0xFFFF
     residue = ((mantissa >> 1) & 0x7F) * seed - (shortfall << 7)
     deviation = ((residue >> 15) + 128) % 256 - 128
     return (seed - ((seed * deviation) >> 16)) % (1 << 17), shift
-
-
-def seed_index(divisor: int) -> int:
-    return ((divisor << (17 - divisor.bit_length())) >> 8) & 0xFF
 
 
 @functools.cache
@@ -123,10 +136,11 @@ def divisor_faults(divisor: int) -> frozenset[int]:
                      if table[index] != SEED_ENTRIES[index] and table_reciprocal(divisor, table) != good)
 
 
-def seed_solution(jitter: int, width: int, templates: tuple, entries: tuple[int, ...]) -> tuple[int, list[int]]:
-    """Tap word and the divisors of the three reflections, with the given seed table."""
+def seed_solution(jitter: int, width: int, templates: tuple, entries: tuple[int, ...],
+                  index_of=seed_index) -> tuple[int, list[int]]:
+    """Tap word and the divisors of the three reflections, with the given seed table and index."""
     def reciprocal(error: int) -> tuple[int, int]:
-        return table_reciprocal(error, entries)
+        return table_reciprocal(error, entries, index_of)
 
     # The model's own solve runs with the table's reciprocal in place of its own.
     with mock.patch.object(engine, "recip", reciprocal):
@@ -194,12 +208,90 @@ def seed_coverage(jitter, width, floor, variances) -> tuple[list[int], int]:
     return [len(faults) for faults in found], live
 
 
+def faulty_index(divisor: int, fault: tuple[int, int]) -> int:
+    """The RTL's seed index with one leading-one bit stuck, as the index logic sees it."""
+    stuck_position, stuck_value = fault
+    top = divisor.bit_length() - 1
+    index = 0
+    for position in range(1, 17):
+        leading = stuck_value if position == stuck_position else int(position == top)
+        for offset in range(min(8, position) if leading else 0):
+            index |= ((divisor >> (position - 1 - offset)) & 1) << (7 - offset)
+    return index
+
+
+def index_detections(jitter: int, width: int, templates: tuple) -> tuple[set[int], set[tuple[int, int]]]:
+    """Index faults that change the tap word of a context, and its (divisor, leading one) pairs."""
+    good, _ = seed_solution(jitter, width, templates, SEED_ENTRIES)
+    errors = engine.levinson(engine.covariance(jitter, width, *templates)).errors[:3]
+    divisors = [error for error in errors if error > 0]
+    found = set()
+    for fault_index, fault in enumerate(INDEX_FAULTS):
+        if all(faulty_index(divisor, fault) == seed_index(divisor) for divisor in divisors):
+            continue
+        index_of = functools.partial(faulty_index, fault=fault)
+        if seed_solution(jitter, width, templates, SEED_ENTRIES, index_of)[0] != good:
+            found.add(fault_index)
+    leading = {(number, error.bit_length() - 1) for number, error in enumerate(errors) if error > 0}
+    return found, leading
+
+
+def reciprocal_case(rng: random.Random):
+    """Contexts that run E0, E1 and E2 through every leading-one position in every engine."""
+    templates = (RECIP_JITTER, RECIP_WIDTH, RECIP_FLOOR)
+
+    # Variances are drawn with a random bit length, so that small divisors are as common as large ones.
+    pairs = []
+    for _ in range(RECIP_RANDOM):
+        pairs.append(tuple(min(VARIANCE_MAX, rng.randrange(1 << rng.randrange(14))) for _ in range(2)))
+
+    # near the largest variances, where r1 and r2 cancel
+    for _ in range(RECIP_CANCEL):
+        jitter = rng.randrange(VARIANCE_MAX - 191, VARIANCE_MAX + 1)
+        width = rng.randrange(VARIANCE_MAX - 291, VARIANCE_MAX + 1)
+        pairs.append((jitter, width))
+
+    scored = [(pair, *index_detections(*pair, templates)) for pair in pairs]
+
+    # Each engine in turn takes the context that adds the most index faults, then the most
+    # leading-one positions of its own, then the most (divisor, position) pairs of the case.
+    covered = [set() for _ in range(ENGINES)]
+    positions = [set() for _ in range(ENGINES)]
+    leading = set()
+    variances = []
+    for _ in range(SLOTS):
+        for engine_index in range(ENGINES):
+            best = max(scored, key=lambda item: (len(item[1] - covered[engine_index]),
+                                                 len({position for _, position in item[2]} - positions[engine_index]),
+                                                 len(item[2] - leading)))
+            scored.remove(best)
+            covered[engine_index] |= best[1]
+            positions[engine_index] |= {position for _, position in best[2]}
+            leading |= best[2]
+            variances.append(best[0])
+    return RECIP_JITTER, RECIP_WIDTH, RECIP_FLOOR, variances
+
+
+def index_coverage(jitter, width, floor, variances) -> tuple[list[int], list[int], int]:
+    """Index faults and leading-one positions per engine, and (divisor, position) pairs of the case."""
+    found = [set() for _ in range(ENGINES)]
+    positions = [set() for _ in range(ENGINES)]
+    leading = set()
+    for context, (jitter_variance, width_variance) in enumerate(variances):
+        faults, pairs = index_detections(jitter_variance, width_variance, (jitter, width, floor))
+        found[context % ENGINES] |= faults
+        positions[context % ENGINES] |= {position for _, position in pairs}
+        leading |= pairs
+    return [len(faults) for faults in found], [len(items) for items in positions], len(leading)
+
+
 CASES = (
     ("reset templates, random variances", reset_case),
     ("random templates, random variances", random_case),
     ("corner variances, r0 <= 0 and clamped solutions", corner_case),
     ("random templates, small variances", small_case),
     ("r1 just below r0, contexts that expose every seed table fault", seed_case),
+    ("r1 just below r0, E0 to E2 at every leading-one position", reciprocal_case),
 )
 
 
@@ -242,6 +334,10 @@ def generate(report: bool = False) -> list[int]:
             print(f"  contexts with {found}")
             engines_found, live = seed_coverage(jitter, width, floor, variances)
             print(f"  seed table faults found per engine (of {live}): {engines_found}")
+            faults_found, positions_found, leading_found = index_coverage(jitter, width, floor, variances)
+            print(f"  seed index faults found per engine (of {len(INDEX_FAULTS)}): {faults_found}")
+            print(f"  leading-one positions per engine (of 17): {positions_found}, "
+                  f"(divisor, position) pairs of the case (of 51): {leading_found}")
     return words
 
 

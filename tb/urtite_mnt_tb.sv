@@ -88,7 +88,7 @@ module urtite_mnt_tb;
   localparam realtime TAP_RESET_NS  = 80.0;
   localparam int     POLL_CYCLES    = 5;
   localparam string  CASES_FILE     = "tests/cases/engine_cases.hex";
-  localparam int     CASES          = 5;
+  localparam int     CASES          = 6;
   localparam int     CASE_WORDS     = 393;
 
   string   test_name     = "workload";
@@ -2275,7 +2275,7 @@ module urtite_mnt_tb;
     end
 
     start_run();
-    zones = '{7, 19, 26, 2, 13};
+    zones = '{7, 19, 26, 2, 13, 22};
     for (int number = 0; number < CASES; number++) begin
       base = number * CASE_WORDS;
       zone = zones[number];
