@@ -1462,7 +1462,29 @@ module urtite_mnt_tb;
   // Test: fields
   // ==========================================================================
 
+  localparam int          WRITE_ZONE     = 6;
+  localparam int          STALL_ZONE     = 7;
+  localparam int          STALL_CYCLES   = 1500;
+  localparam int          STALL_GAP      = 200;
+  localparam int          WRITE_CONTEXTS = 8;
+  localparam int          STALL_WRITES   = 6;
+  localparam int          FOLD_ALPHA     = int'(FOLD_RESET[2:0]);
+  localparam int          FOLD_MIN_COUNT = int'(FOLD_RESET[15:4]);
+  localparam logic [25:0] WRITTEN_STATS  = {13'd6000, 13'd5000};
+
+  // A variance blended towards a mean with any dither
+  function automatic bit blended(input int value, input int variance, input int mean);
+    for (int dither = 0; dither < (1 << FOLD_ALPHA); dither++) begin
+      if (value == blend(variance, mean, dither, FOLD_ALPHA)) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
   task automatic test_fields();
+    int          write_context [WRITE_CONTEXTS] = '{70, 83, 97, 106, 114, 126, 118, 122};
+    int          fold_slot;
+    int          stall_slot;
+    int          landed_after;
     logic [31:0] value;
     logic [31:0] word;
     int          changed;
@@ -1547,6 +1569,82 @@ module urtite_mnt_tb;
     if (value[12:8] !== 5'd17 || value[20:16] !== 5'd17) begin
       fail($sformatf("ZONES reads %08h, refresh and stream zone must be 17", value));
     end
+
+    // register writes during a fold
+    wait_script_done();
+    wait_fold_idle();
+    fold_slot = (reference_field + 1) % MAX_FIELDS;
+    stall_slot = (reference_field + 2) % MAX_FIELDS;
+    for (int index = 0; index < WRITE_CONTEXTS; index++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        write_derivative(lane, write_context[index], random_derivative(40));
+      end
+    end
+
+    // Alternating decisions give every lane a transition in every cycle, so the
+    // sweep of the first field stalls until the second field ends. Only
+    // contexts 37 and 90 take the second field's transitions.
+    push_field(KIND_RANDOM, WRITE_ZONE, 900, 1);
+    push_field(KIND_ALTERNATE, STALL_ZONE, STALL_CYCLES, STALL_GAP);
+    while (sample_script.size() > STALL_CYCLES + STALL_GAP - 16) @(negedge core_clk);
+    for (int index = 0; index < STALL_WRITES; index++) begin
+      reg_write(stats_address(WRITE_ZONE, write_context[index]), {6'b0, WRITTEN_STATS});
+      read_status(value);
+      if (!value[STATUS_FOLD_BUSY] || sample_script.size() <= STALL_GAP) begin
+        fail($sformatf("the write to context %0d was not acknowledged inside the sweep of zone %0d",
+                       write_context[index], WRITE_ZONE));
+      end
+    end
+
+    // The last writes race the resumed sweep, which stays busy for at least
+    // the contexts it has not reached.
+    while (sample_script.size() > STALL_GAP) @(negedge core_clk);
+    for (int index = STALL_WRITES; index < WRITE_CONTEXTS; index++) begin
+      reg_write(stats_address(WRITE_ZONE, write_context[index]), {6'b0, WRITTEN_STATS});
+    end
+    wait_script_done();
+    wait_fold_idle();
+
+    // Transitions of the stalling field that precede the sweep fold with the
+    // first field, so both are counted.
+    landed_after = 0;
+    for (int index = 0; index < WRITE_CONTEXTS; index++) begin
+      longint      count;
+      longint      jitter_total;
+      longint      width_total;
+      int          jitter_mean;
+      int          width_mean;
+      logic [25:0] old_stats;
+      ctx = write_context[index];
+      count = 0;
+      for (int lane = 0; lane < LANES; lane++) count += field_hits[fold_slot][lane][ctx] + field_hits[stall_slot][lane][ctx];
+      if (count < (FOLD_MIN_COUNT > 1 ? FOLD_MIN_COUNT : 1)) begin
+        fail($sformatf("context %0d of zone %0d has %0d transitions and is not folded, the test data are wrong",
+                       ctx, WRITE_ZONE, count));
+      end
+      jitter_total = field_jitter_sum[fold_slot][ctx] + field_jitter_sum[stall_slot][ctx];
+      width_total = field_width_sum[fold_slot][ctx] + field_width_sum[stall_slot][ctx];
+      jitter_mean = fold_mean(jitter_total, count);
+      width_mean = fold_mean(width_total, count);
+      old_stats = model_stats[WRITE_ZONE][ctx];
+      read_stats(WRITE_ZONE, ctx, word);
+      if (word[31:26] !== mnt_reference::ecc_encode(word[25:0])[31:26]) begin
+        fail($sformatf("check bits of zone %0d context %0d read %06b after a write during its fold",
+                       WRITE_ZONE, ctx, word[31:26]));
+      end
+      if (word[25:0] === WRITTEN_STATS) begin
+        landed_after++;
+      end else if (!blended(int'(word[12:0]), int'(WRITTEN_STATS[12:0]), jitter_mean)
+                   || !blended(int'(word[25:13]), int'(WRITTEN_STATS[25:13]), width_mean)) begin
+        fail($sformatf("zone %0d context %0d reads jitter %0d width %0d after a write of %0d and %0d during its fold (means %0d and %0d, %s)",
+                       WRITE_ZONE, ctx, word[12:0], word[25:13], WRITTEN_STATS[12:0], WRITTEN_STATS[25:13],
+                       jitter_mean, width_mean,
+                       blended(int'(word[12:0]), int'(old_stats[12:0]), jitter_mean) ? "the write is lost" : "no blend"));
+      end
+      model_stats[WRITE_ZONE][ctx] = word[25:0];
+    end
+    note($sformatf("%0d of %0d statistics writes during the fold of zone %0d landed after its write-back",
+                   landed_after, WRITE_CONTEXTS, WRITE_ZONE));
   endtask
 
   // ==========================================================================
