@@ -48,7 +48,7 @@ early: $(FLOW_RESULTS)/3_place.def
 # The routed layout against sign-off's own layout and timing checks; an item
 # fails unless signoff/pending lists it.
 layout-check: $(FLOW_RESULTS)/6_final.gds
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only placement,macros,grid,routing,antenna,constrained,slack --out build/signoff/layout
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only placement,macros,grid,routing,antenna,structure,slack --out build/signoff/layout
 
 floorplan-check: $(FLOW_RESULTS)/3_place.def
 	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_RESULTS)/3_place.def --config flow/config.mk
