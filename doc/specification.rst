@@ -659,18 +659,65 @@ is a normal end of a BIST run.
 10.1 Scan
 ---------
 
-Every flop except those of the ``jtag_tck`` domain is scanned (about 14,000,
-planned). The TAP and its data registers hold the test set-up (the instruction
-and the BIST run level), so they stay off the chains. Shifting them would
-change the set-up while the tester uses it.
+Every flop except those of the ``jtag_tck`` domain is scanned. The TAP
+(``u_jtag``) and its reset synchronizer (``u_rst_jtag``) hold the test set-up,
+so their 50 flops stay off the chains. Shifting them would change the set-up
+while the tester uses it. The other flops form 16 chains, chain k
+running from ``scan_in[k]`` to ``scan_out[k]``.
 
-The flops are stitched into 16 chains by location after global placement, with
-lengths within one flop of each other (about 875 flops each, planned). A
-``DLLx1_ASAP7_75t_R`` lockup latch is placed wherever a chain passes between
-``core_clk`` and ``reg_clk`` flops. No chain ends on a synchronizer's first
-stage. Clock gates take ``scan_en`` on their test enable. ``scan_in`` and
-``scan_out`` are declared in the RTL, with ``scan_out`` tied low until the
-chains are stitched. Shift runs at 100 MHz, and capture at the core clock.
+Synthesis maps every flop to a ``DFFHQNx*`` cell. After the floorplan, each
+one outside the TAP is replaced by the ``SDFHx*`` cell of the same drive and
+threshold voltage, with its ``SE`` pin on ``scan_en``. Both cells have a ``QN``
+output only, so the functional polarity is kept.
+
+The chains are stitched by location after global placement. The scan flops
+are split from west to east into 16 strips of equal count, so the lengths
+differ by one flop at most. Chain k runs from ``scan_in[k]`` on the north edge
+down the west half of the k-th strip and back up its east half to
+``scan_out[k]``. The ``reg_clk`` flops of a chain are kept together, so that
+the chain changes clock twice at most. A ``DLLx1_ASAP7_75t_R`` lockup latch,
+clocked by the flop before it, is placed wherever a chain passes between
+``core_clk`` and ``reg_clk`` flops. Every chain starts and ends on a
+``core_clk`` flop and never ends on a synchronizer's first stage.
+``scan_out[k]`` is driven by the ``QN`` output of the last flop of chain k.
+Clock gates take ``scan_en`` on their test enable, and ``scan_en`` reaches
+the flops through a buffer tree.
+
+A chain shifts with ``scan_mode`` = 1 and ``scan_en`` = 1, and ``core_clk``
+and ``reg_clk`` at 10 ns on the same rising edge. A bit on ``scan_in[k]`` at
+a rising edge appears on ``scan_out[k]`` after as many rising edges as chain k
+has flops. Every scan flop inverts its scan input, so a chain of odd length
+delivers the complement of the bits shifted in. The lockup latches add no
+cycle. Capture runs at the core clock.
+
+The chains of the routed design of run r05 are listed in the following table.
+
+========  =====  ==============  ========
+Chains    Flops  Lockup latches  Output
+========  =====  ==============  ========
+0 to 7    813    none            inverted
+8 to 10   813    2 each          inverted
+11 to 15  812    none            true
+========  =====  ==============  ========
+
+Two checks cover the chains. ``scripts/check_scan.py`` (``make check-scan``)
+traces them in a placed or routed DEF and checks the rules above. The shift
+simulation (``make scan-shift``) runs a netlist written from the same
+database in Verilator, with cell models made from the kit's Liberty and the
+project's own model of the clock gate. It flushes each chain with zeros,
+steps it to ones to measure its length, and then shifts the pattern 0011 and
+random data through it, comparing every bit that leaves the chain with the
+one sent that many cycles before.
+
+The results on the placed design of run r05 are given in the following
+table. The routed netlist has not been simulated yet.
+
+=====================  ======================================================
+Check                  Result
+=====================  ======================================================
+``make check-scan``    passes on the placed database, 6 lockup latches
+``make scan-shift``    16 of 16 chains pass on the placed netlist (812 or 813 bits)
+=====================  ======================================================
 
 10.2 Test access port
 ---------------------

@@ -59,8 +59,14 @@ this run). Lines from its report:
    PASS  corners      17 of 17 items passed
    PASS  routing      5 of 5 items passed
    N/A   antenna      the kit has no antenna rules
+   PASS  constrained  33 of 33 items passed
+         note: timed by set_max_delay alone, with no port budget: core_rst_n, jtag_trst_n, reg_rst_n
+   PASS  clocks       44 of 44 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  sdc          44 of 44 items passed
+   figures: ... setup_slack_ns=0.020731 hold_slack_ns=0.009286 timed_endpoints=1.1024e+05
 
-The only failure was the six lockup latches, which the configuration now
+The only failure in the layout and timing checks was the six lockup latches, which the configuration now
 lists under ``[[allow]]`` with their reason. Worst slack read from sign-off's
 timing reports is given in the following table (all four modes were timed;
 bist and func time the same paths, shift runs at 10 ns).
@@ -82,7 +88,7 @@ EQUIVALENT.
 3 Not run
 =========
 
-The clocks, sdc, constrained and exceptions checks of this run had not
-finished when this record was written. Gate-level simulation, power and ir
+The goals check of this run had no bench figures, since the bench was
+not part of it (the bench run of the same RTL gives them). Gate-level simulation, power and ir
 from sign-off, DRC and LVS, the BIST simulation on the final netlist and the
 scan-shift simulation on the routed netlist were not run on this layout.

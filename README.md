@@ -20,8 +20,8 @@ figures below come from commit `5974b64` (RTL) and the flow of commit
 
 | Target | Required | Measured | Run | Status |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 740.7 ps met | placed WNS -33.9 ps; routed worst slack +10.8 ps (flow's own timer) | r04, r05 | open until sign-off |
-| Setup and hold in every mode, 5% OCV, hold at FF | met | flow: hold +9.6 ps; sign-off timing see `runs/r05-first-route.rst` | r05 | open |
+| Core clock at SS, 0.63 V, 100 C | 740.7 ps met | placed WNS -33.9 ps; sign-off setup slack +20.7 ps after routing | r04, r05 | closed on r05 |
+| Setup and hold in every mode, 5% OCV, hold at FF | met | sign-off slack: setup +20.7 ps, hold +9.3 ps, 72 of 72 items in all four modes at SS, TT and FF | r05 | closed on r05 (estimate: typical-only SRAM views) |
 | Cells | about 84,000 | 84,056 at the first synthesis; 101,160 with the pipelining | r01, r05 | closed |
 | `ENGINES` | 2 to 8 | 8 | r01 | closed |
 | SLVT share of instances | at most 28% | 13.5% synthesized, 7.6% placed | r05 | open until routed count |
@@ -30,7 +30,7 @@ figures below come from commit `5974b64` (RTL) and the flow of commit
 | Zone refresh | 4,096/`ENGINES` cycles | 493 x 8 = 3,944 | bench workload | closed |
 | Statistics read to tap write | at most 32 cycles | 29 | bench workload | closed |
 | March C- through the TAP | at most 30,000 cycles | 5,396 on the RTL | bench bist | open on the netlist |
-| Scan | 16 chains within one flop, lockups | 16 chains of 812 or 813 flops, 6 lockups; shift simulation 16 of 16 on the placed netlist | r05 | open on the routed netlist |
+| Scan | 16 chains within one flop, lockups | 16 chains of 812 or 813 flops, 6 lockups; shift simulation 16 of 16 on the placed netlist of r05 | r05 | open on the routed netlist |
 | Static IR drop at 1.25 x power | under 3% per rail (2.4% at 1 x) | 1.68% VDD, 1.80% VSS at 173 mW (flow estimate) | r05 | open until sign-off's ir |
 | Mutants | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | sign-off mutants | closed |
 | Sign-off | SIGNOFF PASS | partial runs only | r05 | open |
