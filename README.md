@@ -14,7 +14,8 @@ full scan, March C- memory BIST and an IEEE 1149.1 TAP.
 
 The block is **not signed off**: no full sign-off run has completed yet. The
 figures below come from commit `5974b64` (RTL) and the flow of commit
-`545790b`, with the runs named in the table (records in `runs/`).
+`545790b`, with the runs named in the table (records in `runs/`); the flow
+gives the same layout from a clean checkout of commit `3f61eaa`.
 
 ## Targets and results
 
@@ -44,11 +45,14 @@ with macro, pin, tap and grid placement, placed timing within 5% of the
 period (r04), scan insertion with 16 balanced chains, and a first routed
 layout with no router violation (r05).
 
-Open: the full sign-off run (gate-level simulation, power and IR from
-sign-off, DRC and LVS, timing in all four modes at every corner), the
-equivalence proof of the routed netlist, the BIST and scan-shift
-simulations on the final netlist, coverage (it joins at RTL freeze), and RTL
-freeze itself. Every miss is listed in `signoff/pending` with its figure.
+Open: a full sign-off run (so far its layout, logic and timing checks were
+run on r05 and pass, with timing in all four modes at every corner, and the
+final netlist was proved equivalent to the RTL; gate-level simulation, power
+and IR from sign-off, DRC and LVS have not been run), the BIST simulation on
+the final netlist, the scan-shift simulation on the routed netlist, coverage
+(it joins at RTL freeze) and RTL freeze itself. The specification's cycle
+tables for the statistics read paths and the engine schedule lag the RTL's
+pipelining. Every miss is listed in `signoff/pending` with its reason.
 
 ## Layout of the repository
 
