@@ -2,7 +2,7 @@
 # urtite_mnt.toml    Sign-off configuration of the flat block
 # ============================================================================
 
-include = "signoff/urtite_mnt.limits.toml"
+include = ["signoff/urtite_mnt.limits.toml", "flow/bumps.toml"]
 design = "design.json"
 patience = 3
 
