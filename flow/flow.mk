@@ -215,8 +215,9 @@ check-floorplan: $(FLOW_RESULTS)/3_place.odb
 		--bumps $(FLOW_MK_DIR)/bumps.toml \
 		--bumps-built $(FLOW_RESULTS)/bumps.toml
 
-vt-share: $(FLOW_RESULTS)/3_place.odb
-	$(FLOW_PYTHON) $(FLOW_ROOT)/scripts/vt_share.py --limit 28 $(FLOW_RESULTS)/1_synth.v $(FLOW_RESULTS)/3_place.def
+vt-share: $(FLOW_RESULTS)/6_final.odb
+	$(FLOW_PYTHON) $(FLOW_ROOT)/scripts/vt_share.py --limit 28 $(FLOW_RESULTS)/1_synth.v \
+		$(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/6_final.def
 
 # The feed points follow the die and the grid: copy them after a floorplan
 # change, and commit the file.
