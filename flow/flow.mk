@@ -244,3 +244,4 @@ final-picture: $(FLOW_RESULTS)/6_final.odb
 # ============================================================================
 
 include $(FLOW_ROOT)/scripts/scan.mk
+include $(FLOW_ROOT)/scripts/bist.mk

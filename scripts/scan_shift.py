@@ -6,32 +6,17 @@
 import argparse
 import glob
 import os
-import shutil
-import subprocess
 import sys
 
 import check_scan
+import netlist_sim
 
-ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-BENCH = os.path.join(ROOT, "tests", "scan", "scan_shift_tb.sv")
-CELL_GROUPS = ("AO", "INVBUF", "OA", "SEQ", "SIMPLE")
-THRESHOLDS = ("LVT", "RVT", "SLVT")
+BENCH = os.path.join(netlist_sim.ROOT, "tests", "scan", "scan_shift_tb.sv")
 
 
 def fail(message):
     print(f"FAIL scan shift: {message}")
     return 1
-
-
-def run(command, log, cwd=None):
-    with open(log, "w") as handle:
-        result = subprocess.run(command, cwd=cwd, stdout=handle, stderr=subprocess.STDOUT)
-    return result.returncode
-
-
-def tail(log, count=30):
-    with open(log) as handle:
-        print("".join(handle.readlines()[-count:]), end="")
 
 
 def main():
@@ -44,22 +29,13 @@ def main():
     parser.add_argument("--seed", type=int, default=1, help="seed of the random pattern and start state")
     arguments = parser.parse_args()
 
-    flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
-    libraries = sorted(path for group in CELL_GROUPS for threshold in THRESHOLDS
-                       for path in glob.glob(os.path.join(flow_home, f"platforms/asap7/lib/NLDM/asap7sc7p5t_{group}_{threshold}_SS_*")))
-    lefs = arguments.lef or sorted(glob.glob(os.path.join(flow_home, "platforms/asap7/lef/*.lef")))
-    models = [os.path.join(ROOT, "models", "icg_cell.sv")]
-    with open(os.path.join(ROOT, "models", "files.f")) as handle:
-        models += [os.path.join(ROOT, line.strip()) for line in handle if line.strip() and not line.startswith("//")]
-
-    for path in [arguments.netlist, arguments.design, BENCH] + models:
-        if not os.path.exists(path):
-            return fail(f"{path} does not exist")
-    if len(libraries) != len(CELL_GROUPS) * len(THRESHOLDS) or not lefs:
-        return fail(f"the ASAP7 Liberty or LEF files are missing under {flow_home}")
-    for tool in ("yosys", "verilator"):
-        if shutil.which(tool) is None:
-            return fail(f"{tool} is not installed")
+    lefs = arguments.lef or sorted(glob.glob(os.path.join(netlist_sim.flow_home(), "platforms/asap7/lef/*.lef")))
+    models = netlist_sim.model_files()
+    problem = netlist_sim.missing_input([arguments.netlist, arguments.design, BENCH] + models)
+    if problem is None and not lefs:
+        problem = f"the ASAP7 LEF files are missing under {netlist_sim.flow_home()}"
+    if problem:
+        return fail(problem)
 
     build = os.path.abspath(arguments.build)
     os.makedirs(build, exist_ok=True)
@@ -78,38 +54,23 @@ def main():
         handle.write(f"localparam int LENGTH [CHAINS] = '{{{', '.join(str(value) for value in lengths)}}};\n")
         handle.write(f"localparam bit INVERTED [CHAINS] = '{{{', '.join(str(value) for value in inverted)}}};\n")
 
-    # Cell models from Liberty. The clock gate's Liberty has no function, so
-    # the project's own model of it is used.
-    cells = os.path.join(build, "cells.v")
-    script = os.path.join(build, "cells.ys")
-    with open(script, "w") as handle:
-        for library in libraries:
-            handle.write(f"read_liberty -ignore_miss_func {library}\n")
-        handle.write(f"write_verilog -noattr {cells}\n")
-    log = os.path.join(build, "cells.log")
-    if run(["yosys", "-q", "-s", script], log, cwd=build) != 0 or not os.path.exists(cells):
-        tail(log)
+    # Cell models
+    cells = netlist_sim.write_cell_models(build)
+    if cells is None:
         return fail("the cell models could not be written")
 
     # Build
-    objects = os.path.join(build, "obj")
     log = os.path.join(build, "verilator.log")
-    command = ["verilator", "--binary", "--timing", "-j", str(arguments.threads),
-               "--top-module", "scan_shift_tb", "--Mdir", objects,
-               "--x-assign", "unique", "--x-initial", "unique",
-               "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN", "-Wno-UNOPTFLAT",
-               f"+incdir+{build}", cells] + models + [arguments.netlist, BENCH]
+    command = netlist_sim.verilator_command("scan_shift_tb", build, arguments.threads,
+                                            [cells] + models + [arguments.netlist, BENCH])
     print(f"scan shift: building {os.path.basename(arguments.netlist)} with {max(lengths)} flops on the longest chain")
-    if run(command, log) != 0:
-        tail(log)
+    if netlist_sim.run(command, log) != 0:
+        netlist_sim.tail(log)
         return fail("the simulator could not build the netlist")
 
     # Run
     log = os.path.join(build, "scan_shift.log")
-    status = run([os.path.join(objects, "Vscan_shift_tb"), "+verilator+rand+reset+2",
-                  f"+verilator+seed+{arguments.seed}"], log)
-    with open(log) as handle:
-        text = handle.read()
+    status, text = netlist_sim.simulate("scan_shift_tb", build, arguments.seed, [], log)
     print("".join(line + "\n" for line in text.splitlines() if line.startswith(("PASS", "FAIL", "SCAN", "%Error", "%Fatal"))), end="")
     if status != 0 or "SCAN SHIFT PASS" not in text:
         return fail(f"see {log}")

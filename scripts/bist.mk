@@ -1,0 +1,25 @@
+# ============================================================================
+# bist.mk    Memory BIST simulation of the routed netlist
+# ============================================================================
+
+# Included after scripts/scan.mk. The netlist is the one that the scan shift
+# simulation reads for the same stage, and one rule writes it when both name
+# that stage. BIST_STUCK holds one bit of a macro model's storage at a value
+# ("MACRO WORD BIT VALUE", the macro by fail-map index or instance name), and
+# the run must then fail.
+BIST_STAGE   ?= 6_final
+BIST_STUCK   ?=
+BIST_BUILD    = $(FLOW_BUILD)/bist/$(BIST_STAGE)
+BIST_NETLIST  = $(FLOW_BUILD)/scan/$(BIST_STAGE)/$(BIST_STAGE).v
+
+.PHONY: bist-netlist
+
+ifneq ($(BIST_NETLIST),$(SCAN_NETLIST))
+$(BIST_NETLIST): $(FLOW_RESULTS)/$(BIST_STAGE).odb
+	@mkdir -p $(dir $@)
+	$(call write_netlist,$<,$@)
+endif
+
+bist-netlist: $(BIST_NETLIST)
+	$(FLOW_PYTHON) $(FLOW_ROOT)/scripts/bist_netlist.py --netlist $(BIST_NETLIST) \
+		--build $(BIST_BUILD) --threads $(FLOW_THREADS) $(if $(BIST_STUCK),--stuck-cell $(BIST_STUCK))
