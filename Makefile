@@ -6,6 +6,7 @@ SHELL := /bin/bash
 ROOT  := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 
 include flow/flow.mk
+include flow/views.mk
 include tools/sim.mk
 
 PYTHON  ?= python3
@@ -47,8 +48,9 @@ early: $(FLOW_RESULTS)/3_place.def
 
 # The routed layout against sign-off's own layout and timing checks; an item
 # fails unless signoff/pending lists it.
+LAYOUT_CHECKS = placement,macros,grid,routing,antenna,structure,slack,constrained,sdc,exceptions
 layout-check: $(FLOW_RESULTS)/6_final.gds
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only placement,macros,grid,routing,antenna,structure,slack --out build/signoff/layout
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only $(LAYOUT_CHECKS) --out build/signoff/layout
 
 floorplan-check: $(FLOW_RESULTS)/3_place.def
 	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_RESULTS)/3_place.def --config flow/config.mk
@@ -60,8 +62,17 @@ floorplan-check: $(FLOW_RESULTS)/3_place.def
 ci:
 	$(PYTHON) scripts/ci.py
 
+# Every check runs, so that one failure does not hide the next; the target
+# fails if any of them failed.
+OWN_CHECKS        = reset-check floorplan-check vt-share
+OWN_ROUTED_CHECKS = check-scan scan-shift bist-netlist
+
 signoff: final
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS)
+	@status=0; \
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out build/signoff/full || status=1; \
+	for target in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$target || status=1; done; \
+	for target in $(OWN_ROUTED_CHECKS); do $(MAKE) --no-print-directory $$target SCAN_STAGE=6_final || status=1; done; \
+	exit $$status
 
 clean:
 	rm -rf build/*
