@@ -19,7 +19,7 @@ JOBS    ?= 4
 help:
 	@echo "make model       reference model tests"
 	@echo "make lint        RTL lint"
-	@echo "make function    sign-off of lock, design, bench and mutants"
+	@echo "make function    sign-off of lock, design, bench, coverage and mutants"
 	@echo "make place       flow through global placement"
 	@echo "make early       early sign-off on the placed design"
 	@echo "make ci          everything that CI runs"
@@ -37,7 +37,7 @@ lint:
 		--top-module urtite_mnt models/icg_cell.sv -f models/files.f -f rtl/files.f
 
 function:
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/function
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # ============================================================================
 # Layout checks

@@ -11,19 +11,19 @@ import time
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 LOGS = os.path.join(ROOT, "build", "ci")
 
-# Steps in order: name, make target
+# Steps in order: name, make target and its variables
 STEPS = [
-    ("model", "model"),
-    ("lint", "lint"),
-    ("function", "function"),
-    ("flow", "final"),
-    ("layout", "layout-check"),
-    ("reset", "reset-check"),
-    ("floorplan", "floorplan-check"),
-    ("scan", "check-scan"),
-    ("vt-share", "vt-share"),
-    ("early", "early"),
-    ("equivalence", "equiv"),
+    ("model", ["model"]),
+    ("lint", ["lint"]),
+    ("function", ["function"]),
+    ("flow", ["final"]),
+    ("layout", ["layout-check"]),
+    ("reset", ["reset-check"]),
+    ("floorplan", ["floorplan-check"]),
+    ("scan", ["check-scan", "SCAN_STAGE=6_final"]),
+    ("vt-share", ["vt-share"]),
+    ("early", ["early"]),
+    ("equivalence", ["equiv"]),
 ]
 
 
@@ -44,7 +44,7 @@ def run(name, target, misses):
     log = os.path.join(LOGS, name + ".log")
     start = time.time()
     with open(log, "w") as handle:
-        result = subprocess.run(["make", "--no-print-directory", target], cwd=ROOT,
+        result = subprocess.run(["make", "--no-print-directory"] + target, cwd=ROOT,
                                 stdout=handle, stderr=subprocess.STDOUT)
     minutes = (time.time() - start) / 60.0
     passed = result.returncode == 0
