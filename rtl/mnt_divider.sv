@@ -71,8 +71,10 @@ module mnt_divider (
   logic [15:0] stage_triple [STAGES];
   logic [13:0] stage_partial [2][STAGES];
   logic [11:0] stage_tail [2][STAGES];
-  logic        stage_top_bit [2][STAGES];
-  logic        stage_saturated [2][STAGES];
+  // Packed, so that the single-bit stages are read as registers and not as a
+  // memory with fourteen write ports.
+  logic [1:0][STAGES-1:0] stage_top_bit;
+  logic [1:0][STAGES-1:0] stage_saturated;
 
   // The inputs are registered on entry, so that the wires from the fold's sums end
   // in flops and not in the first step.
