@@ -6,6 +6,12 @@ include = ["signoff/urtite_mnt.limits.toml", "flow/bumps.toml"]
 design = "design.json"
 patience = 3
 
+# Each macro counts as accessed every cycle at the specification's 1.5 mW, on
+# top of the little that its Liberty gives, so power and drop are upper bounds.
+power.macro_mw.fakeram7_128x64    = 1.5
+power.macro_mw.fakeram7_256x32    = 1.5
+power.macro_mw.fakeregfile_128x64 = 1.5
+
 [files]
 synth = "build/flow/results/1_synth.v"
 def   = "build/flow/results/6_final.def"
