@@ -18,54 +18,68 @@ IDCODE.
 2 Hand-off views
 ================
 
-The views below are built from the final database by the Makefile. Figures
-that are estimates or not yet measured are listed in section 8.
+The views below are written by ``make views`` from the routed database into
+``build/views/``, and the same target checks them against the routed layout.
+The corners are slow, typical and fast, and the modes are ``func``,
+``shift``, ``capture`` and ``bist``. Figures that are estimates or not yet
+measured are listed in section 8.
 
-============  ============================================================================================
-View          Content
-============  ============================================================================================
-GDS           the routed block, with the kit's fake macros as cells without layout (the kit provides none)
-LEF abstract  outline, signal pins on M5, supply pins on M9, obstructions over the routed layers
-Liberty       one view per mode (``func``, ``shift``, ``capture``, ``bist``) and corner (slow, fast)
-Netlist       the routed netlist with scan chains and lockup latches
-SPEF          extracted parasitics, one file per corner
-SDC           the block's constraints, one file per mode
-============  ============================================================================================
+============  ======================================  ===================================================================================
+View          Files                                   Content
+============  ======================================  ===================================================================================
+GDS           ``urtite_mnt.gds``                      the routed block, with the kit's fake macros as cells without layout (the kit has none)
+LEF abstract  ``urtite_mnt.lef``                      outline, 246 signal pins on M5, ``VDD`` and ``VSS`` on M9, obstructions on M1 to M9
+Netlist       ``urtite_mnt.v``, ``urtite_mnt_pg.v``   routed netlist with scan chains and lockup latches, the second with supply pins
+SPEF          ``urtite_mnt_<corner>.spef``            extracted parasitics, one file per corner
+Liberty       ``urtite_mnt_<mode>_<corner>.lib``      timing model of each mode at each corner (12 files)
+SDC           ``urtite_mnt_<mode>.sdc``               the block's constraints of each mode, resolved on the routed block
+============  ======================================  ===================================================================================
 
-Each Liberty view is written in a session with one corner loaded, from an SDC
-without ``set_driving_cell``, so that each corner's view keeps its own
+The netlists leave out the tap, filler and decap cells, which have no signal
+pin. The kit's extraction rules hold one model, so the three SPEF files carry
+the same parasitics. Each Liberty view is written in a session with its corner
+alone and without input drivers, so that each corner keeps its own
 clock-to-output delays and the clock port's driver is not counted into every
-arc. The macros have typical timing only, so every arc through a macro is an
-estimate.
+arc. The area of its cell is the die area. The macros have typical timing
+only, so every arc through a macro is an estimate.
 
 3 Pins
 ======
 
-All pins are on M5. The south edge carries the detector's interface in the
-detector's order, from west to east, as listed below.
+Every signal pin is on M5, on the die edge, and is placed by the flow once the
+macros are placed, so that each group lies over the logic that it serves. The
+south edge carries the detector's interface in the detector's order, and the
+north edge the register port, the TAP and the scan pins. The pins are listed
+in the table below from west to east, and within a bus the bits run from bit 0
+at the west end.
 
-=====  ============================================  =====
-Order  Pins                                          Count
-=====  ============================================  =====
-1      ``smp_data[7:0]``, ``smp_dec[0]`` (lane 0)    9
-2      ``smp_data[15:8]``, ``smp_dec[1]`` (lane 1)   9
-3      ``smp_data[23:16]``, ``smp_dec[2]`` (lane 2)  9
-4      ``smp_data[31:24]``, ``smp_dec[3]`` (lane 3)  9
-5      ``smp_zone[4:0]``                             5
-6      ``smp_sector``                                1
-7      ``core_clk``                                  1
-8      ``core_rst_n``                                1
-9      ``tap_ready``                                 1
-10     ``tap_valid``                                 1
-11     ``tap_zone[4:0]``                             5
-12     ``tap_ctx[6:0]``                              7
-13     ``tap_data[63:0]``                            64
-=====  ============================================  =====
+=====  ===============  =========================================================================================================================================================  =====  ==============  =======================================
+Edge   Group            Pins, west to east                                                                                                                                         Count  Pitch (um)      Position
+=====  ===============  =========================================================================================================================================================  =====  ==============  =======================================
+south  lane 0           ``smp_data[0]`` to ``smp_data[7]``, ``smp_dec[0]``                                                                                                         9      0.96            centred on lane 0's macro channel
+south  lane 1           ``smp_data[8]`` to ``smp_data[15]``, ``smp_dec[1]``                                                                                                        9      0.96            centred on lane 1's macro channel
+south  lane 2           ``smp_data[16]`` to ``smp_data[23]``, ``smp_dec[2]``                                                                                                       9      0.96            centred on lane 2's macro channel
+south  lane 3           ``smp_data[24]`` to ``smp_data[31]``, ``smp_dec[3]``                                                                                                       9      0.96            centred on lane 3's macro channel
+south  field and clock  ``smp_zone[0]`` to ``smp_zone[4]``, ``smp_sector``, ``core_clk``, ``core_rst_n``                                                                           8      0.96            from two pitches east of ``smp_dec[3]``
+south  tap stream       ``tap_ready``, ``tap_valid``, ``tap_zone[0]`` to ``[4]``, ``tap_ctx[0]`` to ``[6]``, ``tap_data[0]`` to ``[63]``                                           78     0.336           centred on the tap tables' channel
+north  scan             ``scan_en``, ``scan_mode``, then ``scan_in[k]`` and ``scan_out[k]`` for k = 0 to 15                                                                        34     (x_r - 8.0)/34  from x = 4.0 um
+north  register port    ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_we``, ``reg_addr[0]`` to ``[15]``, ``reg_wdata[0]`` to ``[31]``, ``reg_ack``, ``reg_rdata[0]`` to ``[31]``  85     0.384           ``reg_clk`` at x_r
+north  TAP              ``jtag_tck``, ``jtag_trst_n``, ``jtag_tms``, ``jtag_tdi``, ``jtag_tdo``                                                                                    5      0.384           last pin 4.384 um from the east edge
+=====  ===============  =========================================================================================================================================================  =====  ==============  =======================================
 
-The north edge carries the register port (85 pins), the TAP (5) and the scan
-pins (34). The exact pin positions are in the LEF abstract. Signals route on
-M1 to M7 inside the block, and M8 and M9 hold its power meshes, so no SoC
-signal should cross the block.
+A lane's macro channel lies between its derivative table and its accumulator,
+and the tap tables' channel between tap table 0 and tap table 1. The pitches
+are whole numbers of M5 tracks (0.048 um): 20 for the samples, 7 for the tap
+stream and 8 for the register port and the TAP. The register port and the TAP
+form one row of 90 pins, whose last pin lies 4.0 um and one pitch from the east
+edge, and x_r is the position of its first pin (``reg_clk``). The scan pins
+share the rest of the north edge evenly, from 4.0 um at the west edge to 4.0
+um and one scan pitch before ``reg_clk``. The south edge holds 122 pins and
+the north edge 124.
+
+Signals route on M1 to M7 inside the block, and M8 and M9 hold its power
+meshes, so no SoC signal should cross the block. The exact pin positions are
+in the LEF abstract.
 
 4 Clocks
 ========
@@ -130,24 +144,31 @@ times that power. In a hierarchy the drop limit is shared between the levels,
 because their drops add. If the SoC feeds the block from bumps at these
 points, the block's own drop is the whole of it. Any drop that the SoC's grid
 or package adds ahead of those points must fit in the share that the block
-leaves, which is 2.4% less the block's measured drop (to be measured).
+leaves, which is 2.4% less the block's own drop. The flow's estimate on run r05
+is 1.68% on VDD and 1.80% on VSS at 173 mW, which leaves 0.6% on VSS. It rests
+on the macros' Liberty and is an estimate, and sign-off's drop check has not
+been run on the block yet.
 
 8 Estimates and open figures
 ============================
 
-The figures below are planned or estimated. Those marked as estimates rest on
-the macros' typical-only timing (derated by 10%) or on their Liberty access
-energy, and they stay estimates after measurement.
+The planned figures are given below beside those measured so far. Those marked
+as estimates rest on the macros' typical-only timing (derated by 10%) or on
+their Liberty access energy, and they stay estimates after measurement.
 
-============================  =======================  =========================
+============================  =======================  ===================================================
 Figure                        Planned                  Measured
-============================  =======================  =========================
-Cells                         about 84,000             to be measured
-Core                          229.6 x 143.5 um         to be measured
-Power at full-rate tracking   about 130 mW (estimate)  to be measured (estimate)
-Static IR drop                at most 2.4%             to be measured (estimate)
-Macro path slack              closed with 10% derate   to be measured (estimate)
-``core_clk`` insertion delay  not planned              to be measured
-Scan chain length             about 875 flops          to be measured
-BIST through the TAP          5,292 core cycles        to be measured
-============================  =======================  =========================
+============================  =======================  ===================================================
+Cells                         about 84,000             101,160 synthesized (run r05)
+Core                          229.6 x 143.5 um         225.1 x 142.6 um at 84,056 cells (run r01)
+Power at full-rate tracking   about 130 mW (estimate)  173 mW, flow's estimate (run r05, estimate)
+Static IR drop                at most 2.4%             1.80% worst rail, flow's estimate (run r05, estimate)
+Worst slack                   closed with 10% derate   +20.7 ps setup, +9.3 ps hold (run r05, estimate)
+``core_clk`` insertion delay  not planned              not measured yet
+Scan chain length             about 875 flops          812 or 813 flops (run r05)
+BIST through the TAP          5,292 core cycles        5,396 core cycles in the testbench, RTL only
+============================  =======================  ===================================================
+
+The core of run r05 is larger than that of run r01, because synthesis then gave
+101,160 cells, and its size is not recorded. The BIST run on the final netlist
+and sign-off's power, drop, DRC and LVS checks have not been run yet.

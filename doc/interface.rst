@@ -52,8 +52,19 @@ An input budget is the delay outside the block after the clock edge, and an
 output budget is the time that the receiver needs before the next edge. Both
 count from the mean clock arrival at the block's registers. Every input is
 driven by a ``BUFx4_ASAP7_75t_R``, and outputs drive 5 fF on the south edge and
-10 fF on the north edge. ``scan_out`` is tied low until the scan chains are
-stitched. The three clocks are asynchronous to each other in function.
+10 fF on the north edge. The three clocks are asynchronous to each other in
+function. The pin of every port, with its edge, layer and pitch, is given in
+the integration notes (section 3).
+
+The scan chains exist only in the layout. The RTL leaves ``scan_in``
+unconnected and ties ``scan_out`` low, and it uses ``scan_en`` only at the
+clock gates' test enables and ``scan_mode`` only at the reset synchronizers.
+The 16 chains are stitched in placement order, from ``scan_in[k]`` to
+``scan_out[k]``, in the netlist after global placement (specification, section
+10.1). The RTL and the layout netlist therefore differ at the scan ports, and
+the sign-off configuration lists ``scan_in`` and ``scan_out`` as ports inserted
+in the layout, with ``scan_en`` held at 0 wherever the netlist is checked
+against the RTL. In function ``scan_en`` and ``scan_mode`` must be 0.
 
 2 Sample stream
 ===============
@@ -115,6 +126,9 @@ in the specification (section 6.3). A word moves at a rising edge of
 - Nothing is sent after a core reset or a BIST hold until the first refresh
   completes, and a new table follows only after the last word of the previous
   one.
+- A core reset or a BIST hold in mid-table ends the table. ``tap_valid`` is low
+  after the first edge at which the reset acts (a word moves at that edge only
+  if ``tap_ready`` is high), and the rest of the table is not sent.
 
 The example below shows the detector lowering ``tap_ready`` for one cycle.
 
@@ -168,7 +182,10 @@ The registers are listed below. RO registers ignore writes, RW registers read
 back what was written in the fields given (other bits read 0), and CNT
 registers are 32-bit counters that count up, wrap, and load the written value
 (write 0 to clear). All CSRs and counters take their reset values at a core
-reset and keep them through a BIST run and a register reset.
+reset and keep them through a BIST run and a register reset. STATUS, ZONES and
+REFRESH_CYCLES show the state of the functional units instead, which the BIST
+hold resets like a core reset, so ZONES and REFRESH_CYCLES read 0 after a BIST
+run until the next field and the next completed refresh.
 
 ====================  ==================  ======  =====================  ================================================================================
 Address               Name                Access  Reset                  Fields
@@ -201,14 +218,15 @@ Address               Name                Access  Reset                  Fields
 16'h0028              REFRESH_COUNT       CNT     0                      completed tap tables
 16'h0029              REFRESH_CYCLES      RO      0                      first read to last tap write of the last completed refresh
 16'h002A              ENGINE_INFO         RO      ``ENGINES`` in [15:8]  [7:0] longest statistics read to tap write, [15:8] ``ENGINES``
-16'h0030              ECC_INJECT          RW      0                      XOR mask for the next statistics write
+16'h0030              ECC_INJECT          RW      0                      XOR mask for the next register write to STATS
 16'h1000 to 16'h13FF  DERIV               RW      none                   derivative tables
 16'h2000 to 16'h2FFF  STATS               RW      DEFAULT_VAR            statistics words
 ====================  ==================  ======  =====================  ================================================================================
 
 STATUS.init_busy is 1 while the initial sweeps run. DEFAULT_VAR is the value
-that the initial sweeps write and that a double error reads as, so a new value
-reaches the stored words only through a reset, a BIST run or STATS writes.
+that the initial sweeps write and that a double error reads as. A core reset
+restores its reset value, so a written value reaches the stored words only
+through the initial sweeps after a BIST run or through STATS writes.
 DROP_COUNT counts transitions dropped at the 4,095 stop and while tracking is
 not accepted. SAT_COUNT counts each clipped mean, so a context can add two.
 ENGINE_INFO[7:0] is the longest latency seen since the core reset.
@@ -240,44 +258,11 @@ Other addresses ignore writes and read 0, and they are acknowledged.
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures
 4'b0001. It is reset by ``jtag_trst_n`` or by five ``jtag_tck`` cycles with
-``jtag_tms`` high, and the reset selects IDCODE. ``jtag_tdo`` is driven from a
-register that changes on the falling edge of ``jtag_tck``, and it is 0 outside
-Shift-IR and Shift-DR. Registers shift from ``jtag_tdi`` towards ``jtag_tdo``,
-bit 0 first. The instructions are given in the table below.
-
-=======  ============  =============  =============  ===================
-Code     Instruction   Data register  Capture        Update
-=======  ============  =============  =============  ===================
-4'b0001  IDCODE        32 bits        32'h0A7E_1003  none
-4'b1000  MBIST_CTRL    1 bit          run level      loads the run level
-4'b1001  MBIST_STATUS  28 bits        status         none
-4'b1111  BYPASS        1 bit          0              none
-=======  ============  =============  =============  ===================
-
-Every other code selects BYPASS. MBIST_STATUS has the layout below.
-
-======  =====  =========================================================
-Bits    Field  Meaning
-======  =====  =========================================================
-[0]     done   the March sweep has ended, held until the run level falls
-[1]     pass   done and no macro failed
-[27:2]  fail   one sticky bit per macro, bit 2 + index
-======  =====  =========================================================
-
-The fail map indexes the macros as listed below.
-
-=======  =================================
-Index    Macro
-=======  =================================
-0 to 3   derivative tables of lanes 0 to 3
-4 to 7   accumulators of lanes 0 to 3
-8 to 23  statistics banks 0 to 15
-24, 25   tap tables 0 and 1
-=======  =================================
-
-Done is synchronized into ``jtag_tck``, and pass and the fail map are held
-stable from done on, so a status read that shows done also shows a settled
-result.
+``jtag_tms`` high, and the reset selects IDCODE. The instructions (IDCODE,
+MBIST_CTRL, MBIST_STATUS and BYPASS, which every other code also selects),
+their data registers, the MBIST_STATUS layout and the macro behind each fail
+bit are given in one place, the specification's section 10.2 (Test access port
+and BIST register map).
 
 5.2 Memory BIST procedure
 -------------------------
@@ -319,12 +304,14 @@ result.
 +================================+==================================================================+
 | Fold, refresh, register port   | They never meet. The fold uses even cycles, refresh reads use    |
 | and BIST on a statistics bank  | odd cycles, and the register port waits for a slot that neither  |
-|                                | uses in that bank. BIST owns every bank while the functional     |
-|                                | units are held, and register accesses wait.                      |
+|                                | uses in that bank. A register read also waits for a cycle in     |
+|                                | which neither reads any bank, because all reads share the bank   |
+|                                | multiplexers and decoders. BIST owns every bank while the        |
+|                                | functional units are held, and register accesses wait.           |
 +--------------------------------+------------------------------------------------------------------+
 | Register read of a statistics  | The read returns the word before or after the fold's write-back. |
-| word that a fold or a refresh  | The order is free.                                               |
-| also accesses                  |                                                                  |
+| word that a fold or a refresh  | The order is free. A refresh read of the same word returns the   |
+| also accesses                  | same data.                                                       |
 +--------------------------------+------------------------------------------------------------------+
 | Register write to a statistics | The write waits while any fold read-modify-write is between its  |
 | word during a fold             | read and its write-back, at most until the sweep ends, and is    |
@@ -336,15 +323,18 @@ result.
 | word and a refresh read of it  | is free, and the next refresh of the zone reads the written      |
 |                                | value.                                                           |
 +--------------------------------+------------------------------------------------------------------+
-| Register write to a derivative | It is served in the first cycle in which that lane has no        |
-| table during a field           | derivative read, at the latest in the gap after the field.       |
-|                                | Transitions whose derivative read comes later use the new word,  |
+| Register access to a           | It is served in the first cycle in which that lane has no        |
+| derivative table during a      | derivative read, at the latest in the gap after the field.       |
+| field                          | Transitions whose derivative read comes later use the new word,  |
 |                                | earlier ones the old word.                                       |
 +--------------------------------+------------------------------------------------------------------+
 | Zone change in mid-refresh     | A field start with another zone stops the issue. The engines     |
 |                                | drain (at most 30 cycles) and the refresh restarts at context 0  |
 |                                | with the new zone into the same shadow table. A field start with |
 |                                | the same zone changes nothing.                                   |
++--------------------------------+------------------------------------------------------------------+
+| CONTROL.refresh_en cleared     | The refresh completes its table, which is streamed as usual. No  |
+| during a refresh               | new refresh starts until refresh_en is set again.                |
 +--------------------------------+------------------------------------------------------------------+
 | Sweep against lane reads       | The sweep reads a context in a free cycle of each lane and takes |
 |                                | every earlier increment, in the macro or in flight. A transition |
@@ -358,6 +348,17 @@ result.
 |                                | last sweep, FIELD_COUNT + MERGED_COUNT equals the number of      |
 |                                | field ends.                                                      |
 +--------------------------------+------------------------------------------------------------------+
+| DEFAULT_VAR written during the | Words swept before the new value arrives hold the old value and  |
+| initial sweeps                 | later words the new one. The order is free. A double error reads |
+|                                | as the value that DEFAULT_VAR holds at the time of the read.     |
++--------------------------------+------------------------------------------------------------------+
+| TARGET, PROJECT, FOLD, a       | A unit takes each setting in the step that needs it, so a        |
+| template or NOISE_FLOOR        | transition, a context of a fold or an engine's solve in progress |
+| written while the units use it | may use the old value in some steps and the new one in later     |
+|                                | steps. The order is free. Results are exact when the settings    |
+|                                | are written while no field runs and STATUS.fold_busy and         |
+|                                | STATUS.refresh_busy are 0.                                       |
++--------------------------------+------------------------------------------------------------------+
 | DERIV or STATS access during a | It is held without acknowledge until the logic behind it is out  |
 | core reset, the initial sweeps | of reset, out of BIST hold and past its initial sweeps, and it   |
 | or a BIST hold                 | is then performed normally.                                      |
@@ -366,8 +367,24 @@ result.
 | core reset                     | and is then performed on the reset values. A write performed     |
 |                                | just before the reset may therefore be performed again.          |
 +--------------------------------+------------------------------------------------------------------+
-| Counter write and increment in | The counter holds the written value or one more. The order is    |
-| the same core cycle            | free.                                                            |
+| Counter write and counted      | The written value is loaded and the events of that cycle are     |
+| events in the same core cycle  | lost. Events of later cycles count on from the written value.    |
+|                                | The port does not show in which core cycle the write lands, so   |
+|                                | the order is free, and a testbench must accept the written value |
+|                                | plus any part of the events counted around the write.            |
++--------------------------------+------------------------------------------------------------------+
+| Errors found by two decodes in | Both errors are counted. ECC_LAST records the fold's error       |
+| the same cycle                 | before the refresh's, and the refresh's before the register      |
+|                                | port's. Only a fold and a refresh decode, or a refresh and a     |
+|                                | register decode, can end in the same cycle.                      |
++--------------------------------+------------------------------------------------------------------+
+| MBIST_STATUS capture while     | The capture shows either 0 in all 28 bits or done with the final |
+| done rises                     | pass bit and fail map, never a partial result.                   |
++--------------------------------+------------------------------------------------------------------+
+| Run level lowered during a run | The run stops without done, and MBIST_STATUS reads 0. The        |
+|                                | functional units restart with the initial sweeps, and the        |
+|                                | derivative tables hold what the March last wrote, so they must   |
+|                                | be reloaded.                                                     |
 +--------------------------------+------------------------------------------------------------------+
 | Engines on the tap table       | They never meet, because the reads are spaced and the latency is |
 |                                | fixed. The RTL asserts that no two engines write in one cycle.   |

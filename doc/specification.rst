@@ -61,7 +61,7 @@ Unit              Module                         Copies       Function          
 ================  =============================  ===========  ========================================  =============================  ===============
 Samples           ``mnt_samples``                1            input registers, residuals, field marks   none                           in lanes
 Lane              ``mnt_lane``                   4            context, projection, squares, accumulate  derivative table, accumulator  4 x 4,500
-Fold              ``mnt_fold``                   1            lane sum, two dividers, blend             none                           7,000
+Fold              ``mnt_fold``                   1            lane sum, divider of both means, blend    none                           7,000
 Statistics        ``mnt_stats``                  1            16 banks, SEC-DED, time slots             16 banks                       3,000
 Engine            ``mnt_engine``                 ``ENGINES``  covariance, Levinson-Durbin, gain         none                           8 x 5,800
 Refresh and taps  ``mnt_refresh``, ``mnt_taps``  1 each       context issue, double buffer, stream      2 tap tables                   2,500
@@ -137,37 +137,43 @@ cycles).
 3.4 Lane pipeline
 -----------------
 
-A lane processes one sample per cycle. The planned stages are listed below,
-one cycle each. The RTL may move work between stages, but the accumulate loop
-(stages 6 to 8) is fixed as described after the table.
+A lane takes one sample per cycle through the pipeline below. The cycles are
+counted from the one in which the samples unit's input registers hold the
+sample.
 
-=====  =====================================================================
-Stage  Work
-=====  =====================================================================
-1      input registers (samples unit)
-2      look-ahead: next cycle's decisions, residuals, transition and context
-3      derivative table read issued
-4      derivative word, residual products
-5      projection sums, shift and clip
-6      squares, accumulator read issued
-7      accumulate: add with bypass, sum register
-8      accumulator write
-=====  =====================================================================
+=====  ==========================================================================
+Cycle  Work
+=====  ==========================================================================
+1      input registers, residual of each sample (samples unit)
+2      residual and decision registers
+3      transition and context in the centre cycle, from three cycles of decisions
+4      derivative table read issued
+5      derivative word registered
+6      residual products, each tap split into a signed high and a low nibble
+7      pair sums (taps 0 and 1, taps 2 and 3)
+8      projection sums
+9      shift and clip
+10     relay register, which carries the clipped values towards the accumulator
+11     squares
+12     accumulator read issued
+13     add with bypass into the sum register
+14     accumulator write
+=====  ==========================================================================
 
 The accumulator read is a read-modify-write on the two-port macro. The read is
-issued in cycle t, the word arrives in t+1, and the add runs in t+1 on the
-youngest value of that context: the sum register of distance 1 (being written
-in t+1) if it holds the same context, else the value of distance 2 (written in
-t, which the read in t does not see), else the macro's word. The result is
-registered and written in t+2. The add-and-bypass loop therefore closes in one
-cycle, so a lane can hit one context on every cycle.
+issued in cycle t (cycle 12 above), the word arrives in t+1, and the add runs
+in t+1 on the youngest value of that context: the sum register of distance 1
+(being written in t+1) if it holds the same context, else the value of distance
+2 (written in t, which the read in t does not see), else the macro's word. The
+result is registered and written in t+2. The add-and-bypass loop therefore
+closes in one cycle, so a lane can hit one context on every cycle.
 
 3.5 Sweep operation
 -------------------
 
 The fold reads the accumulators through the lanes' own pipelines. A sweep
-operation for context c enters a lane's pipeline at the same point as a
-transition, in a cycle in which that lane has no transition. It reads the word
+operation for context c enters a lane's pipeline at the accumulator read, in
+a cycle in which that lane issues no read for a transition. It reads the word
 like an update, and at the accumulate stage it copies the bypassed value into
 the lane's hold register instead of adding. Its result is
 zero, which is written back and bypassed to younger updates of c. Every
@@ -188,9 +194,10 @@ in-field transition enters its lane before the field end.
 
 At the field end the fold latches the field's zone as its pending request, so a
 following field in another zone cannot redirect the fold. If no sweep runs, a
-sweep starts. If one runs, the request waits. If one already waits, the later
-zone replaces it and MERGED_COUNT increments, so the increments of both fields
-fold into the later zone.
+sweep starts about eight cycles after the field end, once the field's last
+transitions have read their accumulators. If one runs, the request waits. If
+one already waits, the later zone replaces it and MERGED_COUNT increments, so
+the increments of both fields fold into the later zone.
 
 A sweep steps a pointer through contexts 0 to 127. Each lane captures the
 pointer's context in its hold register when it has a free cycle. When all four
@@ -255,20 +262,39 @@ Every bank is time-sliced by a slot phase that toggles every cycle from the
 functional reset (the first cycle after the reset is even). The users of a bank
 are listed below.
 
-=============  =======================================  ==========================================
+=============  =======================================  ===========================================================
 User           Cycles                                   Notes
-=============  =======================================  ==========================================
-Fold           even                                     read and write-back of a read-modify-write
+=============  =======================================  ===========================================================
+Fold           even                                     read in cycle t and write-back in t+6 of a read-modify-write
 Refresh        odd                                      one read per odd cycle at most
-Register port  any slot that neither uses in that bank  waits otherwise
+Register port  any slot that neither uses in that bank  a read also waits for a cycle without fold or refresh read
 BIST           all                                      owns every bank while it runs
-=============  =======================================  ==========================================
+=============  =======================================  ===========================================================
 
-A read is issued with its address in cycle t, and the decoded, corrected data
-with its error flags is available in cycle t+2. Refresh reads return on a bus
-shared by all engines. After every functional reset an initial sweep writes
-DEFAULT_VAR with valid check bits to all 4,096 words (256 cycles, all banks
-together) before the fold or the refresh may start.
+A register write also waits while any fold read-modify-write is open, and a
+register access is issued no earlier than the second cycle of its request,
+because its check bits are formed in the first.
+
+A read is issued with its address in cycle t, and the word leaves the macro in
+t+1. In that cycle each half of the row (banks 0 to 7 and 8 to 15) selects its
+bank and forms the syndrome and the parity, and in t+2 the word is corrected.
+The refresh takes the corrected word in t+2 from a bus common to all engines,
+which is what the engines' fixed schedule needs. The fold and the register port
+take it one cycle later from registers beside the decoders, which keeps them
+off that bus. All reads share the bank multiplexers and decoders, so at most
+one read is issued in a cycle. The read latencies are given in the table below.
+
+=============  ====================  ==============================
+Reader         Read issued in cycle  Corrected word and error flags
+=============  ====================  ==============================
+Refresh        t (odd)               t+2
+Fold           t (even)              t+3
+Register port  t                     t+3
+=============  ====================  ==============================
+
+After every functional reset an initial sweep writes DEFAULT_VAR with valid
+check bits to all 4,096 words (256 cycles, all banks together) before the fold
+or the refresh may start.
 
 5.2 SEC-DED code
 ----------------
@@ -323,9 +349,12 @@ not 0         0  double error                                DEFAULT_VAR     ECC
 ============  =  ==========================================  ==============  ================
 
 Every decode, whether for the fold, the refresh or the register port, counts
-its error and records the word's {zone, context} in ECC_LAST. Nothing is
-written back by the decoder, so an error stays in the macro until the word is
-next written.
+its error and records the word's {zone, context} in ECC_LAST. Two decodes can
+end in one cycle, a fold's with a refresh's or a refresh's with a register
+port's. Both errors are then counted, and ECC_LAST records the fold's before
+the refresh's and the refresh's before the register port's. Nothing is written
+back by the decoder, so an error stays in the macro until the word is next
+written.
 
 6 Engines and refresh
 =====================
@@ -344,7 +373,9 @@ Every read falls in an odd cycle, engines start two cycles apart, and an engine
 takes a new context every 30 cycles. The latency from statistics read to tap
 write is 29 cycles, so no two engines write the tap table in one cycle (the RTL
 asserts this). When context 127 is written the shadow table is complete and its
-zone is recorded.
+zone is recorded. A new refresh starts whenever the conditions above hold, so
+the refresh repeats for as long as it is enabled. Clearing CONTROL.refresh_en
+stops no refresh that has started, and its table is completed.
 
 If a field starts with another zone during a refresh, issue stops, the engines
 drain (at most 30 cycles), and the refresh restarts at context 0 with the new
@@ -353,27 +384,50 @@ zone into the same shadow table.
 6.2 Engine schedule
 -------------------
 
-An engine solves one context at a time on a fixed schedule of 29 cycles. The
-planned allocation is given in the table below. The RTL may move operations
-between cycles within the schedule, but the read in cycle 0, the corrected data
-in cycle 2 and the write in cycle 29 are fixed.
+An engine solves one context at a time on a fixed schedule of 29 cycles, which
+is given in the table below. Cycle 0 is the statistics read, which the refresh
+issues together with the engine's start. The corrected word arrives in cycle 2,
+and the tap word is on the engines' write bus in cycle 29, which is the tap
+write that every latency figure counts. The tap tables register the bus, so
+the macro is written in cycle 30. A product issued in cycle N is in its result
+register at the end of cycle N+1.
 
-========  =====================================================================
+========  ==========================================================================
 Cycles    Step
-========  =====================================================================
-0 to 1    statistics read and ECC correction
-2 to 3    covariance r0 to r3 as multiply-adds
-4 to 11   order 1: reciprocal (4), reflection coefficient (2), error update (2)
-12 to 19  order 2, numerator formed during the reciprocal
-20 to 27  order 3, numerator formed during the reciprocal
-28        gain
-29        tap-table write of {gain, p3, p2, p1}
-========  =====================================================================
+========  ==========================================================================
+0 to 1    statistics read, bank select and ECC check
+2         correction, variances taken into the operand registers
+3 to 8    covariance: lag k issued in cycle 3+k, its two products summed in 4+k,
+          r[k] saturated into its register at the end of 5+k
+6 to 8    order 1 reciprocal of E0 = r0
+9 to 10   order 1 reflection k1
+11 to 12  order 1 update: E1 and the order 2 numerator n2
+13 to 15  order 2 reciprocal of E1
+16 to 17  order 2 reflection k2
+18 to 19  order 2 update: E2, a1 and r3 - q14(k2, r1)
+20 to 21  order 3 numerator n3, beside the reciprocal of E2 (20 to 22)
+23 to 24  order 3 reflection k3
+25 to 26  order 3 update: E3, a1 and a2
+27        E3 normalized
+28        gain formed, tap word {gain, p3, p2, p1} registered
+29        tap word on the write bus
+========  ==========================================================================
+
+Each order takes seven cycles: three for the reciprocal of the error register,
+two for the reflection coefficient (product, then shift and clamp) and two for
+the update, whose result register is the next order's reciprocal input. The
+error is registered before the reciprocal normalizes it, because the product
+adder that forms it leaves no room for the leading-one search in the same
+cycle. The covariance runs over the first reciprocal, because only r0 is on the
+critical chain. The gain takes two cycles after the last update, one to
+normalize E3 and one to form and register the tap word, so the word reaches
+the write bus in cycle 29.
 
 General products use three two-stage 18 x 18 multipliers per engine, because a
 single-cycle 17-bit product takes about 850 ps at SS in LVT. The reciprocal
-takes 4 cycles: normalize, a 256-entry seed, and one Newton-Raphson step on two
-narrow single-cycle multipliers.
+takes three cycles from the registered error: normalization with the lookup of
+a 256-entry seed, then the Newton-Raphson error (7 x 16 bits) and its
+correction (16 x 8 bits), each on a narrow single-cycle multiplier.
 
 6.3 Engine arithmetic
 ---------------------
@@ -483,23 +537,28 @@ cycles, and the RTL asserts that bound, which is tighter than the requirement's
 =======================
 
 Two 128 x 64 two-port tables are double-buffered. The engines write the shadow
-table through its write port, and the stream reads the active table through its
-read port. When the shadow table is complete and the stream is idle, the tables
-swap, the stream sends 128 words (contexts 0 to 127, with the table's zone), and
-the next refresh may start into the old active table. If the detector holds
-``tap_ready`` low, the next refresh waits once its table is complete.
+table through its write port, one cycle after the word is on their write bus,
+and the stream reads the active table through its read port. When the shadow
+table is complete and the stream is idle, the tables swap, the stream sends 128
+words (contexts 0 to 127, with the table's zone), and the next refresh may
+start into the old active table. If the detector holds ``tap_ready`` low, the
+next refresh waits once its table is complete.
 
 A word moves at a rising edge where ``tap_valid`` and ``tap_ready`` are both
 high. The output stage (``tap_valid``, ``tap_zone``, ``tap_ctx``, ``tap_data``,
 77 flops) sits next to the pins and loads when ``tap_valid`` is low or
 ``tap_ready`` is high. That load enable is the only use of ``tap_ready``, which
 leaves about 390 ps for its buffer tree, and ``tap_valid`` does not depend on
-``tap_ready`` through logic. Behind the output stage a skid buffer of two words
+``tap_ready`` through logic. The valid and context flops have a second copy
+(8 flops) that drives the skid buffer's bookkeeping, so the flops that drive
+the pins have no other load. Behind the output stage a skid buffer of two words
 takes the table's read data, and table reads are issued from a credit count of
 free skid entries.
 
 After a functional reset no table is valid, and ``tap_valid`` stays low until
-the first refresh completes.
+the first refresh completes. A functional reset during a stream ends it.
+``tap_valid`` falls at the first edge at which the reset acts, and the rest of
+the table is not sent.
 
 8 Memories
 ==========
@@ -719,29 +778,69 @@ Check                  Result
 ``make scan-shift``    16 of 16 chains pass on the placed netlist (812 or 813 bits)
 =====================  ======================================================
 
-10.2 Test access port
----------------------
+10.2 Test access port and BIST register map
+-------------------------------------------
 
-The TAP follows IEEE 1149.1 on ``jtag_tck``, with a 4-bit instruction register
-that captures 4'b0001. Its instructions are given in the table below, and the
-interface specification (section 5) gives the data registers.
+The TAP (``u_jtag``) follows IEEE 1149.1 on ``jtag_tck``. Its instruction
+register has 4 bits and captures 4'b0001. A TAP reset, by ``jtag_trst_n`` or in
+Test-Logic-Reset, selects IDCODE and clears the run level. Every register
+shifts from ``jtag_tdi`` into its top bit towards ``jtag_tdo`` at bit 0, so bit
+0 leaves first, and ``jtag_tdo`` changes on the falling edge of ``jtag_tck``
+(0 outside Shift-IR and Shift-DR). Capture and update take place at the rising
+edge that leaves Capture-IR or Capture-DR and Update-IR or Update-DR, so an
+update comes half a ``jtag_tck`` cycle later than the standard's falling edge
+in Update-DR. The instructions are given in the table below.
 
-=======  ==============================  =============================
-Code     Instruction                     Data register
-=======  ==============================  =============================
-4'b0001  IDCODE (after reset)            32 bits, 32'h0A7E_1003
-4'b1000  MBIST_CTRL                      1 bit, run level
-4'b1001  MBIST_STATUS                    28 bits, done, pass, fail map
-4'b1111  BYPASS (also every other code)  1 bit
-=======  ==============================  =============================
+=======  ============  ===========  ========================  ====================================
+Code     Instruction   Data bits    Capture                   Update
+=======  ============  ===========  ========================  ====================================
+4'b0001  IDCODE        32           32'h0A7E_1003             none
+4'b1000  MBIST_CTRL    1            the current run level     run level = bit 0 of the register
+4'b1001  MBIST_STATUS  28           status, table below       none
+4'b1111  BYPASS        1            0                         none
+other    BYPASS        1            0                         none
+=======  ============  ===========  ========================  ====================================
+
+MBIST_STATUS has the layout below. While done is 0 the whole register captures 0, so pass and the fail map are
+seen only together with done.
+
+=======  =====  ==============================================================================
+Bits     Field  Meaning
+=======  =====  ==============================================================================
+[0]      done   the March sweep has ended (cleared when the run level falls and by a core reset)
+[1]      pass   done and no fail bit set
+[27:2]   fail   fail map, bit 2 + i for macro i of the table below, latched at done
+=======  =====  ==============================================================================
+
+Done is synchronized into ``jtag_tck``. Pass and the fail map are registers of
+the core clock that are loaded when done rises and hold still while it is high,
+so a capture that shows done also shows a settled result. Each macro's fail bit
+is sticky in its wrapper from the start of a run, which clears it, to the next
+start. The macro of each status bit is given in the table below.
+
+==========  =========  ======================================  ======================  ===========================
+Status bit  Map index  Macro instance                          Kit macro               Use
+==========  =========  ======================================  ======================  ===========================
+2           0          ``u_lane0.u_deriv.u_macro``             ``fakeram7_128x64``     derivative table, lane 0
+3           1          ``u_lane1.u_deriv.u_macro``             ``fakeram7_128x64``     derivative table, lane 1
+4           2          ``u_lane2.u_deriv.u_macro``             ``fakeram7_128x64``     derivative table, lane 2
+5           3          ``u_lane3.u_deriv.u_macro``             ``fakeram7_128x64``     derivative table, lane 3
+6           4          ``u_lane0.u_accum.u_macro``             ``fakeregfile_128x64``  accumulator, lane 0
+7           5          ``u_lane1.u_accum.u_macro``             ``fakeregfile_128x64``  accumulator, lane 1
+8           6          ``u_lane2.u_accum.u_macro``             ``fakeregfile_128x64``  accumulator, lane 2
+9           7          ``u_lane3.u_accum.u_macro``             ``fakeregfile_128x64``  accumulator, lane 3
+10 + b      8 + b      ``u_stats.gen_bank[b].u_bank.u_macro``  ``fakeram7_256x32``     statistics bank b (0 to 15)
+26          24         ``u_taps.u_table0.u_macro``             ``fakeregfile_128x64``  tap table 0
+27          25         ``u_taps.u_table1.u_macro``             ``fakeregfile_128x64``  tap table 1
+==========  =========  ======================================  ======================  ===========================
 
 10.3 Memory BIST
 ----------------
 
-One March C- controller tests all 26 macros in parallel at the core clock,
-with ECC bypassed so that all 32 bits of a statistics word are tested. Each
-operation takes one cycle, and the sweep covers 256 addresses (the 128-word
-macros ignore addresses 128 to 255)::
+One March C- controller (``u_bist``) tests all 26 macros in parallel at the
+core clock, with ECC bypassed so that all 32 bits of a statistics word are
+tested. Each operation takes one cycle, and the sweep covers 256 addresses (the
+128-word macros ignore addresses 128 to 255)::
 
     up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)
 
@@ -756,18 +855,23 @@ When it falls they restart with the initial sweeps, so the statistics read
 DEFAULT_VAR again and the accumulators are zero. The derivative tables must be
 reloaded.
 
-A run takes exactly 2,565 core cycles from the cycle in which the controller
-leaves idle to the cycle in which done rises: one cycle clears the fail bits,
-10 x 256 = 2,560 cycles carry the operations, and four more let the last reads
-reach the fail bits. The controller leaves idle two to three core cycles after
-the Update-DR that raises the run level, because the level passes a two-flop
-synchronizer and an edge detector. Done reaches an MBIST_STATUS capture two to
-three ``jtag_tck`` cycles after it rises.
+The controller's command bus is active for exactly 2,565 core cycles before
+done rises. The first cycle carries the command that clears the fail bits, the
+next 10 x 256 = 2,560 carry the operations, and in the last four the final read
+passes the wrapper's command register, the macro, the compare register and the
+fail bit, which the controller samples as it raises done. The bus becomes
+active three to four core cycles after the ``jtag_tck`` edge that raises the
+run level, because the level passes a two-flop synchronizer, an edge detector
+and the command register, and one cycle later when the first synchronizer
+stage resolves late. Done therefore rises 2,568 to 2,570 core cycles after the
+run level, and it reaches an MBIST_STATUS capture two to three ``jtag_tck``
+cycles after that.
 
 The TAP adds its programming and polling at 27 core cycles per ``jtag_tck``
-cycle, as counted in the table below (planned, with status polls back to
-back). The requirement allows 30,000 core cycles from the first TAP access to
-the status read that shows the pass.
+cycle. A short sequence, which returns to Run-Test/Idle after every scan and
+reads the whole status register back to back, is counted in the table below.
+The requirement allows 30,000 core cycles from the first TAP access to the
+status read that shows the pass.
 
 ==========================================================  ===================  ===========
 Step                                                        ``jtag_tck`` cycles  Core cycles
@@ -780,8 +884,18 @@ Four status reads of 33 cycles, with the sweep inside them  132                 
 Total                                                       196                  5,292
 ==========================================================  ===================  ===========
 
-If done arrives just after a status capture, one more read is needed, which
-gives 6,183 cycles.
+Counted from the edge that raises the run level, the four reads capture at
+``jtag_tck`` edges 13, 46, 79 and 112. Done rises about 95.2 ``jtag_tck``
+cycles after the run level at the latest, and a capture shows it from edge 98
+on (99 if the TAP's synchronizer resolves late). The fourth read therefore
+always shows done and the third never does, with at least 13 cycles of margin
+each way.
+
+The testbench's bist run takes a longer route. It leaves Test-Logic-Reset after
+three more cycles with ``jtag_tms`` high, spends two cycles in Run-Test/Idle
+before every scan, polls done with one-bit scans of five cycles, and then reads
+the whole status register, 200 ``jtag_tck`` cycles in all with 18 polls. It
+measures ``bist_cycles`` = 5,396 on the RTL.
 
 11 Floorplan and power
 ======================
@@ -835,6 +949,7 @@ detector's order, west to east: lanes 0 to 3 (``smp_data[8i+7:8i]`` with
 ``core_rst_n``, ``tap_ready``, ``tap_valid``, ``tap_zone[4:0]``,
 ``tap_ctx[6:0]`` and ``tap_data[63:0]``. The north edge carries the register
 port, the TAP and the scan pins (124 pins). Signals route on M1 to M7 only.
+The integration notes (section 3) give the position and pitch of every pin.
 
 11.4 Power grid and drop
 ------------------------
