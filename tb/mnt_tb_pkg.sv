@@ -377,12 +377,14 @@ package mnt_tb_pkg;
   } sample_cycle_t;
 
   typedef enum int {
-    KIND_QUIET, KIND_RANDOM, KIND_ALTERNATE, KIND_MAPPED, KIND_CLIP
+    KIND_QUIET, KIND_RANDOM, KIND_ALTERNATE, KIND_MAPPED, KIND_CLIP, KIND_PULSE
   } traffic_kind_t;
 
   // Detector traffic, one cycle of four lanes at a time. Mapped traffic uses
   // periodic decisions and a sample set by d[n], d[n-1] and d[n-2] alone, so
-  // every transition of one context sees the same residuals.
+  // every transition of one context sees the same residuals. Pulse traffic sets
+  // one decision in every period, at the last position, so with a period of
+  // eight or more its transitions reach contexts 0 and 8 only.
   class mnt_traffic;
 
     mnt_random   random;
@@ -435,6 +437,7 @@ package mnt_tb_pkg;
           KIND_QUIET:  decision = history[0];
           KIND_RANDOM: decision = random.word() % 2 == 1;
           KIND_MAPPED: decision = mapped_decision(samples);
+          KIND_PULSE:  decision = (samples + phase) % period == period - 1;
           default:     decision = samples % 2 == 0;
         endcase
         case (kind)

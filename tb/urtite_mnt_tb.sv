@@ -1645,6 +1645,126 @@ module urtite_mnt_tb;
     end
     note($sformatf("%0d of %0d statistics writes during the fold of zone %0d landed after its write-back",
                    landed_after, WRITE_CONTEXTS, WRITE_ZONE));
+
+    fold_write_window();
+  endtask
+
+  // ==========================================================================
+  // Register write inside a fold read-modify-write
+  // ==========================================================================
+
+  localparam int WINDOW_ATTEMPTS = 12;
+  localparam int WINDOW_LEAD     = 8;
+  localparam int WINDOW_FIELD    = 64;
+  localparam int WINDOW_OFFSET   = -10;
+  localparam int WINDOW_REQUEST  = 10;
+
+  typedef enum int {
+    WINDOW_BLENDED, WINDOW_WRITTEN, WINDOW_LOST
+  } window_outcome_t;
+
+  // Each attempt ends a pulse field, so the read-modify-write of context 0 is
+  // the first of its sweep. A write to that word is sampled at a register clock
+  // edge about offset core cycles after the field end, one cycle later in each
+  // attempt. A write performed before the fold's read is blended, one that
+  // meets the read-modify-write must wait and read back as written, and any
+  // other value is a lost write.
+  task automatic fold_write_window();
+    int              zones [WINDOW_ATTEMPTS] = '{1, 2, 5, 8, 10, 11, 13, 14, 15, 16, 18, 19};
+    window_outcome_t outcome [WINDOW_ATTEMPTS];
+    logic [31:0]     word;
+    logic [25:0]     old_stats;
+    realtime         sample_edge;
+    int              zone;
+    int              slot;
+    int              offset;
+    int              blended_count;
+    int              written_count;
+    longint          count;
+    int              jitter_mean;
+    int              width_mean;
+
+    // Refresh is off, so the writes wait for nothing but the fold.
+    set_control(CONTROL_TRACK);
+    wait_refresh_quiet();
+    write_derivative(0, 0, random_derivative(3));
+    write_derivative(3, 8, random_derivative(3));
+    generator.select(8, int'((4 - generator.samples % 8 + 8) % 8));
+
+    for (int attempt = 0; attempt < WINDOW_ATTEMPTS; attempt++) begin
+      zone = zones[attempt];
+      offset = WINDOW_OFFSET + attempt;
+      old_stats = model_stats[zone][0];
+
+      // field end against the sampling edge
+      @(posedge reg_clk);
+      sample_edge = $realtime + WINDOW_REQUEST * REG_PERIOD;
+      do @(posedge core_clk);
+      while ($realtime + (WINDOW_LEAD + WINDOW_FIELD + 0.5 + offset) * core_period < sample_edge);
+      push_cycles(KIND_PULSE, 1'b0, 0, WINDOW_LEAD);
+      push_cycles(KIND_PULSE, 1'b1, zone, WINDOW_FIELD);
+
+      // The driver raises reg_req at the falling edge before sample_edge.
+      while ($realtime < sample_edge - REG_PERIOD - 1.0) @(posedge reg_clk);
+      reg_write(stats_address(zone, 0), {6'b0, WRITTEN_STATS});
+      wait_script_done();
+      wait_fold_idle();
+
+      // expected means
+      slot = reference_field % MAX_FIELDS;
+      count = 0;
+      for (int lane = 0; lane < LANES; lane++) count += field_hits[slot][lane][0];
+      if (field_unknown[slot] != 0 || count < (FOLD_MIN_COUNT > 1 ? FOLD_MIN_COUNT : 1)) begin
+        fatal($sformatf("pulse field of zone %0d: %0d transitions into context 0, %0d with unknown derivatives, the test data are wrong",
+                        zone, count, field_unknown[slot]));
+      end
+      jitter_mean = fold_mean(field_jitter_sum[slot][0], count);
+      width_mean = fold_mean(field_width_sum[slot][0], count);
+      if (jitter_mean > 2000 || width_mean > 2000) begin
+        fatal($sformatf("pulse field means %0d and %0d lie too near the written value, the test data are wrong",
+                        jitter_mean, width_mean));
+      end
+
+      // outcome
+      read_stats(zone, 0, word);
+      if (word[31:26] !== mnt_reference::ecc_encode(word[25:0])[31:26]) begin
+        fail($sformatf("check bits of zone %0d context 0 read %06b after a write during its fold", zone, word[31:26]));
+      end
+      if (word[25:0] === WRITTEN_STATS) begin
+        outcome[attempt] = WINDOW_WRITTEN;
+      end else if (blended(int'(word[12:0]), int'(WRITTEN_STATS[12:0]), jitter_mean)
+                   && blended(int'(word[25:13]), int'(WRITTEN_STATS[25:13]), width_mean)) begin
+        outcome[attempt] = WINDOW_BLENDED;
+      end else begin
+        outcome[attempt] = WINDOW_LOST;
+        fail($sformatf("zone %0d context 0 reads jitter %0d width %0d after a write of %0d and %0d at offset %0d (means %0d and %0d, %s)",
+                       zone, word[12:0], word[25:13], WRITTEN_STATS[12:0], WRITTEN_STATS[25:13], offset,
+                       jitter_mean, width_mean,
+                       blended(int'(word[12:0]), int'(old_stats[12:0]), jitter_mean) ? "the write is lost" : "no blend"));
+      end
+      model_stats[zone][0] = word[25:0];
+    end
+
+    // outcome counts
+    blended_count = 0;
+    written_count = 0;
+    for (int attempt = 0; attempt < WINDOW_ATTEMPTS; attempt++) begin
+      if (outcome[attempt] == WINDOW_BLENDED) blended_count++;
+      if (outcome[attempt] == WINDOW_WRITTEN) written_count++;
+    end
+    note($sformatf("register writes at offsets %0d to %0d: %0d performed before the fold's read, %0d read back as written",
+                   WINDOW_OFFSET, WINDOW_OFFSET + WINDOW_ATTEMPTS - 1, blended_count, written_count));
+
+    // The request synchronizer and the even slot each round by up to one cycle,
+    // so against the read an attempt lands between one cycle earlier and three
+    // cycles later than the one before. The attempt after the last blended one
+    // therefore arrives at most two cycles after the read, four ahead of the
+    // write-back. A blended first attempt and a written last one make sure that
+    // some write met the read-modify-write and was held.
+    if (outcome[0] != WINDOW_BLENDED || outcome[WINDOW_ATTEMPTS - 1] != WINDOW_WRITTEN) begin
+      fail($sformatf("the writes do not step across the read-modify-write of context 0 (%0d blended, %0d written)",
+                     blended_count, written_count));
+    end
   endtask
 
   // ==========================================================================
