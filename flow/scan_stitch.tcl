@@ -136,6 +136,11 @@ if { $lockup_master eq "NULL" } {
   utl::error FLW 977 "The lockup latch DLLx1_ASAP7_75t_R is in no library."
 }
 
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+if { $buffer_master eq "NULL" } {
+  utl::error FLW 978 "The output buffer BUFx2_ASAP7_75t_R is in no library."
+}
+
 # output_net: the net on a flop's QN, made if the flop drives nothing
 proc output_net { block inst } {
   set iterm [$inst findITerm QN]
@@ -201,7 +206,16 @@ foreach order $arranged input $inputs {
       odb::dbNet_destroy $tied
     }
   }
-  $port connect [output_net $block [lindex $previous 2]]
+  # The chains are stitched after the flow has buffered the ports, and the
+  # last flop also drives logic, so scan_out gets a buffer of its own.
+  set flop [lindex $previous 2]
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
+  [$buffer findITerm A] connect [output_net $block $flop]
+  set net [odb::dbNet_create $block "scan_out_buffer_${index}_y"]
+  [$buffer findITerm Y] connect $net
+  $port connect $net
+  $buffer setLocation [[$flop getBBox] xMin] [[$flop getBBox] yMin]
+  $buffer setPlacementStatus PLACED
 
   incr lockups $chain_lockups
   puts $report [format "%-6d %-12s %-12s %6d %8d %10.1f" $index "scan_in\[$index\]" "scan_out\[$index\]" [llength $order] $chain_lockups $wire]
