@@ -78,6 +78,7 @@
   "plusargs": [
    "+test=workload",
    "+test=bist",
+   "+test=bist_fault +macro_fault",
    "+test=stream +seed=2",
    "+test=fields +seed=3",
    "+test=clip",

@@ -16,6 +16,14 @@ module fakeregfile_128x64 (
 
   logic [63:0] memory [128];
 
+  // Stuck-at-1 cell under +macro_fault
+  localparam logic [6:0] FAULT_WORD = 7'd37;
+  localparam int         FAULT_BIT  = 63;
+
+  bit fault_enabled;
+
+  initial fault_enabled = $test$plusargs("macro_fault");
+
   // Both ports use nonblocking assignments, so a read at the edge of a write
   // to the same word returns the old word.
   always_ff @(posedge wclk) begin
@@ -27,6 +35,9 @@ module fakeregfile_128x64 (
   always_ff @(posedge rclk) begin
     if (ren_in) begin
       rdata_out <= memory[raddr_in];
+      if (fault_enabled && raddr_in == FAULT_WORD) begin
+        rdata_out[FAULT_BIT] <= 1'b1;
+      end
     end
   end
 

@@ -72,6 +72,16 @@ package mnt_tb_pkg;
   // Controller start to done: fail clear, 10 x 256 operations, comparator drain
   localparam int          BIST_SWEEP_CYCLES = 2565;
 
+  // Fail map
+  localparam int          BIST_MACROS       = 26;
+
+  function automatic string bist_macro_name(input int index);
+    if (index < 4) return $sformatf("u_lane%0d.u_deriv.u_macro", index);
+    if (index < 8) return $sformatf("u_lane%0d.u_accum.u_macro", index - 4);
+    if (index < 24) return $sformatf("u_stats.gen_bank[%0d].u_bank.u_macro", index - 8);
+    return $sformatf("u_taps.u_table%0d.u_macro", index - 24);
+  endfunction
+
   // ==========================================================================
   // Sizes and limits
   // ==========================================================================

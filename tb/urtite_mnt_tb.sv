@@ -1398,6 +1398,47 @@ module urtite_mnt_tb;
   endtask
 
   // ==========================================================================
+  // Test: bist_fault
+  // ==========================================================================
+
+  // The macro models hold one stuck cell each under +macro_fault, so every
+  // comparator must set its fail bit.
+  task automatic test_bist_fault();
+    logic [27:0] status;
+    longint      start;
+    int          bist_cycles;
+
+    if (!$test$plusargs("macro_fault")) fatal("test bist_fault needs +macro_fault for the macro models");
+    start_run();
+
+    // March C- run
+    stream_abort_allowed = 1'b1;
+    start = core_cycle;
+    tap_check_idcode(1'b0, "as the reset instruction");
+    bist_set_run(1'b1);
+    bist_wait_done(40, status);
+    bist_cycles = int'(core_cycle - start);
+    note($sformatf("BIST done after %0d core cycles, MBIST_STATUS %07h", bist_cycles, status));
+    if (status[1]) fail($sformatf("BIST pass with a stuck cell in every macro, fail map %07h", status[27:2]));
+    for (int index = 0; index < BIST_MACROS; index++) begin
+      if (!status[2 + index]) begin
+        fail($sformatf("BIST fail map %07h misses bit %0d, macro %0d (%s)",
+                       status[27:2], 2 + index, index, bist_macro_name(index)));
+      end
+    end
+    if (bist_cycles > BIST_CYCLE_LIMIT) fail($sformatf("bist_cycles %0d exceeds %0d", bist_cycles, BIST_CYCLE_LIMIT));
+
+    // result held
+    bist_status(status);
+    if (status !== {{BIST_MACROS{1'b1}}, 2'b01}) fail($sformatf("MBIST_STATUS %07h on a second read", status));
+
+    // run level low
+    bist_set_run(1'b0);
+    bist_status(status);
+    if (status !== '0) fail($sformatf("MBIST_STATUS %07h after the run level falls, expected 0", status));
+  endtask
+
+  // ==========================================================================
   // Test: stream
   // ==========================================================================
 
@@ -2736,17 +2777,18 @@ module urtite_mnt_tb;
     join_none
 
     case (test_name)
-      "workload": test_workload();
-      "bist":     test_bist();
-      "stream":   test_stream();
-      "fields":   test_fields();
-      "clip":     test_clip();
-      "ecc":      test_ecc();
-      "regs":     test_regs();
-      "resets":   test_resets();
-      "engine":   test_engine();
-      "sweep":    test_sweep();
-      default:    fail($sformatf("unknown test %s", test_name));
+      "workload":   test_workload();
+      "bist":       test_bist();
+      "bist_fault": test_bist_fault();
+      "stream":     test_stream();
+      "fields":     test_fields();
+      "clip":       test_clip();
+      "ecc":        test_ecc();
+      "regs":       test_regs();
+      "resets":     test_resets();
+      "engine":     test_engine();
+      "sweep":      test_sweep();
+      default:      fail($sformatf("unknown test %s", test_name));
     endcase
     repeat (50) @(negedge core_clk);
     finish_bench();
