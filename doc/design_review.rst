@@ -10,97 +10,111 @@ urtite-mnt design review
 ==========
 
 The block's design was reviewed before any RTL was written, by working
-concrete cases through it, and again after the changes that followed. The table below
-lists every fault that was shown, with its failing case, its fix and the test or
-run that covers it. Rows R1 to R10 come from the first review and rows S1 to S5
-from the second. A test name is a testbench run (``+test=NAME``). A placement
-run and a signoff run are recorded in ``runs/``, and an RTL assertion is checked
-in every testbench run.
+concrete cases through it, and again after the changes that followed. The table
+below lists every fault that was shown, with its failing case, its fix and the
+test or run that covers it. Rows R1 to R10 come from the first review and rows
+S1 to S5 from the second.
 
-+-----+----------+--------------------------------------------+----------------------------------------+------------------+
-| Id  | Severity | Failing case                               | Fix                                    | Covered by       |
-+=====+==========+============================================+========================================+==================+
-| R1  | high     | With ``tap_ready`` registered before it    | The raw ``tap_ready`` drives only the  | stream           |
-|     |          | acted, a ready pattern of 1, 1, 0, 1, 1    | output stage's load enable, with a     |                  |
-|     |          | delivered D0, D0, D2, D2, losing one word  | two-word skid buffer behind it that is |                  |
-|     |          | and repeating another.                     | filled by a credit count.              |                  |
-+-----+----------+--------------------------------------------+----------------------------------------+------------------+
-| R2  | high     | With the fold given priority on a          | Banks are time-sliced (fold in even    | RTL assertion,   |
-|     |          | statistics bank, a field end during a      | cycles, refresh reads in odd cycles,   | fields           |
-|     |          | refresh made an engine read the fold's     | register port in free slots), and      |                  |
-|     |          | word or slip into the next engine's tap    | engines start two cycles apart.        |                  |
-|     |          | write.                                     |                                        |                  |
-+-----+----------+--------------------------------------------+----------------------------------------+------------------+
-| R3  | high     | A fixed 160-cycle fold window lost the     | Lanes keep accumulating while the      | fields, workload |
-|     |          | start of a field that followed 40 to 64    | sweep uses their free cycles, and the  |                  |
-|     |          | cycles later (3.94 samples per cycle), and | fold latches its own zone.             |                  |
-|     |          | the new zone redirected the unfinished     |                                        |                  |
-|     |          | fold.                                      |                                        |                  |
-+-----+----------+--------------------------------------------+----------------------------------------+------------------+
-| R4  | medium   | Means of squares reach 16,129 but the      | Means saturate at 8,191, and each clip | clip             |
-|     |          | variance fields hold 8,191, so a clipping  | counts in SAT_COUNT.                   |                  |
-|     |          | context wrapped to a small variance and    |                                        |                  |
-|     |          | got the quietest predictor.                |                                        |                  |
-+-----+----------+--------------------------------------------+----------------------------------------+------------------+
-| R5  | high     | Single-cycle 17-bit products need about    | Two-stage 18 x 18 multipliers, a       | placement run,   |
-|     |          | 850 ps at SS in LVT against 740.7 ps, and  | four-cycle reciprocal on narrow        | signoff run,     |
-|     |          | the 28% SLVT limit cannot cover 32         | products, and a 29-cycle schedule.     | engine, workload |
-|     |          | multipliers.                               |                                        |                  |
-+-----+----------+--------------------------------------------+----------------------------------------+------------------+
-| R6  | medium   | With the start stagger and an uneven share | Engines start two cycles apart, and a  | workload, RTL    |
-|     |          | of contexts, a 32-cycle schedule refreshed | latency ceiling of 30 cycles, derived  | assertion        |
-|     |          | a zone in 519 cycles at 8 engines against  | for every engine count, is asserted in |                  |
-|     |          | 512, and also missed at 6 and 7 engines.   | the RTL. The schedule takes 29.        |                  |
-+-----+----------+--------------------------------------------+----------------------------------------+------------------+
-| R7  | high     | Free-running macro clocks at 1.345 pJ per  | Each wrapper gates its macro clocks on | placement run,   |
-|     |          | edge, with the 1.5 mW access figure, put   | the access enable (about 130 mW), and  | signoff run      |
-|     |          | the block at about 158 mW on a grid sized  | the grid is sized at the first         |                  |
-|     |          | for 100 mW.                                | placement.                             |                  |
-+-----+----------+--------------------------------------------+----------------------------------------+------------------+
-| R8  | high     | The logic band between the macro rows was  | Mirrored macro pairs share channels of | placement run,   |
-|     |          | planned about 92% full, and wrappers in 5  | about 12 um, regions stay at 70%       | signoff run      |
-|     |          | um channels between macros had no well tap | density or less, and the floorplan     |                  |
-|     |          | within reach.                              | taps every short channel row.          |                  |
-+-----+----------+--------------------------------------------+----------------------------------------+------------------+
-| R9  | high     | A one-sided reset broke a crossing, as     | BIST starts only on a 0 to 1 change of | resets, bist     |
-|     |          | when a core reset after a BIST run made a  | the synchronized run level, whose core |                  |
-|     |          | start edge, a register reset in mid-access | copy is loaded during reset. Crossing  |                  |
-|     |          | let the core write a half-cleared address, | holding registers have no reset, and   |                  |
-|     |          | or a core reset after acknowledge let      | the core acknowledges nothing while in |                  |
-|     |          | ``reg_ack`` finish a read from logic in    | reset.                                 |                  |
-|     |          | reset.                                     |                                        |                  |
-+-----+----------+--------------------------------------------+----------------------------------------+------------------+
-| R10 | high     | After power-up the accumulators and        | Initial sweeps after every functional  | resets, signoff  |
-|     |          | statistics hold random words, so counts    | reset clear the accumulators and write | run              |
-|     |          | near 4,095 saturate at once and the ECC    | DEFAULT_VAR with valid check bits, and |                  |
-|     |          | flags double errors.                       | nothing streams before the first       |                  |
-|     |          |                                            | refresh.                               |                  |
-+-----+----------+--------------------------------------------+----------------------------------------+------------------+
-| S1  | high     | A sweep read taken at the macro port,      | The sweep operation passes through the | sweep            |
-|     |          | beside the lane's pipeline, missed         | accumulate stage, takes the bypassed   |                  |
-|     |          | increments still in the add-and-bypass     | sum and writes zero, so no stale bits  |                  |
-|     |          | loop or folded them twice once their write | are needed.                            |                  |
-|     |          | cleared the stale bit.                     |                                        |                  |
-+-----+----------+--------------------------------------------+----------------------------------------+------------------+
-| S2  | high     | A forced sweep read after eight cycles     | The sweep never forces a read. It      | sweep, workload  |
-|     |          | without a free slot dropped the transition | waits for free cycles, which the gaps  |                  |
-|     |          | that needed the port, so busy fields lost  | between fields always give.            |                  |
-|     |          | transitions.                               |                                        |                  |
-+-----+----------+--------------------------------------------+----------------------------------------+------------------+
-| S3  | medium   | The blend v += (m - v) >>> alpha stops up  | The blend adds a dither from an LFSR,  | clip             |
-|     |          | to 2^alpha - 1 below a rising mean (7 at   | so its average step is exactly (m -    |                  |
-|     |          | alpha = 3), so the variance could not      | v)/2^alpha.                            |                  |
-|     |          | follow small rises or reach a saturated    |                                        |                  |
-|     |          | mean.                                      |                                        |                  |
-+-----+----------+--------------------------------------------+----------------------------------------+------------------+
-| S4  | high     | After a BIST run the functional units went | The BIST hold keeps the functional     | bist             |
-|     |          | on with macros holding the last March      | units in reset, the initial sweeps     |                  |
-|     |          | pattern, so the statistics read zero       | follow it, and the derivative tables   |                  |
-|     |          | variances and the refresh built taps from  | are reloaded.                          |                  |
-|     |          | them.                                      |                                        |                  |
-+-----+----------+--------------------------------------------+----------------------------------------+------------------+
-| S5  | medium   | A register write to a statistics word that | Register writes to statistics wait     | fields           |
-|     |          | fell between a fold's read and its         | while a fold read-modify-write is      |                  |
-|     |          | write-back was overwritten by that         | open.                                  |                  |
-|     |          | write-back.                                |                                        |                  |
-+-----+----------+--------------------------------------------+----------------------------------------+------------------+
+A testbench run is named by its plusargs (``+test=NAME``), a layout run by its
+record (run r05), a script of the project by its make target, and an RTL
+assertion by its label. The assertions are checked in every testbench run.
+
++-----+----------+--------------------------------------+------------------------------------+------------------------------------------+
+| Id  | Severity | Failing case                         | Fix                                | Covered by                               |
++=====+==========+======================================+====================================+==========================================+
+| R1  | high     | With ``tap_ready`` registered before | The raw ``tap_ready`` drives only  | ``+test=stream`` (ready patterns and a   |
+|     |          | it acted, a ready pattern of 1, 1,   | the output stage's load enable,    | 1,500-cycle stall), assertions           |
+|     |          | 0, 1, 1 delivered D0, D0, D2, D2,    | with a two-word skid buffer behind | ``skid_bound`` and ``stage_copies``.     |
+|     |          | losing one word and repeating        | it that is filled by a credit      |                                          |
+|     |          | another.                             | count.                             |                                          |
++-----+----------+--------------------------------------+------------------------------------+------------------------------------------+
+| R2  | high     | With the fold given priority on a    | Banks are time-sliced (fold in     | ``+test=fields`` (field ends and a zone  |
+|     |          | statistics bank, a field end during  | even cycles, refresh reads in odd  | change during refreshes),                |
+|     |          | a refresh made an engine read the    | cycles, register port in free      | ``+test=workload``, assertions           |
+|     |          | fold's word or slip into the next    | slots), and engines start two      | ``fold_even_only``,                      |
+|     |          | engine's tap write.                  | cycles apart.                      | ``refresh_odd_only``, ``one_reader``,    |
+|     |          |                                      |                                    | ``statistics_on_time`` and               |
+|     |          |                                      |                                    | ``write_bus_one_hot``.                   |
++-----+----------+--------------------------------------+------------------------------------+------------------------------------------+
+| R3  | high     | A fixed 160-cycle fold window lost   | Lanes keep accumulating while the  | ``+test=fields`` (back-to-back fields    |
+|     |          | the start of a field that followed   | sweep uses their free cycles, and  | and the fold's zone), ``+test=sweep``,   |
+|     |          | 40 to 64 cycles later (3.94 samples  | the fold latches its own zone.     | ``+test=workload``                       |
+|     |          | per cycle), and the new zone         |                                    | (``samples_per_cycle`` of 4.0).          |
+|     |          | redirected the unfinished fold.      |                                    |                                          |
++-----+----------+--------------------------------------+------------------------------------+------------------------------------------+
+| R4  | medium   | Means of squares reach 16,129 but    | Means saturate at 8,191, and each  | ``+test=clip`` (SAT_COUNT and a context  |
+|     |          | the variance fields hold 8,191, so a | clip counts in SAT_COUNT.          | that saturates at 8,191).                |
+|     |          | clipping context wrapped to a small  |                                    |                                          |
+|     |          | variance and got the quietest        |                                    |                                          |
+|     |          | predictor.                           |                                    |                                          |
++-----+----------+--------------------------------------+------------------------------------+------------------------------------------+
+| R5  | high     | Single-cycle 17-bit products need    | Two-stage 18 x 18 multipliers, a   | ``+test=engine`` (bit-exact solves),     |
+|     |          | about 850 ps at SS in LVT against    | four-cycle reciprocal on narrow    | runs r03, r04 and r05 (setup met after   |
+|     |          | 740.7 ps, and the 28% SLVT limit     | products, and a 29-cycle schedule. | routing in run r05), ``make vt-share``.  |
+|     |          | cannot cover 32 multipliers.         |                                    |                                          |
++-----+----------+--------------------------------------+------------------------------------+------------------------------------------+
+| R6  | medium   | With the start stagger and an uneven | Engines start two cycles apart,    | ``+test=workload`` (``refresh_cycles``   |
+|     |          | share of contexts, a 32-cycle        | and a latency ceiling of 30        | of 493 and ``engine_latency_cycles`` of  |
+|     |          | schedule refreshed a zone in 519     | cycles, derived for every engine   | 29 at 8 engines), assertions             |
+|     |          | cycles at 8 engines against 512, and | count, is asserted in the RTL. The | ``latency_bound`` and                    |
+|     |          | also missed at 6 and 7 engines.      | schedule takes 29.                 | ``write_follows_read``. No run uses      |
+|     |          |                                      |                                    | another engine count, so 2 to 7 engines  |
+|     |          |                                      |                                    | rest on the derivation in the            |
+|     |          |                                      |                                    | specification (section 6.4) alone.       |
++-----+----------+--------------------------------------+------------------------------------+------------------------------------------+
+| R7  | high     | Free-running macro clocks at 1.345   | Each wrapper gates its macro       | Run r05 (the flow's drop estimate,       |
+|     |          | pJ per edge, with the 1.5 mW access  | clocks on the access enable (about | ``make ir``), runs r06 to r08            |
+|     |          | figure, put the block at about 158   | 130 mW), and the grid is sized at  | (sign-off's power and ir checks on the   |
+|     |          | mW on a grid sized for 100 mW.       | the first placement.               | routed block, with 1.5 mW a macro from   |
+|     |          |                                      |                                    | run r07 on).                             |
++-----+----------+--------------------------------------+------------------------------------+------------------------------------------+
+| R8  | high     | The logic band between the macro     | Mirrored macro pairs share         | ``make floorplan-check`` (channels, well |
+|     |          | rows was planned about 92% full, and | channels of about 12 um, regions   | taps and utilization), run r01 (all 23   |
+|     |          | wrappers in 5 um channels between    | stay at 70% density or less, and   | items pass), run r05 (sign-off's         |
+|     |          | macros had no well tap within reach. | the floorplan taps every short     | placement and grid checks pass).         |
+|     |          |                                      | channel row.                       |                                          |
++-----+----------+--------------------------------------+------------------------------------+------------------------------------------+
+| R9  | high     | A one-sided reset broke a crossing,  | BIST starts only on a 0 to 1       | ``+test=resets`` (each reset alone in    |
+|     |          | as when a core reset after a BIST    | change of the synchronized run     | mid-access, a core reset after BIST and  |
+|     |          | run made a start edge, a register    | level, whose core copy is loaded   | a TAP reset during BIST),                |
+|     |          | reset in mid-access let the core     | during reset. Crossing holding     | ``+test=bist``.                          |
+|     |          | write a half-cleared address, or a   | registers have no reset, and the   |                                          |
+|     |          | core reset after acknowledge let     | core acknowledges nothing while in |                                          |
+|     |          | ``reg_ack`` finish a read from logic | reset.                             |                                          |
+|     |          | in reset.                            |                                    |                                          |
++-----+----------+--------------------------------------+------------------------------------+------------------------------------------+
+| R10 | high     | After power-up the accumulators and  | Initial sweeps after every         | ``+test=resets``, ``+test=bist``,        |
+|     |          | statistics hold random words, so     | functional reset clear the         | ``make reset-check`` (four-state), runs  |
+|     |          | counts near 4,095 saturate at once   | accumulators and write DEFAULT_VAR | r06 to r08 (sign-off's gatesim: every    |
+|     |          | and the ECC flags double errors.     | with valid check bits, and nothing | bench run on both netlists from three    |
+|     |          |                                      | streams before the first refresh.  | random starts and from all ones).        |
++-----+----------+--------------------------------------+------------------------------------+------------------------------------------+
+| S1  | high     | A sweep read taken at the macro      | The sweep operation passes through | ``+test=sweep``, assertions              |
+|     |          | port, beside the lane's pipeline,    | the accumulate stage, takes the    | ``one_source``, ``hold_never_overflows`` |
+|     |          | missed increments still in the       | bypassed sum and writes zero, so   | and ``take_only_held``.                  |
+|     |          | add-and-bypass loop or folded them   | no stale bits are needed.          |                                          |
+|     |          | twice once their write cleared the   |                                    |                                          |
+|     |          | stale bit.                           |                                    |                                          |
++-----+----------+--------------------------------------+------------------------------------+------------------------------------------+
+| S2  | high     | A forced sweep read after eight      | The sweep never forces a read. It  | ``+test=sweep`` (a fully busy field      |
+|     |          | cycles without a free slot dropped   | waits for free cycles, which the   | right after another), ``+test=fields``   |
+|     |          | the transition that needed the port, | gaps between fields always give.   | (a stalled sweep), ``+test=workload``    |
+|     |          | so busy fields lost transitions.     |                                    | (``drop_count`` of 0).                   |
++-----+----------+--------------------------------------+------------------------------------+------------------------------------------+
+| S3  | medium   | The blend v += (m - v) >>> alpha     | The blend adds a dither from an    | ``+test=clip`` (a blended variance that  |
+|     |          | stops up to 2^alpha - 1 below a      | LFSR, so its average step is       | reaches the saturated mean),             |
+|     |          | rising mean (7 at alpha = 3), so the | exactly (m - v)/2^alpha.           | ``+test=fields``.                        |
+|     |          | variance could not follow small      |                                    |                                          |
+|     |          | rises or reach a saturated mean.     |                                    |                                          |
++-----+----------+--------------------------------------+------------------------------------+------------------------------------------+
+| S4  | high     | After a BIST run the functional      | The BIST hold keeps the functional | ``+test=bist`` (statistics, derivative   |
+|     |          | units went on with macros holding    | units in reset, the initial sweeps | tables and tap stream after the run),    |
+|     |          | the last March pattern, so the       | follow it, and the derivative      | ``+test=resets`` (a core reset after     |
+|     |          | statistics read zero variances and   | tables are reloaded.               | BIST).                                   |
+|     |          | the refresh built taps from them.    |                                    |                                          |
++-----+----------+--------------------------------------+------------------------------------+------------------------------------------+
+| S5  | medium   | A register write to a statistics     | Register writes to statistics wait | ``+test=fields`` (register writes        |
+|     |          | word that fell between a fold's read | while a fold read-modify-write is  | stepped across a fold                    |
+|     |          | and its write-back was overwritten   | open.                              | read-modify-write).                      |
+|     |          | by that write-back.                  |                                    |                                          |
++-----+----------+--------------------------------------+------------------------------------+------------------------------------------+
