@@ -10,21 +10,28 @@ Every run that decided something is listed below, with its record. Times are
 at the slow corner against the 740.7 ps core clock, before the clock tree
 unless the stage says otherwise. Hold is with ideal clocks before the tree.
 Area is the synthesized cell and macro area. Slack after the clock tree
-(r05) is the flow's own report at the slow corner after routing; sign-off's
-figures for that layout are in its record.
+(r05 on) is the flow's own report after routing, setup at the slow corner
+and hold at the fast one; sign-off's figures for each layout are in its
+record.
 
-====  =======  ===============  ==========  ===========  ========  ========  =====  ===========  ======================================
-Run   Commit   Stage reached    WNS (ps)    TNS (ps)     Hold      Overflow  DRC    Area (um2)   Record
-====  =======  ===============  ==========  ===========  ========  ========  =====  ===========  ======================================
-r01   9c216c2  placement        -244.6      -19,770      -9.1      n/a       n/a    19,999       `r01-first-placement.rst`_
-r02   1b20118  placement        -105.2      -15,320      n/a       n/a       n/a    21,563       `r02-full-adder-cells.rst`_
-r03   7335deb  placement        -95.1       -2,010       n/a       n/a       n/a    about 21,900 `r03-engine-pipeline.rst`_
-r04   5974b64  placement        -33.9       -204         n/a       n/a       n/a    22,231       `r04-datapath-pipeline.rst`_
-r05   5974b64  GDS (with scan)  +10.8       0            +9.6      2 tracks  0      22,231       `r05-first-route.rst`_
-====  =======  ===============  ==========  ===========  ========  ========  =====  ===========  ======================================
+====  =======  ===============  ==========  ===========  ========  ========  =====  =============  ======================================
+Run   Commit   Stage reached    WNS (ps)    TNS (ps)     Hold      Overflow  DRC    Area (um2)     Record
+====  =======  ===============  ==========  ===========  ========  ========  =====  =============  ======================================
+r01   9c216c2  placement        -244.6      -19,770      -9.1      n/a       n/a    19,999         `r01-first-placement.rst`_
+r02   1b20118  placement        -105.2      -15,320      n/a       n/a       n/a    21,563         `r02-full-adder-cells.rst`_
+r03   7335deb  placement        -95.1       -2,010       n/a       n/a       n/a    about 21,900   `r03-engine-pipeline.rst`_
+r04   5974b64  placement        -33.9       -204         n/a       n/a       n/a    22,231         `r04-datapath-pipeline.rst`_
+r05   5974b64  GDS (with scan)  +10.8       0            +9.6      2 tracks  0      22,231         `r05-first-route.rst`_
+r06   3f63345  sign-off         +10.8       0            +9.6      2 tracks  0      22,231         `r06-first-full-signoff.rst`_
+r07   0ea2374  sign-off         +8.2        0            +4.6      1 track   0      22,231         `r07-rtl-proved.rst`_
+r08   2c3b08e  sign-off (PASS)  +18.1       0            +6.8      1 track   0      22,231         `r08-signoff-pass.rst`_
+====  =======  ===============  ==========  ===========  ========  ========  =====  =============  ======================================
 
 .. _r01-first-placement.rst: r01-first-placement.rst
 .. _r02-full-adder-cells.rst: r02-full-adder-cells.rst
 .. _r03-engine-pipeline.rst: r03-engine-pipeline.rst
 .. _r04-datapath-pipeline.rst: r04-datapath-pipeline.rst
 .. _r05-first-route.rst: r05-first-route.rst
+.. _r06-first-full-signoff.rst: r06-first-full-signoff.rst
+.. _r07-rtl-proved.rst: r07-rtl-proved.rst
+.. _r08-signoff-pass.rst: r08-signoff-pass.rst
