@@ -10,49 +10,85 @@ three-tap noise predictor and gain per context, and a double-buffered tap
 table streams the results back to the detector. The block has 26 SRAM macros,
 full scan, March C- memory BIST and an IEEE 1149.1 TAP.
 
-![Routed layout, run r05](runs/r05-routed.png)
+![Routed layout, run r08](runs/r08-routed.png)
 
-The block is **not signed off**: no full sign-off run has completed yet. The
-figures below come from commit `5974b64` (RTL) and the flow of commit
-`545790b`, with the runs named in the table (records in `runs/`); the flow
-gives the same layout from a clean checkout of commit `3f61eaa`.
+Sign-off passed in run r08: `signoff run` gave SIGNOFF PASS on the routed
+layout that the flow of commit `2c3b08e` builds, with the bench and models
+of commit `062b5a7`, and the project's own scan, BIST, reset, floorplan and
+Vt scripts passed on the same layout. The figures below come from that run
+(record in `runs/r08-signoff-pass.rst`, figures in `runs/signoff.csv`).
+A `make signoff` from a clean checkout, which the block needs to count as
+signed off, has not been run yet.
+
+## RTL freeze
+
+The RTL is frozen at commit `0ea2374`. From there on, an RTL change needs a
+reason from a report, a review or a failing test, named in its commit
+message. At the 63% starting utilization, with flops counted at their scan
+size, the outline is:
+
+| Outline | Width | Height | Area |
+|---|---|---|---|
+| Die | 246.51 um | 157.68 um | 38,870 um2 |
+| Core | 242.19 um | 153.36 um | 37,142 um2 |
 
 ## Targets and results
 
+The figures come from run r08 (records in `runs/`) unless the row names
+another.
+
 | Target | Required | Measured | Run | Status |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 740.7 ps met | placed WNS -33.9 ps; sign-off setup slack +20.7 ps after routing | r04, r05 | closed on r05 |
-| Setup and hold in every mode, 5% OCV, hold at FF | met | sign-off slack: setup +20.7 ps, hold +9.3 ps, 72 of 72 items in all four modes at SS, TT and FF | r05 | closed on r05 (estimate: typical-only SRAM views) |
-| Cells | about 84,000 | 84,056 at the first synthesis; 101,160 with the pipelining | r01, r05 | closed |
+| Core clock at SS, 0.63 V, 100 C | 740.7 ps met | sign-off setup slack +22.1 ps after routing | r08 | closed |
+| Setup and hold in every mode, 5% OCV, hold at FF | met | 72 of 72 slack items in all four modes at SS, TT and FF; worst hold +5.9 ps at FF | r08 | closed (estimate: typical-only SRAM views) |
+| Cells | about 84,000 | 84,056 at the first synthesis; about 101,000 with the pipelining | r01, r08 | closed |
 | `ENGINES` | 2 to 8 | 8 | r01 | closed |
-| SLVT share of instances | at most 28% | 13.5% synthesized, 7.6% placed | r05 | open until routed count |
-| Starting utilization | 63% | 63% with flops counted at their scan size (floorplan check 23 of 23) | r05 | closed |
+| SLVT share of instances | at most 28% | 13.5% synthesized and routed, 7.0% placed | r08 | closed |
+| Starting utilization | 63% | 63.2% with flops counted at their scan size (floorplan check 23 of 23) | r08 | closed |
 | Throughput | 4 samples per cycle | 4.0 | bench workload | closed |
 | Zone refresh | 4,096/`ENGINES` cycles | 493 x 8 = 3,944 | bench workload | closed |
 | Statistics read to tap write | at most 32 cycles | 29 | bench workload | closed |
-| March C- through the TAP | at most 30,000 cycles | 5,396 on the RTL | bench bist | open on the netlist |
-| Scan | 16 chains within one flop, lockups | 16 chains of 812 or 813 flops, 6 lockups; shift simulation 16 of 16 on the placed netlist of r05 | r05 | open on the routed netlist |
-| Static IR drop at 1.25 x power | under 3% per rail (2.4% at 1 x) | 1.68% VDD, 1.80% VSS at 173 mW (flow estimate) | r05 | open until sign-off's ir |
-| Mutants | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | sign-off mutants | closed |
-| Sign-off | SIGNOFF PASS | partial runs only | r05 | open |
+| March C- through the TAP | at most 30,000 cycles | 5,396 on the RTL, 5,412 on the routed netlist | bench bist, `make bist-netlist` on r08 | closed |
+| Scan | 16 chains within one flop, lockups | 16 chains of 812 or 813 flops, 6 lockups; shift simulation 16 of 16 on the routed netlist | r08 | closed |
+| Power | about 130 mW (estimate) | 88.1 mW on the workload at TT, with 1.5 mW for each macro | r08 | closed (estimate) |
+| Static IR drop | under 3% per rail at 1.25 x power (2.4% at 1 x) | 0.79% VDD, 1.00% VSS at 1 x | r08 | closed (estimate) |
+| Coverage | 90% of lines and branches | 99.7% of lines, 97.6% of branches | r08 | closed |
+| Mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | r08 | closed |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, none failed | r08 | passed in run r08 |
 
 ## What is closed and what is open
 
-Closed: the specification and interface documents with the review table, the
-reference model, the full RTL, the self-checking testbench (ten runs passing
-on the RTL, 29 of 30 mutants caught), the constraints by mode, the floorplan
-with macro, pin, tap and grid placement, placed timing within 5% of the
-period (r04), scan insertion with 16 balanced chains, and a first routed
-layout with no router violation (r05).
+Closed: the specification, interface and integration documents with the
+review table, in which every finding names its test or run; the reference
+model; the RTL, frozen; the self-checking testbench (eleven runs, 30 of 30
+and 20 of 20 mutants caught, coverage in CI); the constraints by mode; the
+floorplan, grid, scan, clock tree, routing and GDS at full size; the whole
+sign-off in all four modes at SS, TT and FF (run r08); the shift simulation
+through all 16 chains and March C- on all 26 macros through the TAP, both on
+the routed netlist; the four-state reset simulation; and the hand-off views
+(`make views`: abstract, netlists, parasitics, timing models for each mode
+and corner, and constraints, with 44 checks of their own).
 
-Open: a full sign-off run (so far its layout, logic and timing checks were
-run on r05 and pass, with timing in all four modes at every corner, and the
-final netlist was proved equivalent to the RTL; gate-level simulation, power
-and IR from sign-off, DRC and LVS have not been run), the BIST simulation on
-the final netlist, the scan-shift simulation on the routed netlist, coverage
-(it joins at RTL freeze) and RTL freeze itself. The specification's cycle
-tables for the statistics read paths and the engine schedule lag the RTL's
-pipelining. Every miss is listed in `signoff/pending` with its reason.
+Open, and listed in `signoff/pending` where they are misses:
+
+- The locked cell limit (168,000) is twice the specification's estimate, so
+  sign-off's size check would admit more cells than one level holds on this
+  machine. The block measures about 101,000 cells, and the row stays until
+  the limit is corrected.
+- Every path through a macro, and the macros' power and drop, rest on
+  typical-only views (with 1.5 mW counted for each macro), so those figures
+  are estimates. The worst hold path at FF, an input, has +5.9 ps.
+- The rtl check proves 41,123 of 41,306 compare points. The other 183, all
+  in the engines' reciprocal error registers, rest on 20,000 random cycles.
+- Sign-off's DRC ran on 80 of the die's 400 windows, as it draws them.
+- Two to seven engines rest on the derivation in the specification alone;
+  every run uses eight.
+- The hand-off timing models take the slow Liberty's minimum period of
+  740.697 ps, close to the period itself; constraints with -through or -to
+  pins are left out of the models; the abstract's obstruction covers the M5
+  pins' layer; and the parasitics written by the extraction are not
+  bit-repeatable from run to run.
+- The netlist BIST simulation takes about six minutes, most of it to build.
 
 ## Layout of the repository
 
@@ -70,6 +106,7 @@ pipelining. Every miss is listed in `signoff/pending` with its reason.
 | `doc/` | specification, interface, integration notes and review table |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tests/cases/` | test inputs written by the project |
+| `tests/scan/`, `tests/bist/`, `tests/reset/` | benches of the scan-shift, netlist BIST and four-state reset simulations |
 
 ## Building and testing
 
@@ -82,10 +119,14 @@ equivalence proof. A failing check of the project's own passes CI only if
 `signoff/pending` lists it with its reason.
 
 Other targets: `make place`, `make route`, `make final` (the flow's stages,
-each redone only when its inputs change), `make early`, `make signoff` (every
-stage to GDS, then the full sign-off).
+each redone only when its inputs change), `make early`, `make check-scan`,
+`make scan-shift` and `make bist-netlist` (with `SCAN_STAGE=6_final` for the
+routed netlist), `make reset-check`, `make floorplan-check`, `make vt-share`,
+`make views` (the hand-off views), and `make signoff`, which builds every
+stage to GDS from a clean checkout, runs the whole sign-off and then the
+project's own scripts, and fails if any of them fails.
 
-The project needs the installed `signoff` command (the sign-off), the
+The project needs the installed `signoff` command, which is the sign-off, the
 OpenROAD flow scripts with the ASAP7 platform, OpenROAD, Yosys, Verilator,
 KLayout, Python 3 with pytest, and the house tools listed in
 `tools/README.rst`.
