@@ -144,10 +144,9 @@ times that power. In a hierarchy the drop limit is shared between the levels,
 because their drops add. If the SoC feeds the block from bumps at these
 points, the block's own drop is the whole of it. Any drop that the SoC's grid
 or package adds ahead of those points must fit in the share that the block
-leaves, which is 2.4% less the block's own drop. The flow's estimate on run r05
-is 1.68% on VDD and 1.80% on VSS at 173 mW, which leaves 0.6% on VSS. It rests
-on the macros' Liberty and is an estimate, and sign-off's drop check has not
-been run on the block yet.
+leaves, which is 2.4% less the block's own drop. Sign-off's drop check on run
+r08 gives 0.79% on VDD and 1.00% on VSS at 88.1 mW, which leaves 1.4% on VSS.
+It counts 1.5 mW for each macro on top of its Liberty, and is an estimate.
 
 8 Estimates and open figures
 ============================
@@ -156,19 +155,19 @@ The planned figures are given below beside those measured so far. Those marked
 as estimates rest on the macros' typical-only timing (derated by 10%) or on
 their Liberty access energy, and they stay estimates after measurement.
 
-============================  =======================  ===================================================
+============================  =======================  ============================================================
 Figure                        Planned                  Measured
-============================  =======================  ===================================================
-Cells                         about 84,000             101,160 synthesized (run r05)
-Core                          229.6 x 143.5 um         225.1 x 142.6 um at 84,056 cells (run r01)
-Power at full-rate tracking   about 130 mW (estimate)  173 mW, flow's estimate (run r05, estimate)
-Static IR drop                at most 2.4%             1.80% worst rail, flow's estimate (run r05, estimate)
-Worst slack                   closed with 10% derate   +20.7 ps setup, +9.3 ps hold (run r05, estimate)
-``core_clk`` insertion delay  not planned              not measured yet
-Scan chain length             about 875 flops          812 or 813 flops (run r05)
-BIST through the TAP          5,292 core cycles        5,396 core cycles in the testbench, RTL only
-============================  =======================  ===================================================
+============================  =======================  ============================================================
+Cells                         about 84,000             about 101,000 synthesized, buffers and ties aside (run r08)
+Core                          229.6 x 143.5 um         242.19 x 153.36 um at 63% starting utilization (run r08)
+Power at full-rate tracking   about 130 mW (estimate)  88.1 mW on the bench workload at TT (run r08, estimate)
+Static IR drop                at most 2.4%             1.00% worst rail (run r08, estimate)
+Worst slack                   closed with 10% derate   +22.1 ps setup at SS, +5.9 ps hold at FF (run r08, estimate)
+``core_clk`` insertion delay  not planned              not measured
+Scan chain length             about 875 flops          812 or 813 flops (run r08)
+BIST through the TAP          5,292 core cycles        5,412 core cycles on the routed netlist (run r08)
+============================  =======================  ============================================================
 
-The core of run r05 is larger than that of run r01, because synthesis then gave
-101,160 cells, and its size is not recorded. The BIST run on the final netlist
-and sign-off's power, drop, DRC and LVS checks have not been run yet.
+The core of run r08 is larger than the one planned, because synthesis gave
+about 101,000 cells where the plan counted 84,000. Sign-off's power, drop,
+DRC and LVS checks pass on run r08.

@@ -738,7 +738,8 @@ the chain changes clock twice at most. A ``DLLx1_ASAP7_75t_R`` lockup latch,
 clocked by the flop before it, is placed wherever a chain passes between
 ``core_clk`` and ``reg_clk`` flops. Every chain starts and ends on a
 ``core_clk`` flop and never ends on a synchronizer's first stage.
-``scan_out[k]`` is driven by the ``QN`` output of the last flop of chain k.
+``scan_out[k]`` is driven from the ``QN`` output of the last flop of chain k
+through a buffer of its own.
 Clock gates take ``scan_en`` on their test enable, and ``scan_en`` reaches
 the flops through a buffer tree.
 
@@ -749,15 +750,15 @@ has flops. Every scan flop inverts its scan input, so a chain of odd length
 delivers the complement of the bits shifted in. The lockup latches add no
 cycle. Capture runs at the core clock.
 
-The chains of the routed design of run r05 are listed in the following table.
+The chains of the routed design of run r08 are listed in the following table.
 
-========  =====  ==============  ========
-Chains    Flops  Lockup latches  Output
-========  =====  ==============  ========
-0 to 7    813    none            inverted
-8 to 10   813    2 each          inverted
-11 to 15  812    none            true
-========  =====  ==============  ========
+==================  =====  ==============  ========
+Chains              Flops  Lockup latches  Output
+==================  =====  ==============  ========
+0 to 5, 7 and 9     813    none            inverted
+6, 8 and 10         813    2 each          inverted
+11 to 15            812    none            true
+==================  =====  ==============  ========
 
 Two checks cover the chains. ``scripts/check_scan.py`` (``make check-scan``)
 traces them in a placed or routed DEF and checks the rules above. The shift
@@ -768,14 +769,14 @@ steps it to ones to measure its length, and then shifts the pattern 0011 and
 random data through it, comparing every bit that leaves the chain with the
 one sent that many cycles before.
 
-The results on the placed design of run r05 are given in the following
-table. The routed netlist has not been simulated yet.
+The results on the routed design of run r08 (``SCAN_STAGE=6_final``) are
+given in the following table.
 
 =====================  ======================================================
 Check                  Result
 =====================  ======================================================
-``make check-scan``    passes on the placed database, 6 lockup latches
-``make scan-shift``    16 of 16 chains pass on the placed netlist (812 or 813 bits)
+``make check-scan``    11 of 11 checks pass, 6 lockup latches
+``make scan-shift``    16 of 16 chains pass on the routed netlist (812 or 813 bits)
 =====================  ======================================================
 
 10.2 Test access port and BIST register map
