@@ -12,13 +12,12 @@ full scan, March C- memory BIST and an IEEE 1149.1 TAP.
 
 ![Routed layout, run r08](runs/r08-routed.png)
 
-Sign-off passed in run r08: `signoff run` gave SIGNOFF PASS on the routed
-layout that the flow of commit `2c3b08e` builds, with the bench and models
-of commit `062b5a7`, and the project's own scan, BIST, reset, floorplan and
-Vt scripts passed on the same layout. The figures below come from that run
-(record in `runs/r08-signoff-pass.rst`, figures in `runs/signoff.csv`).
-A `make signoff` from a clean checkout, which the block needs to count as
-signed off, has not been run yet.
+The block is signed off. `make signoff` from a clean checkout of commit
+`c5ccc2c` (run r09) built the layout, gave SIGNOFF PASS with all 29 checks
+passed, and the project's own scan, BIST, reset, floorplan and Vt scripts
+passed on the routed layout. The layout was the same, byte for byte, as that
+of run r08, from which the figures below come (records in `runs/`, figures
+in `runs/signoff.csv`).
 
 ## RTL freeze
 
@@ -54,7 +53,7 @@ another.
 | Static IR drop | under 3% per rail at 1.25 x power (2.4% at 1 x) | 0.79% VDD, 1.00% VSS at 1 x | r08 | closed (estimate) |
 | Coverage | 90% of lines and branches | 99.7% of lines, 97.6% of branches | r08 | closed |
 | Mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | r08 | closed |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, none failed | r08 | passed in run r08 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, none failed, from a clean checkout | r09 | closed |
 
 ## What is closed and what is open
 
@@ -63,11 +62,13 @@ review table, in which every finding names its test or run; the reference
 model; the RTL, frozen; the self-checking testbench (eleven runs, 30 of 30
 and 20 of 20 mutants caught, coverage in CI); the constraints by mode; the
 floorplan, grid, scan, clock tree, routing and GDS at full size; the whole
-sign-off in all four modes at SS, TT and FF (run r08); the shift simulation
-through all 16 chains and March C- on all 26 macros through the TAP, both on
-the routed netlist; the four-state reset simulation; and the hand-off views
-(`make views`: abstract, netlists, parasitics, timing models for each mode
-and corner, and constraints, with 44 checks of their own).
+sign-off in all four modes at SS, TT and FF (runs r08 and r09); the shift
+simulation through all 16 chains and March C- on all 26 macros through the
+TAP, both on the routed netlist; the four-state reset simulation; and the
+hand-off views (`make views`: abstract, netlists, parasitics, timing models
+for each mode and corner, and constraints, with 44 checks of their own).
+CI (`.ci/run` with an empty HOME, from a clean clone of commit `c5ccc2c`)
+passed its 11 steps in 43 minutes, with `make signoff` running beside it.
 
 Open, and listed in `signoff/pending` where they are misses:
 
