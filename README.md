@@ -84,11 +84,11 @@ Open, and listed in `signoff/pending` where they are misses:
 - Sign-off's DRC ran on 80 of the die's 400 windows, as it draws them.
 - Two to seven engines rest on the derivation in the specification alone;
   every run uses eight.
-- The hand-off timing models take the slow Liberty's minimum period of
-  740.697 ps, close to the period itself; constraints with -through or -to
-  pins are left out of the models; the abstract's obstruction covers the M5
-  pins' layer; and the parasitics written by the extraction are not
-  bit-repeatable from run to run.
+- The hand-off abstract obstructs every layer over the whole block, M5
+  included, so a top-level router reaches the M5 pins only from the die
+  edge. The timing models give `core_clk` a minimum period of 722.6 ps at
+  the slow corner, against the 740.7 ps period (`make views` on the layout
+  of run r08).
 - The netlist BIST simulation takes about six minutes, most of it to build.
 
 ## Layout of the repository
