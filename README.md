@@ -67,8 +67,9 @@ simulation through all 16 chains and March C- on all 26 macros through the
 TAP, both on the routed netlist; the four-state reset simulation; and the
 hand-off views (`make views`: abstract, netlists, parasitics, timing models
 for each mode and corner, and constraints, with 44 checks of their own).
-CI (`.ci/run` with an empty HOME, from a clean clone of commit `c5ccc2c`)
-passed its 11 steps in 43 minutes, with `make signoff` running beside it.
+CI (`.ci/run` with an empty HOME, from a clean clone of commit `4ed5461`)
+passed its 11 steps in 44 minutes, 30 of them in sign-off's layout and
+timing checks.
 
 Open, and listed in `signoff/pending` where they are misses:
 
