@@ -91,6 +91,8 @@ Open, and listed in `signoff/pending` where they are misses:
   the slow corner, against the 740.7 ps period (`make views` on the layout
   of run r08).
 - The netlist BIST simulation takes about six minutes, most of it to build.
+- CI takes 44 minutes against its aim of 30, most of it in sign-off's layout
+  and timing checks on the routed design.
 
 ## Layout of the repository
 
