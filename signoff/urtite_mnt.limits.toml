@@ -97,3 +97,8 @@ max = 32
 [[goal]]
 figure = "bench_bist_cycles"
 max = 30000
+
+# Outline at the 63% starting utilization, 246.51 um by 157.68 um, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 38870
