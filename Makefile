@@ -67,9 +67,12 @@ ci:
 OWN_CHECKS        = reset-check floorplan-check vt-share
 OWN_ROUTED_CHECKS = check-scan scan-shift bist-netlist
 
+# SIGNOFF_FLAGS adds --record or --release to the whole run.
+SIGNOFF_FLAGS ?=
+
 signoff: final
 	@status=0; \
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out build/signoff/full || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
 	for target in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$target || status=1; done; \
 	for target in $(OWN_ROUTED_CHECKS); do $(MAKE) --no-print-directory $$target SCAN_STAGE=6_final || status=1; done; \
 	exit $$status
