@@ -1,5 +1,5 @@
 # ============================================================================
-# sim.mk    Four-state reset check in the house simulator
+# sim.mk    Reset check and bench runs in the house simulator
 # ============================================================================
 
 RESET_CHECK_LOG = build/reset_check/poppy.log
@@ -13,3 +13,14 @@ reset-check:
 	poppy sim models/icg_cell.sv -f models/files.f -f rtl/files.f tests/reset/reset_xcheck_tb.sv \
 		--top reset_xcheck_tb --threads 2 > $(RESET_CHECK_LOG) 2>&1 || { tail -n 20 $(RESET_CHECK_LOG); exit 1; }
 	grep -q "RESET CHECK PASS" $(RESET_CHECK_LOG)
+
+# ============================================================================
+# Bench runs from a file list
+# ============================================================================
+
+SIM_THREADS ?= 4
+
+# sim_bench: top module, file list, plusargs, log
+define sim_bench
+$(SIM_CMD) -f $(2) --top $(1) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) $(3) > $(4) 2>&1
+endef
