@@ -8,6 +8,7 @@ ROOT  := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 include flow/flow.mk
 include flow/views.mk
 include tools/sim.mk
+include tests/engines/engines.mk
 
 PYTHON  ?= python3
 SIGNOFF ?= signoff

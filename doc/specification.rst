@@ -36,42 +36,87 @@ flows through six steps:
 The main figures are given in the table below. ``ENGINES`` is the sizing
 parameter of the engines (default 8, legal 2 to 8).
 
-============================  ================================
+============================  ======================================================
 Figure                        Value
-============================  ================================
+============================  ======================================================
 Core clock                    1.35 GHz (740.7 ps)
 Throughput                    4 samples per cycle
 Contexts                      128 per zone, 32 zones
 Zone refresh                  at most 4,096/``ENGINES`` cycles
 Statistics read to tap write  29 cycles (at most 32)
 Macros                        26
-Cells                         about 84,000 (planned)
-============================  ================================
+Cells                         101,019 without macros, buffers and ties (run r08)
+============================  ======================================================
 
 2 Units
 =======
 
-The block consists of the units below. Cell counts are planned values at
-``ENGINES`` = 8 before scan, to be replaced by the figures of the first
-synthesis, after which ``ENGINES`` is set within 2 to 8 to come nearest
-84,000 cells.
+The block consists of the units below. The planned cell counts were made at
+``ENGINES`` = 8 before scan. The first synthesis (run r01) gave 84,056 cells,
+within 0.1% of the 84,000-cell estimate, so ``ENGINES`` stayed at 8. The
+measured counts are those of the synthesized netlist that run r08 laid out and
+signed off (flow commit 2c3b08e, RTL commit 0ea2374), at ``ENGINES`` = 8. Scan
+flops replace flops one for one after the floorplan, so neither count includes
+scan. The counts at runs r01 to r04 were taken again by synthesizing each
+run's commit with the same script. Synthesis draws cells anew on any change of
+the text, so a unit whose RTL did not change can still move by about 2% from
+one run to the next.
 
-================  =============================  ===========  ========================================  =============================  ===============
-Unit              Module                         Copies       Function                                  Macros                         Cells (planned)
-================  =============================  ===========  ========================================  =============================  ===============
-Samples           ``mnt_samples``                1            input registers, residuals, field marks   none                           in lanes
-Lane              ``mnt_lane``                   4            context, projection, squares, accumulate  derivative table, accumulator  4 x 4,500
-Fold              ``mnt_fold``                   1            lane sum, divider of both means, blend    none                           7,000
-Statistics        ``mnt_stats``                  1            16 banks, SEC-DED, time slots             16 banks                       3,000
-Engine            ``mnt_engine``                 ``ENGINES``  covariance, Levinson-Durbin, gain         none                           8 x 5,800
-Refresh and taps  ``mnt_refresh``, ``mnt_taps``  1 each       context issue, double buffer, stream      2 tap tables                   2,500
-Registers         ``mnt_regs``                   1            register port, CSRs, crossings            none                           4,000
-Test              ``mnt_bist``, ``mnt_jtag``     1 each       March C-, comparators, TAP                none                           3,500
-================  =============================  ===========  ========================================  =============================  ===============
+================  =============================  ===========  ========================================  =============================  =========  ===========  ============================================================
+Unit              Module                         Copies       Function                                  Macros                         Planned    Measured     Cause of the difference
+================  =============================  ===========  ========================================  =============================  =========  ===========  ============================================================
+Samples           ``mnt_samples``                1            input registers, residuals, field marks   none                           in lanes   798          Adders without FAx1 (r02). Target taps copied beside the
+                                                                                                                                                               residuals (r04).
+Lane              ``mnt_lane``                   4            context, projection, squares, accumulate  derivative table, accumulator  4 x 4,500  4 x 5,914    4 x 4,650 at r01. Adders without FAx1 (r02) added about 700
+                                                                                                                                                               per lane, and the pair-sum, relay and square stages (r04)
+                                                                                                                                                               about 470. The two memory wrappers hold 425 per lane.
+Fold              ``mnt_fold``                   1            lane sum, divider of both means, blend    none                           7,000      6,228        4,750 at r01. Adders without FAx1 (r02) added 490, and one
+                                                                                                                                                               pipelined radix-4 divider for both means (r04) 880.
+Statistics        ``mnt_stats``                  1            16 banks, SEC-DED, time slots             16 banks                       3,000      3,562        4,210 at r01 and 4,880 at r03. One read multiplexer and
+                                                                                                                                                               decoder per half-row (r04) brought it down to 3,562. The 16
+                                                                                                                                                               bank wrappers hold 2,360.
+Engine            ``mnt_engine``                 ``ENGINES``  covariance, Levinson-Durbin, gain         none                           8 x 5,800  8 x 7,601    8 x 6,230 at r01. Multipliers without FAx1 (r02) added 1,200
+                                                                                                                                                               per engine, and the registered product, operand selects and
+                                                                                                                                                               lag sum (r03) about 170.
+Refresh and taps  ``mnt_refresh``, ``mnt_taps``  1 each       context issue, double buffer, stream      2 tap tables                   2,500      379 + 1,688  2,130 at r01. Tap valid and context flops duplicated (r03).
+                                                                                                                                                               The two table wrappers hold 441.
+Registers         ``mnt_regs``                   1            register port, CSRs, crossings            none                           4,000      3,472        3,370 at r01. Counters segmented with registered carries
+                                                                                                                                                               (r04) added 190 flops.
+Test              ``mnt_bist``, ``mnt_jtag``     1 each       March C-, comparators, TAP                none                           3,500      250 + 214    The BIST registers, multiplexers and comparators of each
+                                                                                                                                                               macro lie in its memory wrapper (4,501 cells in all),
+                                                                                                                                                               counted with its unit.
+Top level         ``urtite_mnt``                 1            reset synchronizers                       none                           none       82           Reset synchronizers, and logic read only by output ports.
+================  =============================  ===========  ========================================  =============================  =========  ===========  ============================================================
 
-The total is about 85,000 cells with about 14,000 flops (planned). Macros,
-clock gates and synchronizers are instantiated only inside the wrappers
-``mnt_sram_128x64``, ``mnt_sram_256x32``, ``mnt_regfile_128x64``,
+Synthesis keeps the instance names of registers, clock gates and macros only.
+Every other cell is counted with the units that read its output, traced
+through unnamed cells to the registers, macros and output ports that it
+feeds. A cell that several units read is shared among them in equal parts by
+reader.
+
+The r08 netlist holds 101,160 cells: 26 macros, 97 buffers, 18 ties, 13,053
+flops, 32 clock gates and the logic. Without macros, buffers and ties, as
+sign-off's size check counts them, 101,019 cells remain. The plan was about
+85,000 cells with about 14,000 flops, and the first synthesis gave 84,056 cells
+with 11,614 flops. Of the 17,104 cells added since then, the engines and lanes
+took 16,041, most of them in the adders and multipliers built without FAx1.
+
+The synthesized size at three engine counts is given in the table below. It
+was made by ``make engines-cells``, which runs the flow's synthesis step on the
+RTL of commit 0ea2374 at each count and counts the netlist with
+``tests/engines/cell_count.py``. Each engine adds about 7,670 cells, its own
+7,600 and a share of the issue and tap write logic.
+
+===========  =======  ================================  ======  ==========
+``ENGINES``  Cells    Without macros, buffers and ties  Flops   Area (um2)
+===========  =======  ================================  ======  ==========
+2            55,117   55,039                            9,133   16,221
+5            78,249   78,152                            11,094  19,222
+8            101,160  101,019                           13,053  22,231
+===========  =======  ================================  ======  ==========
+
+Macros, clock gates and synchronizers are instantiated only inside the
+wrappers ``mnt_sram_128x64``, ``mnt_sram_256x32``, ``mnt_regfile_128x64``,
 ``mnt_clock_gate``, ``mnt_sync`` and ``mnt_reset_sync``.
 
 3 Lanes
