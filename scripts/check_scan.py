@@ -164,7 +164,8 @@ def followers(design, directions, end):
 
 
 def trace_chains(design, directions):
-    """Every chain from its scan_in port, as a list of elements, each a dict of cell, kind, clock."""
+    """Every chain from its scan_in port, as a list of elements, each a dict of cell, kind, clock and
+    the inversions from scan_in to its data input."""
     chains = {}
     for index in range(CHAINS):
         elements = []
@@ -193,6 +194,7 @@ def trace_chains(design, directions):
                 break
             visited.add(cell)
             master = design["cells"][cell]["master"]
+            reached_inversions = inversions
             if SCAN_FLOP.match(master):
                 kind = "flop"
                 inversions += 1
@@ -200,7 +202,7 @@ def trace_chains(design, directions):
             else:
                 kind = "latch"
                 end = (cell, "Q")
-            elements.append({"cell": cell, "kind": kind, "master": master,
+            elements.append({"cell": cell, "kind": kind, "master": master, "inversions": reached_inversions,
                              "clock": source(design, directions, (cell, "CLK"))})
         chains[index] = {"elements": elements, "output": output, "problem": problem, "inversions": inversions}
     return chains

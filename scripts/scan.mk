@@ -1,5 +1,5 @@
 # ============================================================================
-# scan.mk    Scan chain check and shift simulation
+# scan.mk    Scan chain check, view and shift simulation
 # ============================================================================
 
 # Included after flow/flow.mk. SCAN_STAGE names the database that is
@@ -8,8 +8,9 @@ SCAN_STAGE   ?= 3_place
 SCAN_BUILD    = $(FLOW_BUILD)/scan/$(SCAN_STAGE)
 SCAN_DEF      = $(FLOW_RESULTS)/$(SCAN_STAGE).def
 SCAN_NETLIST  = $(SCAN_BUILD)/$(SCAN_STAGE).v
+SCAN_VIEW    ?= $(SCAN_BUILD)/urtite_mnt.scan
 
-.PHONY: check-scan scan-netlist scan-shift
+.PHONY: check-scan scan-netlist scan-view scan-shift
 
 check-scan: $(FLOW_RESULTS)/$(SCAN_STAGE).odb
 	$(FLOW_PYTHON) $(FLOW_ROOT)/scripts/check_scan.py --def $(SCAN_DEF)
@@ -22,6 +23,15 @@ $(SCAN_NETLIST): $(FLOW_RESULTS)/$(SCAN_STAGE).odb
 
 scan-netlist: $(SCAN_NETLIST)
 
-scan-shift: $(SCAN_NETLIST)
-	$(FLOW_PYTHON) $(FLOW_ROOT)/scripts/scan_shift.py --netlist $(SCAN_NETLIST) --def $(SCAN_DEF) \
+# The view lists the chains for the tester and the pattern generator. The
+# shift simulation takes its chains from the view, so that a view that does
+# not match the netlist fails there.
+$(SCAN_VIEW): $(SCAN_NETLIST) $(FLOW_SDC) $(FLOW_ROOT)/scripts/scan_view.py $(FLOW_ROOT)/scripts/check_scan.py
+	$(FLOW_PYTHON) $(FLOW_ROOT)/scripts/scan_view.py --def $(SCAN_DEF) --netlist $(SCAN_NETLIST) \
+		--sdc $(FLOW_SDC) --output $@
+
+scan-view: $(SCAN_VIEW)
+
+scan-shift: $(SCAN_VIEW) $(SCAN_NETLIST)
+	$(FLOW_PYTHON) $(FLOW_ROOT)/scripts/scan_shift.py --netlist $(SCAN_NETLIST) --view $(SCAN_VIEW) \
 		--build $(SCAN_BUILD)/sim --threads $(FLOW_THREADS)
