@@ -9,6 +9,7 @@ include flow/flow.mk
 include flow/views.mk
 include tools/sim.mk
 include tests/engines/engines.mk
+include scripts/power.mk
 
 PYTHON  ?= python3
 SIGNOFF ?= signoff

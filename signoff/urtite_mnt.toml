@@ -12,6 +12,12 @@ power.macro_mw.fakeram7_128x64    = 1.5
 power.macro_mw.fakeram7_256x32    = 1.5
 power.macro_mw.fakeregfile_128x64 = 1.5
 
+# Power and drop over full-rate tracking with every engine refreshing: the
+# bench marks fields of one zone, through which the refresh never restarts
+# (make engine-busy shows each engine busy 93% of that window).
+power.from_ns = "power_start_ns"
+power.to_ns   = "power_end_ns"
+
 [files]
 synth = "build/flow/results/1_synth.v"
 def   = "build/flow/results/6_final.def"

@@ -1180,12 +1180,16 @@ module urtite_mnt_tb;
     real         samples_per_cycle;
     longint      lost;
     int          latency;
+    int          stretch_fields;
+    longint      stretch_start;
+    longint      stretch_cycles;
+    int          stretch_tables;
 
     start_run();
     load_random_derivatives(40);
     forget_expected();
 
-    // full-rate fields
+    // full-rate fields, each in a new zone
     $display("FIGURE workload_start_ns %0d", longint'($realtime));
     fields = 5;
     last_zone = 0;
@@ -1194,8 +1198,24 @@ module urtite_mnt_tb;
       push_field(KIND_RANDOM, zone, random_range(600, 1000), 40);
       last_zone = zone;
     end
+
+    // Sustained fields stay in the last zone, so no zone change stops the
+    // refresh and every engine works through them. Power is taken over them.
+    stretch_fields = 8;
+    stretch_start = driven_cycles + longint'(sample_script.size());
+    for (int field = 0; field < stretch_fields; field++) begin
+      push_field(KIND_RANDOM, last_zone, random_range(600, 1000), 40);
+    end
+    fields += stretch_fields;
+    while (driven_cycles < stretch_start) @(negedge core_clk);
+    stretch_tables = tables_complete;
+    stretch_cycles = core_cycle;
+    $display("FIGURE power_start_ns %0d", longint'($realtime));
     wait_script_done();
+    $display("FIGURE power_end_ns %0d", longint'($realtime));
     $display("FIGURE workload_end_ns %0d", longint'($realtime));
+    stretch_tables = tables_complete - stretch_tables;
+    stretch_cycles = core_cycle - stretch_cycles;
 
     // settle
     wait_fold_idle();
@@ -1237,6 +1257,11 @@ module urtite_mnt_tb;
       fail($sformatf("ZONES reads %08h after the last field of zone %0d", zones, last_zone));
     end
     if (tables_complete < fields) fail($sformatf("only %0d tap tables for %0d fields", tables_complete, fields));
+    note($sformatf("%0d tap tables in the %0d cycles of sustained fields", stretch_tables, stretch_cycles));
+    if (longint'(stretch_tables + 1) * longint'(cycles + 30) < stretch_cycles) begin
+      fail($sformatf("only %0d tap tables in %0d cycles of sustained fields, so the refresh paused",
+                     stretch_tables, stretch_cycles));
+    end
 
     // completed tables streamed
     set_control(CONTROL_TRACK);
