@@ -256,41 +256,197 @@ Other addresses ignore writes and read 0, and they are acknowledged.
 5.1 Instructions and data registers
 -----------------------------------
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures
-4'b0001. It is reset by ``jtag_trst_n`` or by five ``jtag_tck`` cycles with
-``jtag_tms`` high, and the reset selects IDCODE. The instructions (IDCODE,
-MBIST_CTRL, MBIST_STATUS and BYPASS, which every other code also selects),
-their data registers, the MBIST_STATUS layout and the macro behind each fail
-bit are given in one place, the specification's section 10.2 (Test access port
-and BIST register map).
+The TAP follows IEEE 1149.1 on ``jtag_tck``. It is reset by ``jtag_trst_n``
+or by five ``jtag_tck`` cycles with ``jtag_tms`` high, and the reset, like
+every pass through Test-Logic-Reset, selects IDCODE and sets the run level
+to 0. After ``jtag_trst_n`` rises the TAP ignores ``jtag_tms`` at the first
+three rising edges of ``jtag_tck`` (section 7.3). ``jtag_tms`` and
+``jtag_tdi`` are sampled at the rising edge, and ``jtag_tdo`` changes on the
+falling edge and is 0 outside Shift-IR and Shift-DR. Every register shifts
+from ``jtag_tdi`` into its top bit towards ``jtag_tdo`` at bit 0, so bit 0
+leaves first. Capture and update take place at the rising edge that leaves
+Capture-IR or Capture-DR and Update-IR or Update-DR, so an update comes half
+a ``jtag_tck`` cycle later than the standard's falling edge in Update-DR.
+
+The Test column of the tables in this section names the tests that check a
+row. These are the testbench's runs by their ``+test`` name (``bist``,
+``bist_fault`` and ``resets``), the netlist BIST simulation, which runs the
+sequence of section 5.2 on the routed netlist (``make bist-netlist``), and its
+stuck-cell runs, which hold one bit of one macro at 0 or 1 and expect that
+macro's fail bit alone (``make bist-netlist BIST_STUCK=...``).
+
+The instruction register has 4 bits. The instructions are given in the table
+below, and every code that is not listed selects BYPASS.
+
+=======  ============  =============  =========  ==================================================
+Code     Instruction   Data register  Bits       Test
+=======  ============  =============  =========  ==================================================
+4'b0001  IDCODE        IDCODE         32         ``bist``, ``resets``, netlist BIST
+4'b1000  MBIST_CTRL    MBIST_CTRL     1          ``bist``, ``bist_fault``, ``resets``, netlist BIST
+4'b1001  MBIST_STATUS  MBIST_STATUS   28         ``bist``, ``bist_fault``, ``resets``, netlist BIST
+4'b1111  BYPASS        BYPASS         1          ``bist``
+other    BYPASS        BYPASS         1          ``bist`` with 4'b0011, none for the other 11 codes
+=======  ============  =============  =========  ==================================================
+
+The fields of the instruction register and of every data register are given in
+the table below. Capture is the value that the register takes at Capture-IR or
+Capture-DR, and Update is what Update-IR or Update-DR does with the shifted
+value.
+
+============  =======  ============  ============================  =========================  ==================================================================
+Register      Bits     Field         Capture                       Update                     Test
+============  =======  ============  ============================  =========================  ==================================================================
+IR            [3:0]    instruction   4'b0001                       selects the instruction    ``bist``, ``bist_fault``, ``resets``, netlist BIST
+IDCODE        [0]      fixed         1                             none                       ``bist``, ``resets``, netlist BIST
+IDCODE        [11:1]   manufacturer  11'h001                       none                       ``bist``, ``resets``, netlist BIST
+IDCODE        [27:12]  part          16'hA7E1                      none                       ``bist``, ``resets``, netlist BIST
+IDCODE        [31:28]  version       4'h0                          none                       ``bist``, ``resets``, netlist BIST
+BYPASS        [0]      bypass        0                             none                       ``bist``
+MBIST_CTRL    [0]      run           the run level                 run level = bit 0          update: ``bist``, ``bist_fault``, ``resets``, netlist BIST; capture: netlist BIST
+MBIST_STATUS  [0]      done          the March sweep has ended     none                       ``bist``, ``bist_fault``, ``resets``, netlist BIST
+MBIST_STATUS  [1]      pass          done and no fail bit set      none                       ``bist``, ``bist_fault``, ``resets``, netlist BIST, stuck-cell runs
+MBIST_STATUS  [27:2]   fail          fail map, bit 2 + i for       none                       ``bist`` and netlist BIST (all clear), ``bist_fault`` (all set),
+                                     macro i of the table below                               stuck-cell runs (each bit alone)
+============  =======  ============  ============================  =========================  ==================================================================
+
+The IDCODE value is 32'h0A7E_1003. A TAP reset by ``jtag_trst_n`` is
+checked by ``resets``, which reads IDCODE after it and sees a run end when it
+clears the run level. No test resets the TAP by five cycles of ``jtag_tms``
+high. The lengths of the instruction register and of MBIST_CTRL are checked
+wherever an instruction is loaded or a run is started, because with another
+length the instruction or the run level would be wrong, and the length of
+BYPASS is checked by ``bist``. No test shifts past the last bit of IDCODE or
+MBIST_STATUS, so their lengths are checked by none.
+
+The run level is 1 from the update that sets it until an update that clears
+it or a TAP reset. While it is 1 the functional units are held in reset (BIST
+hold). While done is 0 the whole of MBIST_STATUS captures 0, so pass and the
+fail map are seen only together with done. Done is cleared when the run level
+falls and by a core reset, and pass and the fail map hold still while done is
+1. A run clears every fail bit when it starts. The macro behind each fail bit
+is given in the table below.
+
+==========  =========  ======================================  ======================  ===========================  ==============================
+Status bit  Map index  Macro instance                          Kit macro               Use                          Test
+==========  =========  ======================================  ======================  ===========================  ==============================
+2           0          ``u_lane0.u_deriv.u_macro``             ``fakeram7_128x64``     derivative table, lane 0     ``bist_fault``, stuck-cell run
+3           1          ``u_lane1.u_deriv.u_macro``             ``fakeram7_128x64``     derivative table, lane 1     ``bist_fault``, stuck-cell run
+4           2          ``u_lane2.u_deriv.u_macro``             ``fakeram7_128x64``     derivative table, lane 2     ``bist_fault``, stuck-cell run
+5           3          ``u_lane3.u_deriv.u_macro``             ``fakeram7_128x64``     derivative table, lane 3     ``bist_fault``, stuck-cell run
+6           4          ``u_lane0.u_accum.u_macro``             ``fakeregfile_128x64``  accumulator, lane 0          ``bist_fault``, stuck-cell run
+7           5          ``u_lane1.u_accum.u_macro``             ``fakeregfile_128x64``  accumulator, lane 1          ``bist_fault``, stuck-cell run
+8           6          ``u_lane2.u_accum.u_macro``             ``fakeregfile_128x64``  accumulator, lane 2          ``bist_fault``, stuck-cell run
+9           7          ``u_lane3.u_accum.u_macro``             ``fakeregfile_128x64``  accumulator, lane 3          ``bist_fault``, stuck-cell run
+10 + b      8 + b      ``u_stats.gen_bank[b].u_bank.u_macro``  ``fakeram7_256x32``     statistics bank b (0 to 15)  ``bist_fault``, stuck-cell run
+26          24         ``u_taps.u_table0.u_macro``             ``fakeregfile_128x64``  tap table 0                  ``bist_fault``, stuck-cell run
+27          25         ``u_taps.u_table1.u_macro``             ``fakeregfile_128x64``  tap table 1                  ``bist_fault``, stuck-cell run
+==========  =========  ======================================  ======================  ===========================  ==============================
+
+``bist_fault`` sets every fail bit at once, so it shows that each comparator
+works but not which bit it drives. A stuck-cell run shows both for its macro,
+and ``make bist-netlist BIST_STUCK=all`` makes one run for each of the 26
+macros.
 
 5.2 Memory BIST procedure
 -------------------------
 
-A BIST run tests all 26 macros with March C- at the core clock, with ECC
-bypassed (specification, section 10.3). It is run through the TAP as follows:
+A BIST run tests all 26 macros with March C- at the core clock. The
+controller writes and compares all 32 bits of a statistics word and so
+bypasses ECC itself, and no register needs to be set first. The run is
+started, waited for and read through the TAP by the sequence in the table
+below, which begins with the TAP in Test-Logic-Reset after ``jtag_trst_n``.
+TMS is listed in time order, one value for each ``jtag_tck`` cycle, before and
+after the shift. In a shift TMS is 0 for every bit except the last, where it is
+1 and leads to Exit1-IR or Exit1-DR. TDI and TDO are values whose bit 0 is
+shifted first. TDI is 0 outside the shifts, and TDO is compared only in the
+shift. The netlist BIST simulation runs exactly these steps from a table of its
+own, and ``make check-bist-sequence``, which ``make bist-netlist`` runs first,
+fails on any difference between the two tables.
 
-1. Reset the TAP, or move it to Run-Test/Idle.
-2. Optionally read IDCODE (the instruction after a reset) and check
-   32'h0A7E_1003.
-3. Load MBIST_CTRL, then shift 1 and pass Update-DR. The run level rises, and
-   the core starts the run on its 0 to 1 change. The functional units are held
-   in reset (STATUS.bist_hold = 1), ``tap_valid`` stays low and samples are
-   ignored.
-4. Load MBIST_STATUS and read it until done is 1. Pass is then 1 and the fail
-   map 0 when every macro passed. The sweep length is given in the
-   specification (section 10.3).
-5. Load MBIST_CTRL and shift 0. The run level falls, done and pass clear, and
-   the functional units restart with the initial sweeps, which re-initialize
-   the statistics to DEFAULT_VAR and clear the accumulators.
-6. Reload the derivative tables through the register port, because the run has
-   overwritten them.
+=======================  ================  ==========  ====  ====  =================  =================  =========  ================  =============================  ======
+Step                     Start state       TMS before  Scan  Bits  TDI                TDO                TMS after  End state         Repeat                         Cycles
+=======================  ================  ==========  ====  ====  =================  =================  =========  ================  =============================  ======
+``reset_hold``           Test-Logic-Reset  ``111``     none  0                                                      Test-Logic-Reset  once                           3
+``idcode_read``          Test-Logic-Reset  ``00100``   DR    32    ``32'h0000_0000``  ``32'h0A7E_1003``  ``10``     Run-Test/Idle     once                           39
+``ctrl_instruction``     Run-Test/Idle     ``001100``  IR    4     ``4'b1000``        ``4'b0001``        ``10``     Run-Test/Idle     once                           12
+``run_level_high``       Run-Test/Idle     ``00100``   DR    1     ``1'b1``           ``1'b0``           ``10``     Run-Test/Idle     once                           8
+``status_instruction``   Run-Test/Idle     ``001100``  IR    4     ``4'b1001``        ``4'b0001``        ``10``     Run-Test/Idle     once                           12
+``done_poll``            Run-Test/Idle     ``100``     DR    1     ``1'b0``           ``1'b1``           ``1``      Update-DR         until TDO matches, 40 at most  5 each
+``status_read``          Update-DR         ``000100``  DR    28    ``28'h000_0000``   ``28'h000_0003``   ``10``     Run-Test/Idle     once                           36
+``release_instruction``  Run-Test/Idle     ``001100``  IR    4     ``4'b1000``        ``4'b0001``        ``10``     Run-Test/Idle     once                           12
+``run_level_low``        Run-Test/Idle     ``00100``   DR    1     ``1'b0``           ``1'b1``           ``10``     Run-Test/Idle     once                           8
+``clear_instruction``    Run-Test/Idle     ``001100``  IR    4     ``4'b1001``        ``4'b0001``        ``10``     Run-Test/Idle     once                           12
+``status_cleared``       Run-Test/Idle     ``00100``   DR    28    ``28'h000_0000``   ``28'h000_0000``   ``10``     Run-Test/Idle     once                           35
+=======================  ================  ==========  ====  ====  =================  =================  =========  ================  =============================  ======
 
-Register accesses to CSRs are served during the run. Accesses to DERIV and
-STATS wait from step 3 until the initial sweeps of step 5 have ended. A core
-reset during a run ends it without done, and the functional units stay held
-until the run level is lowered. A new run needs the run level lowered and
-raised again.
+The steps do the following:
+
+- ``reset_hold`` keeps the TAP in Test-Logic-Reset through the three edges at
+  which it ignores TMS after ``jtag_trst_n``. Without ``jtag_trst_n``, five
+  cycles of TMS high reset the TAP instead, and the sequence is two cycles
+  longer.
+- ``idcode_read`` reads IDCODE, the instruction after the reset, and shows
+  that the TAP works.
+- ``ctrl_instruction`` and ``run_level_high`` raise the run level at the
+  rising edge that leaves Update-DR, the last edge of ``run_level_high``. The
+  capture shows the run level before the update (0). The core starts the run
+  on the 0 to 1 change, holds the functional units in reset
+  (STATUS.bist_hold = 1), keeps ``tap_valid`` low and ignores samples.
+- ``done_poll`` is the wait. Each poll captures MBIST_STATUS, shifts out done
+  alone, and passes Update-DR. A poll that shows done 0 is followed by the
+  next from Update-DR, where TMS 1 also leads to Select-DR-Scan. Done rises
+  2,568 to 2,570 core cycles after the run level (specification, section
+  10.3), and at the nominal clocks the 18th poll is the first that shows it.
+  Done stays 1 until the run level falls, so at the nominal clocks a tester
+  that cannot branch on TDO may run 20 polls and compare only the TDO of the
+  last. The limit of 40 polls, twice the expected wait, marks a run that does
+  not end.
+- ``status_read`` leaves Update-DR for Run-Test/Idle and reads the whole of
+  MBIST_STATUS. It must read 28'h000_0003: done and pass 1 and the fail map
+  0. A fail bit 2 + i that is set names macro i of section 5.1, so a stuck
+  cell in statistics bank 0 (map index 8) reads 28'h000_0401.
+- ``release_instruction`` and ``run_level_low`` lower the run level, whose
+  capture shows 1. Done and pass clear, and the functional units restart
+  with the initial sweeps, which re-initialize the statistics to DEFAULT_VAR
+  and clear the accumulators. ``clear_instruction`` and ``status_cleared``
+  read MBIST_STATUS back as 0.
+
+After the sequence the derivative tables must be reloaded through the register
+port, because the run has overwritten them (section 7.4). Register accesses to
+CSRs are served during the run. Accesses to DERIV and STATS wait from
+``run_level_high`` until the initial sweeps that follow ``run_level_low`` have
+ended. A core reset during a run ends it without done, and the functional
+units stay held until the run level is lowered. A new run needs the run level
+lowered and raised again.
+
+The length of the sequence is 110 + 5n ``jtag_tck`` cycles up to the end of
+``status_read`` with n polls, and 67 cycles more to the end of
+``status_cleared``. The benches count ``core_clk`` cycles from the start of
+the sequence, which includes the wait for the first falling edge of
+``jtag_tck``, to the end of ``status_read``. At the nominal clocks 200
+``jtag_tck`` cycles take 5,400 core cycles, and the count lies between 5,386
+and 5,414 depending on that wait. The requirement allows 30,000 core cycles.
+The figures measured on the RTL and on the routed netlist are given in the
+table below.
+
+====================================================  =======  ==============
+Figure                                                RTL      Routed netlist
+====================================================  =======  ==============
+Polls in ``done_poll``                                18       18
+``jtag_tck`` cycles to the end of ``status_read``     200      200
+``core_clk`` cycles to the end of ``status_read``     5,396    5,412
+``jtag_tck`` cycles to the end of ``status_cleared``  not run  267
+====================================================  =======  ==============
+
+The RTL figures come from the testbench's ``bist`` run (seed 1) at commit
+c886087, which gave the same figures in the sign-off of run r08. That run
+drives the TMS and TDI of the table up to the end of ``status_read`` and then
+goes on with checks of its own. It prints the polls and the core cycles, so
+its ``jtag_tck`` count is 110 + 5 x 18. The netlist figures come from ``make
+bist-netlist`` on the routed layout of run r08, which run r09 rebuilt byte for
+byte, with the netlist bench that carries the table of steps above. On the
+same netlist ``make bist-netlist BIST_STUCK=all`` passed its 26 runs, each of
+which read done 1, pass 0 and the fail bit of its own macro alone.
 
 6 Requests that meet
 ====================

@@ -824,61 +824,21 @@ Check                  Result
 ``make scan-shift``    16 of 16 chains pass on the routed netlist (812 or 813 bits)
 =====================  ======================================================
 
-10.2 Test access port and BIST register map
--------------------------------------------
+10.2 Test access port
+---------------------
 
-The TAP (``u_jtag``) follows IEEE 1149.1 on ``jtag_tck``. Its instruction
-register has 4 bits and captures 4'b0001. A TAP reset, by ``jtag_trst_n`` or in
-Test-Logic-Reset, selects IDCODE and clears the run level. Every register
-shifts from ``jtag_tdi`` into its top bit towards ``jtag_tdo`` at bit 0, so bit
-0 leaves first, and ``jtag_tdo`` changes on the falling edge of ``jtag_tck``
-(0 outside Shift-IR and Shift-DR). Capture and update take place at the rising
-edge that leaves Capture-IR or Capture-DR and Update-IR or Update-DR, so an
-update comes half a ``jtag_tck`` cycle later than the standard's falling edge
-in Update-DR. The instructions are given in the table below.
+The TAP (``u_jtag``) follows IEEE 1149.1 on ``jtag_tck``, with a 4-bit
+instruction register and the data registers IDCODE, BYPASS, MBIST_CTRL and
+MBIST_STATUS. Its instruction codes, the fields of every register, the macro
+behind each fail bit, and the sequence that runs the BIST and reads its
+result are given in the interface specification (section 5).
 
-=======  ============  ===========  ========================  ====================================
-Code     Instruction   Data bits    Capture                   Update
-=======  ============  ===========  ========================  ====================================
-4'b0001  IDCODE        32           32'h0A7E_1003             none
-4'b1000  MBIST_CTRL    1            the current run level     run level = bit 0 of the register
-4'b1001  MBIST_STATUS  28           status, table below       none
-4'b1111  BYPASS        1            0                         none
-other    BYPASS        1            0                         none
-=======  ============  ===========  ========================  ====================================
-
-MBIST_STATUS has the layout below. While done is 0 the whole register captures 0, so pass and the fail map are
-seen only together with done.
-
-=======  =====  ==============================================================================
-Bits     Field  Meaning
-=======  =====  ==============================================================================
-[0]      done   the March sweep has ended (cleared when the run level falls and by a core reset)
-[1]      pass   done and no fail bit set
-[27:2]   fail   fail map, bit 2 + i for macro i of the table below, latched at done
-=======  =====  ==============================================================================
-
-Done is synchronized into ``jtag_tck``. Pass and the fail map are registers of
-the core clock that are loaded when done rises and hold still while it is high,
-so a capture that shows done also shows a settled result. Each macro's fail bit
-is sticky in its wrapper from the start of a run, which clears it, to the next
-start. The macro of each status bit is given in the table below.
-
-==========  =========  ======================================  ======================  ===========================
-Status bit  Map index  Macro instance                          Kit macro               Use
-==========  =========  ======================================  ======================  ===========================
-2           0          ``u_lane0.u_deriv.u_macro``             ``fakeram7_128x64``     derivative table, lane 0
-3           1          ``u_lane1.u_deriv.u_macro``             ``fakeram7_128x64``     derivative table, lane 1
-4           2          ``u_lane2.u_deriv.u_macro``             ``fakeram7_128x64``     derivative table, lane 2
-5           3          ``u_lane3.u_deriv.u_macro``             ``fakeram7_128x64``     derivative table, lane 3
-6           4          ``u_lane0.u_accum.u_macro``             ``fakeregfile_128x64``  accumulator, lane 0
-7           5          ``u_lane1.u_accum.u_macro``             ``fakeregfile_128x64``  accumulator, lane 1
-8           6          ``u_lane2.u_accum.u_macro``             ``fakeregfile_128x64``  accumulator, lane 2
-9           7          ``u_lane3.u_accum.u_macro``             ``fakeregfile_128x64``  accumulator, lane 3
-10 + b      8 + b      ``u_stats.gen_bank[b].u_bank.u_macro``  ``fakeram7_256x32``     statistics bank b (0 to 15)
-26          24         ``u_taps.u_table0.u_macro``             ``fakeregfile_128x64``  tap table 0
-27          25         ``u_taps.u_table1.u_macro``             ``fakeregfile_128x64``  tap table 1
-==========  =========  ======================================  ======================  ===========================
+Done crosses into ``jtag_tck`` through a two-flop synchronizer. Pass and the
+fail map stay in core-clock registers (``u_bist``), which are loaded when done
+rises and hold still while it is high, so a capture that shows done also shows
+a settled result, and MBIST_STATUS captures 0 while the synchronized done is
+0. Each macro's fail bit is sticky in its wrapper from the start of a run,
+which clears it, to the next start.
 
 10.3 Memory BIST
 ----------------
@@ -913,35 +873,16 @@ stage resolves late. Done therefore rises 2,568 to 2,570 core cycles after the
 run level, and it reaches an MBIST_STATUS capture two to three ``jtag_tck``
 cycles after that.
 
-The TAP adds its programming and polling at 27 core cycles per ``jtag_tck``
-cycle. A short sequence, which returns to Run-Test/Idle after every scan and
-reads the whole status register back to back, is counted in the table below.
-The requirement allows 30,000 core cycles from the first TAP access to the
-status read that shows the pass.
-
-==========================================================  ===================  ===========
-Step                                                        ``jtag_tck`` cycles  Core cycles
-==========================================================  ===================  ===========
-Leave Test-Logic-Reset, read IDCODE                         38                   1,026
-Instruction MBIST_CTRL                                      10                   270
-Run level 1                                                 6                    162
-Instruction MBIST_STATUS                                    10                   270
-Four status reads of 33 cycles, with the sweep inside them  132                  3,564
-Total                                                       196                  5,292
-==========================================================  ===================  ===========
-
-Counted from the edge that raises the run level, the four reads capture at
-``jtag_tck`` edges 13, 46, 79 and 112. Done rises about 95.2 ``jtag_tck``
-cycles after the run level at the latest, and a capture shows it from edge 98
-on (99 if the TAP's synchronizer resolves late). The fourth read therefore
-always shows done and the third never does, with at least 13 cycles of margin
-each way.
-
-The testbench's bist run takes a longer route. It leaves Test-Logic-Reset after
-three more cycles with ``jtag_tms`` high, spends two cycles in Run-Test/Idle
-before every scan, polls done with one-bit scans of five cycles, and then reads
-the whole status register, 200 ``jtag_tck`` cycles in all with 18 polls. It
-measures ``bist_cycles`` = 5,396 on the RTL.
+The sequence of the interface specification (section 5.2) polls done with
+one-bit scans of five ``jtag_tck`` cycles. Counted from the edge that raises
+the run level, its polls capture at ``jtag_tck`` edges 15, 20, 25 and so on.
+Done rises 95.1 to 95.2 ``jtag_tck`` cycles after the run level, and a capture
+shows it from edge 98 on (99 if the TAP's synchronizer resolves late). The
+17th poll, at edge 95, therefore never shows done, and the 18th, at edge 100,
+always does. The sequence then takes 110 + 5 x 18 = 200 ``jtag_tck`` cycles up
+to the status read that shows the pass, which is 5,400 core cycles at 27.0
+core cycles per ``jtag_tck`` cycle. The requirement allows 30,000. The figures
+measured on the RTL and on the routed netlist are given with the sequence.
 
 11 Floorplan and power
 ======================

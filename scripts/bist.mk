@@ -6,13 +6,14 @@
 # simulation reads for the same stage, and one rule writes it when both name
 # that stage. BIST_STUCK holds one bit of a macro model's storage at a value
 # ("MACRO WORD BIT VALUE", the macro by fail-map index or instance name), and
-# the run must then fail.
+# the run then expects that macro's fail bit alone. BIST_STUCK=all makes one
+# such run for each macro.
 BIST_STAGE   ?= 6_final
 BIST_STUCK   ?=
 BIST_BUILD    = $(FLOW_BUILD)/bist/$(BIST_STAGE)
 BIST_NETLIST  = $(FLOW_BUILD)/scan/$(BIST_STAGE)/$(BIST_STAGE).v
 
-.PHONY: bist-netlist
+.PHONY: bist-netlist check-bist-sequence
 
 ifneq ($(BIST_NETLIST),$(SCAN_NETLIST))
 $(BIST_NETLIST): $(FLOW_RESULTS)/$(BIST_STAGE).odb
@@ -20,6 +21,10 @@ $(BIST_NETLIST): $(FLOW_RESULTS)/$(BIST_STAGE).odb
 	$(call write_netlist,$<,$@)
 endif
 
-bist-netlist: $(BIST_NETLIST)
+# The bench's steps against the sequence table of the interface specification
+check-bist-sequence:
+	$(FLOW_PYTHON) $(FLOW_ROOT)/scripts/check_bist_sequence.py
+
+bist-netlist: check-bist-sequence $(BIST_NETLIST)
 	$(FLOW_PYTHON) $(FLOW_ROOT)/scripts/bist_netlist.py --netlist $(BIST_NETLIST) \
 		--build $(BIST_BUILD) --threads $(FLOW_THREADS) $(if $(BIST_STUCK),--stuck-cell $(BIST_STUCK))

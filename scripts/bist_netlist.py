@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import concurrent.futures
 import hashlib
 import os
 import re
@@ -16,6 +17,8 @@ TOP = "bist_netlist_tb"
 BENCH = os.path.join(netlist_sim.ROOT, "tests", "bist", "bist_netlist_tb.sv")
 CYCLE_LIMIT = 30000
 FIGURE = re.compile(r"^FIGURE bist_netlist_cycles (\d+)$", re.MULTILINE)
+TCK_FIGURE = re.compile(r"^FIGURE bist_netlist_tck_cycles (\d+)$", re.MULTILINE)
+STATUS = re.compile(r"^BIST NETLIST step status_read: .* TDO ([0-9a-f]+)$", re.MULTILINE)
 REPORTED = re.compile(r"^(PASS|FAIL|FIGURE|BIST)|%(Error|Fatal)")
 
 # Macro instances in fail-map order
@@ -129,38 +132,76 @@ def build_digest(command, sources):
     return digest.hexdigest()
 
 
+# A stuck cell is (macro, word, bit, value). With "all", each macro gets
+# one, at a word and bit that move from macro to macro, stuck at 1 and at 0
+# in turn.
+def stuck_cells(words):
+    if words == ["all"]:
+        cells = []
+        for macro, (_, model) in enumerate(MACROS):
+            size, width = SHAPES[model]
+            cells.append((macro, (37 + 13 * macro) % size, (5 * macro + 2) % width, 1 - macro % 2))
+        return cells, None
+    if len(words) != 4:
+        return None, f"a stuck cell is MACRO WORD BIT VALUE or all, not {' '.join(words)}"
+    macro = macro_index(words[0])
+    if not 0 <= macro < len(MACROS):
+        return None, f"there is no macro {words[0]} among the {len(MACROS)} of the fail map"
+    try:
+        word, bit, value = (int(field) for field in words[1:])
+    except ValueError:
+        return None, f"the stuck cell's word, bit and value must be numbers, not {words[1:]}"
+    size, width = SHAPES[MACROS[macro][1]]
+    if not (0 <= word < size and 0 <= bit < width and value in (0, 1)):
+        return None, f"{MACROS[macro][0]} has {size} words of {width} bits, and a bit is 0 or 1"
+    return [(macro, word, bit, value)], None
+
+
+def simulate(build, seed, cell, timeout):
+    if cell is None:
+        plusargs = []
+        log = os.path.join(build, "bist_netlist.log")
+    else:
+        macro, word, bit, value = cell
+        plusargs = [f"+stuck_macro={macro}", f"+stuck_address={word}", f"+stuck_bit={bit}", f"+stuck_value={value}"]
+        log = os.path.join(build, f"bist_netlist_stuck{macro}.log")
+    status, text = netlist_sim.simulate(TOP, build, seed, plusargs, log, timeout=timeout)
+    return status, text, log
+
+
+def passed(status, text):
+    return status == 0 and f"BIST NETLIST PASS: {len(MACROS)} macros" in text.splitlines()
+
+
+def report_lines(text):
+    return "".join(line + "\n" for line in text.splitlines() if REPORTED.search(line))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Run March C- through the TAP on a netlist and check its status.")
     parser.add_argument("--netlist", required=True, help="netlist written from the routed database")
     parser.add_argument("--build", required=True, help="folder for the models, the simulator's build and the logs")
-    parser.add_argument("--threads", type=int, default=4, help="compile jobs")
+    parser.add_argument("--threads", type=int, default=4, help="compile jobs, and simulations at once with all stuck cells")
     parser.add_argument("--seed", type=int, default=1, help="seed of the start state")
     parser.add_argument("--build-timeout", type=int, default=1800, help="seconds allowed for the simulator's build")
     parser.add_argument("--run-timeout", type=int, default=300, help="seconds allowed for the simulation")
-    parser.add_argument("--stuck-cell", nargs=4, metavar=("MACRO", "WORD", "BIT", "VALUE"),
-                        help="hold one bit of a macro's storage at a value (macro by fail-map index or instance name); "
-                             "the run must then fail")
+    parser.add_argument("--stuck-cell", nargs="+", metavar="CELL",
+                        help="MACRO WORD BIT VALUE: hold one bit of a macro's storage at a value (macro by fail-map "
+                             "index or instance name), and expect that macro's fail bit alone; all: one run for "
+                             "each macro")
     arguments = parser.parse_args()
     arguments.netlist = os.path.abspath(arguments.netlist)
+
+    cells = [None]
+    if arguments.stuck_cell:
+        cells, problem = stuck_cells(arguments.stuck_cell)
+        if problem:
+            return fail(problem)
 
     models = netlist_sim.model_files()
     problem = netlist_sim.missing_input([arguments.netlist, BENCH] + models)
     if problem:
         return fail(problem)
-
-    plusargs = []
-    if arguments.stuck_cell:
-        macro = macro_index(arguments.stuck_cell[0])
-        if not 0 <= macro < len(MACROS):
-            return fail(f"there is no macro {arguments.stuck_cell[0]} among the {len(MACROS)} of the fail map")
-        try:
-            word, bit, value = (int(field) for field in arguments.stuck_cell[1:])
-        except ValueError:
-            return fail(f"the stuck cell's word, bit and value must be numbers, not {arguments.stuck_cell[1:]}")
-        words, bits = SHAPES[MACROS[macro][1]]
-        if not (0 <= word < words and 0 <= bit < bits and value in (0, 1)):
-            return fail(f"{MACROS[macro][0]} has {words} words of {bits} bits, and a bit is 0 or 1")
-        plusargs = [f"+stuck_macro={macro}", f"+stuck_address={word}", f"+stuck_bit={bit}", f"+stuck_value={value}"]
 
     build = os.path.abspath(arguments.build)
     os.makedirs(build, exist_ok=True)
@@ -175,12 +216,12 @@ def main():
     write_macro_include(os.path.join(build, "bist_macros.svh"))
 
     # Cell models
-    cells = netlist_sim.write_cell_models(build)
-    if cells is None:
+    cells_file = netlist_sim.write_cell_models(build)
+    if cells_file is None:
         return fail("the cell models could not be written")
 
     # Build
-    sources = [cells] + models + [arguments.netlist, BENCH]
+    sources = [cells_file] + models + [arguments.netlist, BENCH]
     command = netlist_sim.verilator_command(TOP, build, arguments.threads, sources)
     digest = build_digest(command, sources + [os.path.join(build, "bist_macros.svh")])
     stamp = os.path.join(build, "build.sha256")
@@ -204,26 +245,50 @@ def main():
         with open(stamp, "w") as handle:
             handle.write(digest + "\n")
 
-    # Run
-    log = os.path.join(build, "bist_netlist_stuck.log" if plusargs else "bist_netlist.log")
-    begin = time.monotonic()
-    status, text = netlist_sim.simulate(TOP, build, arguments.seed, plusargs, log, timeout=arguments.run_timeout)
-    print(f"bist netlist: simulated in {time.monotonic() - begin:.1f} s")
-    print("".join(line + "\n" for line in text.splitlines() if REPORTED.search(line)), end="")
-    if status == netlist_sim.TIMED_OUT:
-        return fail(f"the simulation ran past {arguments.run_timeout} s, see {log}")
-    if status != 0 or f"BIST NETLIST PASS: {len(MACROS)} macros" not in text.splitlines():
-        return fail(f"see {log}")
+    # Run without a fault
+    if cells == [None]:
+        begin = time.monotonic()
+        status, text, log = simulate(build, arguments.seed, None, arguments.run_timeout)
+        print(f"bist netlist: simulated in {time.monotonic() - begin:.1f} s")
+        print(report_lines(text), end="")
+        if status == netlist_sim.TIMED_OUT:
+            return fail(f"the simulation ran past {arguments.run_timeout} s, see {log}")
+        if not passed(status, text):
+            return fail(f"see {log}")
 
-    # The bench holds the count to the limit as well. It is read again here,
-    # so that a run that printed no count cannot pass.
-    counts = FIGURE.findall(text)
-    if len(counts) != 1:
-        return fail(f"the log holds {len(counts)} bist_netlist_cycles lines, expected one, see {log}")
-    if int(counts[0]) > CYCLE_LIMIT:
-        return fail(f"bist_netlist_cycles {counts[0]} exceeds {CYCLE_LIMIT}")
-    print(f"PASS bist netlist: {len(MACROS)} macros, {counts[0]} core cycles")
-    return 0
+        # The bench holds the count to the limit as well. It is read again
+        # here, so that a run that printed no count cannot pass.
+        counts = FIGURE.findall(text)
+        tck_counts = TCK_FIGURE.findall(text)
+        if len(counts) != 1 or len(tck_counts) != 1:
+            return fail(f"the log holds {len(counts)} bist_netlist_cycles and {len(tck_counts)} "
+                        f"bist_netlist_tck_cycles lines, expected one of each, see {log}")
+        if int(counts[0]) > CYCLE_LIMIT:
+            return fail(f"bist_netlist_cycles {counts[0]} exceeds {CYCLE_LIMIT}")
+        print(f"PASS bist netlist: {len(MACROS)} macros, {counts[0]} core cycles, {tck_counts[0]} test clock cycles")
+        return 0
+
+    # Runs with a stuck cell, each of which must see its macro's fail bit alone
+    failures = 0
+    begin = time.monotonic()
+    workers = max(1, min(arguments.threads, len(cells)))
+    with concurrent.futures.ThreadPoolExecutor(max_workers=workers) as pool:
+        runs = [pool.submit(simulate, build, arguments.seed, cell, arguments.run_timeout) for cell in cells]
+        for cell, run in zip(cells, runs):
+            macro, word, bit, value = cell
+            status, text, log = run.result()
+            where = f"{MACROS[macro][0]} word {word} bit {bit} stuck at {value}"
+            reads = STATUS.findall(text)
+            if passed(status, text) and len(reads) == 1:
+                print(f"PASS bist netlist stuck cell: {where}, MBIST_STATUS {int(reads[0], 16):07x}, "
+                      f"fail bit {2 + macro} alone")
+            else:
+                failures += 1
+                print(report_lines(text), end="")
+                reason = f"ran past {arguments.run_timeout} s" if status == netlist_sim.TIMED_OUT else "failed"
+                print(f"FAIL bist netlist stuck cell: {where} {reason}, see {log}")
+    print(f"bist netlist: {len(cells)} stuck-cell runs in {time.monotonic() - begin:.0f} s, {failures} failed")
+    return 1 if failures else 0
 
 
 if __name__ == "__main__":

@@ -10,19 +10,51 @@ module bist_netlist_tb;
   localparam realtime     REG_PERIOD      = 10.0;
   localparam realtime     JTAG_PERIOD     = 20.0;
   localparam int          MACROS          = 26;
-  localparam int          STATUS_BITS     = 28;
   localparam int          SWEEP_CYCLES    = 2565;
   localparam int          CYCLE_LIMIT     = 30000;
   localparam int          WATCHDOG_CYCLES = 40000;
-  localparam int          POLL_LIMIT      = 40;
   localparam int          POLL_CYCLES     = 5;
   localparam int          QUIET_CYCLES    = 2500;
   localparam int          MARCH_READS     = 5;
   localparam int          MARCH_ONES      = 2;
-  localparam logic [31:0] IDCODE_VALUE    = 32'h0A7E_1003;
-  localparam logic [3:0]  IR_CAPTURE      = 4'b0001;
-  localparam logic [3:0]  IR_MBIST_CTRL   = 4'b1000;
-  localparam logic [3:0]  IR_MBIST_STATUS = 4'b1001;
+
+  // ==========================================================================
+  // BIST sequence
+  // ==========================================================================
+
+  // TMS is listed in time order. In a shift, TMS is 0 on every bit but the
+  // last, and TDI and TDO run from bit 0. TDI is 0 outside the shifts. A step
+  // with a poll limit above 1 repeats until TDO matches.
+  // scripts/check_bist_sequence.py holds this table to the sequence table of
+  // the interface specification, so change both together.
+  typedef struct {
+    string       name;
+    string       start_state;
+    string       tms_before;
+    string       scan;
+    int          length;
+    logic [31:0] tdi;
+    logic [31:0] tdo;
+    string       tms_after;
+    string       end_state;
+    int          polls;
+  } tap_step_t;
+
+  localparam int STEPS = 11;
+
+  tap_step_t steps [STEPS] = '{
+    '{"reset_hold",          "Test-Logic-Reset", "111",    "none", 0,  '0,            '0,            "",   "Test-Logic-Reset", 1},
+    '{"idcode_read",         "Test-Logic-Reset", "00100",  "DR",   32, 32'h0000_0000, 32'h0A7E_1003, "10", "Run-Test/Idle",    1},
+    '{"ctrl_instruction",    "Run-Test/Idle",    "001100", "IR",   4,  4'b1000,       4'b0001,       "10", "Run-Test/Idle",    1},
+    '{"run_level_high",      "Run-Test/Idle",    "00100",  "DR",   1,  1'b1,          1'b0,          "10", "Run-Test/Idle",    1},
+    '{"status_instruction",  "Run-Test/Idle",    "001100", "IR",   4,  4'b1001,       4'b0001,       "10", "Run-Test/Idle",    1},
+    '{"done_poll",           "Run-Test/Idle",    "100",    "DR",   1,  1'b0,          1'b1,          "1",  "Update-DR",        40},
+    '{"status_read",         "Update-DR",        "000100", "DR",   28, 28'h000_0000,  28'h000_0003,  "10", "Run-Test/Idle",    1},
+    '{"release_instruction", "Run-Test/Idle",    "001100", "IR",   4,  4'b1000,       4'b0001,       "10", "Run-Test/Idle",    1},
+    '{"run_level_low",       "Run-Test/Idle",    "00100",  "DR",   1,  1'b0,          1'b1,          "10", "Run-Test/Idle",    1},
+    '{"clear_instruction",   "Run-Test/Idle",    "001100", "IR",   4,  4'b1001,       4'b0001,       "10", "Run-Test/Idle",    1},
+    '{"status_cleared",      "Run-Test/Idle",    "00100",  "DR",   28, 28'h000_0000,  28'h000_0000,  "10", "Run-Test/Idle",    1}
+  };
 
   // ==========================================================================
   // Design
@@ -171,11 +203,71 @@ module bist_netlist_tb;
              MACRO_NAMES[stuck_macro], stuck_address, stuck_bit, stuck_value);
   endtask
 
+  // With a stuck cell, the status read must show done, no pass, and the fail
+  // bit of that macro alone.
+  function automatic logic [31:0] expected_tdo(input tap_step_t step);
+    if (stuck_enabled && step.name == "status_read") begin
+      return (32'd1 << (2 + stuck_macro)) | 32'd1;
+    end
+    return step.tdo;
+  endfunction
+
   // ==========================================================================
   // Test access port
   // ==========================================================================
 
-  realtime tap_edge = 0.0;
+  typedef enum logic [3:0] {
+    TEST_LOGIC_RESET, RUN_TEST_IDLE, SELECT_DR_SCAN, CAPTURE_DR, SHIFT_DR, EXIT1_DR, PAUSE_DR,
+    EXIT2_DR, UPDATE_DR, SELECT_IR_SCAN, CAPTURE_IR, SHIFT_IR, EXIT1_IR, PAUSE_IR, EXIT2_IR, UPDATE_IR
+  } tap_state_t;
+
+  function automatic tap_state_t tap_next(input tap_state_t state, input bit tms);
+    case (state)
+      TEST_LOGIC_RESET: return tms ? TEST_LOGIC_RESET : RUN_TEST_IDLE;
+      RUN_TEST_IDLE:    return tms ? SELECT_DR_SCAN : RUN_TEST_IDLE;
+      SELECT_DR_SCAN:   return tms ? SELECT_IR_SCAN : CAPTURE_DR;
+      CAPTURE_DR:       return tms ? EXIT1_DR : SHIFT_DR;
+      SHIFT_DR:         return tms ? EXIT1_DR : SHIFT_DR;
+      EXIT1_DR:         return tms ? UPDATE_DR : PAUSE_DR;
+      PAUSE_DR:         return tms ? EXIT2_DR : PAUSE_DR;
+      EXIT2_DR:         return tms ? UPDATE_DR : SHIFT_DR;
+      UPDATE_DR:        return tms ? SELECT_DR_SCAN : RUN_TEST_IDLE;
+      SELECT_IR_SCAN:   return tms ? TEST_LOGIC_RESET : CAPTURE_IR;
+      CAPTURE_IR:       return tms ? EXIT1_IR : SHIFT_IR;
+      SHIFT_IR:         return tms ? EXIT1_IR : SHIFT_IR;
+      EXIT1_IR:         return tms ? UPDATE_IR : PAUSE_IR;
+      PAUSE_IR:         return tms ? EXIT2_IR : PAUSE_IR;
+      EXIT2_IR:         return tms ? UPDATE_IR : SHIFT_IR;
+      default:          return tms ? SELECT_DR_SCAN : RUN_TEST_IDLE;
+    endcase
+  endfunction
+
+  function automatic string state_name(input tap_state_t state);
+    case (state)
+      TEST_LOGIC_RESET: return "Test-Logic-Reset";
+      RUN_TEST_IDLE:    return "Run-Test/Idle";
+      SELECT_DR_SCAN:   return "Select-DR-Scan";
+      CAPTURE_DR:       return "Capture-DR";
+      SHIFT_DR:         return "Shift-DR";
+      EXIT1_DR:         return "Exit1-DR";
+      PAUSE_DR:         return "Pause-DR";
+      EXIT2_DR:         return "Exit2-DR";
+      UPDATE_DR:        return "Update-DR";
+      SELECT_IR_SCAN:   return "Select-IR-Scan";
+      CAPTURE_IR:       return "Capture-IR";
+      SHIFT_IR:         return "Shift-IR";
+      EXIT1_IR:         return "Exit1-IR";
+      PAUSE_IR:         return "Pause-IR";
+      EXIT2_IR:         return "Exit2-IR";
+      default:          return "Update-IR";
+    endcase
+  endfunction
+
+  // The TAP is held in Test-Logic-Reset with TMS high from power-up, so the
+  // model starts there.
+  tap_state_t tap_model  = TEST_LOGIC_RESET;
+  realtime    tap_edge   = 0.0;
+  int         tck_cycles = 0;
 
   // TMS and TDI change after the falling edge, and TDO is taken at the rising edge.
   task automatic tap_cycle(input bit tms, input bit tdi, output bit tdo);
@@ -186,65 +278,63 @@ module bist_netlist_tb;
     @(posedge jtag_tck);
     tap_edge = $realtime;
     tdo = jtag_tdo;
+    tap_model = tap_next(tap_model, tms);
+    tck_cycles++;
   endtask
 
-  // One scan from Run-Test/Idle back to it. The first scan starts in
-  // Test-Logic-Reset with three cycles of TMS high, as in the RTL testbench,
-  // so that the two cycle counts compare.
-  task automatic tap_scan(input bit instruction, input bit after_reset, input logic [31:0] value,
-                          input int length, output logic [31:0] captured);
+  task automatic tap_moves(input string tms);
     bit tdo;
-    captured = '0;
-
-    if (after_reset) begin
-      repeat (3) tap_cycle(1'b1, 1'b0, tdo);
+    for (int index = 0; index < tms.len(); index++) begin
+      tap_cycle(tms[index] == "1", 1'b0, tdo);
     end
-    repeat (2) tap_cycle(1'b0, 1'b0, tdo);
-    tap_cycle(1'b1, 1'b0, tdo);
-    if (instruction) begin
-      tap_cycle(1'b1, 1'b0, tdo);
-    end
-    tap_cycle(1'b0, 1'b0, tdo);
-    tap_cycle(1'b0, 1'b0, tdo);
-
-    for (int index = 0; index < length; index++) begin
-      tap_cycle(index == length - 1, value[index], tdo);
-      captured[index] = tdo;
-    end
-
-    tap_cycle(1'b1, 1'b0, tdo);
-    tap_cycle(1'b0, 1'b0, tdo);
   endtask
 
-  task automatic tap_instruction(input logic [3:0] code);
+  // One step of the sequence. The capture edge of its last pass is returned.
+  task automatic run_step(input tap_step_t step, output int passes, output realtime capture);
     logic [31:0] captured;
-    tap_scan(1'b1, 1'b0, {28'b0, code}, 4, captured);
-    if (captured[3:0] !== IR_CAPTURE) begin
-      fail($sformatf("instruction register captures %04b, expected %04b", captured[3:0], IR_CAPTURE));
-    end
-  endtask
+    logic [31:0] expected;
+    logic [31:0] mask;
+    bit          matched;
+    bit          tdo;
+    string       shift_state;
+    string       unit;
 
-  // Status polls with MBIST_STATUS loaded: Capture-DR, one shift for done,
-  // Update-DR and Select-DR again, five test clock cycles a poll. The capture
-  // edge of the last poll is returned.
-  task automatic tap_poll_done(output int polls, output bit done, output realtime capture);
-    bit tdo;
-    polls = 0;
-    done = 1'b0;
-    tap_cycle(1'b1, 1'b0, tdo);
+    expected = expected_tdo(step);
+    mask = (step.length >= 32) ? '1 : ((32'd1 << step.length) - 1);
+    shift_state = (step.scan == "IR") ? "Shift-IR" : "Shift-DR";
+    if (state_name(tap_model) != step.start_state) begin
+      fail($sformatf("step %s starts in %s, expected %s", step.name, state_name(tap_model), step.start_state));
+    end
+
+    passes = 0;
     do begin
-      tap_cycle(1'b0, 1'b0, tdo);
-      tap_cycle(1'b0, 1'b0, tdo);
+      captured = '0;
+      tap_moves(step.tms_before);
       capture = tap_edge;
-      tap_cycle(1'b1, 1'b0, tdo);
-      done = tdo;
-      tap_cycle(1'b1, 1'b0, tdo);
-      polls++;
-      if (!done && polls < POLL_LIMIT) begin
-        tap_cycle(1'b1, 1'b0, tdo);
+      if (step.length > 0 && state_name(tap_model) != shift_state) begin
+        fail($sformatf("step %s reaches %s before its shift, expected %s",
+                       step.name, state_name(tap_model), shift_state));
       end
-    end while (!done && polls < POLL_LIMIT);
-    tap_cycle(1'b0, 1'b0, tdo);
+      for (int index = 0; index < step.length; index++) begin
+        tap_cycle(index == step.length - 1, step.tdi[index], tdo);
+        captured[index] = tdo;
+      end
+      tap_moves(step.tms_after);
+      passes++;
+      matched = (captured & mask) === (expected & mask);
+    end while (!matched && passes < step.polls);
+    unit = (passes == 1) ? "pass" : "passes";
+
+    if (state_name(tap_model) != step.end_state) begin
+      fail($sformatf("step %s ends in %s, expected %s", step.name, state_name(tap_model), step.end_state));
+    end
+    if (!matched) begin
+      fail($sformatf("step %s reads %0h on TDO after %0d passes, expected %0h",
+                     step.name, captured & mask, passes, expected & mask));
+    end
+    $display("BIST NETLIST step %s: %0d test clock cycles, %0d %s, TDO %0h", step.name,
+             (step.tms_before.len() + step.length + step.tms_after.len()) * passes, passes,
+             unit, captured & mask);
   endtask
 
   // ==========================================================================
@@ -252,17 +342,13 @@ module bist_netlist_tb;
   // ==========================================================================
 
   initial begin : test
-    logic [31:0] captured;
-    logic [25:0] fail_map;
-    longint      start;
-    int          cycles;
-    int          polls;
-    bit          done;
-    realtime     run_update;
-    realtime     capture;
-    realtime     sweep_ns;
-    realtime     sweep_low;
-    realtime     sweep_high;
+    longint  start;
+    int      cycles;
+    int      passes;
+    int      polls;
+    realtime capture;
+    realtime poll_capture;
+    realtime run_update;
 
     read_stuck_cell();
 
@@ -278,48 +364,49 @@ module bist_netlist_tb;
     // no functional access falls into the counts below.
     repeat (QUIET_CYCLES) @(posedge core_clk);
 
-    // IDCODE, the instruction after reset
     start = core_cycle;
-    tap_scan(1'b0, 1'b1, '0, 32, captured);
-    if (captured !== IDCODE_VALUE) begin
-      fail($sformatf("IDCODE reads %08h, expected %08h", captured, IDCODE_VALUE));
-    end
+    polls = 0;
+    for (int index = 0; index < STEPS; index++) begin
+      if (steps[index].name == "run_level_high") begin
+        counting = 1'b1;
+      end
 
-    // Run level 1
-    tap_instruction(IR_MBIST_CTRL);
-    counting = 1'b1;
-    tap_scan(1'b0, 1'b0, 32'd1, 1, captured);
-    run_update = tap_edge;
+      run_step(steps[index], passes, capture);
 
-    // Polls until done, then the whole status register
-    tap_instruction(IR_MBIST_STATUS);
-    tap_poll_done(polls, done, capture);
-    if (!done) begin
-      fail($sformatf("MBIST_STATUS shows no done after %0d polls", polls));
-      finish_bench();
-    end
-    tap_scan(1'b0, 1'b0, '0, STATUS_BITS, captured);
-    cycles = int'(core_cycle - start);
-    counting = 1'b0;
-    $display("FIGURE bist_netlist_cycles %0d", cycles);
+      if (steps[index].name == "run_level_high") begin
+        run_update = tap_edge;
+      end
+      if (steps[index].name == "done_poll") begin
+        polls = passes;
+        poll_capture = capture;
+      end
 
-    // Status
-    fail_map = captured[27:2];
-    if (captured[1:0] !== 2'b11) begin
-      fail($sformatf("MBIST_STATUS done %b pass %b, expected both 1", captured[0], captured[1]));
-    end
-    for (int macro = 0; macro < MACROS; macro++) begin
-      if (fail_map[macro] !== 1'b0) begin
-        fail($sformatf("fail map bit %0d is set: %s", macro, MACRO_NAMES[macro]));
+      // Length and memories, checked before the run level falls
+      if (steps[index].name == "status_read") begin
+        counting = 1'b0;
+        cycles = int'(core_cycle - start);
+        $display("FIGURE bist_netlist_cycles %0d", cycles);
+        $display("FIGURE bist_netlist_tck_cycles %0d", tck_cycles);
+        $display("FIGURE bist_netlist_polls %0d", polls);
+        if (cycles > CYCLE_LIMIT) begin
+          fail($sformatf("bist_netlist_cycles %0d exceeds %0d", cycles, CYCLE_LIMIT));
+        end
+        check_sweep(run_update, poll_capture, polls);
+        check_memories();
       end
     end
-    if (cycles > CYCLE_LIMIT) begin
-      fail($sformatf("bist_netlist_cycles %0d exceeds %0d", cycles, CYCLE_LIMIT));
-    end
+    $display("FIGURE bist_netlist_total_tck_cycles %0d", tck_cycles);
 
-    // Sweep length. The controller leaves idle two to three core cycles after
-    // Update-DR, and done reaches a capture two to three test clock cycles
-    // after it rises, plus up to one poll.
+    finish_bench();
+  end
+
+  // The controller leaves idle two to three core cycles after Update-DR, and
+  // done reaches a capture two to three test clock cycles after it rises,
+  // plus up to one poll.
+  task automatic check_sweep(input realtime run_update, input realtime capture, input int polls);
+    realtime sweep_ns;
+    realtime sweep_low;
+    realtime sweep_high;
     sweep_ns = capture - run_update;
     sweep_low = (SWEEP_CYCLES + 2) * CORE_PERIOD + 2.0 * JTAG_PERIOD;
     sweep_high = (SWEEP_CYCLES + 4) * CORE_PERIOD + (3 + POLL_CYCLES - 1) * JTAG_PERIOD;
@@ -331,14 +418,19 @@ module bist_netlist_tb;
       fail($sformatf("done captured %0.1f ns after Update-DR, outside %0.1f to %0.1f ns",
                      sweep_ns, sweep_low, sweep_high));
     end
+  endtask
 
-    // Every word of every macro is read five times and written with ones
-    // twice, and the last write leaves it zero. Writes of zeros are not
-    // counted, because the initial sweeps of the statistics banks and the
-    // accumulators write one word in the cycle before BIST takes the macros.
+  // Every word of every macro is read five times and written with ones
+  // twice, and the last write leaves it zero, apart from a cell stuck at 1.
+  // Writes of zeros are not counted, because the initial sweeps of the
+  // statistics banks and the accumulators write one word in the cycle before
+  // BIST takes the macros.
+  task automatic check_memories();
     for (int macro = 0; macro < MACROS; macro++) begin
       int nonzero;
+      int expected_nonzero;
       nonzero = nonzero_words(macro);
+      expected_nonzero = (stuck_enabled && macro == stuck_macro) ? stuck_value : 0;
       if (reads[macro] != MARCH_READS * MACRO_WORDS[macro]) begin
         fail($sformatf("%s takes %0d reads, expected %0d",
                        MACRO_NAMES[macro], reads[macro], MARCH_READS * MACRO_WORDS[macro]));
@@ -347,12 +439,11 @@ module bist_netlist_tb;
         fail($sformatf("%s takes %0d writes of ones, expected %0d",
                        MACRO_NAMES[macro], one_writes[macro], MARCH_ONES * MACRO_WORDS[macro]));
       end
-      if (nonzero != 0) begin
-        fail($sformatf("%s holds %0d nonzero words after the March", MACRO_NAMES[macro], nonzero));
+      if (nonzero != expected_nonzero) begin
+        fail($sformatf("%s holds %0d nonzero words after the March, expected %0d",
+                       MACRO_NAMES[macro], nonzero, expected_nonzero));
       end
     end
-
-    finish_bench();
-  end
+  endtask
 
 endmodule
