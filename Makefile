@@ -10,13 +10,14 @@ include flow/views.mk
 include tools/sim.mk
 include tests/engines/engines.mk
 include scripts/power.mk
+include scripts/flow_check.mk
 
 PYTHON  ?= python3
 SIGNOFF ?= signoff
 CONFIG   = signoff/urtite_mnt.toml
 JOBS    ?= 4
 
-.PHONY: help model lint function early floorplan-check layout-check ci signoff views clean
+.PHONY: help model lint function early floorplan-check ci signoff views clean
 
 help:
 	@echo "make model       reference model tests"
@@ -24,6 +25,7 @@ help:
 	@echo "make function    sign-off of lock, design, bench, coverage and mutants"
 	@echo "make place       flow through global placement"
 	@echo "make early       early sign-off on the placed design"
+	@echo "make flow-check  the flow's own reports against the CI conditions"
 	@echo "make ci          everything that CI runs"
 	@echo "make signoff     every level to GDS, then the full sign-off"
 
@@ -47,12 +49,6 @@ function:
 
 early: $(FLOW_RESULTS)/3_place.def
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --early $(FLOW_RESULTS)/3_place.def --out build/signoff/early
-
-# The routed layout against sign-off's own layout and timing checks; an item
-# fails unless signoff/pending lists it.
-LAYOUT_CHECKS = placement,macros,grid,routing,antenna,structure,slack,constrained,sdc,exceptions
-layout-check: $(FLOW_RESULTS)/6_final.gds
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only $(LAYOUT_CHECKS) --out build/signoff/layout
 
 floorplan-check: $(FLOW_RESULTS)/3_place.def
 	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_RESULTS)/3_place.def --config flow/config.mk

@@ -3,6 +3,7 @@
 # ci.py    Continuous-integration steps and their summary
 # ============================================================================
 
+import glob
 import os
 import subprocess
 import sys
@@ -10,20 +11,44 @@ import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 LOGS = os.path.join(ROOT, "build", "ci")
+STAMPS = os.path.join(ROOT, "build", "flow", "stamps")
 
-# Steps in order: name, make target and its variables
+# CI runs alone on 15 cores and 47 GB. A step starts once its threads and
+# memory fit beside the running ones; a step that fits nowhere runs alone.
+THREADS = int(os.environ.get("CI_THREADS", "15"))
+MEMORY_GB = float(os.environ.get("CI_MEMORY_GB", "40"))
+
+
+class Step:
+    def __init__(self, name, target, threads, memory_gb, after=(), layout=False, own=False):
+        self.name = name
+        self.target = target
+        self.threads = threads
+        self.memory_gb = memory_gb
+        self.after = after
+        self.layout = layout
+        self.own = own
+
+
+# Steps in order of priority: name, make target and its variables, threads,
+# peak memory in GB, the steps it waits for, whether it reads the layout as
+# built, and whether it is one of the project's own checks, which
+# signoff/pending may list by its name
 STEPS = [
-    ("model", ["model"]),
-    ("lint", ["lint"]),
-    ("function", ["function"]),
-    ("flow", ["final"]),
-    ("layout", ["layout-check"]),
-    ("reset", ["reset-check"]),
-    ("floorplan", ["floorplan-check"]),
-    ("scan", ["check-scan", "SCAN_STAGE=6_final"]),
-    ("vt-share", ["vt-share"]),
-    ("early", ["early"]),
-    ("equivalence", ["equiv"]),
+    Step("place", ["place", "FLOW_THREADS=4"], 4, 2),
+    Step("early", ["early", "JOBS=4"], 4, 5, after=("place",), layout=True),
+    Step("function", ["function", "JOBS=4"], 4, 4),
+    Step("flow", ["final", "FLOW_THREADS=4"], 4, 3, after=("place",)),
+    Step("engines", ["engines"], 4, 6),
+    Step("model", ["model"], 1, 1),
+    Step("lint", ["lint"], 1, 1),
+    Step("reset", ["reset-check"], 2, 1, own=True),
+    Step("bist-sequence", ["check-bist-sequence"], 1, 1, own=True),
+    Step("floorplan", ["floorplan-check"], 1, 1, after=("place",), layout=True, own=True),
+    Step("flow-check", ["flow-check"], 1, 1, after=("flow",), layout=True),
+    Step("scan", ["check-scan", "SCAN_STAGE=6_final"], 1, 1, after=("flow",), layout=True, own=True),
+    Step("vt-share", ["vt-share"], 1, 1, after=("flow",), layout=True, own=True),
+    Step("equivalence", ["equiv"], 4, 3, after=("flow",), layout=True),
 ]
 
 
@@ -40,34 +65,87 @@ def listed_misses():
     return keys
 
 
-def run(name, target, misses):
-    log = os.path.join(LOGS, name + ".log")
-    start = time.time()
-    with open(log, "w") as handle:
-        result = subprocess.run(["make", "--no-print-directory"] + target, cwd=ROOT,
-                                stdout=handle, stderr=subprocess.STDOUT)
-    minutes = (time.time() - start) / 60.0
-    passed = result.returncode == 0
-    if not passed and name in misses:
-        print(f"OPEN  {name:12s} {minutes:6.1f} min  {log}", flush=True)
-        print(f"    listed in signoff/pending: {misses[name]}", flush=True)
+def command(step):
+    """A step after a flow stage takes the layout as built. The stage stamps
+    are given to make as old files, so that no step rewrites them while the
+    flow runs beside it, and none redoes a stage."""
+    held = []
+    if step.layout:
+        for stamp in sorted(glob.glob(os.path.join(STAMPS, "*"))):
+            if not stamp.endswith(".next"):
+                held += ["-o", stamp]
+    return ["make", "--no-print-directory"] + step.target + held
+
+
+def report(step, passed, minutes, log, misses):
+    if not passed and step.own and step.name in misses:
+        print(f"OPEN  {step.name:12s} {minutes:6.1f} min  {log}", flush=True)
+        print(f"    listed in signoff/pending: {misses[step.name]}", flush=True)
         return True
-    print(f"{'PASS' if passed else 'FAIL'}  {name:12s} {minutes:6.1f} min  {log}", flush=True)
+    print(f"{'PASS' if passed else 'FAIL'}  {step.name:12s} {minutes:6.1f} min  {log}", flush=True)
     if not passed:
         with open(log) as handle:
             lines = handle.readlines()
         sys.stdout.write("".join("    " + line for line in lines[-30:]))
+        sys.stdout.flush()
     return passed
 
 
 def main():
     os.makedirs(LOGS, exist_ok=True)
     only = sys.argv[1:]
+    unknown = [name for name in only if name not in [step.name for step in STEPS]]
+    if unknown:
+        print(f"ci: no step {', '.join(unknown)}; the steps are {', '.join(step.name for step in STEPS)}")
+        return 2
     misses = listed_misses()
-    results = [run(name, target, misses) for name, target in STEPS if not only or name in only]
-    passed = sum(results)
+    waiting = [step for step in STEPS if not only or step.name in only]
+    chosen = {step.name for step in waiting}
+    running = []
+    results = {}
+    begin = time.time()
+
+    while waiting or running:
+
+        # Start what is ready and fits
+        for step in list(waiting):
+            needed = [name for name in step.after if name in chosen]
+            if any(name not in results for name in needed):
+                continue
+            failed = [name for name in needed if not results[name]]
+            log = os.path.join(LOGS, step.name + ".log")
+            if failed:
+                waiting.remove(step)
+                with open(log, "w") as handle:
+                    handle.write(f"not run: {', '.join(failed)} failed\n")
+                results[step.name] = report(step, False, 0.0, log, misses)
+                continue
+            threads = sum(entry[0].threads for entry in running)
+            memory = sum(entry[0].memory_gb for entry in running)
+            if running and (threads + step.threads > THREADS or memory + step.memory_gb > MEMORY_GB):
+                continue
+            waiting.remove(step)
+            handle = open(log, "w")
+            arguments = command(step)
+            handle.write(" ".join(arguments) + "\n")
+            handle.flush()
+            process = subprocess.Popen(arguments, cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT)
+            running.append((step, process, handle, log, time.time()))
+
+        # Collect what has ended
+        time.sleep(1)
+        for entry in list(running):
+            step, process, handle, log, start = entry
+            if process.poll() is None:
+                continue
+            handle.close()
+            running.remove(entry)
+            minutes = (time.time() - start) / 60.0
+            results[step.name] = report(step, process.returncode == 0, minutes, log, misses)
+
+    passed = sum(results.values())
     failed = len(results) - passed
-    print(f"ci: {passed} passed, {failed} failed")
+    print(f"ci: {passed} passed, {failed} failed, {(time.time() - begin) / 60.0:.1f} min")
     return 0 if failed == 0 else 1
 
 
