@@ -3,16 +3,27 @@
 # ============================================================================
 
 VIEWS_DESIGN = urtite_mnt
-VIEWS_DIR    = $(FLOW_ROOT)/build/views
-VIEWS_WORK   = $(FLOW_BUILD)/views
+VIEWS_DIR   ?= $(FLOW_ROOT)/build/views
+VIEWS_WORK  ?= $(FLOW_BUILD)/views
 VIEWS_ODB   ?= $(FLOW_RESULTS)/6_final.odb
 VIEWS_GDS   ?= $(FLOW_RESULTS)/6_final.gds
 VIEWS_DEF    = $(VIEWS_ODB:.odb=.def)
 VIEWS_TCL    = $(FLOW_MK_DIR)/views.tcl
 VIEWS_CHECK  = $(FLOW_ROOT)/scripts/check_views.py
 
+# Sign-off's report of the run that judged this layout, and the timer that it
+# ran. The figures generated from both go into the integration documents.
+VIEWS_SIGNOFF ?= $(FLOW_ROOT)/build/signoff/full/report.json
+VIEWS_STA     ?= openroad
+VIEWS_FIGURES ?= $(FLOW_ROOT)/doc/views_figures.rst
+
 VIEWS_CORNERS = slow typical fast
 VIEWS_MODES   = func shift capture bist
+
+# Sign-off's names of the same corners
+VIEWS_SIGNOFF_CORNER_slow    = SS
+VIEWS_SIGNOFF_CORNER_typical = TT
+VIEWS_SIGNOFF_CORNER_fast    = FF
 
 # Sessions run two at a time with two threads each, the flow's four in all.
 VIEWS_JOBS    = 2
@@ -47,12 +58,13 @@ VIEWS_REPLAY_CORNER = fast
 
 # A failed session leaves none of its files behind, so that the next run
 # does not take a partial view for a finished one.
-# view_session: log name, files written, variables of the step
+# view_session: log name, files written, variables of the step, and the
+# program if not the router
 define view_session
 	@mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
 	@echo "views: $(1)"
 	@SECONDS=0; DESIGN_NAME=$(VIEWS_DESIGN) VIEWS_DIR=$(VIEWS_DIR) VIEW_ODB=$(VIEWS_ODB) VIEW_SDC=$(FLOW_SDC) $(3) \
-		$(OPENROAD_EXE) -exit -no_init -threads $(VIEWS_THREADS) $(VIEWS_TCL) > $(VIEWS_WORK)/$(1).log 2>&1 || \
+		$(or $(4),$(OPENROAD_EXE)) -exit -no_init -threads $(VIEWS_THREADS) $(VIEWS_TCL) > $(VIEWS_WORK)/$(1).log 2>&1 || \
 		{ rm -f $(2); tail -n 20 $(VIEWS_WORK)/$(1).log; echo "views: $(1) failed, see $(VIEWS_WORK)/$(1).log"; exit 1; }; \
 		echo "views: $(1) took $$SECONDS s"
 endef
@@ -63,6 +75,8 @@ VIEWS_LIBRARIES = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS
 VIEWS_LIB       = $(foreach library,$(VIEWS_LIBRARIES),$(VIEWS_DIR)/$(library).lib)
 VIEWS_SDC       = $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(VIEWS_DESIGN)_$(mode).sdc)
 VIEWS_REPLAY    = $(foreach mode,$(VIEWS_MODES),$(VIEWS_WORK)/$(mode).replay)
+VIEWS_PORTS     = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)/signoff_$(mode)_$(corner).txt))
+VIEWS_MANIFEST  = $(VIEWS_DIR)/MANIFEST
 
 $(VIEWS_DIR)/$(VIEWS_DESIGN).gds: $(VIEWS_GDS)
 	@mkdir -p $(VIEWS_DIR)
@@ -105,13 +119,42 @@ VIEWS_REPLAY_STEP = VIEW_STEP=replay VIEW_CORNERS=$(VIEWS_REPLAY_CORNER) SIGNOFF
 $(VIEWS_WORK)/%.replay: $(VIEWS_DIR)/$(VIEWS_DESIGN)_%.sdc $(VIEWS_TCL)
 	$(call view_session,replay_$*,$@,$(VIEWS_REPLAY_STEP))
 
+# Port figures of one mode and corner, under sign-off's settings
+# view_ports: mode
+define view_ports
+$(VIEWS_WORK)/signoff_$(1)_%.txt: $(VIEWS_SIGNOFF) $(FLOW_SDC) $(VIEWS_TCL)
+	$$(call view_session,signoff_$(1)_$$*,$$@,VIEW_STEP=signoff SIGNOFF_MODE=$(1) VIEW_FIGURES=$$@ \
+		VIEW_SIGNOFF_DIR=$(dir $(abspath $(VIEWS_SIGNOFF))) VIEW_SIGNOFF_CORNER=$$(VIEWS_SIGNOFF_CORNER_$$*),$(VIEWS_STA))
+endef
+
+$(foreach mode,$(VIEWS_MODES),$(eval $(call view_ports,$(mode))))
+
+# The routed database, layout and constraints that the views were written
+# from, the checkout, and every view, each with its SHA-256
+VIEWS_FILES = $(VIEWS_DIR)/$(VIEWS_DESIGN).gds $(VIEWS_LAYOUT) $(VIEWS_SPEF) $(VIEWS_LIB) $(VIEWS_SDC)
+
+$(VIEWS_MANIFEST): $(VIEWS_FILES) $(VIEWS_ODB) $(VIEWS_DEF)
+	@{ echo "# Hand-off views of $(VIEWS_DESIGN), written by make views"; \
+	  echo "date     $$(date -u +%Y-%m-%dT%H:%M:%SZ)"; \
+	  echo "commit   $$(git -C $(FLOW_ROOT) rev-parse HEAD)"; \
+	  changed=$$(git -C $(FLOW_ROOT) status --porcelain --untracked-files=no | wc -l); \
+	  if [ $$changed -eq 0 ]; then echo "tree     clean"; else echo "tree     $$changed tracked files modified"; fi; \
+	  for pair in database:$(VIEWS_ODB) def:$(VIEWS_DEF) gds:$(VIEWS_GDS) sdc:$(FLOW_SDC); do \
+	    echo "input    $${pair%%:*} $$(sha256sum $${pair#*:} | cut -d' ' -f1) $$(readlink -f $${pair#*:})"; \
+	  done; \
+	  cd $(VIEWS_DIR) && sha256sum $(notdir $(VIEWS_FILES)) | awk '{print "view     " $$1 " " $$2}'; \
+	} > $@.next
+	@mv $@.next $@
+
 $(VIEWS_WORK)/readback.txt: $(VIEWS_LIB) $(VIEWS_TCL)
 	$(call view_session,readback,$@,VIEW_STEP=readback VIEW_LIBRARIES="$(VIEWS_LIBRARIES)" VIEW_PINS=$@)
 
 $(VIEWS_WORK)/check.log: $(VIEWS_DIR)/$(VIEWS_DESIGN).gds $(VIEWS_LAYOUT) $(VIEWS_SPEF) $(VIEWS_LIB) $(VIEWS_SDC) \
-		$(VIEWS_REPLAY) $(VIEWS_WORK)/readback.txt $(VIEWS_DEF) $(VIEWS_CHECK)
+		$(VIEWS_REPLAY) $(VIEWS_WORK)/readback.txt $(VIEWS_PORTS) $(VIEWS_MANIFEST) $(VIEWS_DEF) $(VIEWS_CHECK)
 	@$(FLOW_PYTHON) $(VIEWS_CHECK) --views $(VIEWS_DIR) --checks $(VIEWS_WORK) --def $(VIEWS_DEF) \
-		--design $(VIEWS_DESIGN) --corners $(VIEWS_CORNERS) --modes $(VIEWS_MODES) > $@.next || { cat $@.next; exit 1; }
+		--design $(VIEWS_DESIGN) --corners $(VIEWS_CORNERS) --modes $(VIEWS_MODES) \
+		--signoff $(VIEWS_SIGNOFF) $(foreach corner,$(VIEWS_CORNERS),--signoff-corner $(corner)=$(VIEWS_SIGNOFF_CORNER_$(corner))) \
+		--figures $(VIEWS_FIGURES) > $@.next || { cat $@.next; exit 1; }
 	@cat $@.next
 	@mv $@.next $@
 
@@ -119,7 +162,14 @@ $(VIEWS_WORK)/check.log: $(VIEWS_DIR)/$(VIEWS_DESIGN).gds $(VIEWS_LAYOUT) $(VIEW
 # Targets
 # ============================================================================
 
-.PHONY: views views-build
+.PHONY: views views-build pin-order
+
+# The pin order tables of the hand-off, which the floorplan check holds the
+# placed pins to
+VIEWS_PIN_ORDER ?= $(FLOW_ROOT)/doc/pin_order.rst
+
+pin-order: $(VIEWS_DEF)
+	$(FLOW_PYTHON) $(FLOW_ROOT)/scripts/pin_order.py --def $(VIEWS_DEF) --output $(VIEWS_PIN_ORDER)
 
 # The recursion holds the sessions to two at a time, whatever -j make was
 # given.

@@ -9,7 +9,7 @@ set step   $::env(VIEW_STEP)
 set design $::env(DESIGN_NAME)
 set views  $::env(VIEWS_DIR)
 
-if {$step ni {layout parasitics liberty constraints replay readback}} {
+if {$step ni {layout parasitics liberty constraints replay readback signoff}} {
   error "views.tcl: there is no step $step"
 }
 
@@ -49,6 +49,39 @@ proc write_slack {corners file} {
   close $stream
 }
 
+# Outline less the holes, as rectangles: slabs between the holes' edges in
+# y, each cut in x where a hole spans it
+proc cut_rects {outline holes} {
+  lassign $outline left bottom right top
+  set edges [list $bottom $top]
+  foreach hole $holes {
+    lappend edges [lindex $hole 1] [lindex $hole 3]
+  }
+  set edges [lsort -integer -unique $edges]
+  set rects {}
+  foreach low [lrange $edges 0 end-1] high [lrange $edges 1 end] {
+    set spans {}
+    foreach hole $holes {
+      lassign $hole x1 y1 x2 y2
+      if {$y1 <= $low && $y2 >= $high} {
+        lappend spans [list $x1 $x2]
+      }
+    }
+    set x $left
+    foreach span [lsort -integer -index 0 $spans] {
+      lassign $span x1 x2
+      if {$x1 > $x} {
+        lappend rects [list $x $low $x1 $high]
+      }
+      set x [expr {max($x, $x2)}]
+    }
+    if {$x < $right} {
+      lappend rects [list $x $low $right $high]
+    }
+  }
+  return $rects
+}
+
 # Whole text of a file, and its replacement
 proc read_text {file} {
   set stream [open $file r]
@@ -71,6 +104,45 @@ if {$step eq "layout"} {
   read_db $::env(VIEW_ODB)
 
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
+
+  # The writer covers each occupied layer with one rectangle, pins included,
+  # and a top-level router then finds no access to them. The pin layer's
+  # rectangle is cut around every signal pin, one track pitch wide, so that
+  # the pins stay reachable from outside while the rest of the block stays
+  # closed.
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set die   [$block getDieArea]
+  set openings {}
+  foreach term [$block getBTerms] {
+    if {[$term getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach pin [$term getBPins] {
+      foreach box [$pin getBoxes] {
+        set layer [[$box getTechLayer] getName]
+        set pitch [[$box getTechLayer] getPitch]
+        dict lappend openings $layer [list \
+          [expr {max([$box xMin] - $pitch, [$die xMin])}] [expr {max([$box yMin] - $pitch, [$die yMin])}] \
+          [expr {min([$box xMax] + $pitch, [$die xMax])}] [expr {min([$box yMax] + $pitch, [$die yMax])}]]
+      }
+    }
+  }
+  set outline [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+
+  set text [read_text $views/$design.lef]
+  dict for {layer holes} $openings {
+    set rects {}
+    foreach rect [cut_rects $outline $holes] {
+      lappend rects "     RECT [join [lmap value $rect {format %.3f [expr {double($value) / $units}]}]] ;"
+    }
+    set whole [format {(    LAYER %s ;\n)\s*RECT\s+0 0 %s %s ;\n} $layer \
+      [format %g [expr {double([$die xMax]) / $units}]] [format %g [expr {double([$die yMax]) / $units}]]]
+    if {[regsub $whole $text "\\1[join $rects \n]\n" text] != 1} {
+      error "views.tcl: the abstract has no whole-block obstruction on $layer"
+    }
+  }
+  write_text $views/$design.lef $text
 
   # Taps, fillers and decaps have no signal pin and carry no logic.
   set physical {}
@@ -191,6 +263,142 @@ if {$step eq "readback"} {
     puts $stream "$library area [get_property $cell area]"
     foreach pin [get_lib_pins $library/$design/*] {
       puts $stream "$library pin [get_property $pin name] [get_property $pin direction]"
+    }
+  }
+  close $stream
+}
+
+# ============================================================================
+# Port figures under sign-off's settings
+# ============================================================================
+
+# Sign-off's own timer, libraries, database export, parasitics and variables
+# of one mode and corner, read from its script in the timing folder of its
+# run. The script cannot run again as it stands, because it writes into that
+# folder and names the checkout that it ran from. This session reads the same
+# inputs and the committed SDC, and reports each port's worst paths.
+if {$step eq "signoff"} {
+  set folder $::env(VIEW_SIGNOFF_DIR)
+  set script [read_text $folder/timing/$::env(SIGNOFF_MODE)/$::env(VIEW_SIGNOFF_CORNER)/sta.tcl]
+  foreach name {here odb spef} {
+    if {![regexp "set ::so::$name \"(\[^\"\]*)\"" $script -> found($name)]} {
+      error "views.tcl: sign-off's script sets no ::so::$name"
+    }
+  }
+  if {![regexp {set ::so::libs \[list ([^\]]*)\]} $script -> libraries] ||
+      ![regexp {set ::so::vars \[list ([^\]]*)\]} $script -> variables]} {
+    error "views.tcl: sign-off's script sets no ::so::libs or ::so::vars"
+  }
+
+  # Its paths name the folder where it ran.
+  set origin [file dirname [file dirname [file dirname $found(here)]]]
+  set moved  [list $origin $folder]
+
+  foreach library $libraries {
+    read_liberty [string map $moved $library]
+  }
+  read_db [string map $moved $found(odb)]
+
+  # The parasitics are read before the SDC, which asks for clock arrivals,
+  # and again after it, as sign-off does.
+  set spef [string map $moved $found(spef)]
+  set divider [lindex [exec grep -m1 DIVIDER $spef] 1]
+  sta::set_path_divider $divider
+  read_spef $spef
+  sta::set_path_divider /
+
+  foreach {name value} $variables {
+    set ::$name $value
+    set ::env($name) $value
+  }
+  source $::env(VIEW_SDC)
+  foreach clock [all_clocks] {
+    set_propagated_clock $clock
+  }
+  sta::set_analysis_type_cmd on_chip_variation
+  sta::set_recovery_removal_checks_enabled 1
+  sta::set_gated_clk_checks_enabled 1
+
+  sta::set_path_divider $divider
+  read_spef $spef
+  sta::set_path_divider /
+
+  set stream [open $::env(VIEW_FIGURES) w]
+  puts $stream "worst max [format %.3f [worst_slack -max]]"
+  puts $stream "worst min [format %.3f [worst_slack -min]]"
+
+  # Each clock's period, minimum period, and its early and late arrival at
+  # its own port, which the port's driver sets
+  foreach clock [all_clocks] {
+    set name [sta::get_full_name $clock]
+    sta::redirect_string_begin
+    report_clock_min_period -clocks $name
+    set minimum [sta::redirect_string_end]
+    if {![regexp {period_min = ([-0-9.]+)} $minimum -> minimum]} {
+      set minimum -
+    }
+    set registers [all_registers -clock $name]
+    sta::redirect_string_begin
+    report_checks -from $registers -to $registers -path_delay max -format full_clock_expanded -digits 3
+    set path [sta::redirect_string_end]
+    set times {}
+    foreach line [split $path \n] {
+      if {[regexp "^(.*) \[\\^v\] $name \\(in\\)\$" $line -> columns]} {
+        lappend times [lindex $columns end]
+      }
+    }
+    if {[llength $times] != 2} {
+      error "views.tcl: no register path of $name shows its port"
+    }
+    set half  [expr {[get_property $clock period] / 2.0}]
+    set late  [expr {fmod([lindex $times 0], $half)}]
+    set early [expr {fmod([lindex $times 1], $half)}]
+    puts $stream [format "clock %s %.3f %s %.3f %.3f" $name [get_property $clock period] $minimum $late $early]
+  }
+
+  # Inputs: capturing clock, arrival at the pin and at the register, the
+  # clock's delay to the register, the register's own check and the slack.
+  # Outputs: launching clock, arrival at the pin and slack. Times in ps.
+  set sources {}
+  foreach clock [all_clocks] {
+    foreach pin [$clock sources] {
+      lappend sources [sta::get_full_name $pin]
+    }
+  }
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    set direction [get_property $port direction]
+    if {$direction ni {input output}} {
+      continue
+    }
+    puts $stream "slew $name [format %.3f [get_property $port slew_max]]"
+    if {$name in $sources} {
+      continue
+    }
+    foreach side {max min} {
+      if {$direction eq "input"} {
+        set ends [find_timing_paths -from $port -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+      } else {
+        set ends [find_timing_paths -to $port -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+      }
+      set end [lindex $ends 0]
+      if {$end eq "" || [$end is_unconstrained]} {
+        puts $stream "$direction $name $side none"
+        continue
+      }
+      # An input's first point holds its arrival before the port's driver,
+      # and the second one the arrival at the first cell inside, after it.
+      set points  [get_property $end points]
+      set arrival [get_property [lindex $points [expr {$direction eq "input" ? 1 : "end"}]] arrival]
+      set slack   [get_property $end slack]
+      if {$direction eq "input"} {
+        puts $stream [format "input %s %s %s %.3f %.3f %.3f %.3f %.3f" $name $side [sta::get_full_name [$end target_clk]] \
+          $arrival [expr {[$end data_arrival_time] * 1e12}] [expr {[$end target_clk_delay] * 1e12}] \
+          [expr {[$end margin] * 1e12}] $slack]
+      } else {
+        puts $stream [format "output %s %s %s %.3f %.3f" $name $side [sta::get_full_name [get_property $end startpoint_clock]] \
+          $arrival $slack]
+      }
     }
   }
   close $stream

@@ -327,6 +327,59 @@ def check_pins(report, design, settings):
                      else "south pins in the detector's order, west to east")
 
 
+def read_pin_order(path):
+    """Rows of the pin order tables: pin, side, layer, position and the order
+    along its edge."""
+    rows = []
+    for line in open(path):
+        match = re.match(r"(\d+)\s+``(\S+)``\s+(\w+)\s+(\S+)\s+(-?[\d.]+)\s", line)
+        if match:
+            order, name, side, layer, position = match.groups()
+            rows.append({"order": int(order), "name": name, "side": side, "layer": layer, "position": float(position)})
+    return rows
+
+
+def pin_side(pin, die):
+    x0, y0, x1, y1 = die
+    if pin["y"] is None:
+        return None
+    for side, distance in (("south", pin["y"] - y0), ("north", pin["y"] - y1), ("west", pin["x"] - x0), ("east", pin["x"] - x1)):
+        if abs(distance) <= 0.1:
+            return side
+    return "inside"
+
+
+def check_pin_order(report, design, path):
+    if not os.path.exists(path):
+        report.check("pins/pin_order", False, f"missing {path}")
+        return
+    rows = read_pin_order(path)
+    die = design["die"]
+    pins = {pin["name"]: pin for pin in design["pins"] if pin["use"] not in ("POWER", "GROUND")}
+    faults = []
+    listed = {row["name"] for row in rows}
+    faults += [f"{name} not in the table" for name in sorted(set(pins) - listed)]
+    faults += [f"{name} not placed" for name in sorted(listed - set(pins))]
+    placed_order = {}
+    for side in ("south", "north", "west", "east"):
+        ordered = sorted((name for name, pin in pins.items() if pin_side(pin, die) == side), key=lambda name: pins[name]["x"]
+                         if side in ("south", "north") else pins[name]["y"])
+        placed_order.update({name: index + 1 for index, name in enumerate(ordered)})
+    for row in rows:
+        pin = pins.get(row["name"])
+        if pin is None:
+            continue
+        side = pin_side(pin, die)
+        along = (pin["x"] - die[0]) if side in ("south", "north") else (pin["y"] - die[1])
+        if side != row["side"] or pin["layer"] != row["layer"]:
+            faults.append(f"{row['name']} on {side} {pin['layer']}, table {row['side']} {row['layer']}")
+        elif placed_order.get(row["name"]) != row["order"] or abs(along - row["position"]) > 0.001:
+            faults.append(f"{row['name']} {placed_order.get(row['name'])}th at {along:.3f} um, "
+                          f"table {row['order']}th at {row['position']:.3f} um")
+    report.check("pins/pin_order", bool(rows) and not faults, "; ".join(faults[:4]) if faults
+                 else f"{len(rows)} pins in the order, sides, layers and positions of {os.path.basename(path)}")
+
+
 def check_routing(report, design):
     high = [layer for layer in design["routed_layers"] if layer_index(layer) and layer_index(layer) > TOP_SIGNAL_LAYER]
     report.check("routing/signal_layers", not high, f"signal wires on {sorted(high)}" if high
@@ -357,7 +410,10 @@ def main():
     parser.add_argument("--bumps", help="committed feed points; default bumps.toml beside the config")
     parser.add_argument("--bumps-built", help="feed points of this layout; default bumps.toml beside the placed DEF")
     parser.add_argument("--lef", nargs="+", help="LEF files; default the ASAP7 platform's")
+    parser.add_argument("--pin-order", help="pin order tables; default doc/pin_order.rst of the checkout")
     arguments = parser.parse_args()
+    pin_order = arguments.pin_order or os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))),
+                                                    "doc", "pin_order.rst")
 
     results = os.path.dirname(os.path.abspath(arguments.placed))
     floorplan = arguments.floorplan or os.path.join(results, "2_floorplan.def")
@@ -381,6 +437,7 @@ def main():
     if boxes:
         check_keepouts(report, placed, masters, settings, boxes)
     check_pins(report, placed, settings)
+    check_pin_order(report, placed, pin_order)
     check_routing(report, placed)
     check_bumps(report, bumps, bumps_built)
     print(f"{report.passed} passed, {report.failed} failed")

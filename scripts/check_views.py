@@ -4,6 +4,9 @@
 # ============================================================================
 
 import argparse
+import bisect
+import hashlib
+import json
 import mmap
 import re
 import sys
@@ -99,10 +102,10 @@ def read_ports(netlist_path, module):
 
 
 def read_lef(lef_path, macro, units):
-    """Size, pins and obstruction layers of one macro in a LEF file."""
+    """Size, pins and obstructions by layer of one macro in a LEF file."""
     size = None
     pins = {}
-    obstructions = set()
+    obstructions = {}
     pin = None
     in_obstruction = False
     layer = None
@@ -135,7 +138,8 @@ def read_lef(lef_path, macro, units):
                 layer = words[1]
             elif words[0] == "RECT":
                 if in_obstruction:
-                    obstructions.add(layer)
+                    rect = tuple(round(float(word) * units) for word in words[1:5])
+                    obstructions.setdefault(layer, []).append(rect)
                 elif pin is not None:
                     rect = tuple(round(float(word) * units) for word in words[1:5])
                     pin["shapes"].add((layer, rect))
@@ -189,6 +193,58 @@ def children(group, kind):
 
 def first_value(table):
     return float(table["complex"]["values"][0].split(",")[0])
+
+
+def numbers(text):
+    return [float(value) for value in re.split(r"[,\s]+", " ".join(text).strip()) if value]
+
+
+def templates(library):
+    found = {}
+    for template in children(library, "lu_table_template"):
+        axes = {}
+        for index in ("1", "2", "3"):
+            variable = template["attributes"].get(f"variable_{index}")
+            if variable:
+                axes[variable] = numbers(template["complex"].get(f"index_{index}", []))
+        found[template["arguments"][0]] = axes
+    return found
+
+
+def interpolate(axis, values, point):
+    if len(axis) == 1:
+        return values[0]
+    upper = min(max(bisect.bisect_left(axis, point), 1), len(axis) - 1)
+    low, high = axis[upper - 1], axis[upper]
+    share = (point - low) / (high - low)
+    return values[upper - 1] + share * (values[upper] - values[upper - 1])
+
+
+def evaluate(table, shapes, point):
+    """A Liberty table at one point, given as {variable: value}, by linear
+    interpolation between its indices and extrapolation beyond them."""
+    name = table["arguments"][0] if table["arguments"] else "scalar"
+    values = numbers(table["complex"]["values"])
+    if name == "scalar":
+        return values[0]
+    variables = list(shapes[name])
+    axes = [numbers(table["complex"][f"index_{index + 1}"]) if f"index_{index + 1}" in table["complex"]
+            else shapes[name][variable] for index, variable in enumerate(variables)]
+    if len(axes) == 1:
+        return interpolate(axes[0], values, point[variables[0]])
+    width = len(axes[1])
+    rows = [interpolate(axes[1], values[row * width:(row + 1) * width], point[variables[1]])
+            for row in range(len(axes[0]))]
+    return interpolate(axes[0], rows, point[variables[0]])
+
+
+def port_arcs(library):
+    """Timing groups of each pin of the model, with the pin's name."""
+    cell = children(library, "cell")[0]
+    pins = children(cell, "pin")
+    for bus in children(cell, "bus"):
+        pins += children(bus, "pin")
+    return {pin["arguments"][0]: children(pin, "timing") for pin in pins}
 
 
 def clock_numbers(library, clock):
@@ -258,9 +314,10 @@ class Checks:
     def run(self, name, check, *arguments):
         """Runs one group of checks; one that cannot finish counts as failed."""
         try:
-            check(self, *arguments)
+            return check(self, *arguments)
         except Exception as error:
             self.report(name, [f"{type(error).__name__}: {error}"], "could not be checked")
+            return None
 
 
 def view_files(arguments):
@@ -359,9 +416,60 @@ def check_lef(checks, arguments, layout):
         faults.append("the DEF has no supply pin")
     checks.report("lef supply pins", faults, supplies or "none")
 
+    faults = []
+    for name, def_pin in signals.items():
+        sides = {side_of(rect, die) for _, rect in def_pin["shapes"]}
+        lef_sides = {side_of(rect, (0, 0, round(size[0] * units), round(size[1] * units)))
+                     for _, rect in pins.get(name, {"shapes": set()})["shapes"]}
+        if len(sides) != 1 or None in sides or lef_sides != sides:
+            faults.append(f"{name}: DEF on {'/'.join(map(str, sides))}, LEF on {'/'.join(map(str, lef_sides))}")
+    counts = {}
+    for def_pin in signals.values():
+        side = side_of(next(iter(def_pin["shapes"]))[1], die) if def_pin["shapes"] else None
+        counts[side] = counts.get(side, 0) + 1
+    checks.report("lef pin sides", faults, ", ".join(f"{count} {side}" for side, count in sorted(counts.items(), key=str)))
+
+    # Every layer that carries the block's wires is closed, but for an opening
+    # around each pin on its own layer, one track pitch wider than the pin.
+    clearance = round(arguments.pin_clearance * units)
+    openings = {}
+    for def_pin in signals.values():
+        for layer, (x1, y1, x2, y2) in def_pin["shapes"]:
+            openings.setdefault(layer, []).append((max(x1 - clearance, die[0]), max(y1 - clearance, die[1]),
+                                                   min(x2 + clearance, die[2]), min(y2 + clearance, die[3])))
     faults = [f"no OBS on {layer}" for layer in layers if layer not in obstructions]
+    die_area = (die[2] - die[0]) * (die[3] - die[1])
+    for layer, rects in sorted(obstructions.items()):
+        holes = openings.get(layer, [])
+        covered = sum((x2 - x1) * (y2 - y1) for x1, y1, x2, y2 in rects)
+        open_area = sum((x2 - x1) * (y2 - y1) for x1, y1, x2, y2 in holes)
+        if covered != die_area - open_area:
+            faults.append(f"{layer}: OBS covers {covered / units / units:.4f} um2, die less openings "
+                          f"{(die_area - open_area) / units / units:.4f} um2")
+        blocked = [hole for hole in holes if any(rectangles_overlap(hole, rect) for rect in rects)]
+        if blocked:
+            faults.append(f"{layer}: {len(blocked)} of {len(holes)} pin openings under OBS")
+    for layer in openings:
+        if layer not in obstructions:
+            faults.append(f"{layer}: pins but no OBS")
+    opened = ", ".join(f"{len(holes)} on {layer}" for layer, holes in sorted(openings.items()))
     checks.report("lef obstructions", faults,
-                  f"the block's wires on {', '.join(layers)}, OBS on {', '.join(sorted(obstructions)) or 'no layer'}")
+                  f"the block's wires on {', '.join(layers)}, OBS over the die on {', '.join(sorted(obstructions))}, "
+                  f"pin openings {opened or 'none'} with {arguments.pin_clearance:g} um around each pin")
+
+
+def side_of(rect, outline):
+    x1, y1, x2, y2 = rect
+    for side, touches in (("south", y1 == outline[1]), ("north", y2 == outline[3]),
+                          ("west", x1 == outline[0]), ("east", x2 == outline[2])):
+        if touches:
+            return side
+    return None
+
+
+def rectangles_overlap(first, second):
+    return (min(first[2], second[2]) > max(first[0], second[0])
+            and min(first[3], second[3]) > max(first[1], second[1]))
 
 
 def signal_ports(layout):
@@ -521,6 +629,379 @@ def check_corners(checks, arguments, mode):
         checks.report(name, faults, summary)
 
 
+# ============================================================================
+# Manifest
+# ============================================================================
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for block in iter(lambda: stream.read(1 << 24), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def read_manifest(path):
+    manifest = {"inputs": {}, "views": {}}
+    for line in Path(path).read_text().splitlines():
+        words = line.split()
+        if not words or line.startswith("#"):
+            continue
+        if words[0] == "input" and len(words) == 4:
+            manifest["inputs"][words[1]] = (words[2], Path(words[3]))
+        elif words[0] == "view" and len(words) == 3:
+            manifest["views"][words[2]] = words[1]
+        elif words[0] in ("date", "commit", "tree"):
+            manifest[words[0]] = " ".join(words[1:])
+        else:
+            raise ValueError(f"MANIFEST: unread line '{line}'")
+    return manifest
+
+
+def check_manifest(checks, arguments):
+    manifest = read_manifest(arguments.views / "MANIFEST")
+    faults = [f"no {key}" for key in ("date", "commit", "tree") if key not in manifest]
+    faults += [f"no input {kind}" for kind in ("database", "def", "gds", "sdc") if kind not in manifest["inputs"]]
+    for kind, (digest, path) in sorted(manifest["inputs"].items()):
+        if not path.is_file():
+            faults.append(f"{kind} {path}: missing")
+        elif sha256(path) != digest:
+            faults.append(f"{kind} {path}: changed since the views were written")
+    if "def" in manifest["inputs"] and manifest["inputs"]["def"][1] != arguments.def_path.resolve():
+        faults.append(f"the checks read {arguments.def_path}, the views {manifest['inputs']['def'][1]}")
+    listed = set(manifest["views"])
+    for path in view_files(arguments):
+        if path.name not in listed:
+            faults.append(f"{path.name}: not listed")
+        elif not path.is_file() or sha256(path) != manifest["views"][path.name]:
+            faults.append(f"{path.name}: differs from the manifest")
+    database = manifest["inputs"].get("database", ("?", Path("?")))
+    checks.report("manifest", faults, f"commit {manifest.get('commit', '?')[:12]} ({manifest.get('tree', '?')}), "
+                  f"{manifest.get('date', '?')}, database {database[0][:12]} {database[1]}, "
+                  f"{len(listed)} views hashed")
+    return manifest
+
+
+# ============================================================================
+# Against sign-off
+# ============================================================================
+
+# Interfaces by port prefix, with the load that the interface specification
+# gives each output (section 1). Resets and clocks are not port budgets.
+INTERFACES = {"smp_": ("samples", 5.0), "tap_": ("taps", 5.0), "reg_": ("register port", 10.0),
+              "jtag_": ("TAP", 10.0), "scan_": ("scan", 10.0)}
+NOT_BUDGETS = {"core_clk", "reg_clk", "jtag_tck", "core_rst_n", "reg_rst_n", "jtag_trst_n"}
+
+# Each Liberty figure may differ from sign-off's by the larger of these. The
+# model holds each arc at the worst pin, as tables in the slews and the load,
+# and is read here by interpolation at sign-off's own slews and loads, which
+# stays within a picosecond of the timer. The rest is what one timer writes
+# into a model and another reads from the layout, a few picoseconds on arcs
+# of 20 to 700 ps.
+TOLERANCE_PS = 5.0
+TOLERANCE_SHARE = 0.02
+
+
+def interface(port):
+    if port in NOT_BUDGETS:
+        return None
+    for prefix, (name, _) in INTERFACES.items():
+        if port.startswith(prefix):
+            return prefix
+    return None
+
+
+def read_port_figures(path):
+    figures = {"worst": {}, "clocks": {}, "slews": {}, "input": {}, "output": {}}
+    for line in Path(path).read_text().splitlines():
+        words = line.split()
+        if words[0] == "worst":
+            figures["worst"][words[1]] = float(words[2])
+        elif words[0] == "clock":
+            period, minimum, late, early = words[2:6]
+            figures["clocks"][words[1]] = {"period": float(period), "minimum": None if minimum == "-" else float(minimum),
+                                           "late": float(late), "early": float(early)}
+        elif words[0] == "slew":
+            figures["slews"][words[1]] = float(words[2])
+        elif words[0] in ("input", "output"):
+            entry = figures[words[0]].setdefault(words[1], {})
+            if words[3] == "none":
+                continue
+            entry[words[2]] = (words[3], *[float(word) for word in words[4:]])
+        else:
+            raise ValueError(f"{path}: unread line '{line}'")
+    return figures
+
+
+def signoff_budgets(figures, edges):
+    """Each port's figures in the model's terms, counted from the clock edge at
+    the block's own clock pin, without uncertainty: inputs' setup and hold,
+    outputs' latest and earliest change."""
+    budgets = {}
+    for port, sides in figures["input"].items():
+        for side, (clock, pin, end, latency, margin, _) in sides.items():
+            edge = figures["clocks"][clock]
+            if side == "max":
+                budgets[(port, "setup")] = (clock, (end - pin) - (latency - edge["early"]) + margin)
+            else:
+                budgets[(port, "hold")] = (clock, (latency - edge["late"]) - (end - pin) + margin)
+    for port, sides in figures["output"].items():
+        for side, (clock, arrival, _) in sides.items():
+            edge = figures["clocks"][clock]
+            shift = (edge["late"] if side == "max" else edge["early"]) + edges.get(port, 0.0)
+            budgets[(port, "late" if side == "max" else "early")] = (clock, arrival - shift)
+    return budgets
+
+
+def model_budgets(library, figures):
+    """The same figures read from a timing model at sign-off's slews and loads."""
+    shapes = templates(library)
+    budgets = {}
+    for port, timings in port_arcs(library).items():
+        prefix = interface(port)
+        if prefix is None:
+            continue
+        slew = figures["slews"].get(port, 0.0)
+        for timing in timings:
+            kind = timing["attributes"].get("timing_type")
+            clock = timing["attributes"].get("related_pin")
+            if clock not in figures["clocks"]:
+                continue
+            clock_slew = figures["slews"].get(clock, 0.0)
+            tables = {child["type"]: child for child in timing["groups"]}
+            point = {"related_pin_transition": clock_slew, "constrained_pin_transition": slew,
+                     "input_net_transition": clock_slew, "total_output_net_capacitance": INTERFACES[prefix][1]}
+            if kind in ("setup_rising", "hold_rising"):
+                value = max(evaluate(tables[key], shapes, point) for key in ("rise_constraint", "fall_constraint") if key in tables)
+                key = (port, "setup" if kind == "setup_rising" else "hold")
+                budgets[key] = (clock, max(value, budgets.get(key, (clock, value))[1]))
+            elif kind in ("rising_edge", "falling_edge"):
+                values = [evaluate(tables[key], shapes, point) for key in ("cell_rise", "cell_fall") if key in tables]
+                shift = figures["clocks"][clock]["period"] / 2 if kind == "falling_edge" else 0.0
+                late = budgets.get((port, "late"), (clock, -1e9))[1]
+                early = budgets.get((port, "early"), (clock, 1e9))[1]
+                budgets[(port, "late")] = (clock, max(late, max(values)))
+                budgets[(port, "early")] = (clock, min(early, min(values)))
+                budgets[(port, "edge")] = (clock, shift)
+    return budgets
+
+
+def worst_by_interface(budgets):
+    """Worst figure of each interface and kind: the largest setup, hold and
+    latest change, the smallest earliest change, with its pin."""
+    worst = {}
+    for (port, kind), (clock, value) in budgets.items():
+        prefix = interface(port)
+        if prefix is None or kind == "edge":
+            continue
+        key = (prefix, kind)
+        larger = kind != "early"
+        if key not in worst or (value > worst[key][1] if larger else value < worst[key][1]):
+            worst[key] = (port, value, clock)
+    return worst
+
+
+def item_ps(report, name):
+    for item in report["checks"]["slack"]["items"]:
+        if item["name"] == name:
+            return 1000.0 * float(item["text"].split()[0])
+    raise ValueError(f"sign-off's report has no item {name}")
+
+
+def check_signoff_report(checks, arguments, manifest):
+    report = json.loads(arguments.signoff.read_text())
+    faults = []
+    if report.get("verdict") != "PASS":
+        faults.append(f"verdict {report.get('verdict')}")
+    judged = report.get("inputs", {})
+    for kind, key in (("def", "build/flow/results/6_final.def"), ("sdc", "constraints/urtite_mnt.sdc")):
+        digest = manifest["inputs"].get(kind, ("?",))[0]
+        if judged.get(key) != digest:
+            faults.append(f"sign-off judged {key} {str(judged.get(key))[:12]}, the views read {digest[:12]}")
+    checks.report("signoff report", faults, f"{arguments.signoff}, verdict {report.get('verdict')}, "
+                  f"judged DEF {str(judged.get('build/flow/results/6_final.def'))[:12]}")
+    return report
+
+
+def check_signoff(checks, arguments, report, mode, corner):
+    figures = read_port_figures(arguments.checks / f"signoff_{mode}_{corner}.txt")
+    judged = arguments.signoff_corners[corner]
+
+    # The session must time the layout as sign-off did.
+    outputs = [sides for sides in figures["output"].values()]
+    session = {"setup": figures["worst"]["max"], "hold": figures["worst"]["min"],
+               "output_setup": min(sides["max"][2] for sides in outputs if "max" in sides),
+               "output_hold": min(sides["min"][2] for sides in outputs if "min" in sides)}
+    faults = []
+    for name, value in session.items():
+        expected = item_ps(report, f"{name}/{mode}/{judged}")
+        # The session's worst slacks take the outputs in too.
+        if name in ("setup", "hold"):
+            expected = min(expected, item_ps(report, f"output_{name}/{mode}/{judged}"))
+        if abs(value - expected) > 1.0:
+            faults.append(f"{name}: {value:.1f} ps here, {expected:.1f} ps in sign-off's report")
+    checks.report(f"signoff {mode} {corner} session", faults,
+                  ", ".join(f"{name} {value:.1f} ps" for name, value in session.items()) + f", as sign-off at {judged}")
+
+    library = read_liberty(arguments.views / f"{arguments.design}_{mode}_{corner}.lib")
+    pins = model_budgets(library, figures)
+    edges = {port: value for (port, kind), (_, value) in pins.items() if kind == "edge"}
+    model = worst_by_interface(pins)
+    judged_budgets = worst_by_interface(signoff_budgets(figures, edges))
+    faults = []
+    lines = []
+    clock = arguments.clock
+    period = [evaluate(child, templates(library), {}) for timing in port_arcs(library).get(clock, [])
+              if timing["attributes"].get("timing_type") == "minimum_period"
+              for child in timing["groups"] if child["type"] == "rise_constraint"]
+    minimum = figures["clocks"][clock]["minimum"]
+    comparisons = [(f"{clock} minimum period", period[0] if period else None, minimum)]
+    for key in sorted(set(model) | set(judged_budgets)):
+        prefix, kind = key
+        # The scan pins are cut from timing outside shift.
+        if prefix == "scan_" and mode != "shift":
+            continue
+        comparisons.append((f"{INTERFACES[prefix][0]} {kind}", model.get(key, (None, None))[1],
+                            judged_budgets.get(key, (None, None))[1]))
+    for name, value, expected in comparisons:
+        if value is None or expected is None:
+            faults.append(f"{name}: {'no arc in the model' if value is None else 'no path in sign-off'}")
+            continue
+        limit = max(TOLERANCE_PS, TOLERANCE_SHARE * abs(expected))
+        lines.append(f"{name} {value:.1f}/{expected:.1f}")
+        if abs(value - expected) > limit:
+            faults.append(f"{name}: model {value:.1f} ps, sign-off {expected:.1f} ps, apart by more than {limit:.1f} ps")
+    checks.report(f"liberty {mode} {corner} against sign-off", faults,
+                  f"{len(comparisons)} figures, model/sign-off in ps: " + ", ".join(lines))
+    apart = sorted({fault.split(":")[0] for fault in faults})
+    return {"figures": figures, "signoff": judged_budgets, "model": model, "library": library, "apart": apart}
+
+
+# ============================================================================
+# Figures for the integration notes
+# ============================================================================
+
+def table(rows):
+    widths = [max(len(row[column]) for row in rows) for column in range(len(rows[0]))]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(cell.ljust(width) for cell, width in zip(rows[0], widths)).rstrip(), rule]
+    lines += ["  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() for row in rows[1:]]
+    return "\n".join(lines + [rule, ""])
+
+
+def insertion(arguments, corner, figures, library):
+    """Arrival of the clock at every register of the core clock, macros aside,
+    from sign-off's own record of the mode and corner, counted from the block's
+    clock pin; and the model's clock tree paths at the same clock slew."""
+    judged = arguments.signoff_corners[corner]
+    record = arguments.signoff.parent / "timing" / "func" / judged / "sta.tsv"
+    late = figures["clocks"][arguments.clock]["late"]
+    arrivals = []
+    with open(record) as stream:
+        for line in stream:
+            if line.startswith("sink\t"):
+                _, clock, _, arrival = line.rstrip("\n").split("\t")
+                if clock == arguments.clock:
+                    arrivals.append(1000.0 * float(arrival) - late)
+    if not arrivals:
+        raise ValueError(f"{record} holds no register of {arguments.clock}")
+    shapes = templates(library)
+    point = {"input_net_transition": figures["slews"].get(arguments.clock, 0.0)}
+    tree = {}
+    for timing in port_arcs(library).get(arguments.clock, []):
+        kind = timing["attributes"].get("timing_type")
+        if kind in ("min_clock_tree_path", "max_clock_tree_path"):
+            values = [evaluate(child, shapes, point) for child in timing["groups"] if child["type"] in ("cell_rise",)]
+            tree[kind] = values[0]
+    return len(arrivals), min(arrivals), max(arrivals), sum(arrivals) / len(arrivals), tree
+
+
+def write_figures(checks, arguments, manifest, results):
+    def ps(value):
+        return f"{value:.1f}"
+
+    digest, def_path = manifest["inputs"]["def"]
+    lines = [
+        ".. " + "=" * 76,
+        "   views_figures.rst    Port budgets and core clock insertion of the views",
+        "   " + "=" * 76,
+        "",
+        ".. Generated by scripts/check_views.py from make views. Do not edit by hand.",
+        "",
+        "#" * 34,
+        "urtite-mnt hand-off view figures",
+        "#" * 34,
+        "",
+        "1 Source",
+        "========",
+        "",
+        f"The figures come from the routed layout that the hand-off views were written from, whose DEF has the",
+        f"SHA-256 ``{digest[:16]}``, at commit ``{manifest['commit'][:12]}`` ({manifest['tree']}). Sign-off judged the",
+        f"same DEF and SDC and passed it. Each mode and corner was timed with sign-off's libraries, parasitics and",
+        f"settings. Times are in ps and count from the clock's edge at the block's own clock pin, without clock",
+        f"uncertainty, as the timing models count them. ``make views`` compares every timing model with these",
+        f"figures and fails where they are further apart than {TOLERANCE_PS:g} ps or {100 * TOLERANCE_SHARE:g}%, "
+        f"whichever is larger.",
+    ]
+    apart = sorted({name for result in results.values() if result for name in result["apart"]})
+    lines += ([f"On this layout the models are further apart than that in: {', '.join(apart)}. Until they agree,",
+               "the figures below, not the models, are the budgets that the SoC must meet.", ""]
+              if apart else ["On this layout every model agrees with them.", ""])
+    lines += [
+        "2 Core clock insertion delay",
+        "============================",
+        "",
+        f"The table below gives the arrival of ``{arguments.clock}`` at the block's registers in the ``func`` mode,",
+        "from the block's clock pin, with the macros left out. The port budgets of the specification count",
+        "from the mean. The last two columns give the timing model's shortest and longest clock tree paths.",
+        "",
+    ]
+    rows = [["Corner", "Registers", "Minimum", "Maximum", "Mean", "Model minimum", "Model maximum"]]
+    for corner in arguments.corners:
+        result = results.get(("func", corner))
+        if not result:
+            raise ValueError(f"no figures of func at {corner}")
+        count, low, high, mean, tree = insertion(arguments, corner, result["figures"], result["library"])
+        rows.append([corner, f"{count:,}", ps(low), ps(high), ps(mean),
+                     ps(tree.get("min_clock_tree_path", float("nan"))), ps(tree.get("max_clock_tree_path", float("nan")))])
+    lines += [table(rows)]
+
+    lines += [
+        "3 Port budgets",
+        "==============",
+        "",
+        "The tables below give, for each interface and corner, what the SoC must meet at the block's pins,",
+        "at the worst pin of the interface. Input setup is the time before the clock edge by which the data",
+        "must arrive (a negative value means after the edge), and input hold the time after the edge for which",
+        "it must stay. Output latest and earliest are the times after the edge at which an output changes.",
+        "``jtag_tdo`` changes after the falling edge of ``jtag_tck`` and counts from it. The scan pins are",
+        "timed in the ``shift`` mode, the others in ``func``. Loads are those of the interface specification",
+        "(5 fF on the south edge, 10 fF on the north edge), and inputs are driven as it states.",
+        "",
+    ]
+    number = 0
+    for prefix, (name, _) in INTERFACES.items():
+        mode = "shift" if prefix == "scan_" else "func"
+        rows = [["Corner", "Clock", "Input setup", "Input hold", "Output latest", "Output earliest"]]
+        for corner in arguments.corners:
+            budgets = results[(mode, corner)]["signoff"]
+            cells = []
+            clock = "-"
+            for kind in ("setup", "hold", "late", "early"):
+                entry = budgets.get((prefix, kind))
+                if entry:
+                    clock = entry[2]
+                cells.append(f"{ps(entry[1])} ({entry[0]})" if entry else "-")
+            rows.append([corner, f"``{clock}``"] + cells)
+        number += 1
+        lines += [f"3.{number} {name[0].upper() + name[1:]}", "-" * (len(name) + 4), "",
+                  f"The {name} pins (``{prefix}*``) in the ``{mode}`` mode, with the worst pin in parentheses:", "",
+                  table(rows)]
+
+    arguments.figures.write_text("\n".join(lines))
+    checks.report("figures", [], f"wrote {arguments.figures}")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Checks of the block's hand-off views.")
     parser.add_argument("--views", type=Path, required=True, help="folder of the views")
@@ -532,11 +1013,20 @@ def main():
     parser.add_argument("--slow", default="slow")
     parser.add_argument("--fast", default="fast")
     parser.add_argument("--clock", default="core_clk")
+    parser.add_argument("--pin-clearance", type=float, default=0.048,
+                        help="opening around each pin in the abstract's obstruction, um (one M5 pitch)")
+    parser.add_argument("--signoff", type=Path, required=True, help="sign-off's report of the run that judged this layout")
+    parser.add_argument("--signoff-corner", dest="signoff_corners", action="append", default=[],
+                        help="a corner and sign-off's name of it, as slow=SS")
+    parser.add_argument("--figures", type=Path, help="reStructuredText file of the port budgets and insertion delay to write")
     arguments = parser.parse_args()
+    arguments.signoff_corners = dict(pair.split("=", 1) for pair in arguments.signoff_corners)
 
     unknown = [mode for mode in arguments.modes if mode not in MODES]
+    unknown += [corner for corner in arguments.corners if corner not in arguments.signoff_corners]
     if unknown or arguments.slow not in arguments.corners or arguments.fast not in arguments.corners:
-        parser.error(f"modes must be among {', '.join(MODES)}, and --slow and --fast among the corners")
+        parser.error(f"modes must be among {', '.join(MODES)}, every corner needs --signoff-corner, "
+                     "and --slow and --fast must be among the corners")
 
     checks = Checks()
     checks.run("files", check_files, arguments)
@@ -556,6 +1046,19 @@ def main():
     for mode in arguments.modes:
         checks.run(f"sdc {mode}", check_sdc, arguments, mode)
         checks.run(f"liberty {mode} corners", check_corners, arguments, mode)
+
+    manifest = checks.run("manifest", check_manifest, arguments)
+    report = checks.run("signoff report", check_signoff_report, arguments, manifest) if manifest else None
+    results = {}
+    for mode in arguments.modes:
+        for corner in arguments.corners:
+            if report is None:
+                checks.report(f"liberty {mode} {corner} against sign-off", ["no manifest or sign-off report"], "not compared")
+                continue
+            results[(mode, corner)] = checks.run(f"liberty {mode} {corner} against sign-off", check_signoff,
+                                                 arguments, report, mode, corner)
+    if arguments.figures:
+        checks.run("figures", write_figures, arguments, manifest, results)
 
     print(f"views: {checks.passed} passed, {checks.failed} failed")
     return 1 if checks.failed else 0
