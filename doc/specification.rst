@@ -805,14 +805,23 @@ Chains              Flops  Lockup latches  Output
 11 to 15            812    none            true
 ==================  =====  ==============  ========
 
-Two checks cover the chains. ``scripts/check_scan.py`` (``make check-scan``)
-traces them in a placed or routed DEF and checks the rules above. The shift
-simulation (``make scan-shift``) runs a netlist written from the same
-database in Verilator, with cell models made from the kit's Liberty and the
-project's own model of the clock gate. It flushes each chain with zeros,
-steps it to ones to measure its length, and then shifts the pattern 0011 and
-random data through it, comparing every bit that leaves the chain with the
-one sent that many cycles before.
+Three scripts cover the chains. ``scripts/check_scan.py`` (``make
+check-scan``) traces them in a placed or routed DEF and checks the rules
+above. ``scripts/scan_view.py`` (``make scan-view``) traces them again in the
+routed netlist and in the DEF, fails if the two differ, and writes the scan
+view for the tester and the pattern generator: for each chain its scan-in and
+scan-out port, its length, its lockup latches, and its flops in shift order
+with the polarity at which each loads from ``scan_in`` and unloads at
+``scan_out``, and the test-mode pin values of shift and capture, which it
+checks against the case analysis of the constraints. The shift simulation
+(``make scan-shift``) runs a netlist written from the same database in
+Verilator, with cell models made from the kit's Liberty and the project's
+own model of the clock gate, and takes its chains from the view. It applies
+the view's pin values, drives every other input at random, flushes each chain
+with zeros, steps it to ones to measure its length, shifts the pattern 0011
+and random data through it, comparing every bit that leaves the chain with the
+one sent that many cycles before, and compares every flop's state with the
+view's position and polarity on each cycle of the last random segment.
 
 The results on the routed design of run r08 (``SCAN_STAGE=6_final``) are
 given in the following table.
@@ -821,7 +830,7 @@ given in the following table.
 Check                  Result
 =====================  ======================================================
 ``make check-scan``    11 of 11 checks pass, 6 lockup latches
-``make scan-shift``    16 of 16 chains pass on the routed netlist (812 or 813 bits)
+``make scan-shift``    16 of 16 chains pass on the routed netlist (812 or 813 bits), every flop as the view gives it
 =====================  ======================================================
 
 10.2 Test access port
