@@ -148,7 +148,59 @@ leaves, which is 2.4% less the block's own drop. Sign-off's drop check on run
 r08 gives 0.79% on VDD and 1.00% on VSS at 88.1 mW, which leaves 1.4% on VSS.
 It counts 1.5 mW for each macro on top of its Liberty, and is an estimate.
 
-8 Estimates and open figures
+8 Test modes
+============
+
+The block has three test modes beside its functional one, selected by two
+pins and by the TAP. The pin values are given below. ``make scan-view``
+writes them into the scan view with the chains, and checks them against the
+case analysis of the constraints.
+
+=========  =============  ===========  ===============================  ==============================================  =============================================
+Mode       ``scan_mode``  ``scan_en``  ``jtag_trst_n``, ``jtag_tck``    Clocks                                          Other inputs
+=========  =============  ===========  ===============================  ==============================================  =============================================
+setup      1                           0, four pulses at 20 ns          none                                            free
+shift      1              1            0, held at 0                     ``core_clk`` and ``reg_clk`` at 10 ns on one    free
+                                                                        rising edge
+capture    1              0            0, held at 0                     one pulse of ``core_clk`` (740.7 ps) or of      the pattern's values; the resets reach the
+                                                                        ``reg_clk`` (10 ns), never both                 reset logic directly
+func       0              0            as the SoC drives them           functional                                      functional
+bist       0              0            as the SoC drives them           functional                                      functional, with the run through the TAP
+=========  =============  ===========  ===============================  ==============================================  =============================================
+
+The setup step comes once before the first load. The TAP is not on the
+chains, and its reset acts on ``jtag_tck`` edges, so it needs four pulses to
+settle. Held in reset, it keeps the BIST run level and ``jtag_tdo`` at 0. A
+capture pulses one clock only, because the constraints bound the paths
+between ``core_clk`` and ``reg_clk`` in capture for their longest delay alone,
+with no hold check. The clock gates take ``scan_en`` on their test enable, so
+the memory macros are clocked during shift and lose their contents; this
+follows from the RTL and was not simulated.
+
+The 16 chains as built on the layout of run r08 are given below. A bit loaded
+at ``scan_in[k]`` enters the chain's first flop, and no chain wire has an
+inverter, so a flop at position p (from 0) holds the loaded bit inverted when
+p is odd, and ``scan_out[k]`` shows a flop's stored value inverted when the
+chain's length less p is odd. The scan view lists every flop in shift order
+with both polarities.
+
+===============  =====  ==========================================================  ======================  ========
+Chains           Flops  Lockup latches (after position, clock)                      ``reg_clk`` flops       Output
+===============  =====  ==========================================================  ======================  ========
+0 to 5, 7 and 9  813    none                                                        none                    inverted
+6                813    after 6 (``core_clk``) and after 45 (``reg_clk``)           positions 7 to 45       inverted
+8                813    after 7 (``core_clk``) and after 22 (``reg_clk``)           positions 8 to 22       inverted
+10               813    after 12 (``core_clk``) and after 50 (``reg_clk``)          positions 13 to 50      inverted
+11 to 15         812    none                                                        none                    true
+===============  =====  ==========================================================  ======================  ========
+
+The chains hold 13,003 flops. The shift simulation (``make scan-shift``) runs
+them on the routed netlist from the view and checks every flop's state
+against it. Capture is not simulated. Memory BIST runs through the TAP by the
+sequence of the interface specification (section 5.2), which the netlist BIST
+simulation follows step for step.
+
+9 Estimates and open figures
 ============================
 
 The planned figures are given below beside those measured so far. Those marked
