@@ -41,13 +41,6 @@ VIEWS_LIBS_slow    = $(call flow_values,SLOW_LIB_FILES)
 VIEWS_LIBS_typical = $(call flow_values,TC_NLDM_LIB_FILES ADDITIONAL_LIBS)
 VIEWS_LIBS_fast    = $(call flow_values,FAST_LIB_FILES)
 
-# The platform's extraction rules hold one model, so the three corners get
-# the same parasitics, as in the flow and in sign-off.
-VIEWS_RC_RULES         = $(call flow_values,RCX_RULES)
-VIEWS_RC_MODEL_slow    = 0
-VIEWS_RC_MODEL_typical = 0
-VIEWS_RC_MODEL_fast    = 0
-
 # A written SDC is read back alone at this corner, whose libraries differ
 # from the first corner's that the writer saw.
 VIEWS_REPLAY_CORNER = fast
@@ -86,9 +79,14 @@ $(VIEWS_DIR)/$(VIEWS_DESIGN).gds: $(VIEWS_GDS)
 $(VIEWS_LAYOUT) &: $(VIEWS_ODB) $(VIEWS_TCL)
 	$(call view_session,layout,$(VIEWS_LAYOUT),VIEW_STEP=layout)
 
-$(VIEWS_DIR)/$(VIEWS_DESIGN)_%.spef: $(VIEWS_ODB) $(VIEWS_TCL)
-	$(call view_session,parasitics_$*,$@,VIEW_STEP=parasitics VIEW_CORNERS=$* VIEW_LIBS_$*="$(VIEWS_LIBS_$*)" \
-		VIEW_RC_RULES=$(VIEWS_RC_RULES) VIEW_RC_MODEL=$(VIEWS_RC_MODEL_$*))
+# The parasitics are sign-off's own extraction of the same layout. The
+# router's extractor segments long wires differently, and on the port nets of
+# the north edge the models written from it were up to 25 ps slower than
+# sign-off.
+$(VIEWS_DIR)/$(VIEWS_DESIGN)_%.spef: $(VIEWS_SIGNOFF)
+	@mkdir -p $(VIEWS_DIR)
+	cp $(dir $(abspath $(VIEWS_SIGNOFF)))parasitics/$(VIEWS_SIGNOFF_CORNER_$*).spef $@.next
+	@mv $@.next $@
 
 # Each timing model has a session of its own: with several corners loaded,
 # the fast model takes the slow corner's clock-to-output delays. The model

@@ -9,7 +9,7 @@ set step   $::env(VIEW_STEP)
 set design $::env(DESIGN_NAME)
 set views  $::env(VIEWS_DIR)
 
-if {$step ni {layout parasitics liberty constraints replay readback signoff}} {
+if {$step ni {layout liberty constraints replay readback signoff}} {
   error "views.tcl: there is no step $step"
 }
 
@@ -162,21 +162,6 @@ if {$step eq "layout"} {
 
   write_verilog -remove_cells $physical $views/$design.v
   write_verilog -include_pwr_gnd -remove_cells $physical $views/${design}_pg.v
-}
-
-# ============================================================================
-# Parasitics of one corner
-# ============================================================================
-
-if {$step eq "parasitics"} {
-  set corner $::env(VIEW_CORNERS)
-  load_corners $corner
-
-  # The platform's setRC.tcl is left out: sourced here, it would rewrite the
-  # via resistances that the database holds and the extraction reads.
-  define_process_corner -ext_model_index $::env(VIEW_RC_MODEL) X
-  extract_parasitics -ext_model_file $::env(VIEW_RC_RULES)
-  write_spef $views/${design}_$corner.spef
 }
 
 # ============================================================================

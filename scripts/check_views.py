@@ -701,6 +701,20 @@ NOT_BUDGETS = {"core_clk", "reg_clk", "jtag_tck", "core_rst_n", "reg_rst_n", "jt
 TOLERANCE_PS = 5.0
 TOLERANCE_SHARE = 0.02
 
+# The model writer applies the SDC's derates to its setup, hold and period
+# checks, but leaves clock-to-output arcs and clock tree paths underated. The
+# top derates those as the delays of any cell, so they are compared here
+# times the design-wide derate of the mode's SDC.
+DERATE = re.compile(r"^set_timing_derate -(early|late) ([0-9.]+)\s*$", re.M)
+
+
+def design_derates(text):
+    """The design-wide early and late derates of a written SDC."""
+    found = dict((side, float(value)) for side, value in DERATE.findall(text))
+    if set(found) != {"early", "late"}:
+        raise ValueError(f"the SDC sets design-wide derates {found or 'none'}, not one early and one late")
+    return found
+
 
 def interface(port):
     if port in NOT_BUDGETS:
@@ -753,10 +767,17 @@ def signoff_budgets(figures, edges):
     return budgets
 
 
-def model_budgets(library, figures):
-    """The same figures read from a timing model at sign-off's slews and loads."""
+def model_budgets(library, figures, derates):
+    """The same figures read from a timing model at sign-off's slews and loads.
+    An output's tables count the block's own wire in the load, which the model
+    gives as the pin's capacitance, and the top adds it to its own load."""
     shapes = templates(library)
     budgets = {}
+    cell = children(library, "cell")[0]
+    pins = children(cell, "pin")
+    for bus in children(cell, "bus"):
+        pins += children(bus, "pin")
+    own_load = {pin["arguments"][0]: float(pin["attributes"].get("capacitance", 0.0)) for pin in pins}
     for port, timings in port_arcs(library).items():
         prefix = interface(port)
         if prefix is None:
@@ -770,18 +791,22 @@ def model_budgets(library, figures):
             clock_slew = figures["slews"].get(clock, 0.0)
             tables = {child["type"]: child for child in timing["groups"]}
             point = {"related_pin_transition": clock_slew, "constrained_pin_transition": slew,
-                     "input_net_transition": clock_slew, "total_output_net_capacitance": INTERFACES[prefix][1]}
+                     "input_net_transition": clock_slew,
+                     "total_output_net_capacitance": own_load.get(port, 0.0) + INTERFACES[prefix][1]}
             if kind in ("setup_rising", "hold_rising"):
                 value = max(evaluate(tables[key], shapes, point) for key in ("rise_constraint", "fall_constraint") if key in tables)
                 key = (port, "setup" if kind == "setup_rising" else "hold")
                 budgets[key] = (clock, max(value, budgets.get(key, (clock, value))[1]))
             elif kind in ("rising_edge", "falling_edge"):
+                # Early times stand in the groups with an sdf_cond.
                 values = [evaluate(tables[key], shapes, point) for key in ("cell_rise", "cell_fall") if key in tables]
                 shift = figures["clocks"][clock]["period"] / 2 if kind == "falling_edge" else 0.0
-                late = budgets.get((port, "late"), (clock, -1e9))[1]
-                early = budgets.get((port, "early"), (clock, 1e9))[1]
-                budgets[(port, "late")] = (clock, max(late, max(values)))
-                budgets[(port, "early")] = (clock, min(early, min(values)))
+                if "sdf_cond" in timing["attributes"]:
+                    early = budgets.get((port, "early"), (clock, 1e9))[1]
+                    budgets[(port, "early")] = (clock, min(early, derates["early"] * min(values)))
+                else:
+                    late = budgets.get((port, "late"), (clock, -1e9))[1]
+                    budgets[(port, "late")] = (clock, max(late, derates["late"] * max(values)))
                 budgets[(port, "edge")] = (clock, shift)
     return budgets
 
@@ -844,7 +869,8 @@ def check_signoff(checks, arguments, report, mode, corner):
                   ", ".join(f"{name} {value:.1f} ps" for name, value in session.items()) + f", as sign-off at {judged}")
 
     library = read_liberty(arguments.views / f"{arguments.design}_{mode}_{corner}.lib")
-    pins = model_budgets(library, figures)
+    derates = design_derates((arguments.views / f"{arguments.design}_{mode}.sdc").read_text())
+    pins = model_budgets(library, figures, derates)
     edges = {port: value for (port, kind), (_, value) in pins.items() if kind == "edge"}
     model = worst_by_interface(pins)
     judged_budgets = worst_by_interface(signoff_budgets(figures, edges))
@@ -872,7 +898,8 @@ def check_signoff(checks, arguments, report, mode, corner):
         if abs(value - expected) > limit:
             faults.append(f"{name}: model {value:.1f} ps, sign-off {expected:.1f} ps, apart by more than {limit:.1f} ps")
     checks.report(f"liberty {mode} {corner} against sign-off", faults,
-                  f"{len(comparisons)} figures, model/sign-off in ps: " + ", ".join(lines))
+                  f"{len(comparisons)} figures, output arcs times {derates['late']:g} late and {derates['early']:g} early, "
+                  "model/sign-off in ps: " + ", ".join(lines))
     apart = sorted({fault.split(":")[0] for fault in faults})
     return {"figures": figures, "signoff": judged_budgets, "model": model, "library": library, "apart": apart}
 
@@ -939,9 +966,11 @@ def write_figures(checks, arguments, manifest, results):
         f"SHA-256 ``{digest[:16]}``, at commit ``{manifest['commit'][:12]}`` ({manifest['tree']}). Sign-off judged the",
         f"same DEF and SDC and passed it. Each mode and corner was timed with sign-off's libraries, parasitics and",
         f"settings. Times are in ps and count from the clock's edge at the block's own clock pin, without clock",
-        f"uncertainty, as the timing models count them. ``make views`` compares every timing model with these",
-        f"figures and fails where they are further apart than {TOLERANCE_PS:g} ps or {100 * TOLERANCE_SHARE:g}%, "
-        f"whichever is larger.",
+        f"uncertainty, as the timing models count them. The models' setup, hold and period checks include the",
+        f"block's OCV derates. Their clock-to-output arcs do not, because the SoC applies its own derate to them as",
+        f"to any cell, and they are compared here with that derate applied. ``make views`` compares every timing",
+        f"model with these figures and fails where they are further apart than {TOLERANCE_PS:g} ps or "
+        f"{100 * TOLERANCE_SHARE:g}%, whichever is larger.",
     ]
     apart = sorted({name for result in results.values() if result for name in result["apart"]})
     lines += ([f"On this layout the models are further apart than that in: {', '.join(apart)}. Until they agree,",
