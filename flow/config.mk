@@ -110,6 +110,13 @@ export CTS_SDC_FILE          := $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
 
 # ============================================================================
+# Routing
+# ============================================================================
+
+# Hold is repaired once more on the extracted wires after detailed routing.
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/eco_hold.tcl
+
+# ============================================================================
 # Finishing
 # ============================================================================
 

@@ -73,7 +73,7 @@ FLOORPLAN_INPUTS = $(addprefix $(FLOW_MK_DIR)/,floorplan.tcl scan_swap.tcl macro
 PLACE_INPUTS     = $(addprefix $(FLOW_MK_DIR)/,scan_stitch.tcl grid_check.tcl config.mk)
 CTS_INPUTS       = $(addprefix $(FLOW_MK_DIR)/,pre_cts.tcl post_cts.tcl config.mk)
 GRT_INPUTS       = $(FLOW_MK_DIR)/config.mk
-ROUTE_INPUTS     = $(FLOW_MK_DIR)/config.mk
+ROUTE_INPUTS     = $(addprefix $(FLOW_MK_DIR)/,eco_hold.tcl config.mk)
 FINAL_INPUTS     = $(addprefix $(FLOW_MK_DIR)/,layer_rc.tcl config.mk)
 
 .PHONY: flow-always
