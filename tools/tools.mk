@@ -18,6 +18,10 @@ SYNTH_MAKE_ARGS = YOSYS_EXE=$(shell command -v $(GATESYN)) RUN_YOSYS_ARGS=$(TOOL
 # Every OpenROAD step of the flow runs in the router.
 OPENROAD_EXE := $(shell command -v $(LAYPNR))
 
+# Stock OpenROAD, sign-off's own timer and extractor: the hand-off parasitics
+# and the port figures that the timing models are compared with
+OPENROAD_STOCK_EXE := $(shell command -v openroad)
+
 # Simulation and equivalence
 SIM_CMD   = $(POPPY) sim
 
