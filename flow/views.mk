@@ -12,9 +12,10 @@ VIEWS_TCL    = $(FLOW_MK_DIR)/views.tcl
 VIEWS_CHECK  = $(FLOW_ROOT)/scripts/check_views.py
 
 # Sign-off's report of the run that judged this layout, and the timer that it
-# ran. The figures generated from both go into the integration documents.
+# ran, which also extracts the views' parasitics. The figures generated from
+# both go into the integration documents.
 VIEWS_SIGNOFF ?= $(FLOW_ROOT)/build/signoff/full/report.json
-VIEWS_STA     ?= openroad
+VIEWS_STA     ?= $(OPENROAD_STOCK_EXE)
 VIEWS_FIGURES ?= $(FLOW_ROOT)/doc/views_figures.rst
 
 VIEWS_CORNERS = slow typical fast
@@ -41,6 +42,12 @@ VIEWS_LIBS_slow    = $(call flow_values,SLOW_LIB_FILES)
 VIEWS_LIBS_typical = $(call flow_values,TC_NLDM_LIB_FILES ADDITIONAL_LIBS)
 VIEWS_LIBS_fast    = $(call flow_values,FAST_LIB_FILES)
 
+# The routed DEF is read with the flow's LEFs, and extracted with the
+# platform's rules and its via resistances.
+VIEWS_LEFS     = $(call flow_values,TECH_LEF SC_LEF ADDITIONAL_LEFS)
+VIEWS_RC_RULES = $(call flow_values,RCX_RULES)
+VIEWS_RC_TCL   = $(call flow_values,SET_RC_TCL)
+
 # A written SDC is read back alone at this corner, whose libraries differ
 # from the first corner's that the writer saw.
 VIEWS_REPLAY_CORNER = fast
@@ -62,6 +69,9 @@ define view_session
 		echo "views: $(1) took $$SECONDS s"
 endef
 
+# Steps that must match sign-off run in its timer, never in the router.
+views_sta = @test -x "$(VIEWS_STA)" || { echo "views: no stock OpenROAD, set OPENROAD_STOCK_EXE"; exit 1; }
+
 VIEWS_LAYOUT    = $(addprefix $(VIEWS_DIR)/$(VIEWS_DESIGN),.lef .v _pg.v)
 VIEWS_SPEF      = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(VIEWS_DESIGN)_$(corner).spef)
 VIEWS_LIBRARIES = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DESIGN)_$(mode)_$(corner)))
@@ -79,14 +89,14 @@ $(VIEWS_DIR)/$(VIEWS_DESIGN).gds: $(VIEWS_GDS)
 $(VIEWS_LAYOUT) &: $(VIEWS_ODB) $(VIEWS_TCL)
 	$(call view_session,layout,$(VIEWS_LAYOUT),VIEW_STEP=layout)
 
-# The parasitics are sign-off's own extraction of the same layout. The
-# router's extractor segments long wires differently, and on the port nets of
-# the north edge the models written from it were up to 25 ps slower than
+# The parasitics are extracted in sign-off's timer rather than the router,
+# whose extractor segments long wires otherwise: on the port nets of the
+# north edge the models written from its SPEF were up to 25 ps slower than
 # sign-off.
-$(VIEWS_DIR)/$(VIEWS_DESIGN)_%.spef: $(VIEWS_SIGNOFF)
-	@mkdir -p $(VIEWS_DIR)
-	cp $(dir $(abspath $(VIEWS_SIGNOFF)))parasitics/$(VIEWS_SIGNOFF_CORNER_$*).spef $@.next
-	@mv $@.next $@
+$(VIEWS_SPEF) &: $(VIEWS_DEF) $(VIEWS_TCL)
+	$(views_sta)
+	$(call view_session,parasitics,$(VIEWS_SPEF),VIEW_STEP=parasitics VIEW_DEF=$(VIEWS_DEF) VIEW_LEFS="$(VIEWS_LEFS)" \
+		VIEW_RC_RULES=$(VIEWS_RC_RULES) VIEW_RC_TCL=$(VIEWS_RC_TCL) VIEW_SPEF_FILES="$(VIEWS_SPEF)",$(VIEWS_STA))
 
 # Each timing model has a session of its own: with several corners loaded,
 # the fast model takes the slow corner's clock-to-output delays. The model
@@ -121,6 +131,7 @@ $(VIEWS_WORK)/%.replay: $(VIEWS_DIR)/$(VIEWS_DESIGN)_%.sdc $(VIEWS_TCL)
 # view_ports: mode
 define view_ports
 $(VIEWS_WORK)/signoff_$(1)_%.txt: $(VIEWS_SIGNOFF) $(FLOW_SDC) $(VIEWS_TCL)
+	$$(views_sta)
 	$$(call view_session,signoff_$(1)_$$*,$$@,VIEW_STEP=signoff SIGNOFF_MODE=$(1) VIEW_FIGURES=$$@ \
 		VIEW_SIGNOFF_DIR=$(dir $(abspath $(VIEWS_SIGNOFF))) VIEW_SIGNOFF_CORNER=$$(VIEWS_SIGNOFF_CORNER_$$*),$(VIEWS_STA))
 endef

@@ -9,7 +9,7 @@ set step   $::env(VIEW_STEP)
 set design $::env(DESIGN_NAME)
 set views  $::env(VIEWS_DIR)
 
-if {$step ni {layout liberty constraints replay readback signoff}} {
+if {$step ni {layout parasitics liberty constraints replay readback signoff}} {
   error "views.tcl: there is no step $step"
 }
 
@@ -162,6 +162,52 @@ if {$step eq "layout"} {
 
   write_verilog -remove_cells $physical $views/$design.v
   write_verilog -include_pwr_gnd -remove_cells $physical $views/${design}_pg.v
+}
+
+# ============================================================================
+# Parasitics
+# ============================================================================
+
+# The routed DEF is extracted with the platform's rules in sign-off's own
+# timer, whose extractor segments the wires as sign-off does. The platform's
+# rules hold one process corner, so every corner gets the same file.
+if {$step eq "parasitics"} {
+  foreach lef $::env(VIEW_LEFS) {
+    read_lef $lef
+  }
+  read_def $::env(VIEW_DEF)
+
+  # The technology LEF gives the cuts no resistance, and the extractor takes
+  # it from the layers. The platform's RC script states it for each cut in
+  # the libraries' unit (kohm), and is read here for those lines only.
+  proc cut_resistance {args} {
+    if {[set via [lsearch $args -via]] < 0} {
+      return
+    }
+    set layer [[ord::get_db_tech] findLayer [lindex $args $via+1]]
+    set ohms  [expr {1000.0 * [lindex $args [lsearch $args -resistance]+1]}]
+    $layer setResistance $ohms
+    puts "views: cut [$layer getName] $ohms ohm"
+    incr ::cuts
+  }
+  set cuts 0
+  set reader [interp create]
+  interp alias $reader set_layer_rc {} cut_resistance
+  interp alias $reader set_wire_rc {} list
+  $reader eval [list source $::env(VIEW_RC_TCL)]
+  interp delete $reader
+  if {$cuts == 0} {
+    error "views.tcl: $::env(VIEW_RC_TCL) sets no via resistance"
+  }
+
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(VIEW_RC_RULES)
+
+  set files $::env(VIEW_SPEF_FILES)
+  write_spef [lindex $files 0]
+  foreach file [lrange $files 1 end] {
+    file copy -force [lindex $files 0] $file
+  }
 }
 
 # ============================================================================
@@ -342,7 +388,8 @@ if {$step eq "signoff"} {
   }
 
   # Inputs: capturing clock, arrival at the pin and at the register, the
-  # clock's delay to the register, the register's own check and the slack.
+  # clock's delay to the register, the register's own check, the slack and
+  # the arrival ahead of the port's driver.
   # Outputs: launching clock, arrival at the pin and slack. Times in ps.
   set sources {}
   foreach clock [all_clocks] {
@@ -377,9 +424,10 @@ if {$step eq "signoff"} {
       set arrival [get_property [lindex $points [expr {$direction eq "input" ? 1 : "end"}]] arrival]
       set slack   [get_property $end slack]
       if {$direction eq "input"} {
-        puts $stream [format "input %s %s %s %.3f %.3f %.3f %.3f %.3f" $name $side [sta::get_full_name [$end target_clk]] \
+        set outside [get_property [lindex $points 0] arrival]
+        puts $stream [format "input %s %s %s %.3f %.3f %.3f %.3f %.3f %.3f" $name $side [sta::get_full_name [$end target_clk]] \
           $arrival [expr {[$end data_arrival_time] * 1e12}] [expr {[$end target_clk_delay] * 1e12}] \
-          [expr {[$end margin] * 1e12}] $slack]
+          [expr {[$end margin] * 1e12}] $slack $outside]
       } else {
         puts $stream [format "output %s %s %s %.3f %.3f" $name $side [sta::get_full_name [get_property $end startpoint_clock]] \
           $arrival $slack]

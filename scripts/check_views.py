@@ -5,6 +5,7 @@
 
 import argparse
 import bisect
+import gzip
 import hashlib
 import json
 import mmap
@@ -180,11 +181,15 @@ def parse_group(items, position):
     return group, position + 1
 
 
-def read_liberty(path):
-    """The library group of a Liberty file."""
-    items = tokens(Path(path).read_text())
+def read_liberty_text(text):
+    items = tokens(text)
     library, _ = parse_group(items, items.index("{") + 1)
     return library
+
+
+def read_liberty(path):
+    """The library group of a Liberty file."""
+    return read_liberty_text(Path(path).read_text())
 
 
 def children(group, kind):
@@ -530,6 +535,83 @@ def check_spef(checks, arguments, layout):
     checks.report("spef corners", faults, "same nets at every corner")
 
 
+# The extraction must equal sign-off's of the same layout: byte for byte
+# after the header, or else the same nets with each net's total capacitance
+# and resistance within this share.
+SPEF_SHARE = 0.01
+
+
+def spef_body(path):
+    """SHA-256 of a SPEF from its name map on, which leaves out the date."""
+    digest = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for line in stream:
+            if line.startswith(b"*NAME_MAP"):
+                digest.update(line)
+                break
+        for block in iter(lambda: stream.read(1 << 24), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def spef_nets(path):
+    """Each net's total capacitance and summed resistance, by name."""
+    names = {}
+    nets = {}
+    section = None
+    net = None
+    with open(path) as stream:
+        for line in stream:
+            if line.startswith("*NAME_MAP"):
+                section = "names"
+                continue
+            if section == "names":
+                words = line.split()
+                if len(words) == 2 and words[0].startswith("*"):
+                    names[words[0]] = words[1]
+                    continue
+                if line.strip():
+                    section = None
+            if line.startswith("*D_NET"):
+                words = line.split()
+                net = names.get(words[1], words[1])
+                nets[net] = [float(words[2]), 0.0]
+            elif line.startswith("*RES"):
+                section = "res"
+            elif line.startswith(("*CAP", "*CONN", "*END")):
+                section = None
+            elif section == "res" and net is not None:
+                words = line.split()
+                if len(words) == 4:
+                    nets[net][1] += float(words[3])
+    return nets
+
+
+def check_spef_signoff(checks, arguments):
+    folder = arguments.signoff.parent / "parasitics"
+    for corner in arguments.corners:
+        ours = arguments.views / f"{arguments.design}_{corner}.spef"
+        theirs = folder / f"{arguments.signoff_corners[corner]}.spef"
+        if spef_body(ours) == spef_body(theirs):
+            checks.report(f"spef {corner} against sign-off", [], f"equal to {theirs} after the header")
+            continue
+        own = spef_nets(ours)
+        judged = spef_nets(theirs)
+        faults = [f"{len(set(own) ^ set(judged))} nets in only one of them"] if set(own) != set(judged) else []
+        apart = 0
+        for net in sorted(set(own) & set(judged)):
+            for index, label in ((0, "capacitance"), (1, "resistance")):
+                value, expected = own[net][index], judged[net][index]
+                if abs(value - expected) > SPEF_SHARE * max(abs(expected), 1e-9):
+                    apart += 1
+                    if apart <= 10:
+                        faults.append(f"{net}: {label} {value:g} here, {expected:g} in sign-off's")
+        if apart > 10:
+            faults.append(f"{apart} net figures apart by more than {100 * SPEF_SHARE:g}%")
+        checks.report(f"spef {corner} against sign-off", faults,
+                      f"{len(own)} nets here, {len(judged)} in {theirs}, each within {100 * SPEF_SHARE:g}%")
+
+
 # Mode, core_clk period in ps, and the case analysis on scan_mode and scan_en
 MODES = {
     "func":    (740.7, 0, 0),
@@ -741,7 +823,10 @@ def read_port_figures(path):
             entry = figures[words[0]].setdefault(words[1], {})
             if words[3] == "none":
                 continue
-            entry[words[2]] = (words[3], *[float(word) for word in words[4:]])
+            values = [float(word) for word in words[4:]]
+            if len(values) != (6 if words[0] == "input" else 2):
+                raise ValueError(f"{path}: {len(values)} figures in '{line}'")
+            entry[words[2]] = (words[3], *values)
         else:
             raise ValueError(f"{path}: unread line '{line}'")
     return figures
@@ -749,16 +834,16 @@ def read_port_figures(path):
 
 def signoff_budgets(figures, edges):
     """Each port's figures in the model's terms, counted from the clock edge at
-    the block's own clock pin, without uncertainty: inputs' setup and hold,
-    outputs' latest and earliest change."""
+    the block's own clock pin, without uncertainty: inputs' setup and hold at
+    the input of the port's driver, outputs' latest and earliest change."""
     budgets = {}
     for port, sides in figures["input"].items():
-        for side, (clock, pin, end, latency, margin, _) in sides.items():
+        for side, (clock, _, end, latency, margin, _, outside) in sides.items():
             edge = figures["clocks"][clock]
             if side == "max":
-                budgets[(port, "setup")] = (clock, (end - pin) - (latency - edge["early"]) + margin)
+                budgets[(port, "setup")] = (clock, (end - outside) - (latency - edge["early"]) + margin)
             else:
-                budgets[(port, "hold")] = (clock, (latency - edge["late"]) - (end - pin) + margin)
+                budgets[(port, "hold")] = (clock, (latency - edge["late"]) - (end - outside) + margin)
     for port, sides in figures["output"].items():
         for side, (clock, arrival, _) in sides.items():
             edge = figures["clocks"][clock]
@@ -767,17 +852,20 @@ def signoff_budgets(figures, edges):
     return budgets
 
 
-def model_budgets(library, figures, derates):
+def model_budgets(library, figures, derates, driver):
     """The same figures read from a timing model at sign-off's slews and loads.
     An output's tables count the block's own wire in the load, which the model
-    gives as the pin's capacitance, and the top adds it to its own load."""
+    gives as the pin's capacitance, and the top adds it to its own load. An
+    input is driven as the top drives it: the driver's delay into the pin's
+    capacitance, derated as any cell's, is added to the model's check, which
+    is looked up at the driver's output slew."""
     shapes = templates(library)
     budgets = {}
     cell = children(library, "cell")[0]
     pins = children(cell, "pin")
     for bus in children(cell, "bus"):
         pins += children(bus, "pin")
-    own_load = {pin["arguments"][0]: float(pin["attributes"].get("capacitance", 0.0)) for pin in pins}
+    own_load = {pin["arguments"][0]: float(pin["attributes"]["capacitance"]) for pin in pins}
     for port, timings in port_arcs(library).items():
         prefix = interface(port)
         if prefix is None:
@@ -794,7 +882,16 @@ def model_budgets(library, figures, derates):
                      "input_net_transition": clock_slew,
                      "total_output_net_capacitance": own_load.get(port, 0.0) + INTERFACES[prefix][1]}
             if kind in ("setup_rising", "hold_rising"):
-                value = max(evaluate(tables[key], shapes, point) for key in ("rise_constraint", "fall_constraint") if key in tables)
+                values = []
+                for edge in ("rise", "fall"):
+                    if f"{edge}_constraint" not in tables:
+                        continue
+                    delay, output_slew = drive(driver, edge, own_load[port])
+                    point["constrained_pin_transition"] = output_slew
+                    check = evaluate(tables[f"{edge}_constraint"], shapes, point)
+                    values.append(check + derates["late"] * delay if kind == "setup_rising"
+                                  else check - derates["early"] * delay)
+                value = max(values)
                 key = (port, "setup" if kind == "setup_rising" else "hold")
                 budgets[key] = (clock, max(value, budgets.get(key, (clock, value))[1]))
             elif kind in ("rising_edge", "falling_edge"):
@@ -809,6 +906,71 @@ def model_budgets(library, figures, derates):
                     budgets[(port, "late")] = (clock, max(late, derates["late"] * max(values)))
                 budgets[(port, "edge")] = (clock, shift)
     return budgets
+
+
+def sdc_driver(text):
+    """The one cell, pin and input slews that a written SDC drives its inputs
+    with."""
+    drivers = set()
+    for line in re.findall(r"^set_driving_cell (.*)$", text, re.M):
+        options = {name: value.strip("{}") for name, value in re.findall(r"-(\w+) (\S+)", line)}
+        drivers.add((options.get("lib_cell"), options.get("pin"),
+                     float(options.get("input_transition_rise", 0.0)), float(options.get("input_transition_fall", 0.0))))
+    if len(drivers) != 1 or None in next(iter(drivers)):
+        raise ValueError(f"the SDC sets {len(drivers)} kinds of driving cell, not one cell and pin")
+    return next(iter(drivers))
+
+
+def library_cell(paths, name):
+    """One cell of the Liberty files given, with its library's templates."""
+    opening = re.compile(r"\bcell\s*\(\s*\"?" + re.escape(name) + r"\"?\s*\)\s*\{")
+    for path in paths:
+        opener = gzip.open if str(path).endswith(".gz") else open
+        with opener(path, "rt") as stream:
+            text = stream.read()
+        found = opening.search(text)
+        if not found:
+            continue
+        depth = 0
+        for end in range(found.end() - 1, len(text)):
+            depth += {"{": 1, "}": -1}.get(text[end], 0)
+            if depth == 0:
+                break
+        header = "".join(re.findall(r"lu_table_template\s*\([^)]*\)\s*\{[^}]*\}", text[:found.start()]))
+        # The kit ends some simple attributes at the line, without a semicolon.
+        body = re.sub(r"^(\s*\w+\s*:\s*[^;{}\n]*?)\s*$", r"\1;", header + text[found.start():end + 1], flags=re.M)
+        library = read_liberty_text(f"library (kit) {{ {body} }}")
+        return library, path
+    raise ValueError(f"no Liberty file of sign-off's holds {name}")
+
+
+def drive(driver, edge, load):
+    """Delay and output slew of the driving cell on one edge, into a load.
+    The delay is counted as the timer counts a driving cell's, less its delay
+    into no load, which the input delay is taken to hold."""
+    library, pin, slews = driver
+    cell = children(library, "cell")[0]
+    timings = [timing for output in children(cell, "pin") if output["arguments"][0] == pin
+               for timing in children(output, "timing")]
+    if len(timings) != 1:
+        raise ValueError(f"the driving cell has {len(timings)} arcs to {pin}, not one")
+    tables = {child["type"]: child for child in timings[0]["groups"]}
+    point = {"input_net_transition": slews[edge], "total_output_net_capacitance": load}
+    unloaded = dict(point, total_output_net_capacitance=0.0)
+    shapes = templates(library)
+    delay = evaluate(tables[f"cell_{edge}"], shapes, point) - evaluate(tables[f"cell_{edge}"], shapes, unloaded)
+    return delay, evaluate(tables[f"{edge}_transition"], shapes, point)
+
+
+def signoff_libraries(arguments, mode, corner):
+    script = (arguments.signoff.parent / "timing" / mode / arguments.signoff_corners[corner] / "sta.tcl").read_text()
+    found = re.search(r"set ::so::libs \[list ([^\]]*)\]", script)
+    here = re.search(r'set ::so::here "([^"]*)"', script)
+    if not found or not here:
+        raise ValueError(f"sign-off's script of {mode} {corner} sets no ::so::libs or ::so::here")
+    # Its paths name the folder where it ran.
+    origin = str(Path(here.group(1)).parent.parent.parent)
+    return [Path(path.replace(origin, str(arguments.signoff.parent), 1)) for path in re.findall(r'"([^"]*)"', found.group(1))]
 
 
 def worst_by_interface(budgets):
@@ -869,8 +1031,11 @@ def check_signoff(checks, arguments, report, mode, corner):
                   ", ".join(f"{name} {value:.1f} ps" for name, value in session.items()) + f", as sign-off at {judged}")
 
     library = read_liberty(arguments.views / f"{arguments.design}_{mode}_{corner}.lib")
-    derates = design_derates((arguments.views / f"{arguments.design}_{mode}.sdc").read_text())
-    pins = model_budgets(library, figures, derates)
+    sdc = (arguments.views / f"{arguments.design}_{mode}.sdc").read_text()
+    derates = design_derates(sdc)
+    cell, pin, rise, fall = sdc_driver(sdc)
+    kit, _ = library_cell(signoff_libraries(arguments, mode, corner), cell)
+    pins = model_budgets(library, figures, derates, (kit, pin, {"rise": rise, "fall": fall}))
     edges = {port: value for (port, kind), (_, value) in pins.items() if kind == "edge"}
     model = worst_by_interface(pins)
     judged_budgets = worst_by_interface(signoff_budgets(figures, edges))
@@ -898,8 +1063,8 @@ def check_signoff(checks, arguments, report, mode, corner):
         if abs(value - expected) > limit:
             faults.append(f"{name}: model {value:.1f} ps, sign-off {expected:.1f} ps, apart by more than {limit:.1f} ps")
     checks.report(f"liberty {mode} {corner} against sign-off", faults,
-                  f"{len(comparisons)} figures, output arcs times {derates['late']:g} late and {derates['early']:g} early, "
-                  "model/sign-off in ps: " + ", ".join(lines))
+                  f"{len(comparisons)} figures, output arcs and {cell} on inputs times {derates['late']:g} late and "
+                  f"{derates['early']:g} early, model/sign-off in ps: " + ", ".join(lines))
     apart = sorted({fault.split(":")[0] for fault in faults})
     return {"figures": figures, "signoff": judged_budgets, "model": model, "library": library, "apart": apart}
 
@@ -1005,7 +1170,8 @@ def write_figures(checks, arguments, manifest, results):
         "it must stay. Output latest and earliest are the times after the edge at which an output changes.",
         "``jtag_tdo`` changes after the falling edge of ``jtag_tck`` and counts from it. The scan pins are",
         "timed in the ``shift`` mode, the others in ``func``. Loads are those of the interface specification",
-        "(5 fF on the south edge, 10 fF on the north edge), and inputs are driven as it states.",
+        "(5 fF on the south edge, 10 fF on the north edge). Inputs are driven by the cell that it states, and",
+        "their times count at that cell's input, so that they hold its delay into the block's own wire.",
         "",
     ]
     number = 0
@@ -1071,6 +1237,7 @@ def main():
         checks.run("lef", check_lef, arguments, layout)
         checks.run("netlist", check_netlists, arguments, layout)
         checks.run("spef", check_spef, arguments, layout)
+        checks.run("spef against sign-off", check_spef_signoff, arguments)
         checks.run("liberty read back", check_readback, arguments, layout)
     for mode in arguments.modes:
         checks.run(f"sdc {mode}", check_sdc, arguments, mode)
