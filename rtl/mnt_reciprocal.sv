@@ -81,19 +81,105 @@ module mnt_reciprocal (
   end
 
   // ==========================================================================
+  // Radix-4 rows
+  // ==========================================================================
+
+  // Both products are written out as radix-4 carry-save trees, like mnt_multiplier,
+  // because the register-level equivalence proof cannot match an inferred product
+  // against the tree that synthesis builds from it. Every row is biased by 2^17 so
+  // that it needs no sign extension, and each constant row removes the four biases
+  // (85 * 2^17) and carries the negation bits at the even bits below 7.
+  function automatic logic [18:0] radix4_row(input logic [2:0]  group,
+                                             input logic [15:0] value,
+                                             input logic        negate);
+    logic        one;
+    logic        two;
+    logic        negative;
+    logic [17:0] magnitude;
+    one       = group[1] ^ group[0];
+    two       = (group[2] & ~group[1] & ~group[0]) | (~group[2] & group[1] & group[0]);
+    negative  = group[2] ^ negate;
+    magnitude = ({18{one}} & {2'b0, value}) | ({18{two}} & {1'b0, value, 1'b0});
+    return {negative, (magnitude ^ {18{negative}}) ^ 18'h2_0000};
+  endfunction
+
+  function automatic logic [45:0] error_carry_save(input logic [22:0] first,
+                                                   input logic [22:0] second,
+                                                   input logic [22:0] third);
+    logic [22:0] sum;
+    logic [22:0] carry;
+    sum   = first ^ second ^ third;
+    carry = {(first[21:0] & second[21:0]) | (first[21:0] & third[21:0]) | (second[21:0] & third[21:0]), 1'b0};
+    return {carry, sum};
+  endfunction
+
+  function automatic logic [65:0] update_carry_save(input logic [32:0] first,
+                                                    input logic [32:0] second,
+                                                    input logic [32:0] third);
+    logic [32:0] sum;
+    logic [32:0] carry;
+    sum   = first ^ second ^ third;
+    carry = {(first[31:0] & second[31:0]) | (first[31:0] & third[31:0]) | (second[31:0] & third[31:0]), 1'b0};
+    return {carry, sum};
+  endfunction
+
+  // ==========================================================================
   // Newton-Raphson error
   // ==========================================================================
 
   // The error stays within -128..125 for every mantissa, so the clamp to -512..511
   // never acts and eight bits hold it.
-  logic signed [24:0] residue;
-  logic signed [7:0]  error_q;
-  logic [15:0]        seed_r;
 
-  assign residue = $signed({2'b0, 23'(mantissa[7:1] * seed_q)}) - $signed({2'b0, shortfall_q, 7'b0});
+  // residue = mantissa[7:1] * seed_q - shortfall_q * 2^7, modulo 2^23. The shortfall
+  // row is complemented, and its +2^7 sits in the constant row.
+  localparam logic [22:0] ERROR_BIAS = 23'h56_0080;
+
+  logic [8:0]  error_recoded;
+  logic [22:0] error_row [4];
+  logic [22:0] shortfall_row;
+  logic [22:0] error_constant;
+  logic [3:0]  error_negative;
+
+  assign error_recoded = {1'b0, mantissa[7:1], 1'b0};
+  assign shortfall_row = {~shortfall_q, 7'b0};
+
+  always_comb begin
+    for (int digit = 0; digit < 4; digit++) begin
+      logic [18:0] row;
+      row                   = radix4_row(error_recoded[2*digit +: 3], seed_q, 1'b0);
+      error_negative[digit] = row[18];
+      error_row[digit]      = 23'(row[17:0]) << (2 * digit);
+    end
+  end
+
+  always_comb begin
+    error_constant = ERROR_BIAS;
+    for (int digit = 0; digit < 4; digit++) begin
+      error_constant[2*digit] = error_negative[digit];
+    end
+  end
+
+  logic [22:0] error_level1 [4];
+  logic [22:0] error_level2 [3];
+  logic [22:0] error_sum;
+  logic [22:0] error_carry;
+  logic [22:0] residue;
+
+  assign {error_level1[1], error_level1[0]} = error_carry_save(error_row[0], error_row[1], error_row[2]);
+  assign {error_level1[3], error_level1[2]} = error_carry_save(error_row[3], shortfall_row, error_constant);
+
+  assign {error_level2[1], error_level2[0]} = error_carry_save(error_level1[0], error_level1[1], error_level1[2]);
+  assign error_level2[2]                    = error_level1[3];
+
+  assign {error_carry, error_sum} = error_carry_save(error_level2[0], error_level2[1], error_level2[2]);
+
+  assign residue = error_sum + error_carry;
+
+  logic signed [7:0] error_q;
+  logic [15:0]       seed_r;
 
   always_ff @(posedge clk) begin
-    error_q <= 8'(residue >>> 15);
+    error_q <= residue[22:15];
     seed_r  <= seed_q;
   end
 
@@ -101,12 +187,54 @@ module mnt_reciprocal (
   // Newton-Raphson update
   // ==========================================================================
 
-  logic signed [24:0] correction;
+  // inverse = seed_r - floor(seed_r * error_q / 2^16), modulo 2^17, formed as
+  // seed_r * 2^16 + 2^16 - 1 - seed_r * error_q and shifted down by 16. The digits
+  // are negated, and 2^16 - 1 fills the low bits of the seed row.
+  localparam logic [32:0] UPDATE_BIAS = 33'h1_ff56_0000;
 
-  assign correction = $signed({1'b0, seed_r}) * error_q;
+  logic [8:0]  update_recoded;
+  logic [32:0] update_row [4];
+  logic [32:0] seed_row;
+  logic [32:0] update_constant;
+  logic [3:0]  update_negative;
+
+  assign update_recoded = {error_q, 1'b0};
+  assign seed_row       = {1'b0, seed_r, 16'hffff};
+
+  always_comb begin
+    for (int digit = 0; digit < 4; digit++) begin
+      logic [18:0] row;
+      row                    = radix4_row(update_recoded[2*digit +: 3], seed_r, 1'b1);
+      update_negative[digit] = row[18];
+      update_row[digit]      = 33'(row[17:0]) << (2 * digit);
+    end
+  end
+
+  always_comb begin
+    update_constant = UPDATE_BIAS;
+    for (int digit = 0; digit < 4; digit++) begin
+      update_constant[2*digit] = update_negative[digit];
+    end
+  end
+
+  logic [32:0] update_level1 [4];
+  logic [32:0] update_level2 [3];
+  logic [32:0] update_sum;
+  logic [32:0] update_carry;
+  logic [32:0] update;
+
+  assign {update_level1[1], update_level1[0]} = update_carry_save(update_row[0], update_row[1], update_row[2]);
+  assign {update_level1[3], update_level1[2]} = update_carry_save(update_row[3], seed_row, update_constant);
+
+  assign {update_level2[1], update_level2[0]} = update_carry_save(update_level1[0], update_level1[1], update_level1[2]);
+  assign update_level2[2]                     = update_level1[3];
+
+  assign {update_carry, update_sum} = update_carry_save(update_level2[0], update_level2[1], update_level2[2]);
+
+  assign update = update_sum + update_carry;
 
   always_ff @(posedge clk) begin
-    inverse <= 17'($signed({1'b0, seed_r}) - (correction >>> 16));
+    inverse <= update[32:16];
   end
 
 endmodule
