@@ -45,7 +45,7 @@ Contexts                      128 per zone, 32 zones
 Zone refresh                  at most 4,096/``ENGINES`` cycles
 Statistics read to tap write  29 cycles (at most 32)
 Macros                        26
-Cells                         101,019 without macros, buffers and ties (run r08)
+Cells                         105,187 without macros, buffers and ties (commit 843ce59)
 ============================  ======================================================
 
 2 Units
@@ -54,36 +54,40 @@ Cells                         101,019 without macros, buffers and ties (run r08)
 The block consists of the units below. The planned cell counts were made at
 ``ENGINES`` = 8 before scan. The first synthesis (run r01) gave 84,056 cells,
 within 0.1% of the 84,000-cell estimate, so ``ENGINES`` stayed at 8. The
-measured counts are those of the synthesized netlist that run r08 laid out and
-signed off (flow commit 2c3b08e, RTL commit 0ea2374), at ``ENGINES`` = 8. Scan
+measured counts are those of the synthesized netlist of the RTL at commit
+843ce59, which differs from the frozen RTL (commit 0ea2374) in the reciprocal's
+two products alone (section 6.2), at ``ENGINES`` = 8. Scan
 flops replace flops one for one after the floorplan, so neither count includes
 scan. The counts at runs r01 to r04 were taken again by synthesizing each
 run's commit with the same script. Synthesis draws cells anew on any change of
-the text, so a unit whose RTL did not change can still move by about 2% from
-one run to the next.
+the text, so a unit whose RTL did not change can still move from one run to
+the next: by about 2% in most units, and by 18% in the statistics, whose bank
+wrappers took 3,015 cells against 2,360 in the netlist of run r08.
 
 ================  =============================  ===========  ========================================  =============================  =========  ===========  ============================================================
 Unit              Module                         Copies       Function                                  Macros                         Planned    Measured     Cause of the difference
 ================  =============================  ===========  ========================================  =============================  =========  ===========  ============================================================
-Samples           ``mnt_samples``                1            input registers, residuals, field marks   none                           in lanes   798          Adders without FAx1 (r02). Target taps copied beside the
+Samples           ``mnt_samples``                1            input registers, residuals, field marks   none                           in lanes   800          Adders without FAx1 (r02). Target taps copied beside the
                                                                                                                                                                residuals (r04).
-Lane              ``mnt_lane``                   4            context, projection, squares, accumulate  derivative table, accumulator  4 x 4,500  4 x 5,914    4 x 4,650 at r01. Adders without FAx1 (r02) added about 700
+Lane              ``mnt_lane``                   4            context, projection, squares, accumulate  derivative table, accumulator  4 x 4,500  4 x 6,075    4 x 4,650 at r01. Adders without FAx1 (r02) added about 700
                                                                                                                                                                per lane, and the pair-sum, relay and square stages (r04)
-                                                                                                                                                               about 470. The two memory wrappers hold 425 per lane.
-Fold              ``mnt_fold``                   1            lane sum, divider of both means, blend    none                           7,000      6,228        4,750 at r01. Adders without FAx1 (r02) added 490, and one
+                                                                                                                                                               about 470. The two memory wrappers hold 420 per lane.
+Fold              ``mnt_fold``                   1            lane sum, divider of both means, blend    none                           7,000      6,407        4,750 at r01. Adders without FAx1 (r02) added 490, and one
                                                                                                                                                                pipelined radix-4 divider for both means (r04) 880.
-Statistics        ``mnt_stats``                  1            16 banks, SEC-DED, time slots             16 banks                       3,000      3,562        4,210 at r01 and 4,880 at r03. One read multiplexer and
-                                                                                                                                                               decoder per half-row (r04) brought it down to 3,562. The 16
-                                                                                                                                                               bank wrappers hold 2,360.
-Engine            ``mnt_engine``                 ``ENGINES``  covariance, Levinson-Durbin, gain         none                           8 x 5,800  8 x 7,601    8 x 6,230 at r01. Multipliers without FAx1 (r02) added 1,200
-                                                                                                                                                               per engine, and the registered product, operand selects and
-                                                                                                                                                               lag sum (r03) about 170.
-Refresh and taps  ``mnt_refresh``, ``mnt_taps``  1 each       context issue, double buffer, stream      2 tap tables                   2,500      379 + 1,688  2,130 at r01. Tap valid and context flops duplicated (r03).
-                                                                                                                                                               The two table wrappers hold 441.
-Registers         ``mnt_regs``                   1            register port, CSRs, crossings            none                           4,000      3,472        3,370 at r01. Counters segmented with registered carries
+Statistics        ``mnt_stats``                  1            16 banks, SEC-DED, time slots             16 banks                       3,000      4,221        4,210 at r01 and 4,880 at r03. One read multiplexer and
+                                                                                                                                                               decoder per half-row (r04) brought it to 3,562 at r08. The
+                                                                                                                                                               16 bank wrappers hold 3,015 (2,360 at r08).
+Engine            ``mnt_engine``                 ``ENGINES``  covariance, Levinson-Durbin, gain         none                           8 x 5,800  8 x 7,923    8 x 6,230 at r01. Multipliers without FAx1 (r02) added 1,200
+                                                                                                                                                               per engine, the registered product, operand selects and
+                                                                                                                                                               lag sum (r03) about 170 (7,601 at r08), and the
+                                                                                                                                                               reciprocal's products written as radix-4 trees (843ce59)
+                                                                                                                                                               about 320.
+Refresh and taps  ``mnt_refresh``, ``mnt_taps``  1 each       context issue, double buffer, stream      2 tap tables                   2,500      374 + 1,742  2,130 at r01. Tap valid and context flops duplicated (r03).
+                                                                                                                                                               The two table wrappers hold 449.
+Registers         ``mnt_regs``                   1            register port, CSRs, crossings            none                           4,000      3,552        3,370 at r01. Counters segmented with registered carries
                                                                                                                                                                (r04) added 190 flops.
-Test              ``mnt_bist``, ``mnt_jtag``     1 each       March C-, comparators, TAP                none                           3,500      250 + 214    The BIST registers, multiplexers and comparators of each
-                                                                                                                                                               macro lie in its memory wrapper (4,501 cells in all),
+Test              ``mnt_bist``, ``mnt_jtag``     1 each       March C-, comparators, TAP                none                           3,500      252 + 227    The BIST registers, multiplexers and comparators of each
+                                                                                                                                                               macro lie in its memory wrapper (5,139 cells in all),
                                                                                                                                                                counted with its unit.
 Top level         ``urtite_mnt``                 1            reset synchronizers                       none                           none       82           Reset synchronizers, and logic read only by output ports.
 ================  =============================  ===========  ========================================  =============================  =========  ===========  ============================================================
@@ -94,25 +98,26 @@ through unnamed cells to the registers, macros and output ports that it
 feeds. A cell that several units read is shared among them in equal parts by
 reader.
 
-The r08 netlist holds 101,160 cells: 26 macros, 97 buffers, 18 ties, 13,053
+The netlist holds 105,363 cells: 26 macros, 132 buffers, 18 ties, 13,053
 flops, 32 clock gates and the logic. Without macros, buffers and ties, as
-sign-off's size check counts them, 101,019 cells remain. The plan was about
-85,000 cells with about 14,000 flops, and the first synthesis gave 84,056 cells
-with 11,614 flops. Of the 17,104 cells added since then, the engines and lanes
-took 16,041, most of them in the adders and multipliers built without FAx1.
+sign-off's size check counts them, 105,187 cells remain (101,019 in the
+netlist of run r08). The plan was about 85,000 cells with about 14,000 flops,
+and the first synthesis gave 84,056 cells with 11,614 flops. Of the 21,131
+cells added since then, the engines and lanes took about 19,250, most of them in the
+adders and multipliers built without FAx1.
 
 The synthesized size at three engine counts is given in the table below. It
 was made by ``make engines-cells``, which runs the flow's synthesis step on the
-RTL of commit 0ea2374 at each count and counts the netlist with
-``tests/engines/cell_count.py``. Each engine adds about 7,670 cells, its own
-7,600 and a share of the issue and tap write logic.
+RTL of commit 843ce59 at each count and counts the netlist with
+``tests/engines/cell_count.py``. Each engine adds about 8,075 cells, its own
+7,900 and a share of the issue and tap write logic.
 
 ===========  =======  ================================  ======  ==========
 ``ENGINES``  Cells    Without macros, buffers and ties  Flops   Area (um2)
 ===========  =======  ================================  ======  ==========
-2            55,117   55,039                            9,133   16,221
-5            78,249   78,152                            11,094  19,222
-8            101,160  101,019                           13,053  22,231
+2            56,836   56,738                            9,133   16,325
+5            78,898   78,783                            11,094  19,289
+8            105,363  105,187                           13,053  22,520
 ===========  =======  ================================  ======  ==========
 
 Macros, clock gates and synchronizers are instantiated only inside the
@@ -472,7 +477,11 @@ General products use three two-stage 18 x 18 multipliers per engine, because a
 single-cycle 17-bit product takes about 850 ps at SS in LVT. The reciprocal
 takes three cycles from the registered error: normalization with the lookup of
 a 256-entry seed, then the Newton-Raphson error (7 x 16 bits) and its
-correction (16 x 8 bits), each on a narrow single-cycle multiplier.
+correction (16 x 8 bits), each on a narrow single-cycle multiplier. Both
+products are written in the RTL as radix-4 rows in a carry-save tree, with the
+subtraction folded into the rows, because that is the form in which synthesis
+builds them: with the plain product operator, the equivalence of the error
+and update registers could not be proved at the register level.
 
 6.3 Engine arithmetic
 ---------------------
