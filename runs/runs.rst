@@ -26,6 +26,7 @@ r06   3f63345  sign-off         +10.8       0            +9.6      2 tracks  0  
 r07   0ea2374  sign-off         +8.2        0            +4.6      1 track   0      22,231         `r07-rtl-proved.rst`_
 r08   2c3b08e  sign-off (PASS)  +18.1       0            +6.8      1 track   0      22,231         `r08-signoff-pass.rst`_
 r09   c5ccc2c  make signoff     +18.1       0            +6.8      1 track   0      22,231         `r09-clean-signoff.rst`_
+r10   cc6b9b7  make signoff     +18.2       0            +12.4     1 track   0      22,231         `r10-port-hold-power-window.rst`_
 ====  =======  ===============  ==========  ===========  ========  ========  =====  =============  ======================================
 
 .. _r01-first-placement.rst: r01-first-placement.rst
@@ -37,3 +38,4 @@ r09   c5ccc2c  make signoff     +18.1       0            +6.8      1 track   0  
 .. _r07-rtl-proved.rst: r07-rtl-proved.rst
 .. _r08-signoff-pass.rst: r08-signoff-pass.rst
 .. _r09-clean-signoff.rst: r09-clean-signoff.rst
+.. _r10-port-hold-power-window.rst: r10-port-hold-power-window.rst
