@@ -88,6 +88,7 @@ export MAX_ROUTING_LAYER     = M7
 
 export PLACE_DENSITY         = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_RESIZE_TCL        = $(FLOW_DIR)/port_buffers.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/grid_check.tcl
 
 # ============================================================================
