@@ -11,6 +11,7 @@ import json
 import mmap
 import re
 import sys
+import textwrap
 from pathlib import Path
 
 
@@ -774,14 +775,40 @@ INTERFACES = {"smp_": ("samples", 5.0), "tap_": ("taps", 5.0), "reg_": ("registe
               "jtag_": ("TAP", 10.0), "scan_": ("scan", 10.0)}
 NOT_BUDGETS = {"core_clk", "reg_clk", "jtag_tck", "core_rst_n", "reg_rst_n", "jtag_trst_n"}
 
-# Each Liberty figure may differ from sign-off's by the larger of these. The
-# model holds each arc at the worst pin, as tables in the slews and the load,
-# and is read here by interpolation at sign-off's own slews and loads, which
-# stays within a picosecond of the timer. The rest is what one timer writes
-# into a model and another reads from the layout, a few picoseconds on arcs
-# of 20 to 700 ps.
-TOLERANCE_PS = 5.0
-TOLERANCE_SHARE = 0.02
+# Each model figure is compared with sign-off's at every pin, and at the
+# worst pin of each interface. An error is optimistic where the model asks
+# less of the top than flat timing does (a smaller setup or hold
+# requirement or minimum period, an earlier latest or a later earliest
+# output change), which can pass a top that fails flat: it is held to 5 ps.
+# A pessimistic error costs the top margin only, and is held to the larger
+# of 15 ps and 4%. That bound covers two causes measured on run r08: the
+# writer's own arc through the TAP's inverter chain, which mixes rise and
+# fall (12.6 ps on TAP setup), and the long input wires of the register port
+# and samples, which the model lumps at the pin (up to 14 ps on setup).
+OPTIMISTIC_PS = 5.0
+PESSIMISTIC_PS = 15.0
+PESSIMISTIC_SHARE = 0.04
+
+# Sign of an error by kind: +1 where a larger model figure is pessimistic
+PESSIMISTIC_SIDE = {"setup": 1, "hold": 1, "late": 1, "early": -1, "period": 1}
+
+
+def judge(kind, value, expected):
+    """The model's error against sign-off, positive where pessimistic, and
+    the fault if it is beyond its bound."""
+    error = PESSIMISTIC_SIDE[kind] * (value - expected)
+    if error < -OPTIMISTIC_PS:
+        return error, f"optimistic by {-error:.1f} ps, over {OPTIMISTIC_PS:g} ps"
+    limit = max(PESSIMISTIC_PS, PESSIMISTIC_SHARE * abs(expected))
+    if error > limit:
+        return error, f"pessimistic by {error:.1f} ps, over {limit:.1f} ps"
+    return error, None
+
+
+def tolerance_text():
+    return (f"optimistic by more than {OPTIMISTIC_PS:g} ps, or pessimistic by more than {PESSIMISTIC_PS:g} ps or "
+            f"{100 * PESSIMISTIC_SHARE:g}% of the figure, whichever is larger")
+
 
 # The model writer applies the SDC's derates to its setup, hold and period
 # checks, but leaves clock-to-output arcs and clock tree paths underated. The
@@ -1058,15 +1085,47 @@ def check_signoff(checks, arguments, report, mode, corner):
         if value is None or expected is None:
             faults.append(f"{name}: {'no arc in the model' if value is None else 'no path in sign-off'}")
             continue
-        limit = max(TOLERANCE_PS, TOLERANCE_SHARE * abs(expected))
+        kind = "period" if name.endswith("minimum period") else name.split()[-1]
+        error, fault = judge(kind, value, expected)
         lines.append(f"{name} {value:.1f}/{expected:.1f}")
-        if abs(value - expected) > limit:
-            faults.append(f"{name}: model {value:.1f} ps, sign-off {expected:.1f} ps, apart by more than {limit:.1f} ps")
+        if fault:
+            faults.append(f"{name}: model {value:.1f} ps, sign-off {expected:.1f} ps, {fault}")
     checks.report(f"liberty {mode} {corner} against sign-off", faults,
-                  f"{len(comparisons)} figures, output arcs and {cell} on inputs times {derates['late']:g} late and "
-                  f"{derates['early']:g} early, model/sign-off in ps: " + ", ".join(lines))
+                  f"{len(comparisons)} figures at the worst pin, output arcs and {cell} on inputs times "
+                  f"{derates['late']:g} late and {derates['early']:g} early, model/sign-off in ps: " + ", ".join(lines))
     apart = sorted({fault.split(":")[0] for fault in faults})
-    return {"figures": figures, "signoff": judged_budgets, "model": model, "library": library, "apart": apart}
+
+    # Every pin
+    judged_pins = signoff_budgets(figures, edges)
+    errors = {}
+    pin_faults = []
+    count = 0
+    for key in sorted(set(pins) | set(judged_pins)):
+        port, kind = key
+        prefix = interface(port)
+        if kind == "edge" or prefix is None or (prefix == "scan_" and mode != "shift"):
+            continue
+        value = pins.get(key, (None, None))[1]
+        expected = judged_pins.get(key, (None, None))[1]
+        if value is None or expected is None:
+            pin_faults.append(f"{port} {kind}: {'no arc in the model' if value is None else 'no path in sign-off'}")
+            continue
+        count += 1
+        error, fault = judge(kind, value, expected)
+        errors[key] = (error, value, expected)
+        if fault:
+            pin_faults.append(f"{port} {kind}: model {value:.1f} ps, sign-off {expected:.1f} ps, {fault}")
+            apart.append(f"{port} {kind}")
+    extremes = []
+    for prefix, (name, _) in INTERFACES.items():
+        own = [(error, port, kind) for (port, kind), (error, _, _) in errors.items() if interface(port) == prefix]
+        if own:
+            low, high = min(own), max(own)
+            extremes.append(f"{name} {low[0]:+.1f} ({low[1]} {low[2]}) to {high[0]:+.1f} ({high[1]} {high[2]})")
+    checks.report(f"liberty {mode} {corner} against sign-off by pin", pin_faults,
+                  f"{count} figures, error in ps (negative where optimistic): " + ", ".join(extremes))
+    return {"figures": figures, "signoff": judged_budgets, "model": model, "library": library, "apart": apart,
+            "errors": errors}
 
 
 # ============================================================================
@@ -1133,14 +1192,23 @@ def write_figures(checks, arguments, manifest, results):
         f"settings. Times are in ps and count from the clock's edge at the block's own clock pin, without clock",
         f"uncertainty, as the timing models count them. The models' setup, hold and period checks include the",
         f"block's OCV derates. Their clock-to-output arcs do not, because the SoC applies its own derate to them as",
-        f"to any cell, and they are compared here with that derate applied. ``make views`` compares every timing",
-        f"model with these figures and fails where they are further apart than {TOLERANCE_PS:g} ps or "
-        f"{100 * TOLERANCE_SHARE:g}%, whichever is larger.",
+        f"to any cell, and they are compared here with that derate applied.",
+        "",
+        "``make views`` compares every timing model with these figures at every pin, and at the worst pin of each",
+        "interface. An error is optimistic where the model asks less of the SoC than flat timing does: a smaller",
+        "setup or hold requirement or minimum period, an earlier latest or a later earliest output change. Such an",
+        "error can pass a top that fails when timed flat, while a pessimistic one costs the top margin only.",
     ]
+    lines += textwrap.wrap(
+        f"The check fails where a model is {tolerance_text()}. The pessimistic bound covers two causes measured on "
+        "run r08: the model writer's arc through the TAP's inverter chain, which mixes rising and falling delays "
+        "(12.6 ps on TAP setup), and the long input wires that the model lumps at the pin (up to 14 ps on "
+        "setup).", 105)
     apart = sorted({name for result in results.values() if result for name in result["apart"]})
-    lines += ([f"On this layout the models are further apart than that in: {', '.join(apart)}. Until they agree,",
-               "the figures below, not the models, are the budgets that the SoC must meet.", ""]
-              if apart else ["On this layout every model agrees with them.", ""])
+    lines += textwrap.wrap(f"On this layout the models are outside that bound in: {', '.join(apart)}. Until they "
+                           "are within it, the figures below, not the models, are the budgets that the SoC must "
+                           "meet.", 105) if apart else ["On this layout every model is within that bound."]
+    lines += [""]
     lines += [
         "2 Core clock insertion delay",
         "============================",
@@ -1192,6 +1260,29 @@ def write_figures(checks, arguments, manifest, results):
         lines += [f"3.{number} {name[0].upper() + name[1:]}", "-" * (len(name) + 4), "",
                   f"The {name} pins (``{prefix}*``) in the ``{mode}`` mode, with the worst pin in parentheses:", "",
                   table(rows)]
+
+    lines += [
+        "4 Model error",
+        "=============",
+        "",
+        "The table below gives, for each interface and corner, the model's largest optimistic and pessimistic",
+        "error against the figures above over all its pins, in ps, with the pin and figure in parentheses.",
+        "Optimistic errors are negative. The scan pins are taken from the ``shift`` mode, the others from",
+        "``func``.",
+        "",
+    ]
+    rows = [["Interface", "Corner", "Most optimistic", "Most pessimistic"]]
+    for prefix, (name, _) in INTERFACES.items():
+        mode = "shift" if prefix == "scan_" else "func"
+        for corner in arguments.corners:
+            errors = [(error, port, kind) for (port, kind), (error, _, _) in results[(mode, corner)]["errors"].items()
+                      if interface(port) == prefix]
+            if not errors:
+                raise ValueError(f"no pin of the {name} compared in {mode} at {corner}")
+            low, high = min(errors), max(errors)
+            rows.append([name, corner, f"{low[0]:+.1f} ({low[1]} {low[2]})" if low[0] < 0 else "none",
+                         f"{high[0]:+.1f} ({high[1]} {high[2]})" if high[0] > 0 else "none"])
+    lines += [table(rows)]
 
     arguments.figures.write_text("\n".join(lines))
     checks.report("figures", [], f"wrote {arguments.figures}")
