@@ -48,6 +48,9 @@ export FLOORPLAN_UTILIZATION = 63
 export FLOORPLAN_ASPECT      = 1.6
 export CORE_MARGIN           = 2.16
 
+# Core of the outline locked at the RTL freeze (die 246.51 x 157.68 um)
+export FLOORPLAN_CORE_SIZE   = 242.19 153.36
+
 # Macro rows
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export MACRO_CHANNEL       = 12.0

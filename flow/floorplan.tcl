@@ -1,5 +1,5 @@
 # ============================================================================
-# floorplan.tcl    Die and core from the synthesized area
+# floorplan.tcl    Die and core of the locked outline, or from the synthesized area
 # ============================================================================
 
 # The core holds the synthesized cells and macros at the starting
@@ -21,11 +21,17 @@ foreach inst [$block getInsts] {
   set area [expr { $area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]] }]
 }
 
-set core_area [expr { $area / ($::env(FLOORPLAN_UTILIZATION) / 100.0) }]
 set step 2.16
 set site 0.054
-set height [expr { round(sqrt($core_area / $::env(FLOORPLAN_ASPECT)) / $step) * $step }]
-set width [expr { round($core_area / $height / $site) * $site }]
+
+# Outline fixed at the RTL freeze, else from the utilization
+if { [info exists ::env(FLOORPLAN_CORE_SIZE)] && [llength $::env(FLOORPLAN_CORE_SIZE)] == 2 } {
+  lassign $::env(FLOORPLAN_CORE_SIZE) width height
+} else {
+  set core_area [expr { $area / ($::env(FLOORPLAN_UTILIZATION) / 100.0) }]
+  set height [expr { round(sqrt($core_area / $::env(FLOORPLAN_ASPECT)) / $step) * $step }]
+  set width [expr { round($core_area / $height / $site) * $site }]
+}
 
 # Statistics row: eight mirrored pairs of banks, each with its channel
 set bank_width 8.36
