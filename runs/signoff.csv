@@ -10,17 +10,17 @@ urtite_mnt,bench_refresh_cycles,493
 urtite_mnt,bench_samples_per_cycle,4
 urtite_mnt,bench_workload_end_ns,90873
 urtite_mnt,bench_workload_start_ns,82447
-urtite_mnt,cell_area_um2,15388.3
+urtite_mnt,cell_area_um2,15708
 urtite_mnt,core_area_um2,37142.3
 urtite_mnt,die_area_um2,38869.7
-urtite_mnt,excepted_endpoints,11672
+urtite_mnt,excepted_endpoints,11660
 urtite_mnt,exceptions,36
-urtite_mnt,hold_slack_ns,0.01161
+urtite_mnt,hold_slack_ns,0.012551
 urtite_mnt,max_delays_ns,30.7407
 urtite_mnt,period_ns,0.7407
-urtite_mnt,power_mw,126.762
-urtite_mnt,setup_slack_ns,0.0221
-urtite_mnt,synth_cells,101134
-urtite_mnt,timed_endpoints,110244
-urtite_mnt,wire_length_um,624568
+urtite_mnt,power_mw,126.291
+urtite_mnt,setup_slack_ns,0.011445
+urtite_mnt,synth_cells,105337
+urtite_mnt,timed_endpoints,110236
+urtite_mnt,wire_length_um,660117
 urtite_mnt,zone_refresh_work,3944
