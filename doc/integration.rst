@@ -18,30 +18,68 @@ IDCODE.
 2 Hand-off views
 ================
 
-The views below are written by ``make views`` from the routed database into
-``build/views/``, and the same target checks them against the routed layout.
-The corners are slow, typical and fast, and the modes are ``func``,
-``shift``, ``capture`` and ``bist``. Figures that are estimates or not yet
-measured are listed in section 8.
+The views below are written by ``make views`` into ``build/views/`` from the
+routed database that the release's sign-off run judged, after ``make
+signoff``, and the same target checks them against that layout and against
+sign-off's timing. ``MANIFEST`` names the commit and the SHA-256 of the
+database, DEF, GDS, SDC and every view. The corners are slow, typical and
+fast, and the modes are ``func``, ``shift``, ``capture`` and ``bist``.
+Figures that are estimates are listed in section 9.
 
 ============  ======================================  ===================================================================================
 View          Files                                   Content
 ============  ======================================  ===================================================================================
 GDS           ``urtite_mnt.gds``                      the routed block, with the kit's fake macros as cells without layout (the kit has none)
-LEF abstract  ``urtite_mnt.lef``                      outline, 246 signal pins on M5, ``VDD`` and ``VSS`` on M9, obstructions on M1 to M9
+LEF abstract  ``urtite_mnt.lef``                      outline, 246 signal pins on M5, ``VDD`` and ``VSS`` on M9, obstructions on M1 to M9,
+                                                      with M5 cut one track (0.048 um) around each signal pin
 Netlist       ``urtite_mnt.v``, ``urtite_mnt_pg.v``   routed netlist with scan chains and lockup latches, the second with supply pins
-SPEF          ``urtite_mnt_<corner>.spef``            extracted parasitics, one file per corner
+SPEF          ``urtite_mnt_<corner>.spef``            extracted parasitics, one file per corner, equal to sign-off's extraction
 Liberty       ``urtite_mnt_<mode>_<corner>.lib``      timing model of each mode at each corner (12 files)
 SDC           ``urtite_mnt_<mode>.sdc``               the block's constraints of each mode, resolved on the routed block
+Scan view     ``urtite_mnt.scan``                     the chains as built, with the test-mode pin values (section 8); ``make scan-view``
+Manifest      ``MANIFEST``                            commit, and SHA-256 of the layout and of every view
 ============  ======================================  ===================================================================================
+
+The pin order is in the document *urtite-mnt pin order*, generated from the
+routed layout by ``scripts/pin_order.py``. ``make views`` also writes
+*urtite-mnt hand-off view figures* (``doc/views_figures.rst``), with the
+clock insertion delays and the port budgets that the top must meet at each
+corner; it is committed with the views of the release layout, which are not
+yet written.
 
 The netlists leave out the tap, filler and decap cells, which have no signal
 pin. The kit's extraction rules hold one model, so the three SPEF files carry
-the same parasitics. Each Liberty view is written in a session with its corner
-alone and without input drivers, so that each corner keeps its own
+the same parasitics. Each Liberty view is written in a session with its
+corner alone and without input drivers, so that each corner keeps its own
 clock-to-output delays and the clock port's driver is not counted into every
 arc. The area of its cell is the die area. The macros have typical timing
 only, so every arc through a macro is an estimate.
+
+The top uses the models as follows:
+
+- Their setup, hold and minimum-period checks already hold the block's 5%
+  OCV derates. Their clock-to-output arcs and clock tree paths do not, so the
+  top derates the block instance as it derates its own cells (0.95 early,
+  1.05 late), and does not derate the checks a second time.
+- An output's tables count the block's own pin wire, which the model gives as
+  the pin's capacitance; the top's load adds to it. The budgets were computed
+  with 5 fF on the south-edge outputs and 10 fF on the north-edge ones.
+- Inputs are modelled without a driver, since the top's own cell drives the
+  pin. Each input's first cell sits at its pin, so the pin wire is short.
+
+``make views`` compares every model, pin by pin, with a session that times
+the block with sign-off's libraries, parasitics and settings (itself checked
+to equal sign-off's worst slacks within 1 ps), adding a BUFx4 driver to the
+model side at the inputs. An optimistic error, where the model asks less of
+the top than flat timing, is held to 5 ps; a pessimistic one to 15 ps or 4%.
+On a trial layout with the input buffers at their pins (before the core was
+fixed to the locked outline), every model of the four modes at the three
+corners was within that tolerance, pin by pin: the worst optimistic error was
+2.0 ps and the worst pessimistic one +12.5 ps, on the setup of ``jtag_tms``
+at the slow corner, which the model writer's arc overstates. Without the
+buffers at the pins (run r10's layout), 23 register-port and sample inputs
+were up to 10.4 ps optimistic in hold at the slow corner. The views of the
+final layout of run r11 are to be written and checked with the release.
 
 3 Pins
 ======
@@ -49,7 +87,9 @@ only, so every arc through a macro is an estimate.
 Every signal pin is on M5, on the die edge, and is placed by the flow once the
 macros are placed, so that each group lies over the logic that it serves. The
 south edge carries the detector's interface in the detector's order, and the
-north edge the register port, the TAP and the scan pins. The pins are listed
+north edge the register port, the TAP and the scan pins. Every pin with its
+edge, layer and position is in the document *urtite-mnt pin order*, which the
+floorplan check holds the placed layout to. The pins are listed
 in the table below from west to east, and within a bus the bits run from bit 0
 at the west end.
 
@@ -98,8 +138,21 @@ Clock         Frequency  Source
 The sample budget (300 ps) and the tap-stream budget (330 ps each way) count
 from ``core_clk`` at the block's registers, so ``core_clk`` must come from the
 detector's clock tree at the detector's phase. The core clock's insertion
-delay inside the block is to be measured, and the SoC's tree must balance the
-detector's registers against it. In scan shift the SoC drives
+delay inside the block, from its pin to its registers in run r11, is given
+below; the SoC's tree must balance the detector's registers against its mean.
+The per-corner figures of every clock, and the port budgets, go into the
+document *urtite-mnt hand-off view figures* that ``make views`` writes.
+
+=======  ==============================
+Corner   Mean ``core_clk`` arrival (ps)
+=======  ==============================
+slow     219.2
+typical  163.4
+fast     133.0
+=======  ==============================
+
+The arrivals at the registers spread by 17.0 ps at the slow corner (sign-off's
+clock skew). In scan shift the SoC drives
 ``core_clk`` and ``reg_clk`` at 100 MHz from one edge.
 
 5 Reset sequencing
@@ -140,13 +193,19 @@ The block is fed from bumps on a 50 um pitch from (25, 25) um, VDD and VSS
 alternating, and its drop is judged at the M9 points under each 20 um pad.
 Its limit is 2.4% per rail (16.8 mV at 0.70 V) at the power of full-rate
 tracking with every engine refreshing, which is the requirement's 3% at 1.25
-times that power. In a hierarchy the drop limit is shared between the levels,
-because their drops add. If the SoC feeds the block from bumps at these
-points, the block's own drop is the whole of it. Any drop that the SoC's grid
-or package adds ahead of those points must fit in the share that the block
-leaves, which is 2.4% less the block's own drop. Sign-off's drop check on run
-r08 gives 0.79% on VDD and 1.00% on VSS at 88.1 mW, which leaves 1.4% on VSS.
-It counts 1.5 mW for each macro on top of its Liberty, and is an estimate.
+times that power. Sign-off counts the power over such a window of the bench's
+workload: eight fields in one zone, 85,634 to 90,873 ns, through which every
+engine is busy 93.2 to 93.3% of the time and no zone change stops the refresh
+(``make engine-busy``, picture in ``runs/engine-busy.png``). Over that window
+run r11 gives 126.3 mW at TT, of which 71.6 mW in the macros, and a drop
+of 1.75% on VDD and 1.82% on VSS. It counts 1.5 mW for each macro on top
+of its Liberty, and is an estimate.
+
+In a hierarchy the drop limit is shared between the levels, because their
+drops add. If the SoC feeds the block from bumps at these points, the block's
+own drop is the whole of it. Any drop that the SoC's grid or package adds
+ahead of those points must fit in the share that the block leaves, which is
+2.4% less the block's own drop: 0.58% on the worse rail.
 
 8 Test modes
 ============
@@ -177,7 +236,8 @@ with no hold check. The clock gates take ``scan_en`` on their test enable, so
 the memory macros are clocked during shift and lose their contents; this
 follows from the RTL and was not simulated.
 
-The 16 chains as built on the layout of run r08 are given below. A bit loaded
+The 16 chains as built on the layout of run r10 are given below; the layout
+of run r11 has 4 lockup latches, which ``make scan-view`` lists with its chains. A bit loaded
 at ``scan_in[k]`` enters the chain's first flop, and no chain wire has an
 inverter, so a flop at position p (from 0) holds the loaded bit inverted when
 p is odd, and ``scan_out[k]`` shows a flop's stored value inverted when the
@@ -203,23 +263,22 @@ simulation follows step for step.
 9 Estimates and open figures
 ============================
 
-The planned figures are given below beside those measured so far. Those marked
-as estimates rest on the macros' typical-only timing (derated by 10%) or on
+The planned figures are given below beside those measured. Those marked as
+estimates rest on the macros' typical-only timing (derated by 10%) or on
 their Liberty access energy, and they stay estimates after measurement.
 
-============================  =======================  ============================================================
+============================  =======================  =================================================================
 Figure                        Planned                  Measured
-============================  =======================  ============================================================
-Cells                         about 84,000             about 101,000 synthesized, buffers and ties aside (run r08)
-Core                          229.6 x 143.5 um         242.19 x 153.36 um at 63% starting utilization (run r08)
-Power at full-rate tracking   about 130 mW (estimate)  88.1 mW on the bench workload at TT (run r08, estimate)
-Static IR drop                at most 2.4%             1.00% worst rail (run r08, estimate)
-Worst slack                   closed with 10% derate   +22.1 ps setup at SS, +5.9 ps hold at FF (run r08, estimate)
-``core_clk`` insertion delay  not planned              not measured
-Scan chain length             about 875 flops          812 or 813 flops (run r08)
-BIST through the TAP          5,292 core cycles        5,412 core cycles on the routed netlist (run r08)
-============================  =======================  ============================================================
+============================  =======================  =================================================================
+Cells                         about 84,000             105,187 synthesized, buffers and ties aside (run r11)
+Core                          229.6 x 143.5 um         242.19 x 153.36 um at 63% starting utilization (run r11)
+Power at full-rate tracking   about 130 mW (estimate)  126.3 mW over the power window at TT (run r11, estimate)
+Static IR drop                at most 2.4%             1.82% worst rail (run r11, estimate)
+Worst slack                   closed with 10% derate   +11.4 ps setup at SS, +12.6 ps hold at FF (run r11, estimate)
+``core_clk`` insertion delay  not planned              219.2 ps mean at the slow corner (run r11)
+Scan chain length             about 875 flops          812 or 813 flops (run r11)
+BIST through the TAP          5,292 core cycles        5,412 core cycles, 200 test clock cycles, routed netlist (run r11)
+============================  =======================  =================================================================
 
-The core of run r08 is larger than the one planned, because synthesis gave
-about 101,000 cells where the plan counted 84,000. Sign-off's power, drop,
-DRC and LVS checks pass on run r08.
+The core is larger than the one planned, because synthesis gave about
+105,000 cells where the plan counted 84,000 (specification, section 2).
