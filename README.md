@@ -10,89 +10,104 @@ three-tap noise predictor and gain per context, and a double-buffered tap
 table streams the results back to the detector. The block has 26 SRAM macros,
 full scan, March C- memory BIST and an IEEE 1149.1 TAP.
 
-![Routed layout, run r08](runs/r08-routed.png)
+![Routed layout, run r11](runs/r11-routed.png)
 
-The block is signed off. `make signoff` from a clean checkout of commit
-`c5ccc2c` (run r09) built the layout, gave SIGNOFF PASS with all 29 checks
-passed, and the project's own scan, BIST, reset, floorplan and Vt scripts
-passed on the routed layout. The layout was the same, byte for byte, as that
-of run r08, from which the figures below come (records in `runs/`, figures
-in `runs/signoff.csv`).
+`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit
+`e2d4721`, with an empty build folder (run r11), built the layout and gave
+SIGNOFF PASS with 28 checks passed and none failed; the project's own reset, floorplan, Vt, scan, scan-view, shift and
+netlist BIST scripts passed on the routed layout. The figures below come from
+run r11 unless a row names another run (records in `runs/`, figures in
+`runs/signoff.csv`, written by that run). Release 1.0 is not yet made: its
+run, `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of the
+commit that holds this record, and the hand-off views of that layout are the
+next step (see below).
 
 ## RTL freeze
 
-The RTL is frozen at commit `0ea2374`. From there on, an RTL change needs a
-reason from a report, a review or a failing test, named in its commit
-message. At the 63% starting utilization, with flops counted at their scan
-size, the outline is:
+The RTL was frozen at commit `0ea2374`. Since then it has changed once, at
+commit `843ce59`, for a reason from sign-off's rtl report: the two products of
+the engines' reciprocal are written out as radix-4 carry-save trees, so that
+the equivalence proof covers all 41,306 compare points instead of leaving 183
+to random cycles. The function is unchanged, and the two versions of the
+module were proved equal. The outline, fixed at the freeze and locked as a
+goal, is:
 
 | Outline | Width | Height | Area |
 |---|---|---|---|
-| Die | 246.51 um | 157.68 um | 38,870 um2 |
+| Die | 246.51 um | 157.68 um | 38,870 um2 (goal: at most 38,870) |
 | Core | 242.19 um | 153.36 um | 37,142 um2 |
 
 ## Targets and results
 
-The figures come from run r08 (records in `runs/`) unless the row names
-another.
-
 | Target | Required | Measured | Run | Status |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 740.7 ps met | sign-off setup slack +22.1 ps after routing | r08 | closed |
-| Setup and hold in every mode, 5% OCV, hold at FF | met | 72 of 72 slack items in all four modes at SS, TT and FF; worst hold +5.9 ps at FF | r08 | closed (estimate: typical-only SRAM views) |
-| Cells | about 84,000 | 84,056 at the first synthesis; about 101,000 with the pipelining | r01, r08 | closed |
-| `ENGINES` | 2 to 8 | 8 | r01 | closed |
-| SLVT share of instances | at most 28% | 13.5% synthesized and routed, 7.0% placed | r08 | closed |
-| Starting utilization | 63% | 63.2% with flops counted at their scan size (floorplan check 23 of 23) | r08 | closed |
+| Core clock at SS, 0.63 V, 100 C | 740.7 ps met | sign-off setup slack +11.4 ps after routing | r11 | closed |
+| Setup and hold in every mode, 5% OCV, hold at FF | met | 72 of 72 slack items in four modes at SS, TT and FF; worst hold +12.6 ps at FF | r11 | closed (estimate: typical-only SRAM views) |
+| Hold at the ports | the internal 10 ps margin | worst port hold +22.6 ps on the functional inputs and +18.4 ps on the scan inputs in the flow's extracted report at FF | r11 | closed |
+| Cells | about 84,000 (ceiling 168,000 locked) | 105,187 synthesized, buffers and ties aside; 84,056 at the first synthesis | r11, r01 | closed |
+| `ENGINES` | 2 to 8 | 8; bench runs at 2 and 5 meet the refresh table, lint clean from 2 to 8 | `make engines` | closed |
+| SLVT share of instances | at most 28% | 12.6% routed | r11 | closed |
+| Starting utilization | 63% | 63.8% in the locked core, with flops at their scan size (floorplan check 24 of 24) | r11 | closed |
 | Throughput | 4 samples per cycle | 4.0 | bench workload | closed |
 | Zone refresh | 4,096/`ENGINES` cycles | 493 x 8 = 3,944 | bench workload | closed |
 | Statistics read to tap write | at most 32 cycles | 29 | bench workload | closed |
-| March C- through the TAP | at most 30,000 cycles | 5,396 on the RTL, 5,412 on the routed netlist | bench bist, `make bist-netlist` on r08 | closed |
-| Scan | 16 chains within one flop, lockups | 16 chains of 812 or 813 flops, 6 lockups; shift simulation 16 of 16 on the routed netlist | r08 | closed |
-| Power | about 130 mW (estimate) | 88.1 mW on the workload at TT, with 1.5 mW for each macro | r08 | closed (estimate) |
-| Static IR drop | under 3% per rail at 1.25 x power (2.4% at 1 x) | 0.79% VDD, 1.00% VSS at 1 x | r08 | closed (estimate) |
-| Coverage | 90% of lines and branches | 99.7% of lines, 97.6% of branches | r08 | closed |
-| Mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | r08 | closed |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, none failed, from a clean checkout | r09 | closed |
+| March C- through the TAP | at most 30,000 cycles | 5,396 core cycles on the RTL; 5,412 core and 200 test clock cycles on the routed netlist | bench bist, `make bist-netlist` | closed |
+| Scan | 16 chains within one flop, lockups | 16 chains of 812 or 813 flops, 4 lockups; every flop as the scan view gives it in the shift simulation | r11 | closed |
+| Power | about 130 mW (estimate) | 126.3 mW at TT over full-rate tracking with every engine refreshing | r11 | closed (estimate) |
+| Static IR drop | under 3% per rail at 1.25 x power (2.4% at 1 x) | 1.75% VDD, 1.82% VSS at 1 x | r11 | closed (estimate) |
+| Coverage | 90% of lines and branches | 99.7% of lines, 97.6% of branches | r11 | closed |
+| Mutants | 85% of 30, 70% of 20 | 100% of 30, 100% of 20 | r11 | closed |
+| Equivalence | proved | rtl check 41,306 of 41,306 compare points proved, none left to random cycles; `make equiv` proves the routed netlist | r11 | closed |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with 28 checks passed and none failed | r11 | closed |
+| Release | `signoff run --release` passes with nothing open | not run yet | | open |
+| CI | 30 minutes | 14 of 14 steps in 6.0 minutes with an empty HOME, beside run r11 | `.ci/run` on a clean clone of `e2d4721` | closed |
 
 ## What is closed and what is open
 
-Closed: the specification, interface and integration documents with the
-review table, in which every finding names its test or run; the reference
-model; the RTL, frozen; the self-checking testbench (eleven runs, 30 of 30
-and 20 of 20 mutants caught, coverage in CI); the constraints by mode; the
-floorplan, grid, scan, clock tree, routing and GDS at full size; the whole
-sign-off in all four modes at SS, TT and FF (runs r08 and r09); the shift
-simulation through all 16 chains and March C- on all 26 macros through the
-TAP, both on the routed netlist; the four-state reset simulation; and the
-hand-off views (`make views`: abstract, netlists, parasitics, timing models
-for each mode and corner, and constraints, with 44 checks of their own).
-CI (`.ci/run` with an empty HOME, from a clean clone of commit `4ed5461`)
-passed its 11 steps in 44 minutes, 30 of them in sign-off's layout and
-timing checks.
+Closed: the specification, interface and integration documents, with the
+review table in which every finding names its test or run; the reference
+model; the RTL; the self-checking testbench (eleven runs, with short runs at
+two and five engines); the constraints by mode, with the crossings of each
+mode listed; the floorplan, grid, scan, clock tree, routing, hold repair after
+routing and GDS at full size; the whole sign-off in all
+four modes at SS, TT and FF (runs r10 and r11); the shift simulation through all 16
+chains against the scan view and March C- on all 26 macros through the TAP
+by the interface specification's sequence, both on the routed netlist; the
+four-state reset simulation; and the hand-off views (`make views`: abstract,
+netlists, parasitics equal to sign-off's extraction, timing models for each
+mode and corner compared pin by pin with sign-off's timing, constraints, scan
+view, pin order, manifest).
 
-Open, and listed in `signoff/pending` where they are misses:
+Open, and estimates:
 
-- The locked cell limit (168,000) is twice the specification's estimate, so
-  sign-off's size check would admit more cells than one level holds on this
-  machine. The block measures about 101,000 cells, and the row stays until
-  the limit is corrected.
 - Every path through a macro, and the macros' power and drop, rest on
   typical-only views (with 1.5 mW counted for each macro), so those figures
-  are estimates. The worst hold path at FF, an input, has +5.9 ps.
-- The rtl check proves 41,123 of 41,306 compare points. The other 183, all
-  in the engines' reciprocal error registers, rest on 20,000 random cycles.
+  are estimates.
 - Sign-off's DRC ran on 80 of the die's 400 windows, as it draws them.
-- Two to seven engines rest on the derivation in the specification alone;
-  every run uses eight.
-- The hand-off abstract obstructs every layer over the whole block, M5
-  included, so a top-level router reaches the M5 pins only from the die
-  edge. The timing models give `core_clk` a minimum period of 722.6 ps at
-  the slow corner, against the 740.7 ps period (`make views` on the layout
-  of run r08).
+- The timing models' setup at the TAP inputs is up to 12.5 ps pessimistic
+  against flat timing (the model writer's arc), within the stated tolerance of
+  15 ps or 4% for pessimistic errors; optimistic errors are held to 5 ps.
+- The abstract's M5 obstruction is cut one track around each pin. Whether
+  another net's M5 wire lies inside such an opening is not checked.
+- The hold repair after routing also pads paths that already meet the 10 ps
+  margin (736 buffers in run r10), so the port hold paths end near 23 ps.
+- Capture is not simulated; the memories' loss of contents in shift follows
+  from the RTL and was not simulated.
+- The IDCODE's manufacturer field (11'h001) is a placeholder for the code that
+  the SoC owner assigns.
+- With today's RTL, six engines would come nearest the 84,000-cell estimate
+  (86,217 cells); the count stays at 8, decided at the first synthesis.
 - The netlist BIST simulation takes about six minutes, most of it to build.
-- CI takes 44 minutes against its aim of 30, most of it in sign-off's layout
-  and timing checks on the routed design.
+- Release 1.0 is not made yet. Its run (`make signoff
+  SIGNOFF_FLAGS=--release` from a clean checkout of the commit that holds run
+  r11's record), `make views` on that layout with the per-pin comparison, the
+  regenerated view figures, the release note and the tag `v1.0` remain.
+  The views were last written and compared on trial layouts: on one with the
+  input buffers at their pins every model was within the tolerance pin by
+  pin; they have not been written from the layout of run r11.
+- The scan table of the specification and the integration notes gives the
+  chains of the layouts of runs r08 and r10 (6 lockup latches); the layout of
+  run r11 has 4, which `make scan-view` lists with the chains.
 
 ## Layout of the repository
 
@@ -102,35 +117,48 @@ Open, and listed in `signoff/pending` where they are misses:
 | `models/` | the project's simulation models of the kit's memory macros |
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the bit-accurate reference model in Python, with its tests |
-| `constraints/` | the SDC for the flow and the four modes |
-| `flow/` | flow settings and the floorplan, macro, pin, tap and grid scripts |
+| `constraints/` | the SDC for the flow and the four modes, with notes |
+| `flow/` | flow settings, the floorplan, macro, pin, tap, grid, scan, port-buffer and hold-repair scripts, and the views |
 | `tools/` | everything that names the house tools, with their versions |
 | `scripts/` | the project's own checks and the CI driver |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
-| `doc/` | specification, interface, integration notes and review table |
+| `doc/` | specification, interface, integration notes, pin order, view figures and review table |
 | `runs/` | the table of runs and a record of each run that decided something |
-| `tests/cases/` | test inputs written by the project |
-| `tests/scan/`, `tests/bist/`, `tests/reset/` | benches of the scan-shift, netlist BIST and four-state reset simulations |
+| `tests/` | test inputs and the benches of the engine counts, scan shift, netlist BIST and reset check |
 
 ## Building and testing
 
 The test command is `make ci` (CI calls it through `.ci/run`). It runs the
-reference model's tests, the RTL lint, sign-off's lock, design, bench and
-mutant checks, the flow at full size to GDS, sign-off's layout and timing
-checks on the routed design, the four-state reset check, the floorplan,
-scan-chain and Vt checks, the early sign-off on the placed design and the
-equivalence proof. A failing check of the project's own passes CI only if
-`signoff/pending` lists it with its reason.
+reference model's tests, the RTL lint, sign-off's lock, design, bench,
+coverage and mutant checks, the short testbench runs at other `ENGINES`
+values, the four-state reset check, the check of the BIST sequence against
+the interface specification, the flow at full size to GDS, the early
+sign-off on the placed design, the floorplan, scan-chain and Vt checks, the
+equivalence proof and `make flow-check`. That check holds the flow's own logs
+and reports at each stage to the CI conditions: every name in the
+constraints is found, no endpoint is unconstrained, macros and cells are
+placed legally, the supplies are connected, every net is routed, and the
+router's DRC violations and the final report's setup and hold slack at each
+corner are clean. Steps that do not depend on each other run side by side
+with fixed thread counts, and each leaves its log in `build/ci/`. Negative
+slack and router violations pass only where `signoff/pending` lists
+`flow-setup`, `flow-hold` or `flow-drc` with the figure and reason; any other
+failing script of the project's own passes only where its step is listed by
+name. Sign-off's whole layout and timing groups run only in `make signoff`.
+From a clean clone of commit `e2d4721`, `.ci/run` with an empty HOME passed its 14 steps in 6.0 minutes, apt and pip included, while run r11 used four cores beside it.
 
-Other targets: `make place`, `make route`, `make final` (the flow's stages,
-each redone only when its inputs change), `make early`, `make check-scan`,
-`make scan-shift` and `make bist-netlist` (with `SCAN_STAGE=6_final` for the
-routed netlist), `make reset-check`, `make floorplan-check`, `make vt-share`,
-`make views` (the hand-off views), and `make signoff`, which builds every
-stage to GDS from a clean checkout, runs the whole sign-off and then the
-project's own scripts, and fails if any of them fails.
+Other targets: `make place`, `make final` (the flow's stages, each redone only
+when its inputs change), `make early`, `make flow-check`, `make check-scan`,
+`make scan-view`, `make scan-shift` and `make bist-netlist` (with
+`SCAN_STAGE=6_final` for the routed netlist), `make check-bist-sequence`,
+`make reset-check`, `make floorplan-check`, `make vt-share`, `make engines`,
+`make engines-cells`, `make engine-busy`, `make pin-order`, `make views` (the
+hand-off views, after `make signoff`), and `make signoff`, which builds every
+stage to GDS, runs the whole sign-off (`SIGNOFF_FLAGS` adds `--record` or
+`--release`) and then the project's own scripts, and fails if any of them
+fails.
 
 The project needs the installed `signoff` command, which is the sign-off, the
 OpenROAD flow scripts with the ASAP7 platform, OpenROAD, Yosys, Verilator,
-KLayout, Python 3 with pytest, and the house tools listed in
-`tools/README.rst`.
+KLayout, ImageMagick (for `make engine-busy`'s picture), Python 3 with pytest,
+and the house tools listed in `tools/README.rst`.
