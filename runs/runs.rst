@@ -27,6 +27,7 @@ r07   0ea2374  sign-off         +8.2        0            +4.6      1 track   0  
 r08   2c3b08e  sign-off (PASS)  +18.1       0            +6.8      1 track   0      22,231         `r08-signoff-pass.rst`_
 r09   c5ccc2c  make signoff     +18.1       0            +6.8      1 track   0      22,231         `r09-clean-signoff.rst`_
 r10   cc6b9b7  make signoff     +18.2       0            +12.4     1 track   0      22,231         `r10-port-hold-power-window.rst`_
+r11a  a123b60  stopped          n/a         n/a          n/a       n/a       n/a    22,520         `r11-final-layout.rst`_ (section 1)
 r11   e2d4721  make signoff     +7.5        0            +12.5     10        0      22,520         `r11-final-layout.rst`_
 ====  =======  ===============  ==========  ===========  ========  ========  =====  =============  ======================================
 

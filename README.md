@@ -60,7 +60,7 @@ goal, is:
 | Equivalence | proved | rtl check 41,306 of 41,306 compare points proved, none left to random cycles; `make equiv` proves the routed netlist | r11 | closed |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS with 28 checks passed and none failed | r11 | closed |
 | Release | `signoff run --release` passes with nothing open | not run yet | | open |
-| CI | 30 minutes | 14 of 14 steps in 6.0 minutes with an empty HOME, beside run r11 | `.ci/run` on a clean clone of `e2d4721` | closed |
+| CI | 30 minutes | 14 of 14 steps in 6.4 minutes with an empty HOME, run alone | `.ci/run` on a clean clone of `b47cc9f` | closed |
 
 ## What is closed and what is open
 
@@ -145,7 +145,7 @@ slack and router violations pass only where `signoff/pending` lists
 `flow-setup`, `flow-hold` or `flow-drc` with the figure and reason; any other
 failing script of the project's own passes only where its step is listed by
 name. Sign-off's whole layout and timing groups run only in `make signoff`.
-From a clean clone of commit `e2d4721`, `.ci/run` with an empty HOME passed its 14 steps in 6.0 minutes, apt and pip included, while run r11 used four cores beside it.
+From a clean clone of commit `b47cc9f`, run alone, `.ci/run` with an empty HOME passed its 14 steps in 6.4 minutes, apt and pip included.
 
 Other targets: `make place`, `make final` (the flow's stages, each redone only
 when its inputs change), `make early`, `make flow-check`, `make check-scan`,
