@@ -236,8 +236,8 @@ with no hold check. The clock gates take ``scan_en`` on their test enable, so
 the memory macros are clocked during shift and lose their contents; this
 follows from the RTL and was not simulated.
 
-The 16 chains as built on the layout of run r10 are given below; the layout
-of run r11 has 4 lockup latches, which ``make scan-view`` lists with its chains. A bit loaded
+The 16 chains as built on the layout of run r11 are given below, as ``make
+scan-view`` lists them. A bit loaded
 at ``scan_in[k]`` enters the chain's first flop, and no chain wire has an
 inverter, so a flop at position p (from 0) holds the loaded bit inverted when
 p is odd, and ``scan_out[k]`` shows a flop's stored value inverted when the
@@ -247,10 +247,9 @@ with both polarities.
 ===============  =====  ==========================================================  ======================  ========
 Chains           Flops  Lockup latches (after position, clock)                      ``reg_clk`` flops       Output
 ===============  =====  ==========================================================  ======================  ========
-0 to 5, 7 and 9  813    none                                                        none                    inverted
-6                813    after 6 (``core_clk``) and after 45 (``reg_clk``)           positions 7 to 45       inverted
-8                813    after 7 (``core_clk``) and after 22 (``reg_clk``)           positions 8 to 22       inverted
-10               813    after 12 (``core_clk``) and after 50 (``reg_clk``)          positions 13 to 50      inverted
+0 to 7 and 10    813    none                                                        none                    inverted
+8                813    after 12 (``core_clk``) and after 100 (``reg_clk``)         positions 13 to 100     inverted
+9                813    after 0 (``core_clk``) and after 4 (``reg_clk``)            positions 1 to 4        inverted
 11 to 15         812    none                                                        none                    true
 ===============  =====  ==========================================================  ======================  ========
 

@@ -804,13 +804,13 @@ has flops. Every scan flop inverts its scan input, so a chain of odd length
 delivers the complement of the bits shifted in. The lockup latches add no
 cycle. Capture runs at the core clock.
 
-The chains of the routed design of run r08 are listed in the following table.
+The chains of the routed design of run r11 are listed in the following table.
 
 ==================  =====  ==============  ========
 Chains              Flops  Lockup latches  Output
 ==================  =====  ==============  ========
-0 to 5, 7 and 9     813    none            inverted
-6, 8 and 10         813    2 each          inverted
+0 to 7 and 10       813    none            inverted
+8 and 9             813    2 each          inverted
 11 to 15            812    none            true
 ==================  =====  ==============  ========
 
@@ -832,13 +832,13 @@ and random data through it, comparing every bit that leaves the chain with the
 one sent that many cycles before, and compares every flop's state with the
 view's position and polarity on each cycle of the last random segment.
 
-The results on the routed design of run r08 (``SCAN_STAGE=6_final``) are
+The results on the routed design of run r11 (``SCAN_STAGE=6_final``) are
 given in the following table.
 
 =====================  ======================================================
 Check                  Result
 =====================  ======================================================
-``make check-scan``    11 of 11 checks pass, 6 lockup latches
+``make check-scan``    11 of 11 checks pass, 4 lockup latches
 ``make scan-shift``    16 of 16 chains pass on the routed netlist (812 or 813 bits), every flop as the view gives it
 =====================  ======================================================
 

@@ -105,9 +105,6 @@ Open, and estimates:
   The views were last written and compared on trial layouts: on one with the
   input buffers at their pins every model was within the tolerance pin by
   pin; they have not been written from the layout of run r11.
-- The scan table of the specification and the integration notes gives the
-  chains of the layouts of runs r08 and r10 (6 lockup latches); the layout of
-  run r11 has 4, which `make scan-view` lists with the chains.
 
 ## Layout of the repository
 
