@@ -36,7 +36,7 @@ Netlist       ``urtite_mnt.v``, ``urtite_mnt_pg.v``   routed netlist with scan c
 SPEF          ``urtite_mnt_<corner>.spef``            extracted parasitics, one file per corner, equal to sign-off's extraction
 Liberty       ``urtite_mnt_<mode>_<corner>.lib``      timing model of each mode at each corner (12 files)
 SDC           ``urtite_mnt_<mode>.sdc``               the block's constraints of each mode, resolved on the routed block
-Scan view     ``urtite_mnt.scan``                     the chains as built, with the test-mode pin values (section 8); ``make scan-view``
+Scan view     ``urtite_mnt.scan``                     the chains as built, with the test-mode pin values (section 8), traced from the same DEF
 Manifest      ``MANIFEST``                            commit, and SHA-256 of the layout and of every view
 ============  ======================================  ===================================================================================
 
@@ -44,8 +44,8 @@ The pin order is in the document *urtite-mnt pin order*, generated from the
 routed layout by ``scripts/pin_order.py``. ``make views`` also writes
 *urtite-mnt hand-off view figures* (``doc/views_figures.rst``), with the
 clock insertion delays and the port budgets that the top must meet at each
-corner; it is committed with the views of the release layout, which are not
-yet written.
+corner. That file is generated; the committed copy comes from the views of
+the release run.
 
 The netlists leave out the tap, filler and decap cells, which have no signal
 pin. The kit's extraction rules hold one model, so the three SPEF files carry
@@ -72,14 +72,18 @@ the block with sign-off's libraries, parasitics and settings (itself checked
 to equal sign-off's worst slacks within 1 ps), adding a BUFx4 driver to the
 model side at the inputs. An optimistic error, where the model asks less of
 the top than flat timing, is held to 5 ps; a pessimistic one to 15 ps or 4%.
-On a trial layout with the input buffers at their pins (before the core was
-fixed to the locked outline), every model of the four modes at the three
-corners was within that tolerance, pin by pin: the worst optimistic error was
-2.0 ps and the worst pessimistic one +12.5 ps, on the setup of ``jtag_tms``
-at the slow corner, which the model writer's arc overstates. Without the
-buffers at the pins (run r10's layout), 23 register-port and sample inputs
-were up to 10.4 ps optimistic in hold at the slow corner. The views of the
-final layout of run r11 are to be written and checked with the release.
+The views written from the layout of run r11, in that run's build folder,
+passed all 88 checks of ``make views``: every model of the four modes at the
+three corners was within that tolerance, pin by pin. The worst optimistic
+error was 3.1 ps (the hold of ``scan_in[7]`` in ``shift`` at the slow
+corner) and the worst pessimistic one +5.8 ps (the hold of ``tap_ready`` at
+the slow corner). The scan view was traced from the same DEF, and the SPEF
+files equal sign-off's extraction after the header. On earlier layouts two
+larger errors were seen: without the input buffers at their pins (run r10's
+layout), 23 register-port and sample inputs were up to 10.4 ps optimistic in
+hold at the slow corner, and on a trial layout the model writer's arc
+through the TAP's inverter chain overstated the setup of ``jtag_tms`` by
+12.5 ps.
 
 3 Pins
 ======
@@ -138,22 +142,57 @@ Clock         Frequency  Source
 The sample budget (300 ps) and the tap-stream budget (330 ps each way) count
 from ``core_clk`` at the block's registers, so ``core_clk`` must come from the
 detector's clock tree at the detector's phase. The core clock's insertion
-delay inside the block, from its pin to its registers in run r11, is given
-below; the SoC's tree must balance the detector's registers against its mean.
-The per-corner figures of every clock, and the port budgets, go into the
-document *urtite-mnt hand-off view figures* that ``make views`` writes.
+delay inside the block, from its pin to its 12,913 ``core_clk`` registers
+(macros left out) on the layout of run r11, is given below as ``make views``
+measured it in the ``func`` mode without derates; the SoC's tree must
+balance the detector's registers against its mean. The document *urtite-mnt
+hand-off view figures* gives the same table with the timing model's shortest
+and longest clock paths, and the port budgets.
 
-=======  ==============================
-Corner   Mean ``core_clk`` arrival (ps)
-=======  ==============================
-slow     219.2
-typical  163.4
-fast     133.0
-=======  ==============================
+=======  =======  =======  =====
+Corner   Minimum  Maximum  Mean
+=======  =======  =======  =====
+slow     207.9    219.7    213.7
+typical  152.5    167.7    159.6
+fast     122.0    138.9    129.9
+=======  =======  =======  =====
 
-The arrivals at the registers spread by 17.0 ps at the slow corner (sign-off's
-clock skew). In scan shift the SoC drives
+Sign-off's own clock latency figure for ``core_clk`` in run r11 is 219.2 ps
+at the slow corner, and its clock skew 17.0 ps. In scan shift the SoC drives
 ``core_clk`` and ``reg_clk`` at 100 MHz from one edge.
+
+The port budgets that the top must meet at the block's pins on the layout
+of run r11, at the worst pin of each interface, are given below in ps, as
+``make views`` measured them with sign-off's libraries, parasitics and
+settings. Input setup is the time before the clock edge at the block's clock
+pin by which the data must arrive (negative: after the edge), and input hold
+the time after the edge for which it must stay. The outputs change between
+the earliest and the latest time after the edge; ``jtag_tdo`` counts from the
+falling edge of ``jtag_tck``. The interfaces are timed in ``func``, the scan
+pins in ``shift``. Inputs are driven by the cell that the interface
+specification states, and their times count at that cell's input; the
+outputs carry 5 fF on the south edge and 10 fF on the north edge. The worst
+pin of each figure is named in *urtite-mnt hand-off view figures*.
+
+============================  =======  ============  ===========  ==========  =============  ===============
+Interface                     Corner   Clock         Input setup  Input hold  Output latest  Output earliest
+============================  =======  ============  ===========  ==========  =============  ===============
+samples (``smp_*``)           slow     ``core_clk``  19.0         133.1       -              -
+samples (``smp_*``)           typical  ``core_clk``  -6.3         104.4       -              -
+samples (``smp_*``)           fast     ``core_clk``  -20.9        90.1        -              -
+taps (``tap_*``)              slow     ``core_clk``  58.6         117.8       444.2          320.0
+taps (``tap_*``)              typical  ``core_clk``  28.7         93.2        309.1          230.7
+taps (``tap_*``)              fast     ``core_clk``  15.6         83.3        234.5          180.4
+register port (``reg_*``)     slow     ``reg_clk``   283.9        -32.6       445.6          277.7
+register port (``reg_*``)     typical  ``reg_clk``   178.9        -13.2       304.9          201.7
+register port (``reg_*``)     fast     ``reg_clk``   121.6        -2.9        242.5          159.1
+TAP (``jtag_*``)              slow     ``jtag_tck``  432.1        -69.1       232.0          194.9
+TAP (``jtag_*``)              typical  ``jtag_tck``  276.9        -49.1       171.5          146.0
+TAP (``jtag_*``)              fast     ``jtag_tck``  187.0        -32.8       136.9          117.8
+scan (``scan_*``, ``shift``)  slow     ``core_clk``  17.8         127.8       462.3          333.2
+scan (``scan_*``, ``shift``)  typical  ``core_clk``  -10.8        104.8       326.7          240.0
+scan (``scan_*``, ``shift``)  fast     ``core_clk``  -24.4        93.5        250.3          188.4
+============================  =======  ============  ===========  ==========  =============  ===============
 
 5 Reset sequencing
 ==================
@@ -274,7 +313,7 @@ Core                          229.6 x 143.5 um         242.19 x 153.36 um at 63%
 Power at full-rate tracking   about 130 mW (estimate)  126.3 mW over the power window at TT (run r11, estimate)
 Static IR drop                at most 2.4%             1.82% worst rail (run r11, estimate)
 Worst slack                   closed with 10% derate   +11.4 ps setup at SS, +12.6 ps hold at FF (run r11, estimate)
-``core_clk`` insertion delay  not planned              219.2 ps mean at the slow corner (run r11)
+``core_clk`` insertion delay  not planned              213.7 ps mean at the registers at the slow corner (``make views``, run r11's layout)
 Scan chain length             about 875 flops          812 or 813 flops (run r11)
 BIST through the TAP          5,292 core cycles        5,412 core cycles, 200 test clock cycles, routed netlist (run r11)
 ============================  =======================  =================================================================

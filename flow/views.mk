@@ -73,6 +73,7 @@ endef
 views_sta = @test -x "$(VIEWS_STA)" || { echo "views: no stock OpenROAD, set OPENROAD_STOCK_EXE"; exit 1; }
 
 VIEWS_LAYOUT    = $(addprefix $(VIEWS_DIR)/$(VIEWS_DESIGN),.lef .v _pg.v)
+VIEWS_SCAN      = $(VIEWS_DIR)/$(VIEWS_DESIGN).scan
 VIEWS_SPEF      = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(VIEWS_DESIGN)_$(corner).spef)
 VIEWS_LIBRARIES = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DESIGN)_$(mode)_$(corner)))
 VIEWS_LIB       = $(foreach library,$(VIEWS_LIBRARIES),$(VIEWS_DIR)/$(library).lib)
@@ -84,6 +85,13 @@ VIEWS_MANIFEST  = $(VIEWS_DIR)/MANIFEST
 $(VIEWS_DIR)/$(VIEWS_DESIGN).gds: $(VIEWS_GDS)
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@.next
+	@mv $@.next $@
+
+# The scan view of the routed layout, as the shift simulation reads it
+$(VIEWS_SCAN): $(VIEWS_ODB) $(FLOW_SDC) $(FLOW_ROOT)/scripts/scan_view.py $(FLOW_ROOT)/scripts/check_scan.py
+	@mkdir -p $(VIEWS_DIR)
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) scan-view SCAN_STAGE=6_final
+	cp $(FLOW_BUILD)/scan/6_final/$(VIEWS_DESIGN).scan $@.next
 	@mv $@.next $@
 
 $(VIEWS_LAYOUT) &: $(VIEWS_ODB) $(VIEWS_TCL)
@@ -140,7 +148,7 @@ $(foreach mode,$(VIEWS_MODES),$(eval $(call view_ports,$(mode))))
 
 # The routed database, layout and constraints that the views were written
 # from, the checkout, and every view, each with its SHA-256
-VIEWS_FILES = $(VIEWS_DIR)/$(VIEWS_DESIGN).gds $(VIEWS_LAYOUT) $(VIEWS_SPEF) $(VIEWS_LIB) $(VIEWS_SDC)
+VIEWS_FILES = $(VIEWS_DIR)/$(VIEWS_DESIGN).gds $(VIEWS_LAYOUT) $(VIEWS_SCAN) $(VIEWS_SPEF) $(VIEWS_LIB) $(VIEWS_SDC)
 
 $(VIEWS_MANIFEST): $(VIEWS_FILES) $(VIEWS_ODB) $(VIEWS_DEF)
 	@{ echo "# Hand-off views of $(VIEWS_DESIGN), written by make views"; \
@@ -158,7 +166,7 @@ $(VIEWS_MANIFEST): $(VIEWS_FILES) $(VIEWS_ODB) $(VIEWS_DEF)
 $(VIEWS_WORK)/readback.txt: $(VIEWS_LIB) $(VIEWS_TCL)
 	$(call view_session,readback,$@,VIEW_STEP=readback VIEW_LIBRARIES="$(VIEWS_LIBRARIES)" VIEW_PINS=$@)
 
-$(VIEWS_WORK)/check.log: $(VIEWS_DIR)/$(VIEWS_DESIGN).gds $(VIEWS_LAYOUT) $(VIEWS_SPEF) $(VIEWS_LIB) $(VIEWS_SDC) \
+$(VIEWS_WORK)/check.log: $(VIEWS_DIR)/$(VIEWS_DESIGN).gds $(VIEWS_LAYOUT) $(VIEWS_SCAN) $(VIEWS_SPEF) $(VIEWS_LIB) $(VIEWS_SDC) \
 		$(VIEWS_REPLAY) $(VIEWS_WORK)/readback.txt $(VIEWS_PORTS) $(VIEWS_MANIFEST) $(VIEWS_DEF) $(VIEWS_CHECK)
 	@$(FLOW_PYTHON) $(VIEWS_CHECK) --views $(VIEWS_DIR) --checks $(VIEWS_WORK) --def $(VIEWS_DEF) \
 		--design $(VIEWS_DESIGN) --corners $(VIEWS_CORNERS) --modes $(VIEWS_MODES) \
@@ -186,4 +194,4 @@ views:
 	@$(MAKE) --no-print-directory -j $(VIEWS_JOBS) -f $(firstword $(MAKEFILE_LIST)) views-build
 
 views-build: $(VIEWS_WORK)/check.log
-	@cd $(VIEWS_DIR) && ls -l $(notdir $(VIEWS_DIR)/$(VIEWS_DESIGN).gds $(VIEWS_LAYOUT) $(VIEWS_SPEF) $(VIEWS_LIB) $(VIEWS_SDC))
+	@cd $(VIEWS_DIR) && ls -l $(notdir $(VIEWS_DIR)/$(VIEWS_DESIGN).gds $(VIEWS_LAYOUT) $(VIEWS_SCAN) $(VIEWS_SPEF) $(VIEWS_LIB) $(VIEWS_SDC))

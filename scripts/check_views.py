@@ -328,7 +328,7 @@ class Checks:
 
 def view_files(arguments):
     design = arguments.design
-    names = [f"{design}.gds", f"{design}.lef", f"{design}.v", f"{design}_pg.v"]
+    names = [f"{design}.gds", f"{design}.lef", f"{design}.v", f"{design}_pg.v", f"{design}.scan"]
     names += [f"{design}_{corner}.spef" for corner in arguments.corners]
     names += [f"{design}_{mode}.sdc" for mode in arguments.modes]
     names += [f"{design}_{mode}_{corner}.lib" for mode in arguments.modes for corner in arguments.corners]
@@ -710,6 +710,52 @@ def check_corners(checks, arguments, mode):
         summary = (f"{arguments.clock} worst {worst_slow:.1f} ps at {arguments.slow}, "
                    f"{worst_fast:.1f} ps at {arguments.fast}, {len(slow)} pins")
         checks.report(name, faults, summary)
+
+
+# ============================================================================
+# Scan view
+# ============================================================================
+
+def check_scan_view(checks, arguments, layout):
+    """The scan view was traced from this DEF, and its chains cover the
+    DEF's scan ports, each once, with as many flop records as it states."""
+    path = arguments.views / f"{arguments.design}.scan"
+    faults = []
+    sources, chains, flops, lockups = {}, {}, {}, {}
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        kind = words[0]
+        if kind == "source" and len(words) == 4:
+            sources[words[1]] = (Path(words[2]), words[3])
+        elif kind == "chain" and len(words) == 7:
+            chains[int(words[1])] = (words[2], words[3], int(words[4]), int(words[5]))
+        elif kind == "flop" and len(words) == 10:
+            flops[int(words[1])] = flops.get(int(words[1]), 0) + 1
+        elif kind == "lockup" and len(words) == 8:
+            lockups[int(words[1])] = lockups.get(int(words[1]), 0) + 1
+        elif kind in ("design", "pin", "end"):
+            continue
+        else:
+            raise ValueError(f"{path.name} line {number}: unread record '{line}'")
+    if "def" not in sources or "netlist" not in sources:
+        faults.append("no source def or netlist")
+    elif sources["def"][1] != sha256(arguments.def_path):
+        faults.append(f"traced from a DEF with SHA-256 {sources['def'][1][:12]}, "
+                      f"not {arguments.def_path} ({sha256(arguments.def_path)[:12]})")
+    pins = layout[2]
+    ports = {name.replace("\\", "") for name in pins}
+    ports = {name for name in ports if name.startswith("scan_in[") or name.startswith("scan_out[")}
+    listed = [port for chain in chains.values() for port in chain[:2]]
+    if sorted(listed) != sorted(ports):
+        faults.append(f"chains name {len(listed)} scan ports, the DEF has {len(ports)}")
+    for index, (scan_in, scan_out, length, latches) in sorted(chains.items()):
+        if flops.get(index, 0) != length or lockups.get(index, 0) != latches:
+            faults.append(f"chain {index}: {flops.get(index, 0)} flops and {lockups.get(index, 0)} lockups listed, "
+                          f"{length} and {latches} stated")
+    checks.report("scan view", faults, f"{len(chains)} chains, {sum(flops.values())} flops, "
+                  f"{sum(lockups.values())} lockup latches, traced from this DEF")
 
 
 # ============================================================================
@@ -1330,6 +1376,7 @@ def main():
         checks.run("spef", check_spef, arguments, layout)
         checks.run("spef against sign-off", check_spef_signoff, arguments)
         checks.run("liberty read back", check_readback, arguments, layout)
+        checks.run("scan view", check_scan_view, arguments, layout)
     for mode in arguments.modes:
         checks.run(f"sdc {mode}", check_sdc, arguments, mode)
         checks.run(f"liberty {mode} corners", check_corners, arguments, mode)
