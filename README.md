@@ -84,9 +84,11 @@ Open, and estimates:
   typical-only views (with 1.5 mW counted for each macro), so those figures
   are estimates.
 - Sign-off's DRC ran on 80 of the die's 400 windows, as it draws them.
-- The timing models' setup at the TAP inputs is up to 12.5 ps pessimistic
-  against flat timing (the model writer's arc), within the stated tolerance of
-  15 ps or 4% for pessimistic errors; optimistic errors are held to 5 ps.
+- On the layout of run r11, the timing models were within the stated
+  tolerance pin by pin: optimistic errors up to 3.1 ps (held to 5 ps) and
+  pessimistic ones up to 5.8 ps (held to 15 ps or 4%). On earlier layouts the
+  model writer's arc through the TAP's inverter chain was up to 12.5 ps
+  pessimistic; the tolerance allows for it.
 - The abstract's M5 obstruction is cut one track around each pin. Whether
   another net's M5 wire lies inside such an opening is not checked.
 - The hold repair after routing also pads paths that already meet the 10 ps
@@ -98,13 +100,14 @@ Open, and estimates:
 - With today's RTL, six engines would come nearest the 84,000-cell estimate
   (86,217 cells); the count stays at 8, decided at the first synthesis.
 - The netlist BIST simulation takes about six minutes, most of it to build.
-- Release 1.0 is not made yet. Its run (`make signoff
-  SIGNOFF_FLAGS=--release` from a clean checkout of the commit that holds run
-  r11's record), `make views` on that layout with the per-pin comparison, the
-  regenerated view figures, the release note and the tag `v1.0` remain.
-  The views were last written and compared on trial layouts: on one with the
-  input buffers at their pins every model was within the tolerance pin by
-  pin; they have not been written from the layout of run r11.
+- Release 1.0: this commit is the release candidate. Its release run
+  (`make signoff SIGNOFF_FLAGS=--release` from a clean checkout, with an
+  empty build folder), `make views` on that layout, the release note and the
+  tag `v1.0` are not yet recorded. `make views` on the layout of run r11, in
+  that run's build folder, passed its 88 checks: abstract, netlists,
+  parasitics equal to sign-off's extraction, scan view, constraints and the
+  timing models of four modes at three corners compared pin by pin with
+  sign-off's timing.
 
 ## Layout of the repository
 
