@@ -17,7 +17,7 @@ SIGNOFF ?= signoff
 CONFIG   = signoff/urtite_mnt.toml
 JOBS    ?= 4
 
-.PHONY: help model lint function early floorplan-check ci signoff views clean
+.PHONY: help model script-tests lint function early floorplan-check ci signoff views clean
 
 help:
 	@echo "make model       reference model tests"
@@ -35,6 +35,9 @@ help:
 
 model:
 	$(PYTHON) -m pytest -q model
+
+script-tests:
+	$(PYTHON) -m pytest -q tests/pin_openings
 
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \

@@ -41,6 +41,7 @@ STEPS = [
     Step("flow", ["final", "FLOW_THREADS=4"], 4, 3, after=("place",)),
     Step("engines", ["engines"], 4, 6),
     Step("model", ["model"], 1, 1),
+    Step("script-tests", ["script-tests"], 1, 1),
     Step("lint", ["lint"], 1, 1),
     Step("reset", ["reset-check"], 2, 1, own=True),
     Step("bist-sequence", ["check-bist-sequence"], 1, 1, own=True),
