@@ -163,11 +163,23 @@ $(VIEWS_MANIFEST): $(VIEWS_FILES) $(VIEWS_ODB) $(VIEWS_DEF)
 	} > $@.next
 	@mv $@.next $@
 
+# Every piece of the block's metal on the pin layer lies under the
+# abstract's obstruction or its own pin, read from the DEF by a parser of
+# its own rather than the database that wrote the abstract
+VIEWS_OPENINGS_CHECK = $(FLOW_ROOT)/scripts/check_pin_openings.py
+VIEWS_TECH_LEF       = $(call flow_values,TECH_LEF)
+
+$(VIEWS_WORK)/openings.log: $(VIEWS_DIR)/$(VIEWS_DESIGN).lef $(VIEWS_DEF) $(VIEWS_OPENINGS_CHECK)
+	@mkdir -p $(VIEWS_WORK)
+	@$(FLOW_PYTHON) $(VIEWS_OPENINGS_CHECK) --def $(VIEWS_DEF) --lef $< --tech-lef $(VIEWS_TECH_LEF) > $@.next || { cat $@.next; exit 1; }
+	@cat $@.next
+	@mv $@.next $@
+
 $(VIEWS_WORK)/readback.txt: $(VIEWS_LIB) $(VIEWS_TCL)
 	$(call view_session,readback,$@,VIEW_STEP=readback VIEW_LIBRARIES="$(VIEWS_LIBRARIES)" VIEW_PINS=$@)
 
 $(VIEWS_WORK)/check.log: $(VIEWS_DIR)/$(VIEWS_DESIGN).gds $(VIEWS_LAYOUT) $(VIEWS_SCAN) $(VIEWS_SPEF) $(VIEWS_LIB) $(VIEWS_SDC) \
-		$(VIEWS_REPLAY) $(VIEWS_WORK)/readback.txt $(VIEWS_PORTS) $(VIEWS_MANIFEST) $(VIEWS_DEF) $(VIEWS_CHECK)
+		$(VIEWS_REPLAY) $(VIEWS_WORK)/readback.txt $(VIEWS_WORK)/openings.log $(VIEWS_PORTS) $(VIEWS_MANIFEST) $(VIEWS_DEF) $(VIEWS_CHECK)
 	@$(FLOW_PYTHON) $(VIEWS_CHECK) --views $(VIEWS_DIR) --checks $(VIEWS_WORK) --def $(VIEWS_DEF) \
 		--design $(VIEWS_DESIGN) --corners $(VIEWS_CORNERS) --modes $(VIEWS_MODES) \
 		--signoff $(VIEWS_SIGNOFF) $(foreach corner,$(VIEWS_CORNERS),--signoff-corner $(corner)=$(VIEWS_SIGNOFF_CORNER_$(corner))) \

@@ -130,10 +130,136 @@ if {$step eq "layout"} {
   }
   set outline [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
 
+  # The block's own metal inside an opening, other nets' wires and vias and
+  # the pins' own wires beyond the pin shapes, stays obstructed: the top's
+  # router would otherwise take that track and short to it.
+  set bins {}
+  dict for {layer holes} $openings {
+    foreach hole $holes {
+      for {set bin [expr {[lindex $hole 0] / $units}]} {$bin <= [lindex $hole 2] / $units} {incr bin} {
+        dict lappend bins $layer,$bin $hole
+      }
+    }
+  }
+  set metal {}
+  proc add_metal {layer x1 y1 x2 y2} {
+    upvar 1 bins bins metal metal units units
+    for {set bin [expr {$x1 / $units}]} {$bin <= $x2 / $units} {incr bin} {
+      if {![dict exists $bins $layer,$bin]} {
+        continue
+      }
+      foreach hole [dict get $bins $layer,$bin] {
+        lassign $hole hx1 hy1 hx2 hy2
+        set left [expr {max($x1, $hx1)}]
+        set bottom [expr {max($y1, $hy1)}]
+        set right [expr {min($x2, $hx2)}]
+        set top [expr {min($y2, $hy2)}]
+        if {$left < $right && $bottom < $top} {
+          dict set metal $layer [list $left $bottom $right $top] 1
+        }
+      }
+    }
+  }
+
+  # via boxes on the opened layers, from the via's lower left corner
+  set via_boxes {}
+  proc via_metal {via} {
+    upvar 1 via_boxes via_boxes openings openings
+    if {![dict exists $via_boxes $via]} {
+      set bbox [$via getBBox]
+      set boxes {}
+      foreach box [$via getBoxes] {
+        set layer [[$box getTechLayer] getName]
+        if {[dict exists $openings $layer]} {
+          lappend boxes [list $layer [expr {[$box xMin] - [$bbox xMin]}] [expr {[$box yMin] - [$bbox yMin]}] \
+            [expr {[$box xMax] - [$bbox xMin]}] [expr {[$box yMax] - [$bbox yMin]}]]
+        }
+      }
+      dict set via_boxes $via $boxes
+    }
+    return [dict get $via_boxes $via]
+  }
+
+  set shapes [odb::dbWireShapeItr]
+  set shape  [odb::dbShape]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      $shapes begin $wire
+      while {[$shapes next $shape]} {
+        set box [$shape getBox]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          foreach item [via_metal $via] {
+            lassign $item layer x1 y1 x2 y2
+            add_metal $layer [expr {[$box xMin] + $x1}] [expr {[$box yMin] + $y1}] \
+              [expr {[$box xMin] + $x2}] [expr {[$box yMin] + $y2}]
+          }
+        } elseif {[dict exists $openings [[$shape getTechLayer] getName]]} {
+          add_metal [[$shape getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        }
+      }
+    }
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia]} {
+          set via [$sbox getTechVia]
+          if {$via eq "NULL"} {
+            set via [$sbox getBlockVia]
+          }
+          foreach item [via_metal $via] {
+            lassign $item layer x1 y1 x2 y2
+            add_metal $layer [expr {[$sbox xMin] + $x1}] [expr {[$sbox yMin] + $y1}] \
+              [expr {[$sbox xMin] + $x2}] [expr {[$sbox yMin] + $y2}]
+          }
+        } elseif {[dict exists $openings [[$sbox getTechLayer] getName]]} {
+          add_metal [[$sbox getTechLayer] getName] [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]
+        }
+      }
+    }
+  }
+
+  # pin shapes stay open
+  set pin_boxes {}
+  foreach term [$block getBTerms] {
+    foreach pin [$term getBPins] {
+      foreach box [$pin getBoxes] {
+        dict lappend pin_boxes [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  set covers {}
+  dict for {layer pieces} $metal {
+    foreach piece [dict keys $pieces] {
+      lassign $piece x1 y1 x2 y2
+      set inside {}
+      foreach pin [expr {[dict exists $pin_boxes $layer] ? [dict get $pin_boxes $layer] : {}}] {
+        lassign $pin px1 py1 px2 py2
+        set left [expr {max($x1, $px1)}]
+        set bottom [expr {max($y1, $py1)}]
+        set right [expr {min($x2, $px2)}]
+        set top [expr {min($y2, $py2)}]
+        if {$left < $right && $bottom < $top} {
+          lappend inside [list $left $bottom $right $top]
+        }
+      }
+      foreach rect [cut_rects $piece $inside] {
+        dict lappend covers $layer $rect
+      }
+    }
+  }
+  dict for {layer rects} $covers {
+    puts "views: $layer, [llength $rects] obstructions over the block's metal inside the pin openings"
+  }
+
   set text [read_text $views/$design.lef]
   dict for {layer holes} $openings {
     set rects {}
-    foreach rect [cut_rects $outline $holes] {
+    set kept [expr {[dict exists $covers $layer] ? [dict get $covers $layer] : {}}]
+    foreach rect [concat [cut_rects $outline $holes] $kept] {
       lappend rects "     RECT [join [lmap value $rect {format %.3f [expr {double($value) / $units}]}]] ;"
     }
     set whole [format {(    LAYER %s ;\n)\s*RECT\s+0 0 %s %s ;\n} $layer \

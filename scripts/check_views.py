@@ -437,31 +437,48 @@ def check_lef(checks, arguments, layout):
 
     # Every layer that carries the block's wires is closed, but for an opening
     # around each pin on its own layer, one track pitch wider than the pin.
+    # Inside an opening only the block's own metal is obstructed, never a pin,
+    # which check_pin_openings.py holds against the DEF.
     clearance = round(arguments.pin_clearance * units)
     openings = {}
+    pin_shapes = {}
     for def_pin in signals.values():
         for layer, (x1, y1, x2, y2) in def_pin["shapes"]:
             openings.setdefault(layer, []).append((max(x1 - clearance, die[0]), max(y1 - clearance, die[1]),
                                                    min(x2 + clearance, die[2]), min(y2 + clearance, die[3])))
+            pin_shapes.setdefault(layer, []).append((x1, y1, x2, y2))
     faults = [f"no OBS on {layer}" for layer in layers if layer not in obstructions]
     die_area = (die[2] - die[0]) * (die[3] - die[1])
+    covers = {}
     for layer, rects in sorted(obstructions.items()):
         holes = openings.get(layer, [])
-        covered = sum((x2 - x1) * (y2 - y1) for x1, y1, x2, y2 in rects)
+        inside = [rect for rect in rects if any(within(rect, hole) for hole in holes)]
+        outside = [rect for rect in rects if rect not in inside]
+        covers[layer] = len(inside)
+        covered = sum((x2 - x1) * (y2 - y1) for x1, y1, x2, y2 in outside)
         open_area = sum((x2 - x1) * (y2 - y1) for x1, y1, x2, y2 in holes)
         if covered != die_area - open_area:
             faults.append(f"{layer}: OBS covers {covered / units / units:.4f} um2, die less openings "
                           f"{(die_area - open_area) / units / units:.4f} um2")
-        blocked = [hole for hole in holes if any(rectangles_overlap(hole, rect) for rect in rects)]
+        blocked = [hole for hole in holes if any(rectangles_overlap(hole, rect) for rect in outside)]
         if blocked:
             faults.append(f"{layer}: {len(blocked)} of {len(holes)} pin openings under OBS")
+        closed = [pin for pin in pin_shapes.get(layer, []) if any(rectangles_overlap(pin, rect) for rect in inside)]
+        if closed:
+            faults.append(f"{layer}: {len(closed)} pins under OBS")
     for layer in openings:
         if layer not in obstructions:
             faults.append(f"{layer}: pins but no OBS")
     opened = ", ".join(f"{len(holes)} on {layer}" for layer, holes in sorted(openings.items()))
+    kept = ", ".join(f"{count} on {layer}" for layer, count in sorted(covers.items()) if count)
     checks.report("lef obstructions", faults,
                   f"the block's wires on {', '.join(layers)}, OBS over the die on {', '.join(sorted(obstructions))}, "
-                  f"pin openings {opened or 'none'} with {arguments.pin_clearance:g} um around each pin")
+                  f"pin openings {opened or 'none'} with {arguments.pin_clearance:g} um around each pin, "
+                  f"block metal inside them under OBS ({kept or 'none'})")
+
+
+def within(inner, outer):
+    return inner[0] >= outer[0] and inner[1] >= outer[1] and inner[2] <= outer[2] and inner[3] <= outer[3]
 
 
 def side_of(rect, outline):
