@@ -31,7 +31,8 @@ View          Files                                   Content
 ============  ======================================  ===================================================================================
 GDS           ``urtite_mnt.gds``                      the routed block, with the kit's fake macros as cells without layout (the kit has none)
 LEF abstract  ``urtite_mnt.lef``                      outline, 246 signal pins on M5, ``VDD`` and ``VSS`` on M9, obstructions on M1 to M9,
-                                                      with M5 cut one track (0.048 um) around each signal pin
+                                                      with M5 cut one track (0.048 um) around each signal pin, the block's own
+                                                      metal inside each cut still obstructed
 Netlist       ``urtite_mnt.v``, ``urtite_mnt_pg.v``   routed netlist with scan chains and lockup latches, the second with supply pins
 SPEF          ``urtite_mnt_<corner>.spef``            extracted parasitics, one file per corner, equal to sign-off's extraction
 Liberty       ``urtite_mnt_<mode>_<corner>.lib``      timing model of each mode at each corner (12 files)

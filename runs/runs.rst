@@ -29,6 +29,7 @@ r09   c5ccc2c  make signoff     +18.1       0            +6.8      1 track   0  
 r10   cc6b9b7  make signoff     +18.2       0            +12.4     1 track   0      22,231         `r10-port-hold-power-window.rst`_
 r11a  a123b60  stopped          n/a         n/a          n/a       n/a       n/a    22,520         `r11-final-layout.rst`_ (section 1)
 r11   e2d4721  make signoff     +7.5        0            +12.5     10        0      22,520         `r11-final-layout.rst`_
+r12   376dd43  release run      +7.5        0            +12.5     10        0      22,520         `r12-release-candidate.rst`_
 ====  =======  ===============  ==========  ===========  ========  ========  =====  =============  ======================================
 
 .. _r01-first-placement.rst: r01-first-placement.rst
@@ -42,3 +43,4 @@ r11   e2d4721  make signoff     +7.5        0            +12.5     10        0  
 .. _r09-clean-signoff.rst: r09-clean-signoff.rst
 .. _r10-port-hold-power-window.rst: r10-port-hold-power-window.rst
 .. _r11-final-layout.rst: r11-final-layout.rst
+.. _r12-release-candidate.rst: r12-release-candidate.rst

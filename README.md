@@ -89,8 +89,10 @@ Open, and estimates:
   pessimistic ones up to 5.8 ps (held to 15 ps or 4%). On earlier layouts the
   model writer's arc through the TAP's inverter chain was up to 12.5 ps
   pessimistic; the tolerance allows for it.
-- The abstract's M5 obstruction is cut one track around each pin. Whether
-  another net's M5 wire lies inside such an opening is not checked.
+- The abstract's M5 obstruction is cut one track around each pin, with the
+  block's own metal inside the cut kept under obstruction. `make views`
+  checks this against the routed DEF with a parser of its own; the first
+  release candidate's abstract failed it (run r12).
 - The hold repair after routing also pads paths that already meet the 10 ps
   margin (736 buffers in run r10), so the port hold paths end near 23 ps.
 - Capture is not simulated; the memories' loss of contents in shift follows
@@ -100,14 +102,16 @@ Open, and estimates:
 - With today's RTL, six engines would come nearest the 84,000-cell estimate
   (86,217 cells); the count stays at 8, decided at the first synthesis.
 - The netlist BIST simulation takes about six minutes, most of it to build.
-- Release 1.0: this commit is the release candidate. Its release run
-  (`make signoff SIGNOFF_FLAGS=--release` from a clean checkout, with an
-  empty build folder), `make views` on that layout, the release note and the
-  tag `v1.0` are not yet recorded. `make views` on the layout of run r11, in
-  that run's build folder, passed its 88 checks: abstract, netlists,
-  parasitics equal to sign-off's extraction, scan view, constraints and the
-  timing models of four modes at three corners compared pin by pin with
-  sign-off's timing.
+- Release 1.0: this commit is the second release candidate. The first
+  (`376dd43`) passed its release run, r12, with SIGNOFF PASS (29 checks
+  passed, none failed) and a layout byte for byte equal to run r11's, but its
+  abstract failed the pin opening check written during that run, and was not
+  released. This commit's release run, `make views` on that layout, the
+  release note and the tag `v1.0` are not yet recorded. `make views` with
+  this commit's scripts on the layout of run r11 passed its 88 checks and
+  the pin opening check: abstract, netlists, parasitics equal to sign-off's
+  extraction, scan view, constraints and the timing models of four modes at
+  three corners compared pin by pin with sign-off's timing.
 
 ## Layout of the repository
 
@@ -131,7 +135,8 @@ Open, and estimates:
 The test command is `make ci` (CI calls it through `.ci/run`). It runs the
 reference model's tests, the RTL lint, sign-off's lock, design, bench,
 coverage and mutant checks, the short testbench runs at other `ENGINES`
-values, the four-state reset check, the check of the BIST sequence against
+values, the unit tests of the pin opening check, the four-state reset check, the
+check of the BIST sequence against
 the interface specification, the flow at full size to GDS, the early
 sign-off on the placed design, the floorplan, scan-chain and Vt checks, the
 equivalence proof and `make flow-check`. That check holds the flow's own logs
