@@ -24,7 +24,9 @@ signoff``, and the same target checks them against that layout and against
 sign-off's timing. ``MANIFEST`` names the commit and the SHA-256 of the
 database, DEF, GDS, SDC and every view. The corners are slow, typical and
 fast, and the modes are ``func``, ``shift``, ``capture`` and ``bist``.
-Figures that are estimates are listed in section 9.
+Figures that are estimates are listed in section 9. Release 1.0 was built
+by run r13, whose routed DEF is byte for byte that of run r11, so the
+figures that these notes take from run r11 are those of the release too.
 
 ============  ======================================  ===================================================================================
 View          Files                                   Content
@@ -73,8 +75,9 @@ the block with sign-off's libraries, parasitics and settings (itself checked
 to equal sign-off's worst slacks within 1 ps), adding a BUFx4 driver to the
 model side at the inputs. An optimistic error, where the model asks less of
 the top than flat timing, is held to 5 ps; a pessimistic one to 15 ps or 4%.
-The views written from the layout of run r11, in that run's build folder,
-passed all 88 checks of ``make views``: every model of the four modes at the
+The views of release 1.0, written from the layout of run r13 in that run's
+build folder, passed all 88 checks of ``make views`` and the pin opening
+check: every model of the four modes at the
 three corners was within that tolerance, pin by pin. The worst optimistic
 error was 3.1 ps (the hold of ``scan_in[7]`` in ``shift`` at the slow
 corner) and the worst pessimistic one +5.8 ps (the hold of ``tap_ready`` at
@@ -144,7 +147,7 @@ The sample budget (300 ps) and the tap-stream budget (330 ps each way) count
 from ``core_clk`` at the block's registers, so ``core_clk`` must come from the
 detector's clock tree at the detector's phase. The core clock's insertion
 delay inside the block, from its pin to its 12,913 ``core_clk`` registers
-(macros left out) on the layout of run r11, is given below as ``make views``
+(macros left out) on the layout of run r13, is given below as ``make views``
 measured it in the ``func`` mode without derates; the SoC's tree must
 balance the detector's registers against its mean. The document *urtite-mnt
 hand-off view figures* gives the same table with the timing model's shortest
@@ -163,7 +166,7 @@ at the slow corner, and its clock skew 17.0 ps. In scan shift the SoC drives
 ``core_clk`` and ``reg_clk`` at 100 MHz from one edge.
 
 The port budgets that the top must meet at the block's pins on the layout
-of run r11, at the worst pin of each interface, are given below in ps, as
+of run r13, at the worst pin of each interface, are given below in ps, as
 ``make views`` measured them with sign-off's libraries, parasitics and
 settings. Input setup is the time before the clock edge at the block's clock
 pin by which the data must arrive (negative: after the edge), and input hold
@@ -314,7 +317,7 @@ Core                          229.6 x 143.5 um         242.19 x 153.36 um at 63%
 Power at full-rate tracking   about 130 mW (estimate)  126.3 mW over the power window at TT (run r11, estimate)
 Static IR drop                at most 2.4%             1.82% worst rail (run r11, estimate)
 Worst slack                   closed with 10% derate   +11.4 ps setup at SS, +12.6 ps hold at FF (run r11, estimate)
-``core_clk`` insertion delay  not planned              213.7 ps mean at the registers at the slow corner (``make views``, run r11's layout)
+``core_clk`` insertion delay  not planned              213.7 ps mean at the registers at the slow corner (``make views``, run r13)
 Scan chain length             about 875 flops          812 or 813 flops (run r11)
 BIST through the TAP          5,292 core cycles        5,412 core cycles, 200 test clock cycles, routed netlist (run r11)
 ============================  =======================  =================================================================
