@@ -30,6 +30,7 @@ r10   cc6b9b7  make signoff     +18.2       0            +12.4     1 track   0  
 r11a  a123b60  stopped          n/a         n/a          n/a       n/a       n/a    22,520         `r11-final-layout.rst`_ (section 1)
 r11   e2d4721  make signoff     +7.5        0            +12.5     10        0      22,520         `r11-final-layout.rst`_
 r12   376dd43  release run      +7.5        0            +12.5     10        0      22,520         `r12-release-candidate.rst`_
+r13   45718e1  release 1.0      +7.5        0            +12.5     10        0      22,520         `r13-release.rst`_
 ====  =======  ===============  ==========  ===========  ========  ========  =====  =============  ======================================
 
 .. _r01-first-placement.rst: r01-first-placement.rst
@@ -44,3 +45,4 @@ r12   376dd43  release run      +7.5        0            +12.5     10        0  
 .. _r10-port-hold-power-window.rst: r10-port-hold-power-window.rst
 .. _r11-final-layout.rst: r11-final-layout.rst
 .. _r12-release-candidate.rst: r12-release-candidate.rst
+.. _r13-release.rst: r13-release.rst

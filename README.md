@@ -10,17 +10,19 @@ three-tap noise predictor and gain per context, and a double-buffered tap
 table streams the results back to the detector. The block has 26 SRAM macros,
 full scan, March C- memory BIST and an IEEE 1149.1 TAP.
 
-![Routed layout, run r11](runs/r11-routed.png)
+![Routed layout, release run r13](runs/r13-routed.png)
 
-`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit
-`e2d4721`, with an empty build folder (run r11), built the layout and gave
-SIGNOFF PASS with 28 checks passed and none failed; the project's own reset, floorplan, Vt, scan, scan-view, shift and
-netlist BIST scripts passed on the routed layout. The figures below come from
-run r11 unless a row names another run (records in `runs/`, figures in
-`runs/signoff.csv`, written by that run). Release 1.0 is not yet made: its
-run, `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of the
-commit that holds this record, and the hand-off views of that layout are the
-next step (see below).
+This is release 1.0 of `urtite_mnt`: commit `45718e1`, tagged `v1.0`.
+`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of that commit,
+with an empty build folder (run r13), built the layout and gave SIGNOFF PASS
+with 29 checks passed, none failed and nothing pending, the record check
+included. The project's own reset, floorplan, Vt, scan, scan-view, shift and
+netlist BIST scripts passed on the routed layout, and `make views` wrote the
+hand-off views from it and passed all of its checks. The figures below come
+from run r13 unless a row names another run (records in `runs/`, the release
+note in `runs/release-1.0.rst`). Run r13's routed DEF is byte for byte that
+of run r11, whose figures `runs/signoff.csv` holds; the commits after
+`45718e1` change only documents and records.
 
 ## RTL freeze
 
@@ -41,26 +43,27 @@ goal, is:
 
 | Target | Required | Measured | Run | Status |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 740.7 ps met | sign-off setup slack +11.4 ps after routing | r11 | closed |
-| Setup and hold in every mode, 5% OCV, hold at FF | met | 72 of 72 slack items in four modes at SS, TT and FF; worst hold +12.6 ps at FF | r11 | closed (estimate: typical-only SRAM views) |
-| Hold at the ports | the internal 10 ps margin | worst port hold +22.6 ps on the functional inputs and +18.4 ps on the scan inputs in the flow's extracted report at FF | r11 | closed |
-| Cells | about 84,000 (ceiling 168,000 locked) | 105,187 synthesized, buffers and ties aside; 84,056 at the first synthesis | r11, r01 | closed |
+| Core clock at SS, 0.63 V, 100 C | 740.7 ps met | sign-off setup slack +11.4 ps after routing | r13 | closed |
+| Setup and hold in every mode, 5% OCV, hold at FF | met | 72 of 72 slack items in four modes at SS, TT and FF; worst hold +12.6 ps at FF | r13 | closed (estimate: typical-only SRAM views) |
+| Hold at the ports | the internal 10 ps margin | worst port hold +22.6 ps on the functional inputs and +18.4 ps on the scan inputs in the flow's extracted report at FF | r13 | closed |
+| Cells | about 84,000 (ceiling 168,000 locked) | 105,187 synthesized, buffers and ties aside; 84,056 at the first synthesis | r13, r01 | closed |
 | `ENGINES` | 2 to 8 | 8; bench runs at 2 and 5 meet the refresh table, lint clean from 2 to 8 | `make engines` | closed |
-| SLVT share of instances | at most 28% | 12.6% routed | r11 | closed |
-| Starting utilization | 63% | 63.8% in the locked core, with flops at their scan size (floorplan check 24 of 24) | r11 | closed |
+| SLVT share of instances | at most 28% | 12.6% routed | r13 | closed |
+| Starting utilization | 63% | 63.8% in the locked core, with flops at their scan size (floorplan check 24 of 24) | r13 | closed |
 | Throughput | 4 samples per cycle | 4.0 | bench workload | closed |
 | Zone refresh | 4,096/`ENGINES` cycles | 493 x 8 = 3,944 | bench workload | closed |
 | Statistics read to tap write | at most 32 cycles | 29 | bench workload | closed |
 | March C- through the TAP | at most 30,000 cycles | 5,396 core cycles on the RTL; 5,412 core and 200 test clock cycles on the routed netlist | bench bist, `make bist-netlist` | closed |
-| Scan | 16 chains within one flop, lockups | 16 chains of 812 or 813 flops, 4 lockups; every flop as the scan view gives it in the shift simulation | r11 | closed |
-| Power | about 130 mW (estimate) | 126.3 mW at TT over full-rate tracking with every engine refreshing | r11 | closed (estimate) |
-| Static IR drop | under 3% per rail at 1.25 x power (2.4% at 1 x) | 1.75% VDD, 1.82% VSS at 1 x | r11 | closed (estimate) |
-| Coverage | 90% of lines and branches | 99.7% of lines, 97.6% of branches | r11 | closed |
-| Mutants | 85% of 30, 70% of 20 | 100% of 30, 100% of 20 | r11 | closed |
-| Equivalence | proved | rtl check 41,306 of 41,306 compare points proved, none left to random cycles; `make equiv` proves the routed netlist | r11 | closed |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS with 28 checks passed and none failed | r11 | closed |
-| Release | `signoff run --release` passes with nothing open | not run yet | | open |
-| CI | 30 minutes | 14 of 14 steps in 6.4 minutes with an empty HOME, run alone | `.ci/run` on a clean clone of `b47cc9f` | closed |
+| Scan | 16 chains within one flop, lockups | 16 chains of 812 or 813 flops, 4 lockups; every flop as the scan view gives it in the shift simulation | r13 | closed |
+| Power | about 130 mW (estimate) | 126.3 mW at TT over full-rate tracking with every engine refreshing | r13 | closed (estimate) |
+| Static IR drop | under 3% per rail at 1.25 x power (2.4% at 1 x) | 1.75% VDD, 1.82% VSS at 1 x | r13 | closed (estimate) |
+| Coverage | 90% of lines and branches | 99.7% of lines, 97.6% of branches | r13 | closed |
+| Mutants | 85% of 30, 70% of 20 | 100% of 30, 100% of 20 | r13 | closed |
+| Equivalence | proved | rtl check 41,306 of 41,306 compare points proved, none left to random cycles; `make equiv` proves the routed netlist | r13 | closed |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with 29 checks passed and none failed | r13 | closed |
+| Release | `signoff run --release` passes with nothing open | SIGNOFF PASS with the release bars, signoff/pending empty; release 1.0, tag `v1.0` | r13 | closed |
+| Hand-off views | views of the signed-off layout, checked against it | 24 views; 88 of 88 view checks and the pin opening check pass; models within 3.1 ps optimistic and 5.8 ps pessimistic | r13 | closed |
+| CI | 30 minutes | 15 of 15 steps in 6.9 minutes with an empty HOME, beside the release run | `.ci/run` on a clean clone of `45718e1` | closed |
 
 ## What is closed and what is open
 
@@ -70,13 +73,15 @@ model; the RTL; the self-checking testbench (eleven runs, with short runs at
 two and five engines); the constraints by mode, with the crossings of each
 mode listed; the floorplan, grid, scan, clock tree, routing, hold repair after
 routing and GDS at full size; the whole sign-off in all
-four modes at SS, TT and FF (runs r10 and r11); the shift simulation through all 16
+four modes at SS, TT and FF, with the release bars (runs r10 to r13); the shift simulation through all 16
 chains against the scan view and March C- on all 26 macros through the TAP
 by the interface specification's sequence, both on the routed netlist; the
-four-state reset simulation; and the hand-off views (`make views`: abstract,
+four-state reset simulation; the hand-off views of the release layout
+(`make views`: abstract with its pin openings checked against the DEF,
 netlists, parasitics equal to sign-off's extraction, timing models for each
 mode and corner compared pin by pin with sign-off's timing, constraints, scan
-view, pin order, manifest).
+view, pin order, manifest, and the generated view figures in
+`doc/views_figures.rst`); and release 1.0 (`runs/release-1.0.rst`).
 
 Open, and estimates:
 
@@ -84,7 +89,7 @@ Open, and estimates:
   typical-only views (with 1.5 mW counted for each macro), so those figures
   are estimates.
 - Sign-off's DRC ran on 80 of the die's 400 windows, as it draws them.
-- On the layout of run r11, the timing models were within the stated
+- On the release layout, the timing models were within the stated
   tolerance pin by pin: optimistic errors up to 3.1 ps (held to 5 ps) and
   pessimistic ones up to 5.8 ps (held to 15 ps or 4%). On earlier layouts the
   model writer's arc through the TAP's inverter chain was up to 12.5 ps
@@ -102,16 +107,9 @@ Open, and estimates:
 - With today's RTL, six engines would come nearest the 84,000-cell estimate
   (86,217 cells); the count stays at 8, decided at the first synthesis.
 - The netlist BIST simulation takes about six minutes, most of it to build.
-- Release 1.0: this commit is the second release candidate. The first
-  (`376dd43`) passed its release run, r12, with SIGNOFF PASS (29 checks
-  passed, none failed) and a layout byte for byte equal to run r11's, but its
-  abstract failed the pin opening check written during that run, and was not
-  released. This commit's release run, `make views` on that layout, the
-  release note and the tag `v1.0` are not yet recorded. `make views` with
-  this commit's scripts on the layout of run r11 passed its 88 checks and
-  the pin opening check: abstract, netlists, parasitics equal to sign-off's
-  extraction, scan view, constraints and the timing models of four modes at
-  three corners compared pin by pin with sign-off's timing.
+- The first release candidate (`376dd43`) passed its release run, r12,
+  but its abstract failed the pin opening check and it was not released;
+  release 1.0 is the second candidate.
 
 ## Layout of the repository
 
@@ -150,14 +148,14 @@ slack and router violations pass only where `signoff/pending` lists
 `flow-setup`, `flow-hold` or `flow-drc` with the figure and reason; any other
 failing script of the project's own passes only where its step is listed by
 name. Sign-off's whole layout and timing groups run only in `make signoff`.
-From a clean clone of commit `b47cc9f`, run alone, `.ci/run` with an empty HOME passed its 14 steps in 6.4 minutes, apt and pip included.
+From a clean clone of commit `45718e1`, beside the release run, `.ci/run` with an empty HOME passed its 15 steps in 6.9 minutes, apt and pip included.
 
 Other targets: `make place`, `make final` (the flow's stages, each redone only
 when its inputs change), `make early`, `make flow-check`, `make check-scan`,
 `make scan-view`, `make scan-shift` and `make bist-netlist` (with
 `SCAN_STAGE=6_final` for the routed netlist), `make check-bist-sequence`,
 `make reset-check`, `make floorplan-check`, `make vt-share`, `make engines`,
-`make engines-cells`, `make engine-busy`, `make pin-order`, `make views` (the
+`make engines-cells`, `make engine-busy`, `make pin-order`, `make script-tests`, `make views` (the
 hand-off views, after `make signoff`), and `make signoff`, which builds every
 stage to GDS, runs the whole sign-off (`SIGNOFF_FLAGS` adds `--record` or
 `--release`) and then the project's own scripts, and fails if any of them
