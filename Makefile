@@ -66,7 +66,7 @@ ci:
 # Every check runs, so that one failure does not hide the next; the target
 # fails if any of them failed.
 OWN_CHECKS        = reset-check floorplan-check vt-share
-OWN_ROUTED_CHECKS = check-scan scan-shift bist-netlist
+OWN_ROUTED_CHECKS = check-scan scan-shift scan-capture bist-netlist
 
 # SIGNOFF_FLAGS adds --record or --release to the whole run.
 SIGNOFF_FLAGS ?=

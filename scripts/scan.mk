@@ -1,5 +1,5 @@
 # ============================================================================
-# scan.mk    Scan chain check, view and shift simulation
+# scan.mk    Scan chain check, view, shift and capture simulations
 # ============================================================================
 
 # Included after flow/flow.mk. SCAN_STAGE names the database that is
@@ -10,7 +10,7 @@ SCAN_DEF      = $(FLOW_RESULTS)/$(SCAN_STAGE).def
 SCAN_NETLIST  = $(SCAN_BUILD)/$(SCAN_STAGE).v
 SCAN_VIEW    ?= $(SCAN_BUILD)/urtite_mnt.scan
 
-.PHONY: check-scan scan-netlist scan-view scan-shift
+.PHONY: check-scan scan-netlist scan-view scan-shift scan-capture
 
 check-scan: $(FLOW_RESULTS)/$(SCAN_STAGE).odb
 	$(FLOW_PYTHON) $(FLOW_ROOT)/scripts/check_scan.py --def $(SCAN_DEF)
@@ -35,3 +35,9 @@ scan-view: $(SCAN_VIEW)
 scan-shift: $(SCAN_VIEW) $(SCAN_NETLIST)
 	$(FLOW_PYTHON) $(FLOW_ROOT)/scripts/scan_shift.py --netlist $(SCAN_NETLIST) --view $(SCAN_VIEW) \
 		--build $(SCAN_BUILD)/sim --threads $(FLOW_THREADS)
+
+# Capture pulses one clock at a time and checks every flop against its D
+# pin, with the clock and gate of each flop traced in the netlist.
+scan-capture: $(SCAN_VIEW) $(SCAN_NETLIST)
+	$(FLOW_PYTHON) $(FLOW_ROOT)/scripts/scan_capture.py --netlist $(SCAN_NETLIST) --view $(SCAN_VIEW) \
+		--build $(SCAN_BUILD)/capture --threads $(FLOW_THREADS)
