@@ -277,7 +277,8 @@ capture pulses one clock only, because the constraints bound the paths
 between ``core_clk`` and ``reg_clk`` in capture for their longest delay alone,
 with no hold check. The clock gates take ``scan_en`` on their test enable, so
 the memory macros are clocked during shift and lose their contents; this
-follows from the RTL and was not simulated.
+follows from the RTL and was not simulated. The clock gates drive only the
+macros, so every scan flop takes the capture pulse of its own clock.
 
 The 16 chains as built on the layout of run r11 are given below, as ``make
 scan-view`` lists them. A bit loaded
@@ -298,7 +299,14 @@ Chains           Flops  Lockup latches (after position, clock)                  
 
 The chains hold 13,003 flops. The shift simulation (``make scan-shift``) runs
 them on the routed netlist from the view and checks every flop's state
-against it. Capture is not simulated. Memory BIST runs through the TAP by the
+against it. The capture simulation (``make scan-capture``) loads six random
+patterns, pulses ``core_clk`` four times and ``reg_clk`` twice with the
+capture pin values above, and checks every flop against its ``D`` pin and
+every unloaded bit against the captured state. In run r14, on the release
+layout, all six patterns passed and the captures changed 22,839 flop states
+in all. The simulation is zero-delay, so it shows the capture logic and the
+pin values, not at-speed timing, which rests on the sign-off of the capture
+mode. Memory BIST runs through the TAP by the
 sequence of the interface specification (section 5.2), which the netlist BIST
 simulation follows step for step.
 

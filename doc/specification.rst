@@ -814,7 +814,7 @@ Chains              Flops  Lockup latches  Output
 11 to 15            812    none            true
 ==================  =====  ==============  ========
 
-Three scripts cover the chains. ``scripts/check_scan.py`` (``make
+Four scripts cover the chains. ``scripts/check_scan.py`` (``make
 check-scan``) traces them in a placed or routed DEF and checks the rules
 above. ``scripts/scan_view.py`` (``make scan-view``) traces them again in the
 routed netlist and in the DEF, fails if the two differ, and writes the scan
@@ -832,14 +832,29 @@ and random data through it, comparing every bit that leaves the chain with the
 one sent that many cycles before, and compares every flop's state with the
 view's position and polarity on each cycle of the last random segment.
 
-The results on the routed design of run r11 (``SCAN_STAGE=6_final``) are
-given in the following table.
+The capture simulation (``make scan-capture``) builds the same netlist with
+probes on every flop's ``D`` and ``CLK`` pins. It traces each flop's clock in
+the netlist, through buffers, to ``core_clk`` or ``reg_clk`` and any clock
+gate. Each pattern is loaded at random through all chains and checked flop by
+flop, the capture pin values are applied with every other input at random,
+and one clock is pulsed once. Every flop on the pulsed clock must then hold
+the value its ``D`` pin had before the edge, and every other flop its loaded
+value. The pattern is unloaded through ``scan_out`` while the next one is
+loaded, and each bit is compared with the captured state at the view's
+polarity. The default run has four ``core_clk`` and two ``reg_clk`` patterns.
+No scan flop is behind a clock gate, because the clock gates drive only the
+memory macros.
+
+The shift results on the routed design of run r11 (``SCAN_STAGE=6_final``)
+and the capture results of run r14 on the same layout are given in the
+following table.
 
 =====================  ======================================================
 Check                  Result
 =====================  ======================================================
 ``make check-scan``    11 of 11 checks pass, 4 lockup latches
 ``make scan-shift``    16 of 16 chains pass on the routed netlist (812 or 813 bits), every flop as the view gives it
+``make scan-capture``  6 of 6 patterns pass (4 on ``core_clk``, 2 on ``reg_clk``), every one of the 13,003 flops checked after each capture and unload
 =====================  ======================================================
 
 10.2 Test access port

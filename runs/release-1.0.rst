@@ -72,3 +72,11 @@ README lists them:
 - The IDCODE's manufacturer field (11'h001) is a placeholder for the code
   that the SoC owner assigns.
 - The hold repair after routing pads some paths beyond the 10 ps margin.
+
+4 After the release
+===================
+
+Commit 456d191 adds the capture simulation (``make scan-capture``) and
+changes no design, flow or constraint file. Run r14 passed it on the release
+layout, rebuilt with the same routed DEF (``r14-capture.rst``). The views of
+release 1.0 are unchanged.

@@ -31,6 +31,7 @@ r11a  a123b60  stopped          n/a         n/a          n/a       n/a       n/a
 r11   e2d4721  make signoff     +7.5        0            +12.5     10        0      22,520         `r11-final-layout.rst`_
 r12   376dd43  release run      +7.5        0            +12.5     10        0      22,520         `r12-release-candidate.rst`_
 r13   45718e1  release 1.0      +7.5        0            +12.5     10        0      22,520         `r13-release.rst`_
+r14   456d191  capture sim      n/a         n/a          n/a       n/a       n/a    22,520         `r14-capture.rst`_
 ====  =======  ===============  ==========  ===========  ========  ========  =====  =============  ======================================
 
 .. _r01-first-placement.rst: r01-first-placement.rst
@@ -46,3 +47,4 @@ r13   45718e1  release 1.0      +7.5        0            +12.5     10        0  
 .. _r11-final-layout.rst: r11-final-layout.rst
 .. _r12-release-candidate.rst: r12-release-candidate.rst
 .. _r13-release.rst: r13-release.rst
+.. _r14-capture.rst: r14-capture.rst

@@ -21,8 +21,10 @@ netlist BIST scripts passed on the routed layout, and `make views` wrote the
 hand-off views from it and passed all of its checks. The figures below come
 from run r13 unless a row names another run (records in `runs/`, the release
 note in `runs/release-1.0.rst`). Run r13's routed DEF is byte for byte that
-of run r11, whose figures `runs/signoff.csv` holds; the commits after
-`45718e1` change only documents and records.
+of run r11, whose figures `runs/signoff.csv` holds. After `45718e1` the
+commits change only documents and records, except `456d191`. That commit
+adds the capture simulation, which run r14 passed on the same layout. No
+design, flow or constraint file has changed since the release.
 
 ## RTL freeze
 
@@ -55,6 +57,7 @@ goal, is:
 | Statistics read to tap write | at most 32 cycles | 29 | bench workload | closed |
 | March C- through the TAP | at most 30,000 cycles | 5,396 core cycles on the RTL; 5,412 core and 200 test clock cycles on the routed netlist | bench bist, `make bist-netlist` | closed |
 | Scan | 16 chains within one flop, lockups | 16 chains of 812 or 813 flops, 4 lockups; every flop as the scan view gives it in the shift simulation | r13 | closed |
+| Scan capture | (not a target) | 6 of 6 random patterns (4 on `core_clk`, 2 on `reg_clk`), every flop checked against its D pin after capture and at unload | r14 | closed |
 | Power | about 130 mW (estimate) | 126.3 mW at TT over full-rate tracking with every engine refreshing | r13 | closed (estimate) |
 | Static IR drop | under 3% per rail at 1.25 x power (2.4% at 1 x) | 1.75% VDD, 1.82% VSS at 1 x | r13 | closed (estimate) |
 | Coverage | 90% of lines and branches | 99.7% of lines, 97.6% of branches | r13 | closed |
@@ -76,6 +79,7 @@ routing and GDS at full size; the whole sign-off in all
 four modes at SS, TT and FF, with the release bars (runs r10 to r13); the shift simulation through all 16
 chains against the scan view and March C- on all 26 macros through the TAP
 by the interface specification's sequence, both on the routed netlist; the
+capture simulation on the routed netlist (run r14, after the release); the
 four-state reset simulation; the hand-off views of the release layout
 (`make views`: abstract with its pin openings checked against the DEF,
 netlists, parasitics equal to sign-off's extraction, timing models for each
@@ -100,7 +104,9 @@ Open, and estimates:
   release candidate's abstract failed it (run r12).
 - The hold repair after routing also pads paths that already meet the 10 ps
   margin (736 buffers in run r10), so the port hold paths end near 23 ps.
-- Capture is not simulated; the memories' loss of contents in shift follows
+- Capture is simulated only at zero delay (run r14, after the release run).
+  No scan flop is behind a clock gate, so the capture simulation's gated
+  case is not exercised. The memories' loss of contents in shift follows
   from the RTL and was not simulated.
 - The IDCODE's manufacturer field (11'h001) is a placeholder for the code that
   the SoC owner assigns.
@@ -126,7 +132,7 @@ Open, and estimates:
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, integration notes, pin order, view figures and review table |
 | `runs/` | the table of runs and a record of each run that decided something |
-| `tests/` | test inputs and the benches of the engine counts, scan shift, netlist BIST and reset check |
+| `tests/` | test inputs and the benches of the engine counts, scan shift and capture, netlist BIST and reset check |
 
 ## Building and testing
 
@@ -152,7 +158,7 @@ From a clean clone of commit `45718e1`, beside the release run, `.ci/run` with a
 
 Other targets: `make place`, `make final` (the flow's stages, each redone only
 when its inputs change), `make early`, `make flow-check`, `make check-scan`,
-`make scan-view`, `make scan-shift` and `make bist-netlist` (with
+`make scan-view`, `make scan-shift`, `make scan-capture` and `make bist-netlist` (with
 `SCAN_STAGE=6_final` for the routed netlist), `make check-bist-sequence`,
 `make reset-check`, `make floorplan-check`, `make vt-share`, `make engines`,
 `make engines-cells`, `make engine-busy`, `make pin-order`, `make script-tests`, `make views` (the
