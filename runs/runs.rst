@@ -32,6 +32,7 @@ r11   e2d4721  make signoff     +7.5        0            +12.5     10        0  
 r12   376dd43  release run      +7.5        0            +12.5     10        0      22,520         `r12-release-candidate.rst`_
 r13   45718e1  release 1.0      +7.5        0            +12.5     10        0      22,520         `r13-release.rst`_
 r14   456d191  capture sim      n/a         n/a          n/a       n/a       n/a    22,520         `r14-capture.rst`_
+r15   998068e  make signoff     +7.5        0            +12.5     10        0      22,520         `r15-head-signoff.rst`_
 ====  =======  ===============  ==========  ===========  ========  ========  =====  =============  ======================================
 
 .. _r01-first-placement.rst: r01-first-placement.rst
@@ -48,3 +49,4 @@ r14   456d191  capture sim      n/a         n/a          n/a       n/a       n/a
 .. _r12-release-candidate.rst: r12-release-candidate.rst
 .. _r13-release.rst: r13-release.rst
 .. _r14-capture.rst: r14-capture.rst
+.. _r15-head-signoff.rst: r15-head-signoff.rst

@@ -24,7 +24,10 @@ note in `runs/release-1.0.rst`). Run r13's routed DEF is byte for byte that
 of run r11, whose figures `runs/signoff.csv` holds. After `45718e1` the
 commits change only documents and records, except `456d191`. That commit
 adds the capture simulation, which run r14 passed on the same layout. No
-design, flow or constraint file has changed since the release.
+design, flow or constraint file has changed since the release. Run r15
+repeated `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of
+`998068e`, the capture simulation included. It gave SIGNOFF PASS with the
+same figures and the same routed DEF.
 
 ## RTL freeze
 
@@ -66,7 +69,7 @@ goal, is:
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS with 29 checks passed and none failed | r13 | closed |
 | Release | `signoff run --release` passes with nothing open | SIGNOFF PASS with the release bars, signoff/pending empty; release 1.0, tag `v1.0` | r13 | closed |
 | Hand-off views | views of the signed-off layout, checked against it | 24 views; 88 of 88 view checks and the pin opening check pass; models within 3.1 ps optimistic and 5.8 ps pessimistic | r13 | closed |
-| CI | 30 minutes | 15 of 15 steps in 6.9 minutes with an empty HOME, beside the release run | `.ci/run` on a clean clone of `45718e1` | closed |
+| CI | 30 minutes | 15 of 15 steps in 6.9 minutes with an empty HOME, beside the release run; steps of 7.4 minutes on `998068e`, beside run r15 | `.ci/run` on clean clones of `45718e1` and `998068e` | closed |
 
 ## What is closed and what is open
 
@@ -76,7 +79,7 @@ model; the RTL; the self-checking testbench (eleven runs, with short runs at
 two and five engines); the constraints by mode, with the crossings of each
 mode listed; the floorplan, grid, scan, clock tree, routing, hold repair after
 routing and GDS at full size; the whole sign-off in all
-four modes at SS, TT and FF, with the release bars (runs r10 to r13); the shift simulation through all 16
+four modes at SS, TT and FF, with the release bars (runs r10 to r13 and r15); the shift simulation through all 16
 chains against the scan view and March C- on all 26 macros through the TAP
 by the interface specification's sequence, both on the routed netlist; the
 capture simulation on the routed netlist (run r14, after the release); the
@@ -92,7 +95,10 @@ Open, and estimates:
 - Every path through a macro, and the macros' power and drop, rest on
   typical-only views (with 1.5 mW counted for each macro), so those figures
   are estimates.
-- Sign-off's DRC ran on 80 of the die's 400 windows, as it draws them.
+- Sign-off's DRC runs on 80 of the die's 400 windows, as it draws them. On
+  the release layout, its default draw and seven others (`--seed` 2 to 8,
+  run r15) passed. How many windows the eight draws covered between them
+  was not worked out.
 - On the release layout, the timing models were within the stated
   tolerance pin by pin: optimistic errors up to 3.1 ps (held to 5 ps) and
   pessimistic ones up to 5.8 ps (held to 15 ps or 4%). On earlier layouts the
@@ -154,7 +160,7 @@ slack and router violations pass only where `signoff/pending` lists
 `flow-setup`, `flow-hold` or `flow-drc` with the figure and reason; any other
 failing script of the project's own passes only where its step is listed by
 name. Sign-off's whole layout and timing groups run only in `make signoff`.
-From a clean clone of commit `45718e1`, beside the release run, `.ci/run` with an empty HOME passed its 15 steps in 6.9 minutes, apt and pip included.
+From a clean clone of commit `45718e1`, beside the release run, `.ci/run` with an empty HOME passed its 15 steps in 6.9 minutes, apt and pip included, and from one of `998068e`, beside run r15, its steps took 7.4 minutes.
 
 Other targets: `make place`, `make final` (the flow's stages, each redone only
 when its inputs change), `make early`, `make flow-check`, `make check-scan`,
