@@ -77,6 +77,15 @@ cycles in which ``smp_sector`` is high. ``smp_zone`` is sampled only in the
 cycle in which ``smp_sector`` rises, and its value in other cycles is ignored.
 Fields may follow each other with any gap of one cycle or more.
 
+A field starts at a rise, a cycle in which ``smp_sector`` is high after a cycle
+in which it was low. ``smp_sector`` is sampled in reset and in BIST hold too,
+so a field that is already in progress when a core reset or a BIST run ends is
+ignored, its end included, until ``smp_sector`` has been seen low. Such a field
+tracks and drops no transition, requests no fold, and changes neither ZONES nor
+FIELD_COUNT. In release 1.0 the first high sample after the reset counted as a
+rise, and the rest of the field was tracked in the zone that ``smp_zone``
+showed in that cycle.
+
 A transition is tracked when d[n] differs from d[n-1] in a cycle of the field.
 Its context is {d[n-4], d[n-3], d[n-2], d[n], d[n+1], d[n+2], d[n+3]}, and the
 decisions on either side are taken even where they lie outside the field. The
@@ -300,7 +309,7 @@ IR            [3:0]    instruction   4'b0001                       selects the i
 IDCODE        [0]      fixed         1                             none                       ``bist``, ``resets``, netlist BIST
 IDCODE        [11:1]   manufacturer  11'h001                       none                       ``bist``, ``resets``, netlist BIST
 IDCODE        [27:12]  part          16'hA7E1                      none                       ``bist``, ``resets``, netlist BIST
-IDCODE        [31:28]  version       4'h0                          none                       ``bist``, ``resets``, netlist BIST
+IDCODE        [31:28]  version       4'h1 (release 1.0: 4'h0)      none                       ``bist``, ``resets``, netlist BIST
 BYPASS        [0]      bypass        0                             none                       ``bist``
 MBIST_CTRL    [0]      run           the run level                 run level = bit 0          update: ``bist``, ``bist_fault``, ``resets``, netlist BIST; capture: netlist BIST
 MBIST_STATUS  [0]      done          the March sweep has ended     none                       ``bist``, ``bist_fault``, ``resets``, netlist BIST
@@ -309,7 +318,8 @@ MBIST_STATUS  [27:2]   fail          fail map, bit 2 + i for       none         
                                      macro i of the table below                               stuck-cell runs (each bit alone)
 ============  =======  ============  ============================  =========================  ==================================================================
 
-The IDCODE value is 32'h0A7E_1003. A TAP reset by ``jtag_trst_n`` is
+The IDCODE value is 32'h1A7E_1003 from release 1.1 on, and was 32'h0A7E_1003
+in release 1.0. A TAP reset by ``jtag_trst_n`` is
 checked by ``resets``, which reads IDCODE after it and sees a run end when it
 clears the run level. No test resets the TAP by five cycles of ``jtag_tms``
 high. The lengths of the instruction register and of MBIST_CTRL are checked
@@ -367,7 +377,7 @@ fails on any difference between the two tables.
 Step                     Start state       TMS before  Scan  Bits  TDI                TDO                TMS after  End state         Repeat                         Cycles
 =======================  ================  ==========  ====  ====  =================  =================  =========  ================  =============================  ======
 ``reset_hold``           Test-Logic-Reset  ``111``     none  0                                                      Test-Logic-Reset  once                           3
-``idcode_read``          Test-Logic-Reset  ``00100``   DR    32    ``32'h0000_0000``  ``32'h0A7E_1003``  ``10``     Run-Test/Idle     once                           39
+``idcode_read``          Test-Logic-Reset  ``00100``   DR    32    ``32'h0000_0000``  ``32'h1A7E_1003``  ``10``     Run-Test/Idle     once                           39
 ``ctrl_instruction``     Run-Test/Idle     ``001100``  IR    4     ``4'b1000``        ``4'b0001``        ``10``     Run-Test/Idle     once                           12
 ``run_level_high``       Run-Test/Idle     ``00100``   DR    1     ``1'b1``           ``1'b0``           ``10``     Run-Test/Idle     once                           8
 ``status_instruction``   Run-Test/Idle     ``001100``  IR    4     ``4'b1001``        ``4'b0001``        ``10``     Run-Test/Idle     once                           12
@@ -492,6 +502,14 @@ result.
 | CONTROL.refresh_en cleared     | The refresh completes its table, which is streamed as usual. No  |
 | during a refresh               | new refresh starts until refresh_en is set again.                |
 +--------------------------------+------------------------------------------------------------------+
+| CONTROL.refresh_en cleared and | The restart is made in either order, and also when refresh_en is |
+| a zone change in mid-refresh   | cleared during the drain. The refresh restarts at context 0 with |
+|                                | the new zone, completes that table and streams it, and           |
+|                                | STATUS.refresh_busy stays 1 until the table is complete. No new  |
+|                                | refresh starts after it until refresh_en is set again. In        |
+|                                | release 1.0 the refresh stopped after the drain and no table     |
+|                                | completed.                                                       |
++--------------------------------+------------------------------------------------------------------+
 | Sweep against lane reads       | The sweep reads a context in a free cycle of each lane and takes |
 |                                | every earlier increment, in the macro or in flight. A transition |
 |                                | of the next field into a context not yet swept is folded with    |
@@ -529,10 +547,12 @@ result.
 |                                | the order is free, and a testbench must accept the written value |
 |                                | plus any part of the events counted around the write.            |
 +--------------------------------+------------------------------------------------------------------+
-| Errors found by two decodes in | Both errors are counted. ECC_LAST records the fold's error       |
-| the same cycle                 | before the refresh's, and the refresh's before the register      |
-|                                | port's. Only a fold and a refresh decode, or a refresh and a     |
-|                                | register decode, can end in the same cycle.                      |
+| Errors found by two decodes in | Both errors are counted. ECC_LAST takes the error of one decode  |
+| the same cycle                 | by priority: the fold's over the refresh's, and the refresh's    |
+|                                | over the register port's. Only a fold and a refresh decode, or a |
+|                                | refresh and a register decode, can end in the same cycle.        |
+|                                | Errors in different cycles are recorded in time order, so        |
+|                                | ECC_LAST holds the latest.                                       |
 +--------------------------------+------------------------------------------------------------------+
 | MBIST_STATUS capture while     | The capture shows either 0 in all 28 bits or done with the final |
 | done rises                     | pass bit and fail map, never a partial result.                   |
