@@ -13,7 +13,10 @@ The block's design was reviewed before any RTL was written, by working
 concrete cases through it, and again after the changes that followed. The table
 below lists every fault that was shown, with its failing case, its fix and the
 test or run that covers it. Rows R1 to R10 come from the first review and rows
-S1 to S5 from the second.
+S1 to S5 from the second. Rows E1 to E3 are the defects of release 1.0 that
+release 1.1 corrects, found by reading the released RTL against the interface
+specification, and rows V1 to V6 come from the review of the release 1.1 ECO
+plan, which was held before its scripts were written.
 
 A testbench run is named by its plusargs (``+test=NAME``), a layout run by its
 record (run r05), a script of the project by its make target, and an RTL
@@ -117,4 +120,65 @@ assertion by its label. The assertions are checked in every testbench run.
 |     |          | word that fell between a fold's read | while a fold read-modify-write is  | stepped across a fold                    |
 |     |          | and its write-back was overwritten   | open.                              | read-modify-write).                      |
 |     |          | by that write-back.                  |                                    |                                          |
++-----+----------+--------------------------------------+------------------------------------+------------------------------------------+
+| E1  | high     | A field of zone 5 runs and           | A new register ``armed`` records   | ``+test=resets`` and ``+test=bist``      |
+|     |          | ``smp_zone`` then shows 9. A core    | that ``smp_sector`` was seen low,  | (a field across a core reset and across  |
+|     |          | reset or the end of a BIST run while | also in reset, and ``in_sector``   | a BIST run, ``smp_zone`` changed after   |
+|     |          | ``smp_sector`` stays high made the   | takes ``smp_sector & armed``, so a | the rise: FIELD_COUNT, DROP_COUNT,       |
+|     |          | first high sample a rise, so the     | field in progress at the end of a  | ZONES, statistics of zones 5 and 9, the  |
+|     |          | rest of the field was tracked,       | reset is ignored to its end.       | first table's ``tap_zone``), run r16.    |
+|     |          | folded and counted in zone 9 and the |                                    |                                          |
+|     |          | first table streamed as zone 9.      |                                    |                                          |
++-----+----------+--------------------------------------+------------------------------------+------------------------------------------+
+| E2  | medium   | CONTROL = 1 written during a refresh | The refresh's unused fourth state, | ``+test=stream`` (refresh_en cleared     |
+|     |          | of zone 4 and a field of zone 9      | RESTART, ends the drain and starts | before the zone change, and 4 and 12     |
+|     |          | starting before context 127 (or the  | like IDLE without the enable, so   | cycles into the drain: STATUS,           |
+|     |          | write landing in the drain): the     | the table of the new zone          | REFRESH_COUNT, the zone 9 table and no   |
+|     |          | drain returned to IDLE, where the    | completes and is streamed.         | later refresh), run r16.                 |
+|     |          | cleared enable stopped the restart,  |                                    |                                          |
+|     |          | so no table completed and            |                                    |                                          |
+|     |          | STATUS.refresh_busy read 0.          |                                    |                                          |
++-----+----------+--------------------------------------+------------------------------------+------------------------------------------+
+| E3  | low      | The interface specification said     | The specification states the       | ``+test=ecc`` (a fold and a refresh      |
+|     |          | ECC_LAST records the fold's error    | same-cycle priority (fold, then    | decode error in the same cycle, placed   |
+|     |          | before the refresh's, which reads as | refresh, then register port) and   | from a core reset, and the fold two      |
+|     |          | a time order as well as the RTL's    | that errors of different cycles    | cycles earlier), run r16. The refresh    |
+|     |          | same-cycle priority.                 | are recorded in time order.        | over the register port is not tested.    |
++-----+----------+--------------------------------------+------------------------------------+------------------------------------------+
+| V1  | high     | The plan changed IDCODE in the RTL   | The testbench patch expects        | ``+test=bist``, ``+test=bist_fault``,    |
+|     |          | only: the testbench and the netlist  | 32'h1A7E_1003, the netlist BIST    | ``+test=resets``, ``make                 |
+|     |          | BIST bench still expected            | bench is patched too, and the      | check-bist-sequence`` (each revision's   |
+|     |          | 32'h0A7E_1003, and the sequence      | sequence check compares each       | bench), netlist BIST on both layouts.    |
+|     |          | check then failed on release 1.0.    | revision's bench with its value.   |                                          |
++-----+----------+--------------------------------------+------------------------------------+------------------------------------------+
+| V2  | high     | With only IDCODE corrected, release  | Tests for E1 and E2 written from   | As E1 and E2, run r16 (the tests fail on |
+|     |          | 1.0's testbench passes on both RTLs, | the interface specification and    | release 1.0).                            |
+|     |          | so reverting either fix would go     | seen to fail on release 1.0.       |                                          |
+|     |          | unnoticed.                           |                                    |                                          |
++-----+----------+--------------------------------------+------------------------------------+------------------------------------------+
+| V3  | medium   | With ``smp_sector`` low through a    | The interface specification        | ``+test=resets`` (a field rising at the  |
+|     |          | 40 ns core reset, a field that rises | (section 2) states that a field    | first edge after ``core_rst_n`` rises is |
+|     |          | at the first or second ``core_clk``  | rising before the logic has left   | ignored, one rising at the fourth is     |
+|     |          | edge after ``core_rst_n`` rises is   | reset, two to three edges after    | tracked), run r16. Edges 2 and 3, and    |
+|     |          | ignored whole in release 1.1,        | the port, or before a BIST hold    | the end of a BIST hold, are not tested.  |
+|     |          | because the reset synchronizer still | has ended, is ignored.             |                                          |
+|     |          | holds the logic in reset. The window |                                    |                                          |
+|     |          | was not specified.                   |                                    |                                          |
++-----+----------+--------------------------------------+------------------------------------+------------------------------------------+
+| V4  | medium   | New cells need free sites, and every | New cells take only the fill and   | Sign-off's frozen check (placement kept, |
+|     |          | row of release 1.0 is filled, so     | decap cells that they cover, and   | cells_removed 0 counts no fill) and      |
+|     |          | taking fill out could count against  | fill goes back only into those     | ``eco_compare.py`` (no release cell with |
+|     |          | "no release cell removed".           | gaps. Fill and decap cells hold no | a signal pin moved or removed), run r16. |
+|     |          |                                      | logic and are not start cells of   |                                          |
+|     |          |                                      | the frozen check.                  |                                          |
++-----+----------+--------------------------------------+------------------------------------+------------------------------------------+
+| V5  | low      | ``u_jtag.dr_shift[28]`` differs in   | The target search simulates 16,384 | The patch's self-check and the           |
+|     |          | only 1 of 512 random vectors, so a   | patterns, and the equivalence      | equivalence proof of the ECO netlist     |
+|     |          | short random search could miss it    | proof of the edited netlist        | against the patched RTL (``make          |
+|     |          | as a target.                         | against the patched RTL is final.  | equiv-eco``, sign-off's equiv and rtl).  |
++-----+----------+--------------------------------------+------------------------------------+------------------------------------------+
+| V6  | low      | The plan repaired hold at the fast   | Hold is checked and repaired at    | Sign-off of the ECO layout (hold in      |
+|     |          | corner only and with no margin,      | both corners with the flow's 10 ps | every mode at both corners), run r16.    |
+|     |          | where the release flow keeps 10 ps   | margin on every touched endpoint.  |                                          |
+|     |          | at both corners.                     |                                    |                                          |
 +-----+----------+--------------------------------------+------------------------------------+------------------------------------------+

@@ -82,9 +82,12 @@ in which it was low. ``smp_sector`` is sampled in reset and in BIST hold too,
 so a field that is already in progress when a core reset or a BIST run ends is
 ignored, its end included, until ``smp_sector`` has been seen low. Such a field
 tracks and drops no transition, requests no fold, and changes neither ZONES nor
-FIELD_COUNT. In release 1.0 the first high sample after the reset counted as a
-rise, and the rest of the field was tracked in the zone that ``smp_zone``
-showed in that cycle.
+FIELD_COUNT. The logic leaves a core reset two to three ``core_clk`` edges after
+``core_rst_n`` rises (section 7.3), so a field that rises within that time is
+also in progress at the end of the reset and is ignored, as is a field that
+rises before a BIST hold has ended. In release 1.0 the first high sample after
+the reset counted as a rise, and the rest of the field was tracked in the zone
+that ``smp_zone`` showed in that cycle.
 
 A transition is tracked when d[n] differs from d[n-1] in a cycle of the field.
 Its context is {d[n-4], d[n-3], d[n-2], d[n], d[n+1], d[n+2], d[n+3]}, and the
