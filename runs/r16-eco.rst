@@ -61,3 +61,39 @@ E1 cases, so that part of the check does not catch this defect. The "into the
 drain" times are placed from where a timed CONTROL write was seen to act, to
 within one or two cycles. The unchanged testbench still passes all 11 runs on
 release 1.0.
+
+Two more checks were added after the review of the ECO plan, each as its own
+patch on top of ``eco/tb.patch``. ``eco/tb_v3.patch`` raises ``smp_sector``
+with zone 7 at the first and at the fourth ``core_clk`` edge after a 40 ns
+``core_rst_n`` pulse (``resets``). The field at edge 1 must be ignored and the
+field at edge 4 tracked. On release 1.0 the edge-1 field was tracked. These
+lines come from a copy with the old IDCODE and a raised error limit:
+
+.. code-block:: text
+
+   BENCH FAIL resets: FIELD_COUNT after a field rising at edge 1 after core_rst_n reads 00000001, expected 00000000
+   BENCH FAIL resets: DROP_COUNT 1012 and FOLDED_TRANSITIONS 1380 after a field rising at edge 1 after core_rst_n, expected 0 transitions in all
+   BENCH FAIL resets: first tap table after a field rising at edge 1 after core_rst_n has tap_zone 7, expected 0
+   BENCH FAIL resets: ZONES reads 00070707 after a field rising at edge 1 after core_rst_n, expected zone 0 in all three fields
+
+``eco/tb_e3.patch`` places a fold decode error and a refresh decode error in
+the same core cycle (``ecc``): a core reset released at a known edge fixes
+both schedules, a double error is planted in a word that only the refresh
+reads and a single error in one that only the fold reads, and the field end is
+placed so that both decodes end in cycle 711 after the reset. A second trial
+moves the fold two cycles earlier, where the refresh's error is the later one.
+ECC_LAST must read the fold's error in the first trial and the refresh's in
+the second. A copy of the diagnostic testbench that logged the decode events
+showed exactly one same-cycle event, in cycle 711. Release 1.0 has the same
+priority, so the check passes there. With the priority loop reversed in a
+copy of the RTL the check failed:
+
+.. code-block:: text
+
+   BENCH FAIL ecc: ECC_LAST, fold read 0 cycles from the tie reads 00010078, expected 00000025 (core cycle 39755, 29446.613 ns)
+
+The two schedule figures (the refresh's first read 259 cycles after the reset
+edge, the fold's read 99 cycles after the field end) are the RTL's and not
+specified, so a later change to either schedule makes ``ecc`` fail until they
+are measured again. The refresh's priority over the register port is not
+tested.
