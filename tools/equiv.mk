@@ -3,17 +3,20 @@
 # ============================================================================
 
 # The newest netlist of the placed, routed and final stages is proved
-# against the RTL, in functional mode.
-EQUIV_NETLISTS = $(addprefix $(FLOW_RESULTS)/,3_place.v 5_route.v 6_final.v)
-EQUIV_FOLDER   = $(FLOW_ROOT)/build/equiv
+# against the RTL, in functional mode. Another layout and its RTL (the
+# ECO's) are given by setting all four.
+EQUIV_NETLISTS ?= $(addprefix $(FLOW_RESULTS)/,3_place.v 5_route.v 6_final.v)
+EQUIV_STAGES   ?= $(FLOW_RESULTS)/1_synth_stages
+EQUIV_SOURCES  ?= $(addprefix $(FLOW_ROOT)/,$(FLOW_RTL_SOURCES))
+EQUIV_FOLDER   ?= $(FLOW_ROOT)/build/equiv
 
 .PHONY: equiv
 
 equiv:
 	@mkdir -p $(EQUIV_FOLDER)
 	@EQUIV_NETLISTS="$(EQUIV_NETLISTS)" \
-	EQUIV_STAGES="$(FLOW_RESULTS)/1_synth_stages" \
-	EQUIV_SOURCES="$(addprefix $(FLOW_ROOT)/,$(FLOW_RTL_SOURCES))" \
+	EQUIV_STAGES="$(EQUIV_STAGES)" \
+	EQUIV_SOURCES="$(EQUIV_SOURCES)" \
 	EQUIV_LIBS="$$($(ORFS) print-SLOW_LIB_FILES | sed 's/^SLOW_LIB_FILES: //')" \
 	EQUIV_TOP="$$($(ORFS) print-DESIGN_NAME | sed 's/^DESIGN_NAME: //')" \
 	EQUIV_PARAMETERS="$$($(ORFS) print-VERILOG_TOP_PARAMS | sed 's/^VERILOG_TOP_PARAMS: //')" \
