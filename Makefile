@@ -7,10 +7,12 @@ ROOT  := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 
 include flow/flow.mk
 include flow/views.mk
+include flow/paths.mk
 include tools/sim.mk
 include tests/engines/engines.mk
 include scripts/power.mk
 include scripts/flow_check.mk
+include flow/eco.mk
 
 PYTHON  ?= python3
 SIGNOFF ?= signoff
@@ -20,14 +22,16 @@ JOBS    ?= 4
 .PHONY: help model script-tests lint function early floorplan-check ci signoff views clean
 
 help:
-	@echo "make model       reference model tests"
-	@echo "make lint        RTL lint"
-	@echo "make function    sign-off of lock, design, bench, coverage and mutants"
-	@echo "make place       flow through global placement"
-	@echo "make early       early sign-off on the placed design"
-	@echo "make flow-check  the flow's own reports against the CI conditions"
-	@echo "make ci          everything that CI runs"
-	@echo "make signoff     every level to GDS, then the full sign-off"
+	@echo "make model             reference model tests"
+	@echo "make lint              RTL lint"
+	@echo "make function          sign-off of lock, design, bench, coverage and mutants"
+	@echo "make place             flow through global placement"
+	@echo "make early             early sign-off on the placed design"
+	@echo "make flow-check        the flow's own reports against the CI conditions"
+	@echo "make eco               the release 1.1 ECO on release 1.0's routed database, to GDS"
+	@echo "make eco-function      the ECO's sign-off of lock, design, bench, coverage and mutants"
+	@echo "make ci                everything that CI runs"
+	@echo "make signoff           release 1.0 and the ECO to GDS, then the full sign-off of both"
 
 # ============================================================================
 # Function
@@ -64,18 +68,23 @@ ci:
 	$(PYTHON) scripts/ci.py
 
 # Every check runs, so that one failure does not hide the next; the target
-# fails if any of them failed.
+# fails if any of them failed. Release 1.0's checks come first, then the
+# same checks of release 1.1, the ECO.
 OWN_CHECKS        = reset-check floorplan-check vt-share
-OWN_ROUTED_CHECKS = check-scan scan-shift scan-capture bist-netlist
+OWN_ROUTED_CHECKS = check-scan scan-view scan-shift scan-capture bist-netlist
+ECO_OWN_CHECKS    = eco-reset-check eco-floorplan-check eco-vt-share eco-check-scan eco-scan-view eco-scan-shift \
+	eco-scan-capture eco-bist-netlist
 
-# SIGNOFF_FLAGS adds --record or --release to the whole run.
+# SIGNOFF_FLAGS adds --record or --release to both runs.
 SIGNOFF_FLAGS ?=
 
-signoff: final
+signoff: final eco
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) --out build/signoff/eco || status=1; \
 	for target in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$target || status=1; done; \
 	for target in $(OWN_ROUTED_CHECKS); do $(MAKE) --no-print-directory $$target SCAN_STAGE=6_final || status=1; done; \
+	for target in $(ECO_OWN_CHECKS); do $(MAKE) --no-print-directory $$target || status=1; done; \
 	exit $$status
 
 clean:

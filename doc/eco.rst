@@ -56,6 +56,16 @@ input and output whose function differs, and every register that only the new
 netlist has, is a target. The edit then rebuilds each target's input from the
 new netlist's gates, and takes an existing net of the routed netlist wherever
 one has the same function, so that only gates whose function is new are added.
+
+Where a target's new function differs from its release input only inside a
+cube of at most three register outputs, the release input is kept with all
+its logic and one gate is added after it. That gate takes the release input
+outside the cube and, inside it, the new function with the cube's outputs
+held at their values. The cube and its complement are built once and shared
+by every target that uses them, with one buffer for each group of 16 loads.
+The late synchronous reset enters that last gate, or a gate of the cube for
+one group of loads, so that it passes at most two gates. Targets without such
+a cube, or where a whole copy of the new logic is smaller, take the copy.
 A self-check simulates the edited netlist again from other random values and
 fails unless every target matches the new netlist and nothing else changed.
 The equivalence proof of the edited layout against the patched RTL is the
@@ -72,7 +82,8 @@ Register                     Change of next state
 ``u_refresh.mode[1:0]``      DRAIN with the engines drained goes to RESTART (2'b11), not IDLE
 refresh start registers      the start condition also holds in RESTART without the enable:
                              ``position``, ``next_ctx``, ``refresh_zone``, ``ref_rd``,
-                             ``ref_rd_addr``, ``eng_start``, ``eng_ctx`` (46 flops)
+                             ``ref_rd_addr``, ``eng_start[0]``, ``eng_ctx`` (39 flops;
+                             ``eng_start[7:1]`` are 0 at a start as in any other cycle)
 ``u_jtag.dr_shift[28]``      captures 1 with IDCODE selected
 ===========================  ====================================================================
 
@@ -101,11 +112,16 @@ in the run record.
 ===============
 
 The edit touches paths in the sample input stage, the refresh control and the
-TAP. Slew, capacitance and fanout are repaired on the touched nets. Setup is
-checked at the slow corner and hold at the fast corner on every touched
-endpoint, including the new scan hop, and a hold miss is mended by a delay
-buffer on the pin that misses. Sign-off of the ECO layout then times the whole
-block in every mode at both corners.
+TAP. Every release cell and release net is held during repair, so that slew,
+capacitance, fanout and setup are repaired by sizing and buffering the new
+cells and nets only. A release net that only gains a load gets one buffer in
+front of its new loads, placed at its driver, where the new loads take it over
+a limit or cost its release loads more than 5 ps and leave them under 60 ps of
+setup slack. A new gate whose only load is a release cell is placed next to
+that cell. Setup is checked at the slow corner and hold at both corners, with
+the flow's hold margin, on every touched endpoint, including the new scan hop,
+and a hold miss is mended by a delay buffer on the pin that misses. Sign-off
+of the ECO layout then times the whole block in every mode at both corners.
 
 5 Targets
 =========

@@ -38,6 +38,11 @@ TAP = {
 
 LITERAL = re.compile(r"^(\d+)'[bh][0-9a-fA-F_]+$")
 
+# The table gives the IDCODE of the current release. The bench of release
+# 1.0 reads that release's version field, and this one value is accepted
+# from it in place of the table's.
+RELEASE_1_0_IDCODE = ("idcode_read", "TDO", "32'h0A7E_1003")
+
 
 class Report:
     def __init__(self):
@@ -203,6 +208,8 @@ def main():
                                                  "specification with the steps of the netlist BIST bench.")
     parser.add_argument("--doc", default=DOCUMENT, help="interface specification")
     parser.add_argument("--bench", default=BENCH, help="netlist BIST bench")
+    parser.add_argument("--release", choices=["1.0", "1.1"], default="1.0",
+                        help="release that the bench was written for; the repository's bench is release 1.0's")
     arguments = parser.parse_args()
     report = Report()
 
@@ -228,10 +235,20 @@ def main():
             report.check(f"step {index + 1} {name}", False,
                          "only in the " + ("bench" if document is None else "document"))
             continue
-        differences = [f"{column} is '{mine}' in the document and '{theirs}' in the bench"
-                       for column, mine, theirs in zip(HEADER, document, bench) if mine != theirs]
-        report.check(f"step {index + 1} {name}", not differences,
-                     "; ".join(differences) if differences else "document and bench agree")
+        differences = []
+        accepted = None
+        for column, mine, theirs in zip(HEADER, document, bench):
+            if mine == theirs:
+                continue
+            if arguments.release == "1.0" and (document[0], column, theirs) == RELEASE_1_0_IDCODE:
+                accepted = f"{column} is '{theirs}' in the bench, release 1.0's IDCODE, accepted for '{mine}'"
+                continue
+            differences.append(f"{column} is '{mine}' in the document and '{theirs}' in the bench")
+        if differences:
+            detail = "; ".join(differences)
+        else:
+            detail = accepted or "document and bench agree"
+        report.check(f"step {index + 1} {name}", not differences, detail)
 
     # The documented rows alone
     for index, row in enumerate(documented):

@@ -289,6 +289,71 @@ def check(flow, report):
                         PENDING_KEYS[kind])
 
 
+# ============================================================================
+# ECO layout
+# ============================================================================
+
+def eco_figure(flow, title):
+    """A figure of the ECO report, by its row title."""
+    match = re.search(rf"^{re.escape(title)}\s+(-?\d+(?:\.\d+)?)\s*$", flow.text(flow.eco_report), re.M)
+    if not match:
+        raise Unreadable(f"eco.rpt has no '{title}' row")
+    return float(match.group(1))
+
+
+def eco_slack(flow, title):
+    match = re.search(rf"^{re.escape(title)}\s+\S+\s+(-?\d+(?:\.\d+)?)\s*$", flow.text(flow.eco_report), re.M)
+    if not match:
+        raise Unreadable(f"eco.rpt has no '{title}' row")
+    return float(match.group(1))
+
+
+def eco_router_drc(flow):
+    listed = len(re.findall(r"^\s*violation type:", flow.report("eco_route_drc.rpt"), re.M))
+    counted = int(eco_figure(flow, "Router violations"))
+    figure = f"{counted} violations (eco.rpt), {listed} in eco_route_drc.rpt"
+    if listed != counted:
+        return False, figure + ", which disagree"
+    return counted == 0, figure
+
+
+def eco_routed(flow):
+    count = int(eco_figure(flow, "Nets without wire"))
+    return count == 0, f"{count} signal nets without wire (eco.rpt)"
+
+
+def eco_placement(flow):
+    text = flow.log("eco")
+    errors = re.findall(r"^\[ERROR [A-Z]+-\d+\] (.*)$", text, re.M)
+    if errors:
+        return False, f"{len(errors)} errors, first: {errors[0]}"
+    if not re.search(r"^\[INFO DPL-\d+\]|check_placement", text, re.M) and "write_def" not in text:
+        raise Unreadable("eco.log shows no placement check")
+    moved = int(eco_figure(flow, "Release cells moved"))
+    return moved == 0, f"check_placement passed, {moved} release cells moved (eco.rpt)"
+
+
+def check_eco(flow, report):
+    report.run("eco", "constraints match", lambda: (lambda names: (not names, f"{len(names)} names not found"))(
+        not_found(flow.log("eco"))))
+    report.run("eco", "unconstrained endpoints",
+               lambda: (lambda count: (count == 0, f"{count} (check_setup on the ECO layout)"))(
+                   unconstrained(flow.report("eco_unconstrained.rpt"))))
+    report.run("eco", "placement legal", lambda: eco_placement(flow))
+    report.run("eco", "supplies connected", lambda: supply(flow, "eco", ["eco_grid_VDD.rpt", "eco_grid_VSS.rpt"]))
+    report.run("eco", "router DRC clean", lambda: eco_router_drc(flow), PENDING_KEYS["drc"])
+    report.run("eco", "nets routed", lambda: eco_routed(flow))
+    for kind, title, corner in (("setup", "Whole design, setup (slow)", "slow"),
+                                ("hold", "Whole design, hold (fast)", "fast")):
+        try:
+            value = eco_slack(flow, title)
+        except Unreadable as reason:
+            report.item("eco", f"{kind} slack", False, f"cannot be read: {reason}")
+            continue
+        report.item("eco", f"{kind} slack at {corner}", value >= 0.0, f"{value:+.2f} ps (eco.rpt)",
+                    PENDING_KEYS[kind])
+
+
 def listed_misses(path):
     """Project keys (no colon) of signoff/pending with their reasons."""
     keys = {}
@@ -305,10 +370,17 @@ def main():
     parser = argparse.ArgumentParser(description="Hold the flow's own logs and reports to the CI conditions.")
     parser.add_argument("--flow", required=True, help="flow build folder, with logs/ and reports/")
     parser.add_argument("--pending", help="signoff/pending, where flow-setup, flow-hold and flow-drc may stand")
+    parser.add_argument("--eco", action="store_true",
+                        help="the folder is an ECO layout, with logs/eco.log, eco.rpt and reports/eco_*.rpt")
     arguments = parser.parse_args()
 
     report = Report(listed_misses(arguments.pending))
-    check(Flow(arguments.flow), report)
+    flow = Flow(arguments.flow)
+    if arguments.eco:
+        flow.eco_report = os.path.join(arguments.flow, "eco.rpt")
+        check_eco(flow, report)
+    else:
+        check(flow, report)
     for key in PENDING_KEYS.values():
         if key in report.misses and key not in report.opened:
             print(f"note: signoff/pending lists {key}, but nothing stands open under it")
