@@ -2,12 +2,15 @@
 # views.mk    Hand-off views of the routed block
 # ============================================================================
 
+# The release's layout by default. Another layout's views go into a folder
+# of their own, with its own work folder and scan build (views-eco below).
 VIEWS_DESIGN = urtite_mnt
-VIEWS_DIR   ?= $(FLOW_ROOT)/build/views
-VIEWS_WORK  ?= $(FLOW_BUILD)/views
-VIEWS_ODB   ?= $(FLOW_RESULTS)/6_final.odb
-VIEWS_GDS   ?= $(FLOW_RESULTS)/6_final.gds
-VIEWS_DEF    = $(VIEWS_ODB:.odb=.def)
+VIEWS_TARGET ?= views
+VIEWS_DIR    ?= $(FLOW_ROOT)/build/views
+VIEWS_WORK   ?= $(FLOW_BUILD)/views
+VIEWS_ODB    ?= $(FLOW_RESULTS)/6_final.odb
+VIEWS_GDS    ?= $(FLOW_RESULTS)/6_final.gds
+VIEWS_DEF     = $(VIEWS_ODB:.odb=.def)
 VIEWS_TCL    = $(FLOW_MK_DIR)/views.tcl
 VIEWS_CHECK  = $(FLOW_ROOT)/scripts/check_views.py
 
@@ -87,11 +90,15 @@ $(VIEWS_DIR)/$(VIEWS_DESIGN).gds: $(VIEWS_GDS)
 	cp $< $@.next
 	@mv $@.next $@
 
-# The scan view of the routed layout, as the shift simulation reads it
+# The scan view of the routed layout, as the shift simulation reads it.
+# HELD_STAMPS is held again in the recursion, because make passes it no -o.
+VIEWS_SCAN_VARIABLES ?= SCAN_STAGE=6_final
+VIEWS_SCAN_BUILD     ?= $(FLOW_BUILD)/scan/6_final
+
 $(VIEWS_SCAN): $(VIEWS_ODB) $(FLOW_SDC) $(FLOW_ROOT)/scripts/scan_view.py $(FLOW_ROOT)/scripts/check_scan.py
 	@mkdir -p $(VIEWS_DIR)
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) scan-view SCAN_STAGE=6_final
-	cp $(FLOW_BUILD)/scan/6_final/$(VIEWS_DESIGN).scan $@.next
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(addprefix -o ,$(HELD_STAMPS)) scan-view $(VIEWS_SCAN_VARIABLES)
+	cp $(VIEWS_SCAN_BUILD)/$(VIEWS_DESIGN).scan $@.next
 	@mv $@.next $@
 
 $(VIEWS_LAYOUT) &: $(VIEWS_ODB) $(VIEWS_TCL)
@@ -151,7 +158,7 @@ $(foreach mode,$(VIEWS_MODES),$(eval $(call view_ports,$(mode))))
 VIEWS_FILES = $(VIEWS_DIR)/$(VIEWS_DESIGN).gds $(VIEWS_LAYOUT) $(VIEWS_SCAN) $(VIEWS_SPEF) $(VIEWS_LIB) $(VIEWS_SDC)
 
 $(VIEWS_MANIFEST): $(VIEWS_FILES) $(VIEWS_ODB) $(VIEWS_DEF)
-	@{ echo "# Hand-off views of $(VIEWS_DESIGN), written by make views"; \
+	@{ echo "# Hand-off views of $(VIEWS_DESIGN), written by make $(VIEWS_TARGET)"; \
 	  echo "date     $$(date -u +%Y-%m-%dT%H:%M:%SZ)"; \
 	  echo "commit   $$(git -C $(FLOW_ROOT) rev-parse HEAD)"; \
 	  changed=$$(git -C $(FLOW_ROOT) status --porcelain --untracked-files=no | wc -l); \
@@ -207,3 +214,42 @@ views:
 
 views-build: $(VIEWS_WORK)/check.log
 	@cd $(VIEWS_DIR) && ls -l $(notdir $(VIEWS_DIR)/$(VIEWS_DESIGN).gds $(VIEWS_LAYOUT) $(VIEWS_SCAN) $(VIEWS_SPEF) $(VIEWS_LIB) $(VIEWS_SDC))
+
+# ============================================================================
+# Release 1.1
+# ============================================================================
+
+# The ECO layout's views, written by the same rules into a folder of their
+# own and then compared with release 1.0's. The ECO layout's files are the
+# inputs, so make redoes the ECO's stages only where their stamps changed.
+# Give their paths in HELD_STAMPS to write the views of the layout as it
+# stands.
+VIEWS_RELEASE_DIR ?= $(FLOW_ROOT)/build/views
+VIEWS_ECO_DIR     ?= $(FLOW_ROOT)/build/views-eco
+VIEWS_ECO_WORK    ?= $(VIEWS_ECO_DIR)/work
+
+VIEWS_ECO = VIEWS_TARGET=views-eco VIEWS_DIR=$(VIEWS_ECO_DIR) VIEWS_WORK=$(VIEWS_ECO_WORK) \
+	VIEWS_ODB=$(ECO_LAYOUT)/6_final.odb VIEWS_GDS=$(ECO_LAYOUT)/6_final.gds \
+	VIEWS_SIGNOFF=$(FLOW_ROOT)/build/signoff/eco/report.json VIEWS_FIGURES=$(VIEWS_ECO_WORK)/views_figures.rst \
+	VIEWS_SCAN_BUILD=$(VIEWS_ECO_WORK)/scan \
+	VIEWS_SCAN_VARIABLES="SCAN_STAGE=6_final SCAN_RESULTS=$(ECO_LAYOUT) SCAN_BUILD=$(VIEWS_ECO_WORK)/scan"
+
+VIEWS_COMPARE = $(FLOW_ROOT)/scripts/compare_views.py
+
+# The new register that the ECO adds to one chain
+VIEWS_SCAN_ADDED ?= u_samples.armed
+
+.PHONY: views-eco views-compare
+
+views-eco:
+	@$(MAKE) --no-print-directory -j $(VIEWS_JOBS) -f $(firstword $(MAKEFILE_LIST)) $(addprefix -o ,$(HELD_STAMPS)) \
+		views-build $(VIEWS_ECO)
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views-compare
+
+views-compare:
+	@mkdir -p $(VIEWS_ECO_WORK)
+	@$(FLOW_PYTHON) $(VIEWS_COMPARE) --release $(VIEWS_RELEASE_DIR) --eco $(VIEWS_ECO_DIR) --design $(VIEWS_DESIGN) \
+		--corners $(VIEWS_CORNERS) --modes $(VIEWS_MODES) --scan-added $(VIEWS_SCAN_ADDED) \
+		> $(VIEWS_ECO_WORK)/compare.log.next || { cat $(VIEWS_ECO_WORK)/compare.log.next; exit 1; }
+	@cat $(VIEWS_ECO_WORK)/compare.log.next
+	@mv $(VIEWS_ECO_WORK)/compare.log.next $(VIEWS_ECO_WORK)/compare.log
