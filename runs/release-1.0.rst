@@ -6,9 +6,10 @@
 urtite-mnt release 1.0
 ######################
 
-Release 1.0 of ``urtite_mnt`` is commit ``45718e1``, tagged ``v1.0``. The
-commit that records its release run, this note and the view figures follows
-it on the main branch and changes no design, flow or check file.
+Release 1.0 of ``urtite_mnt`` is commit ``45718e1``. The repository carries
+no tag, so the release is named by its commit. The commit that records its
+release run, this note and the view figures follows it on the main branch and
+changes no design, flow or check file.
 
 1 Release run
 =============
@@ -35,7 +36,7 @@ the files below into ``build/views/`` from the routed database that
 sign-off judged, and passed its 88 checks and the pin opening check. Its
 ``MANIFEST`` gives the SHA-256 of every view, 24 in all, with the timing models of the four modes at the
 three corners. The views are not committed, because the command rebuilds
-them from the tagged commit. A rebuilt GDS differs only in the time stamps
+them from the release commit. A rebuilt GDS differs only in the time stamps
 of its library and structure headers (compared between runs r12 and r13). The main ones of this release are:
 
 ==========================================  ================  ============================================================
