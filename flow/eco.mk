@@ -156,3 +156,9 @@ ECO_LAYOUT_CHECKS = eco-check-scan eco-scan-view eco-scan-shift eco-scan-capture
 
 $(ECO_LAYOUT_CHECKS) eco-check-bist-sequence: $(ECO_SRC)/patch.log
 	@$(ECO_MAKE) $(patsubst eco-%,%,$@) $(ECO_CHECK_VARIABLES)
+
+# Picture of the ECO layout as it stands; it starts no stage.
+.PHONY: eco-picture
+
+eco-picture:
+	$(call picture,$(ECO_LAYOUT)/6_final.def,$(ECO_LAYOUT)/eco_routed.png)

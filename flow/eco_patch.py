@@ -592,6 +592,30 @@ def cone(graph, net, hold, limit):
     return order, cuts
 
 
+def cut_keys(graph, net, hold, cache):
+    """Every cut point behind a net, however many."""
+    if net in cache:
+        return cache[net]
+    keys = set()
+    seen = set()
+    stack = [net]
+    while stack:
+        current = stack.pop()
+        if current in seen:
+            continue
+        seen.add(current)
+        found = []
+        if cut_value(graph, current, lambda key: found.append(key) or 0, 0, hold) is not None:
+            keys.update(found)
+            continue
+        name = graph.driver[current][0]
+        instance = graph.netlist.instances[name]
+        for pin in graph.cell(name).input_pins():
+            stack.append(instance.pins[pin])
+    cache[net] = frozenset(keys)
+    return cache[net]
+
+
 def truth_table(index, count):
     """Input pattern of variable index over all 2**count assignments."""
     period = 1 << (index + 1)
@@ -864,6 +888,8 @@ def reserved_nets(graph, scan_enable):
 
 class Patcher:
     def __init__(self, old, new, old_values, new_values, width, places, cell_map, options):
+        self.new_keys = {}
+        self.old_keys = {}
         self.old = old
         self.new = new
         self.old_values = old_values
@@ -988,9 +1014,17 @@ class Patcher:
             proof = prove(self.new, net, self.old, candidate, self.hold, self.options.proof_limit, invert)
             if proof:
                 return candidate, "proved"
-            if proof is None and self.reliable(self.new_values[net]):
+            if proof is None and self.reliable(self.new_values[net]) and self.same_support(net, candidate):
                 return candidate, "random"
         return None, None
+
+    def same_support(self, net, candidate):
+        """A net taken on random patterns alone must read the same cut points.
+
+        A release net that also reads a rarely decisive register can agree on
+        every pattern and still differ in a run."""
+        return cut_keys(self.new, net, self.hold, self.new_keys) == cut_keys(self.old, candidate, self.hold,
+                                                                             self.old_keys)
 
     # Structure of the new netlist
 
@@ -1310,7 +1344,8 @@ class Patcher:
                 continue
             invert = (self.new_values[example] == late) != sign[candidate]
             proof = prove(self.new, example, self.old, candidate, self.hold, self.options.proof_limit, invert)
-            if not proof and not (proof is None and self.reliable(self.new_values[example])):
+            if not proof and not (proof is None and self.reliable(self.new_values[example])
+                                  and self.same_support(example, candidate)):
                 continue
 
             # One buffer next to the tree's own driver takes the new loads, so
