@@ -199,9 +199,19 @@ def compile_function(text, cache={}):
     expression = disjunction()
     if position[0] != len(tokens):
         raise ValueError(f"cannot read the function {text!r}")
+    EXPRESSIONS[text] = expression
     function = eval(f"lambda v: {expression}")
     cache[text] = function
     return function
+
+
+EXPRESSIONS = {}
+
+
+def compile_expression(text):
+    """The same expression as text, in Python's and Verilog's operators."""
+    compile_function(text)
+    return EXPRESSIONS[text]
 
 
 # ============================================================================
@@ -463,8 +473,25 @@ class Graph:
 # ============================================================================
 
 def pattern(seed, key, width):
-    digest = hashlib.shake_256(f"{seed}/{key}".encode()).digest(width // 8)
-    return int.from_bytes(digest, "little")
+    """Half the patterns are uniform, and the rest come in four blocks in which
+    every cut point is 1 with a probability of 1/16, 1/4, 3/4 or 15/16.
+
+    A condition on many registers at once, such as all of them at 0, almost
+    never occurs in uniform patterns but often does in a biased block."""
+    def stream(tag, bits):
+        digest = hashlib.shake_256(f"{seed}/{key}/{tag}".encode()).digest(bits // 8)
+        return int.from_bytes(digest, "little")
+
+    half = width // 2
+    block = (width - half) // 4
+    words = [stream(index, block) for index in range(4)]
+    sparse = words[0] & words[1]
+    dense = words[0] | words[1]
+    blocks = [sparse & words[2] & words[3], sparse, dense, dense | words[2] | words[3]]
+    value = stream("uniform", half)
+    for index, bits in enumerate(blocks):
+        value |= bits << (half + index * block)
+    return value
 
 
 def cut_value(graph, net, source, mask, hold):
@@ -614,6 +641,70 @@ def cut_keys(graph, net, hold, cache):
             stack.append(instance.pins[pin])
     cache[net] = frozenset(keys)
     return cache[net]
+
+
+def cone_verilog(graph, net, hold, prefix, lines, variables):
+    """Assignments for a net's cone; cut points become named inputs."""
+    order, cuts = cone(graph, net, hold, 10 ** 9)
+    names = {}
+
+    def name_of(current):
+        if current in CONSTANTS:
+            return "1'b1" if CONSTANTS[current] else "1'b0"
+        if current not in names:
+            names[current] = f"{prefix}{len(names)}"
+        return names[current]
+
+    for cut_net, keys in cuts.items():
+        if not keys:
+            value = cut_value(graph, cut_net, lambda key: 0, 1, hold)
+            lines.append(f"  assign {name_of(cut_net)} = 1'b{value & 1};")
+            continue
+        key = keys[0]
+        variables.setdefault(key, f"x{len(variables)}")
+        low = cut_value(graph, cut_net, lambda _: 0, 1, hold) & 1
+        high = cut_value(graph, cut_net, lambda _: 1, 1, hold) & 1
+        if (low, high) == (0, 1):
+            lines.append(f"  assign {name_of(cut_net)} = {variables[key]};")
+        elif (low, high) == (1, 0):
+            lines.append(f"  assign {name_of(cut_net)} = ~{variables[key]};")
+        else:
+            lines.append(f"  assign {name_of(cut_net)} = 1'b{low};")
+    for name in order:
+        instance = graph.netlist.instances[name]
+        cell = graph.cell(name)
+        for pin in cell.output_pins():
+            if pin not in instance.pins:
+                continue
+            text = compile_expression(cell.functions[pin])
+            for input_pin in cell.input_pins():
+                text = text.replace(f"v[{input_pin!r}]", name_of(instance.pins[input_pin]))
+            text = text.replace("(-1)", "1'b1")
+            lines.append(f"  assign {name_of(instance.pins[pin])} = {text};")
+    return name_of(net)
+
+
+def proved_zero(parts, folder, label):
+    """Whether a Boolean combination of cones is 0 for every input, by a SAT proof."""
+    import subprocess
+    lines = []
+    variables = {}
+    outputs = []
+    for index, (graph, net, hold) in enumerate(parts["cones"]):
+        outputs.append(cone_verilog(graph, net, hold, f"c{index}_", lines, variables))
+    wires = sorted({word for line in lines for word in re.findall(r"\bc\d+_\d+\b", line)})
+    text = ["module miter(" + ", ".join(list(variables.values()) + ["bad"]) + ");"]
+    text += [f"  input {name};" for name in variables.values()]
+    text += ["  output bad;"] + [f"  wire {wire};" for wire in wires] + lines
+    text.append(f"  assign bad = {parts['bad'](outputs)};")
+    text.append("endmodule")
+    os.makedirs(folder, exist_ok=True)
+    path = os.path.join(folder, re.sub(r"[^A-Za-z0-9_.]+", "_", label) + ".v")
+    with open(path, "w") as handle:
+        handle.write("\n".join(text) + "\n")
+    result = subprocess.run(["yosys", "-q", "-p", f"read_verilog {path}; prep -top miter; sat -verify -prove bad 0"],
+                            capture_output=True, text=True)
+    return result.returncode == 0
 
 
 def truth_table(index, count):
@@ -888,6 +979,7 @@ def reserved_nets(graph, scan_enable):
 
 class Patcher:
     def __init__(self, old, new, old_values, new_values, width, places, cell_map, options):
+        self.cube_proofs = []
         self.new_keys = {}
         self.old_keys = {}
         self.old = old
@@ -1506,7 +1598,7 @@ class Patcher:
                 continue
             for value in (1, 0):
                 signature = self.old_values[literal[1]] ^ (0 if value else self.mask)
-                if not difference & ~signature & self.mask:
+                if not difference & ~signature & self.mask and self.covers(new_net, old_net, literal[1], value, base):
                     covering.append((base, value, signature))
         if not covering:
             return None
@@ -1524,6 +1616,19 @@ class Patcher:
                 candidates.append({"cube": tuple((base, value) for base, value, _ in chosen), "data": data,
                                    "data_cost": 0 if data in CONSTANTS else self.cost(data)})
         return {"candidates": candidates, "full_cost": self.cost(new_net)}
+
+    def covers(self, new_net, old_net, literal_net, value, base):
+        """A SAT proof that the new and release functions differ only where the literal holds.
+
+        Random patterns rarely reach a state such as every engine idle, so a
+        literal that they show to cover the difference is kept only if proved."""
+        parts = {"cones": [(self.new, new_net, self.hold), (self.old, old_net, self.hold),
+                           (self.old, literal_net, self.hold)],
+                 "bad": lambda out: f"({out[0]} ^ {out[1]}) & {'~' if value else ''}{out[2]}"}
+        folder = os.path.join(self.options.out, "proofs")
+        proved = proved_zero(parts, folder, f"{old_net}_{base}_{value}")
+        self.cube_proofs.append({"endpoint": old_net, "literal": f"{base}={value}", "proved": proved})
+        return proved
 
     def cube_name(self, cube):
         return " and ".join(f"{base}/{self.literal(base)[0]}={value}" for base, value in cube)
@@ -2240,6 +2345,7 @@ def main():
         "dead_cells": direct,
         "dead_cone": cone,
         "release_registers_without_match": unmatched,
+        "cube_proofs": patcher.cube_proofs,
         "care_cubes": [{"literals": patcher.cube_name(cube), "targets": entry["targets"],
                         "groups": entry["groups"], "cells": entry["cells"]} for cube, entry in patcher.cubes.items()],
         "late_signals": [{"release_nets": len(entry["nets"]), "loads": entry["loads"], "example": entry.get("example")}
