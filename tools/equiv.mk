@@ -4,11 +4,13 @@
 
 # The newest netlist of the placed, routed and final stages is proved
 # against the RTL, in functional mode. Another layout and its RTL (the
-# ECO's) are given by setting all four.
+# ECO's) are given by setting all four, and EQUIV_GOLDEN proves the netlist
+# against another netlist in place of the RTL.
 EQUIV_NETLISTS ?= $(addprefix $(FLOW_RESULTS)/,3_place.v 5_route.v 6_final.v)
 EQUIV_STAGES   ?= $(FLOW_RESULTS)/1_synth_stages
 EQUIV_SOURCES  ?= $(addprefix $(FLOW_ROOT)/,$(FLOW_RTL_SOURCES))
 EQUIV_FOLDER   ?= $(FLOW_ROOT)/build/equiv
+EQUIV_GOLDEN   ?=
 
 .PHONY: equiv
 
@@ -16,6 +18,7 @@ equiv:
 	@mkdir -p $(EQUIV_FOLDER)
 	@EQUIV_NETLISTS="$(EQUIV_NETLISTS)" \
 	EQUIV_STAGES="$(EQUIV_STAGES)" \
+	EQUIV_GOLDEN="$(EQUIV_GOLDEN)" \
 	EQUIV_SOURCES="$(EQUIV_SOURCES)" \
 	EQUIV_LIBS="$$($(ORFS) print-SLOW_LIB_FILES | sed 's/^SLOW_LIB_FILES: //')" \
 	EQUIV_TOP="$$($(ORFS) print-DESIGN_NAME | sed 's/^DESIGN_NAME: //')" \

@@ -19,7 +19,7 @@ if [ -z "$netlist" ]; then
     echo "equiv: the flow has written no netlist yet; run make place, route or final"
     exit 1
 fi
-echo "equiv: $netlist against the RTL"
+echo "equiv: $netlist against ${EQUIV_GOLDEN:-the RTL}"
 
 # Reference from the RTL, with the scan outputs taken off
 lib_options=()
@@ -41,9 +41,15 @@ done
 # Netlist copy without the same outputs
 "$PYTHON" "$tools/equiv_netlist.py" "$netlist" in/net.v --top "$EQUIV_TOP" --port scan_out
 
+# A golden netlist, where one is given, stands in for the reference; the
+# reference run above still writes the macros' boxes.
+if [ -n "${EQUIV_GOLDEN:-}" ]; then
+    "$PYTHON" "$tools/equiv_netlist.py" "$EQUIV_GOLDEN" in/ref.v --top "$EQUIV_TOP" --port scan_out
+fi
+
 # Synthesis stages, where the flow kept them, guide the search
 hints=""
-if [ -d "$EQUIV_STAGES" ]; then
+if [ -z "${EQUIV_GOLDEN:-}" ] && [ -d "$EQUIV_STAGES" ]; then
     cp -r "$EQUIV_STAGES" in/stages
     hints="'in/stages'"
 fi
