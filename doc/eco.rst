@@ -66,8 +66,15 @@ by every target that uses them, with one buffer for each group of 16 loads.
 The late synchronous reset enters that last gate, or a gate of the cube for
 one group of loads, so that it passes at most two gates. Targets without such
 a cube, or where a whole copy of the new logic is smaller, take the copy.
-A self-check simulates the edited netlist again from other random values and
-fails unless every target matches the new netlist and nothing else changed.
+Half of the random patterns are uniform, and the other half come in blocks in
+which every input is 1 with a probability of 1/16, 1/4, 3/4 or 15/16, so that
+states such as every engine idle are reached. A release net is taken for a
+new one on random patterns only where its cone reads exactly the same cut
+points, and otherwise only where exhaustive simulation of both cones proves
+them equal. Each literal of a cube is kept only where a SAT proof shows that
+the new and the release functions differ only inside it. A self-check
+simulates the edited netlist again from other random values and fails unless
+every target matches the new netlist and nothing else changed.
 The equivalence proof of the edited layout against the patched RTL is the
 final check.
 

@@ -138,8 +138,15 @@ eco-vt-share: $(ECO_LAYOUT)/6_final.odb
 # synthesis stages as the guide
 ECO_RTL_SOURCES = $(shell sed -e 's@//.*@@' -e 's@\#.*@@' $(ECO_SRC)/rtl/files.f | grep -v -e '^[[:space:]]*[-+]' -e '^[[:space:]]*$$')
 
+# The ECO netlist is proved in two steps: the patched RTL's synthesized
+# netlist against the patched RTL, and the ECO netlist against that netlist.
+# The ECO netlist is the release's netlist with the edit, so a direct search
+# against the RTL finds no relation for its unchanged registers and ends
+# without an answer.
 equiv-eco: $(ECO_LAYOUT)/6_final.odb $(ECO_SRC)/patch.log
-	@$(ECO_MAKE) equiv EQUIV_NETLISTS=$(ECO_LAYOUT)/6_final.v EQUIV_STAGES=$(ECO_FLOW)/results/1_synth_stages \
+	@$(ECO_MAKE) equiv EQUIV_NETLISTS=$(ECO_FLOW)/results/1_synth.v EQUIV_STAGES=$(ECO_FLOW)/results/1_synth_stages \
+		EQUIV_SOURCES="$(addprefix $(FLOW_ROOT)/,$(ECO_RTL_SOURCES))" EQUIV_FOLDER=$(ECO_BUILD)/equiv-synth
+	@$(ECO_MAKE) equiv EQUIV_NETLISTS=$(ECO_LAYOUT)/6_final.v EQUIV_GOLDEN=$(ECO_FLOW)/results/1_synth.v \
 		EQUIV_SOURCES="$(addprefix $(FLOW_ROOT)/,$(ECO_RTL_SOURCES))" EQUIV_FOLDER=$(ECO_BUILD)/equiv
 
 # Scan, BIST and flow checks of the ECO layout: the same targets, given the
