@@ -12,7 +12,10 @@ unless the stage says otherwise. Hold is with ideal clocks before the tree.
 Area is the synthesized cell and macro area. Slack after the clock tree
 (r05 on) is the flow's own report after routing, setup at the slow corner
 and hold at the fast one; sign-off's figures for each layout are in its
-record.
+record. For the release 1.1 ECO (r16, r17) it is the ECO stage's own report,
+its area is release 1.0's plus the 132 cells that the ECO adds, and its
+overflow is not given, since the ECO reroutes only the touched nets; r17
+rebuilds release 1.0 as well, whose global route gives the 10 tracks.
 
 ====  =======  ===============  ==========  ===========  ========  ========  =====  =============  ======================================
 Run   Commit   Stage reached    WNS (ps)    TNS (ps)     Hold      Overflow  DRC    Area (um2)     Record
@@ -33,6 +36,8 @@ r12   376dd43  release run      +7.5        0            +12.5     10        0  
 r13   45718e1  release 1.0      +7.5        0            +12.5     10        0      22,520         `r13-release.rst`_
 r14   456d191  capture sim      n/a         n/a          n/a       n/a       n/a    22,520         `r14-capture.rst`_
 r15   998068e  make signoff     +7.5        0            +12.5     10        0      22,520         `r15-head-signoff.rst`_
+r16   7c52bd4  ECO sign-off     +7.5        0            +12.5     n/a       0      22,520 + ECO   `r16-eco.rst`_
+r17   65c5c60  release 1.1      +7.5        0            +12.5     10        0      22,520 + ECO   `r17-release-1.1.rst`_
 ====  =======  ===============  ==========  ===========  ========  ========  =====  =============  ======================================
 
 .. _r01-first-placement.rst: r01-first-placement.rst
@@ -50,3 +55,5 @@ r15   998068e  make signoff     +7.5        0            +12.5     10        0  
 .. _r13-release.rst: r13-release.rst
 .. _r14-capture.rst: r14-capture.rst
 .. _r15-head-signoff.rst: r15-head-signoff.rst
+.. _r16-eco.rst: r16-eco.rst
+.. _r17-release-1.1.rst: r17-release-1.1.rst

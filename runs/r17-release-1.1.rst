@@ -1,0 +1,28 @@
+.. ============================================================================
+   r17-release-1.1.rst    Release run of urtite_mnt 1.1
+   ============================================================================
+
+#####################################
+r17: release run of urtite_mnt 1.1
+#####################################
+
+Commit ``7c52bd4`` was checked out into an empty folder beside the locked
+limits, with an empty build folder, and ``make signoff FLOW_THREADS=4 JOBS=4
+SIGNOFF_FLAGS=--release`` was run. The command rebuilds release 1.0 to GDS,
+then the release 1.1 ECO on its routed database, runs both sign-offs with the
+release bars, and then the project's own scripts on both layouts. Before the
+ECO's sign-off began, the checkout was moved on to ``65c5c60`` with ``git
+pull``. That commit adds only the ECO's record in ``runs/signoff.csv`` (from
+run r16 on the same layout), the two-step equivalence target and documents;
+no file that the rebuild had read changed.
+
+The rebuilt routed DEF of release 1.0 is byte for byte that of runs r11 to r16
+(SHA-256 ``77de3e47f75d31d9``), and the ECO's DEF is that of run r16
+(``65b4e64e51f5148c``). The layout picture ``r17-routed.png`` was drawn by
+``make eco-picture`` from that DEF and scaled to half size.
+
+1 Result
+========
+
+When this record was first committed, the sign-off of release 1.0 was
+passing and the rest of the run had not ended.

@@ -10,24 +10,41 @@ three-tap noise predictor and gain per context, and a double-buffered tap
 table streams the results back to the detector. The block has 26 SRAM macros,
 full scan, March C- memory BIST and an IEEE 1149.1 TAP.
 
-![Routed layout, release run r13](runs/r13-routed.png)
+![Routed layout of release 1.1, run r17](runs/r17-routed.png)
 
-This is release 1.0 of `urtite_mnt`: commit `45718e1`, tagged `v1.0`.
-`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of that commit,
-with an empty build folder (run r13), built the layout and gave SIGNOFF PASS
-with 29 checks passed, none failed and nothing pending, the record check
-included. The project's own reset, floorplan, Vt, scan, scan-view, shift and
-netlist BIST scripts passed on the routed layout, and `make views` wrote the
-hand-off views from it and passed all of its checks. The figures below come
-from run r13 unless a row names another run (records in `runs/`, the release
-note in `runs/release-1.0.rst`). Run r13's routed DEF is byte for byte that
-of run r11, whose figures `runs/signoff.csv` holds. After `45718e1` the
-commits change only documents and records, except `456d191`. That commit
-adds the capture simulation, which run r14 passed on the same layout. No
-design, flow or constraint file has changed since the release. Run r15
-repeated `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of
-`998068e`, the capture simulation included. It gave SIGNOFF PASS with the
-same figures and the same routed DEF.
+Two releases stand, each named by its commit, since the repository carries
+no tag:
+
+| Release | Commit | Release run | Verdict | Note |
+|---|---|---|---|---|
+| 1.0 | `45718e1` | r13 | SIGNOFF PASS with the release bars, 29 checks | `runs/release-1.0.rst` |
+| 1.1 | `65c5c60` | r17 | sign-off of the ECO layout passed in r16; r17 not ended at this commit | `runs/release-1.1.rst` |
+
+Release 1.1 is a functional ECO on release 1.0's routed database. It
+corrects two defects found after release 1.0 by reading its RTL against the
+interface specification (design review rows E1 and E2): a field already
+running when a core reset or a BIST run ends was tracked in the wrong zone,
+and a refresh restarted by a zone change after `refresh_en` was cleared
+never completed. It also sets the IDCODE version to 4'h1. Release 1.0's RTL,
+testbench, constraints and flow scripts are unchanged, and `make` still
+rebuilds its routed DEF byte for byte (SHA-256 `77de3e47f75d31d9`). The RTL
+and test changes are patches in `eco/`, and the ECO is a scripted stage on
+release 1.0's routed database (`make eco`, plan in `doc/eco.rst`, record in
+`runs/r16-eco.rst`). Pins, pin order, outline and placement of release 1.0
+are kept: no release cell moved or was removed, 101 cells were added and 210
+nets routed anew.
+
+Run r16 signed off the ECO layout with `signoff run --record` (SIGNOFF PASS,
+29 checks). Run r17 checked out commit `7c52bd4` into an empty folder with an
+empty build folder and ran `make signoff FLOW_THREADS=4 JOBS=4
+SIGNOFF_FLAGS=--release`, which rebuilds release 1.0 to GDS, then the ECO,
+runs both sign-offs with the release bars and the project's own scripts on
+both layouts. Before its second sign-off began, the checkout was moved on to
+`65c5c60`, which adds only the ECO's record in `runs/signoff.csv`, the
+two-step equivalence target and documents. It rebuilt release 1.0's routed
+DEF byte for byte and the ECO's DEF as run r16 made it (SHA-256
+`65b4e64e51f5148c`). When this commit was made, r17's sign-off of release
+1.0 was passing and its sign-off of the ECO had not ended.
 
 ## RTL freeze
 
@@ -36,8 +53,9 @@ commit `843ce59`, for a reason from sign-off's rtl report: the two products of
 the engines' reciprocal are written out as radix-4 carry-save trees, so that
 the equivalence proof covers all 41,306 compare points instead of leaving 183
 to random cycles. The function is unchanged, and the two versions of the
-module were proved equal. The outline, fixed at the freeze and locked as a
-goal, is:
+module were proved equal. Release 1.1's RTL is release 1.0's with
+`eco/rtl.patch` applied (`mnt_samples`, `mnt_refresh` and the IDCODE value in
+`mnt_pkg`). The outline, fixed at the freeze and locked as a goal, is:
 
 | Outline | Width | Height | Area |
 |---|---|---|---|
@@ -45,6 +63,8 @@ goal, is:
 | Core | 242.19 um | 153.36 um | 37,142 um2 |
 
 ## Targets and results
+
+Release 1.0's targets and results are given first, from its release run r13.
 
 | Target | Required | Measured | Run | Status |
 |---|---|---|---|---|
@@ -67,9 +87,32 @@ goal, is:
 | Mutants | 85% of 30, 70% of 20 | 100% of 30, 100% of 20 | r13 | closed |
 | Equivalence | proved | rtl check 41,306 of 41,306 compare points proved, none left to random cycles; `make equiv` proves the routed netlist | r13 | closed |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS with 29 checks passed and none failed | r13 | closed |
-| Release | `signoff run --release` passes with nothing open | SIGNOFF PASS with the release bars, signoff/pending empty; release 1.0, tag `v1.0` | r13 | closed |
+| Release | `signoff run --release` passes with nothing open | SIGNOFF PASS with the release bars, signoff/pending empty; release 1.0, commit `45718e1` | r13 | closed |
 | Hand-off views | views of the signed-off layout, checked against it | 24 views; 88 of 88 view checks and the pin opening check pass; models within 3.1 ps optimistic and 5.8 ps pessimistic | r13 | closed |
 | CI | 30 minutes | 15 of 15 steps in 6.9 minutes with an empty HOME, beside the release run; steps of 7.4 minutes on `998068e`, beside run r15 | `.ci/run` on clean clones of `45718e1` and `998068e` | closed |
+
+The ECO's own targets and release 1.1's results are given next, from its
+release run r17 on the ECO layout, unless a row names another run.
+
+| Target | Required | Measured | Run | Status |
+|---|---|---|---|---|
+| Cells moved | 0 (goal) | 0; no release cell resized | r16 | closed |
+| Cells removed | 0 (goal) | 0; 159 fill and decap cells under new cells were taken out and 236 put back, which sign-off's frozen check does not count | r16 | closed |
+| Cells added | at most 200 (goal, from the ECO plan) | 132: 109 of the netlist edit (108 gates and the scan flop `u_samples.armed`) and 23 buffers | r16 | closed |
+| Nets rerouted | at most 600 (goal, from the ECO plan) | 263 | r16 | closed |
+| Kept from release 1.0 | ports, pins, pin order, outline, placement | frozen check 7 of 7 against release 1.0's routed DEF; LEF identical | r16 | closed |
+| Defects E1, E2 and the IDCODE | tests written from the interface specification fail on release 1.0 and pass on 1.1 | fail on 1.0 in `bist`, `bist_fault`, `resets` and `stream`; all 11 runs pass on 1.1 | r16 | closed |
+| E3 | a same-cycle case checked | `ecc` places a fold and a refresh error in one cycle; fails with the priority reversed | r16 | closed (refresh over register port not tested) |
+| Core clock at SS | 740.7 ps met | sign-off setup slack +11.4 ps | r16 | closed |
+| Setup and hold in every mode, 5% OCV | met | 72 of 72 slack items; worst hold +12.6 ps at FF; the ten worst paths of each mode as in release 1.0 | r16 | closed (estimate: typical-only SRAM views) |
+| Equivalence | proved | sign-off's equiv and rtl checks pass on the ECO netlist against the patched RTL; `make equiv-eco` proves it in two steps | r16, CI | closed |
+| Coverage, mutants | 90%; 85% and 70% | 99.8% of lines, 97.7% of branches; 100% of 30 and of 20 | r16 | closed |
+| Scan | 16 chains within one flop | 16 chains of 812 or 813 flops (`armed` in chain 11); shift, capture and view pass | r16 | closed |
+| Power and static drop | about 130 mW; 2.4% at 1 x | 126.3 mW; 1.82% | r16 | closed (estimate) |
+| Sign-off of the ECO | SIGNOFF PASS | SIGNOFF PASS with 29 checks passed, record written | r16 | closed |
+| Release 1.1 | `signoff run --release` on both releases from a clean checkout | not ended at this commit | r17 | open |
+| Hand-off views of 1.1 | pins, pin order and scan view unchanged or listed; models within a stated tolerance | LEF and pin order as release 1.0's, chain 11 gains `armed`; timing models not yet compared on the final layout | `make views-eco` | open |
+| CI | 30 minutes | 26 of 26 steps in 24.9 minutes with an empty HOME, the ECO stage and its proof included | `.ci/run` on a clean clone of `d5b5ef6` | closed |
 
 ## What is closed and what is open
 
@@ -89,6 +132,16 @@ netlists, parasitics equal to sign-off's extraction, timing models for each
 mode and corner compared pin by pin with sign-off's timing, constraints, scan
 view, pin order, manifest, and the generated view figures in
 `doc/views_figures.rst`); and release 1.0 (`runs/release-1.0.rst`).
+
+For release 1.1, closed: the tests of E1, E2 and E3 written from the interface
+specification and seen to fail on release 1.0 (or, for E3, with the priority
+reversed); the ECO plan and its review (design review rows V1 to V6); the
+netlist edit, computed from the patched RTL's synthesis and release 1.0's
+routed netlist with every reused net proved and every cube literal proved by
+SAT; the ECO layout with nothing of release 1.0 moved or removed; the ECO's
+own sign-off with its frozen table and goals (run r16); the two-step
+equivalence proof in CI; and the ten worst paths of each mode on both
+layouts (`runs/r16-paths-release.txt`, `runs/r16-paths-eco.txt`).
 
 Open, and estimates:
 
@@ -122,12 +175,29 @@ Open, and estimates:
 - The first release candidate (`376dd43`) passed its release run, r12,
   but its abstract failed the pin opening check and it was not released;
   release 1.0 is the second candidate.
+- Release 1.1: the ECO leaves 3 release gates without a load, in place,
+  since no release cell is removed. Of the 44 targets of the netlist edit,
+  31 rest on random patterns in the patch's own self-check; the equivalence
+  proofs cover all of them.
+- Release 1.1: the refresh's priority over the register port in ECC_LAST is
+  not tested, nor a field rising at the second or third edge after a core
+  reset (the specification leaves those edges open) or at the end of a BIST
+  hold.
+- Release 1.1: the direct equivalence search of the ECO netlist against the
+  patched RTL ends without an answer, so CI proves it in two steps through
+  the patched synthesis.
+- The 10 tracks of global-route overflow of release 1.0 lie on M6 over the
+  statistics banks (run r16, section 7); the ECO keeps that placement, and a
+  later placement run could hold each bank's multiplexers in its channel.
+- Sign-off's DRC ran on the ECO layout with its default draw of windows
+  only.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | the RTL, one module per file (`rtl/files.f`) |
+| `rtl/` | the RTL of release 1.0, one module per file (`rtl/files.f`) |
+| `eco/` | release 1.1's RTL and test changes as patches, and its design description |
 | `models/` | the project's simulation models of the kit's memory macros |
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the bit-accurate reference model in Python, with its tests |
@@ -135,7 +205,7 @@ Open, and estimates:
 | `flow/` | flow settings, the floorplan, macro, pin, tap, grid, scan, port-buffer and hold-repair scripts, and the views |
 | `tools/` | everything that names the house tools, with their versions |
 | `scripts/` | the project's own checks and the CI driver |
-| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `signoff/` | the sign-off configurations of release 1.0 and of the ECO, the locked limits and the pending list |
 | `doc/` | specification, interface, integration notes, pin order, view figures and review table |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tests/` | test inputs and the benches of the engine counts, scan shift and capture, netlist BIST and reset check |
@@ -160,7 +230,13 @@ slack and router violations pass only where `signoff/pending` lists
 `flow-setup`, `flow-hold` or `flow-drc` with the figure and reason; any other
 failing script of the project's own passes only where its step is listed by
 name. Sign-off's whole layout and timing groups run only in `make signoff`.
-From a clean clone of commit `45718e1`, beside the release run, `.ci/run` with an empty HOME passed its 15 steps in 6.9 minutes, apt and pip included, and from one of `998068e`, beside run r15, its steps took 7.4 minutes.
+CI also runs the release 1.1 ECO: the patched synthesis, the netlist
+patch, the ECO layout, its function sign-off (lock, design, bench, coverage
+and mutants with the patched testbench), reset check, BIST sequence check,
+flow check (`--eco`: the ECO stage's own report and logs), floorplan, scan
+and Vt checks, and the two-step equivalence proof. From a clean clone of
+commit `d5b5ef6`, `.ci/run` with an empty HOME passed its 26 steps in 24.9
+minutes, apt and pip included.
 
 Other targets: `make place`, `make final` (the flow's stages, each redone only
 when its inputs change), `make early`, `make flow-check`, `make check-scan`,
@@ -168,10 +244,14 @@ when its inputs change), `make early`, `make flow-check`, `make check-scan`,
 `SCAN_STAGE=6_final` for the routed netlist), `make check-bist-sequence`,
 `make reset-check`, `make floorplan-check`, `make vt-share`, `make engines`,
 `make engines-cells`, `make engine-busy`, `make pin-order`, `make script-tests`, `make views` (the
-hand-off views, after `make signoff`), and `make signoff`, which builds every
-stage to GDS, runs the whole sign-off (`SIGNOFF_FLAGS` adds `--record` or
-`--release`) and then the project's own scripts, and fails if any of them
-fails.
+hand-off views, after `make signoff`), `make worst-paths` (ten worst paths of
+each mode, `PATHS_DEF` names the layout), and `make signoff`, which builds
+release 1.0 to GDS and then the ECO, runs both sign-offs (`SIGNOFF_FLAGS`
+adds `--record` or `--release` to both) and then the project's own scripts on
+both layouts, and fails if any of them fails. The ECO has `make eco`,
+`make eco-function`, `make equiv-eco`, `make eco-picture`, `make views-eco`
+(its views, compared with release 1.0's by `make views-compare`), and the
+`eco-` forms of the scan, BIST, floorplan, reset, Vt and flow checks.
 
 The project needs the installed `signoff` command, which is the sign-off, the
 OpenROAD flow scripts with the ASAP7 platform, OpenROAD, Yosys, Verilator,
