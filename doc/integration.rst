@@ -332,3 +332,64 @@ BIST through the TAP          5,292 core cycles        5,412 core cycles, 200 te
 
 The core is larger than the one planned, because synthesis gave about
 105,000 cells where the plan counted 84,000 (specification, section 2).
+
+10 Release 1.1
+==============
+
+Release 1.1 is a functional ECO on release 1.0's routed database, described
+in the document *urtite-mnt release 1.1 ECO plan*. It corrects two defects
+(design review rows E1 and E2), whose outcomes at the ports the interface
+specification states, and sets the IDCODE version field to 4'h1. The IDCODE
+then reads 32'h1A7E_1003, against 32'h0A7E_1003 in release 1.0, and test
+programs that check it must expect the new value. The ports, pins, outline,
+power grid and placement of release 1.0 are kept, and no release cell is
+moved or removed (run r16).
+
+``make views-eco`` writes the views of the ECO layout into
+``build/views-eco/`` by the rules of section 2, from the ECO's routed
+database, DEF, GDS and netlist, and checks them against that layout and
+against the ECO's sign-off run. Its ``MANIFEST`` names the ECO database. It
+then compares them with release 1.0's views in ``build/views/`` (``make
+views-compare``). The comparison fails if a pin of the abstract, the pin
+order, or any flop of the scan view beyond ``u_samples.armed`` changes, or
+if any figure of a timing model moves by more than 2 ps (times) or 2%
+(capacitances), at any pin and arc of any mode and corner. The bound is well
+below the 5 ps to which every model is held against sign-off.
+
+The table below gives what the top level takes again from release 1.1.
+
+=============  ==========================================================  ==========================
+View           Release 1.1 against release 1.0                             Top level
+=============  ==========================================================  ==========================
+GDS            new cells and rerouted nets                                 takes it again
+Netlist        new cells and nets, both netlists                           takes it again
+SPEF           extracted from the ECO layout                               takes it again
+Scan view      chain 11 gains ``u_samples.armed`` (812 to 813 flops)       takes it again
+Liberty, SDC   written from the ECO layout                                 takes them again
+LEF abstract   same pins, sides and layers (run r16's frozen check)        takes it again until the
+                                                                           comparison has passed
+Pin order      every pin on the same edge, layer and position              need not take it again
+Floorplan      outline, pins and power grid kept                           need not take it again
+=============  ==========================================================  ==========================
+
+The comparison of release 1.1's views with release 1.0's was not completed on
+the final ECO layout, so the Liberty models and the abstract are to be taken
+again. On that layout sign-off's worst setup slack is +11.4 ps against
++11.4 ps in release 1.0, its worst hold slack +12.6 ps in both, and the ten
+worst paths of every mode are the same (run r16). A run of the comparison on
+an earlier ECO layout showed where the models move: the new register
+``u_samples.armed`` is a second register behind ``smp_sector`` and the reset
+ports reach it, so the setup of ``smp_sector`` and of ``core_rst_n`` in the
+scan modes can change by more than the bound.
+
+The new register joins chain 11, one of the chains of 812 flops, on
+``core_clk``, with no lockup latch. That chain then holds 813 flops and its
+output becomes inverted, and the chains hold 13,004 flops, still within one
+flop of each other. Every other chain, the lockup latches and the test-mode
+pin values of section 8 are unchanged. Because every flop inverts towards
+the next one, each flop of that chain changes either its load or its unload
+polarity, so the chain's test patterns must be generated again from the new
+scan view.
+
+The clock insertion delays and port budgets of section 4 are those of
+release 1.0. The core clock tree gains one sink on a leaf net and no buffer.
