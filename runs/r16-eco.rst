@@ -240,7 +240,23 @@ added cells, 600 rerouted nets and none moved or removed. Setup slack is
 126.3 mW and static drop 1.82%, as in release 1.0. Coverage is 99.8% of lines
 and 97.7% of branches, and every drawn mutant was caught. ``make
 equiv-eco`` proved the patched synthesis equal to the patched RTL and the
-ECO netlist equal to that synthesis. CI (26 steps, 24.9 minutes, empty HOME,
+ECO netlist equal to that synthesis.
+
+The project's own scripts passed on the ECO layout, with the patched
+testbenches and the ECO's copy of the scripts:
+
+.. code-block:: text
+
+   11 passed, 0 failed                      (scan chains: 812 to 813 flops a chain, 13004 in all)
+   24 passed, 0 failed                      (floorplan check)
+   PASS scan view: 16 chains of 812 to 813 flops, 4 lockup latches, the same in the DEF and the netlist
+   SCAN SHIFT PASS: 16 chains
+   SCAN CAPTURE PASS: 6 patterns (4 on core_clk, 2 on reg_clk), 13004 flops checked in each, 22867 changed by capture, 78024 bits unloaded
+   PASS bist netlist: 26 macros, 5412 core cycles, 200 test clock cycles
+
+The netlist BIST bench of release 1.1 reads IDCODE 32'h1A7E_1003 through the
+TAP (``eco/tests.patch``), and the sequence check compares it with the
+interface specification's table, which gives release 1.1's value. CI (26 steps, 24.9 minutes, empty HOME,
 clean clone of ``d5b5ef6``) ran the ECO stage, its flow check, floorplan and
 scan checks and that proof, and passed.
 
