@@ -24,5 +24,19 @@ The rebuilt routed DEF of release 1.0 is byte for byte that of runs r11 to r16
 1 Result
 ========
 
-When this record was first committed, the sign-off of release 1.0 was
-passing and the rest of the run had not ended.
+The sign-off of release 1.0 passed with the release bars, its record check
+included (about 100 minutes, beside other runs):
+
+.. code-block:: text
+
+   PASS  record       27 of 27 items passed, 0 s
+   SIGNOFF PASS urtite_mnt: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The lock check passed in it, since the checkout lay beside the locked limits.
+The sign-off of the ECO followed. When this record was committed it had
+passed every check that it had reached, in this order: lock, design, grid,
+placement, size, structure, frozen, crossings, equiv, lvs, rtl, coverage,
+macros, electrical, slack (72 of 72), corners and power. Its verdict and the
+project's own scripts on both layouts had not come in. Run r16 had signed
+off the same ECO layout (DEF ``65b4e64e51f5148c``) with SIGNOFF PASS and run
+the project's own scripts on it, all passing.

@@ -31,11 +31,11 @@ Run r16 signed off the ECO layout with the ECO's own configuration
 (``signoff/urtite_mnt_eco.toml``) and ``--record``: SIGNOFF PASS with 29
 checks. Run r17 is the release run: ``make signoff FLOW_THREADS=4 JOBS=4
 SIGNOFF_FLAGS=--release`` from an empty checkout and build folder, which
-rebuilds release 1.0 and the ECO and signs off both. When this note was written, run r17 had rebuilt release 1.0's routed DEF
-byte for byte (``77de3e47f75d31d9``) and the ECO's as run r16 made it
-(``65b4e64e51f5148c``), and its sign-off of release 1.0 was passing; its
-sign-off of the ECO and the project's scripts on both layouts had not
-ended. Its record will be ``r17-release-1.1.rst``.
+rebuilds release 1.0 and the ECO and signs off both. Run r17 rebuilt release 1.0's routed DEF byte for byte
+(``77de3e47f75d31d9``) and the ECO's as run r16 made it
+(``65b4e64e51f5148c``), and its sign-off of release 1.0 gave SIGNOFF PASS
+with the release bars. When this note was written its sign-off of the ECO had
+passed every check it had reached and had not ended. Its record will be ``r17-release-1.1.rst``.
 
 2 Changes in the layout
 =======================

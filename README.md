@@ -18,7 +18,7 @@ no tag:
 | Release | Commit | Release run | Verdict | Note |
 |---|---|---|---|---|
 | 1.0 | `45718e1` | r13 | SIGNOFF PASS with the release bars, 29 checks | `runs/release-1.0.rst` |
-| 1.1 | `65c5c60` | r17 | sign-off of the ECO layout passed in r16; r17 not ended at this commit | `runs/release-1.1.rst` |
+| 1.1 | `65c5c60` | r17 | ECO signed off in r16 (SIGNOFF PASS, 29 checks); r17 re-signed release 1.0 with the release bars, its ECO verdict not in at this commit | `runs/release-1.1.rst` |
 
 Release 1.1 is a functional ECO on release 1.0's routed database. It
 corrects two defects found after release 1.0 by reading its RTL against the
@@ -43,8 +43,10 @@ both layouts. Before its second sign-off began, the checkout was moved on to
 `65c5c60`, which adds only the ECO's record in `runs/signoff.csv`, the
 two-step equivalence target and documents. It rebuilt release 1.0's routed
 DEF byte for byte and the ECO's DEF as run r16 made it (SHA-256
-`65b4e64e51f5148c`). When this commit was made, r17's sign-off of release
-1.0 was passing and its sign-off of the ECO had not ended.
+`65b4e64e51f5148c`). In r17 the sign-off of release 1.0 gave SIGNOFF PASS with the release bars
+(29 checks, record 27 of 27). When this commit was made its sign-off of the
+ECO had passed every check it had reached, slack and power included, and had
+not ended, so release 1.1's release-bar verdict is open here.
 
 ## RTL freeze
 
