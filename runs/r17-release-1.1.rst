@@ -33,10 +33,21 @@ included (about 100 minutes, beside other runs):
    SIGNOFF PASS urtite_mnt: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 The lock check passed in it, since the checkout lay beside the locked limits.
-The sign-off of the ECO followed. When this record was committed it had
-passed every check that it had reached, in this order: lock, design, grid,
-placement, size, structure, frozen, crossings, equiv, lvs, rtl, coverage,
-macros, electrical, slack (72 of 72), corners and power. Its verdict and the
-project's own scripts on both layouts had not come in. Run r16 had signed
-off the same ECO layout (DEF ``65b4e64e51f5148c``) with SIGNOFF PASS and run
-the project's own scripts on it, all passing.
+The sign-off of the ECO followed, with the record of run r16 in
+``runs/signoff.csv``, and passed with the release bars (about 96 minutes):
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed
+   PASS  slack        72 of 72 items passed, 2996 s
+   PASS  drc          3 of 3 items passed, 5619 s
+   PASS  mutants      2 of 2 items passed, 5749 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  record       27 of 27 items passed, 0 s
+   SIGNOFF PASS urtite_mnt_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The project's own scripts then started on release 1.0's layout. When this
+record was committed the reset, floorplan, Vt, scan-chain and scan-view
+checks had passed there, and the shift, capture and BIST simulations of both
+layouts had not ended; on the same two DEFs they passed in runs r13 to r15
+(release 1.0) and r16 (the ECO).

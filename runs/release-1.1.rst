@@ -33,9 +33,15 @@ checks. Run r17 is the release run: ``make signoff FLOW_THREADS=4 JOBS=4
 SIGNOFF_FLAGS=--release`` from an empty checkout and build folder, which
 rebuilds release 1.0 and the ECO and signs off both. Run r17 rebuilt release 1.0's routed DEF byte for byte
 (``77de3e47f75d31d9``) and the ECO's as run r16 made it
-(``65b4e64e51f5148c``), and its sign-off of release 1.0 gave SIGNOFF PASS
-with the release bars. When this note was written its sign-off of the ECO had
-passed every check it had reached and had not ended. Its record will be ``r17-release-1.1.rst``.
+(``65b4e64e51f5148c``), and both sign-offs gave SIGNOFF PASS with the release bars:
+
+.. code-block:: text
+
+   SIGNOFF PASS urtite_mnt: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS urtite_mnt_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The project's own shift, capture and BIST simulations were still running in
+r17 when this note was written; on the same DEFs they passed in run r16. Its record will be ``r17-release-1.1.rst``.
 
 2 Changes in the layout
 =======================

@@ -18,7 +18,7 @@ no tag:
 | Release | Commit | Release run | Verdict | Note |
 |---|---|---|---|---|
 | 1.0 | `45718e1` | r13 | SIGNOFF PASS with the release bars, 29 checks | `runs/release-1.0.rst` |
-| 1.1 | `65c5c60` | r17 | ECO signed off in r16 (SIGNOFF PASS, 29 checks); r17 re-signed release 1.0 with the release bars, its ECO verdict not in at this commit | `runs/release-1.1.rst` |
+| 1.1 | `65c5c60` | r17 | SIGNOFF PASS with the release bars for both configurations: release 1.0 29 checks, the ECO 30 checks, records included | `runs/release-1.1.rst` |
 
 Release 1.1 is a functional ECO on release 1.0's routed database. It
 corrects two defects found after release 1.0 by reading its RTL against the
@@ -43,10 +43,11 @@ both layouts. Before its second sign-off began, the checkout was moved on to
 `65c5c60`, which adds only the ECO's record in `runs/signoff.csv`, the
 two-step equivalence target and documents. It rebuilt release 1.0's routed
 DEF byte for byte and the ECO's DEF as run r16 made it (SHA-256
-`65b4e64e51f5148c`). In r17 the sign-off of release 1.0 gave SIGNOFF PASS with the release bars
-(29 checks, record 27 of 27). When this commit was made its sign-off of the
-ECO had passed every check it had reached, slack and power included, and had
-not ended, so release 1.1's release-bar verdict is open here.
+`65b4e64e51f5148c`). In r17 both sign-offs gave SIGNOFF PASS with the release bars: release 1.0
+with 29 checks and the ECO with 30 (frozen table, goals and record
+included). The project's own shift, capture and BIST simulations were still
+running in r17 when this commit was made; on the same two DEFs they passed in
+runs r13 to r15 and r16.
 
 ## RTL freeze
 
@@ -112,7 +113,7 @@ release run r17 on the ECO layout, unless a row names another run.
 | Scan | 16 chains within one flop | 16 chains of 812 or 813 flops (`armed` in chain 11); shift, capture and view pass | r16 | closed |
 | Power and static drop | about 130 mW; 2.4% at 1 x | 126.3 mW; 1.82% | r16 | closed (estimate) |
 | Sign-off of the ECO | SIGNOFF PASS | SIGNOFF PASS with 29 checks passed, record written | r16 | closed |
-| Release 1.1 | `signoff run --release` on both releases from a clean checkout | not ended at this commit | r17 | open |
+| Release 1.1 | `signoff run --release` on both releases from a clean checkout | SIGNOFF PASS urtite_mnt (29) and urtite_mnt_eco (30), signoff/pending empty; own simulations of r17 not ended, passed on the same DEFs in r16 | r17 | closed |
 | Hand-off views of 1.1 | pins, pin order and scan view unchanged or listed; models within a stated tolerance | LEF and pin order as release 1.0's, chain 11 gains `armed`; timing models not yet compared on the final layout | `make views-eco` | open |
 | CI | 30 minutes | 26 of 26 steps in 24.9 minutes with an empty HOME, the ECO stage and its proof included | `.ci/run` on a clean clone of `d5b5ef6` | closed |
 
