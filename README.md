@@ -67,7 +67,7 @@ module were proved equal. Release 1.1's RTL is release 1.0's with
 
 ## Targets and results
 
-Release 1.0's targets and results are given first, from its release run r13.
+Release 1.0's targets and results are given first, from its release run r13 at commit `45718e1`.
 
 | Target | Required | Measured | Run | Status |
 |---|---|---|---|---|
@@ -94,8 +94,10 @@ Release 1.0's targets and results are given first, from its release run r13.
 | Hand-off views | views of the signed-off layout, checked against it | 24 views; 88 of 88 view checks and the pin opening check pass; models within 3.1 ps optimistic and 5.8 ps pessimistic | r13 | closed |
 | CI | 30 minutes | 15 of 15 steps in 6.9 minutes with an empty HOME, beside the release run; steps of 7.4 minutes on `998068e`, beside run r15 | `.ci/run` on clean clones of `45718e1` and `998068e` | closed |
 
-The ECO's own targets and release 1.1's results are given next, from its
-release run r17 on the ECO layout, unless a row names another run.
+The ECO's own targets and release 1.1's results are given next. Rows marked
+r16 come from the ECO's sign-off at commit `7c52bd4` (record committed in
+`65c5c60`), rows marked r17 from the release run at commit `65c5c60`; both
+judged the same ECO layout (DEF `65b4e64e51f5148c`).
 
 | Target | Required | Measured | Run | Status |
 |---|---|---|---|---|
