@@ -29,7 +29,7 @@ package mnt_pkg;
   // Test access port
   // ==========================================================================
 
-  localparam logic [31:0] IDCODE_VALUE = 32'h0A7E_1003;
+  localparam logic [31:0] IDCODE_VALUE = 32'h1A7E_1003;
 
   localparam logic [3:0] IR_CAPTURE      = 4'b0001;
   localparam logic [3:0] IR_IDCODE       = 4'b0001;

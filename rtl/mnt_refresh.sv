@@ -35,7 +35,8 @@ module mnt_refresh #(
   typedef enum logic [1:0] {
     IDLE,
     ISSUE,
-    DRAIN
+    DRAIN,
+    RESTART
   } mode_t;
 
   mode_t      mode;
@@ -83,8 +84,10 @@ module mnt_refresh #(
       table_done <= 1'b0;
 
       case (mode)
-        IDLE: begin
-          if (enable && shadow_free && slot_even && !table_done) begin
+        // A restart after a zone change completes its table even when enable has been
+        // cleared in the meantime.
+        IDLE, RESTART: begin
+          if ((enable || mode == RESTART) && shadow_free && slot_even && !table_done) begin
             mode         <= ISSUE;
             position     <= '0;
             next_ctx     <= 8'd1;
@@ -118,12 +121,8 @@ module mnt_refresh #(
         // restart at context 0 then overwrites.
         DRAIN: begin
           if (drained) begin
-            mode <= IDLE;
+            mode <= RESTART;
           end
-        end
-
-        default: begin
-          mode <= IDLE;
         end
       endcase
     end

@@ -31,11 +31,17 @@ module mnt_samples (
     in_zone <= smp_zone;
   end
 
+  // A field counts only from a rise that follows a low sample. The sample is also taken
+  // in reset, so a field that runs on through a reset or a BIST run is ignored to its end.
+  logic armed;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_sector <= 1'b0;
+      armed     <= ~smp_sector;
     end else begin
-      in_sector <= smp_sector;
+      in_sector <= smp_sector & armed;
+      armed     <= armed | ~smp_sector;
     end
   end
 

@@ -60,7 +60,7 @@ package mnt_tb_pkg;
   // Test access port
   // ==========================================================================
 
-  localparam logic [31:0] IDCODE_VALUE      = 32'h0A7E_1003;
+  localparam logic [31:0] IDCODE_VALUE      = 32'h1A7E_1003;
   localparam logic [3:0]  IR_CAPTURE        = 4'b0001;
   localparam logic [3:0]  IR_IDCODE         = 4'b0001;
   localparam logic [3:0]  IR_MBIST_CTRL     = 4'b1000;

@@ -215,9 +215,10 @@ module urtite_mnt_tb;
   // Resets
   // ==========================================================================
 
-  bit      monitors_armed = 1'b0;
-  bit      reg_abort      = 1'b0;
-  bit      tap_abort      = 1'b0;
+  bit      monitors_armed  = 1'b0;
+  bit      reg_abort       = 1'b0;
+  bit      tap_abort       = 1'b0;
+  bit      model_run_level = 1'b0;
   realtime core_reset_fall = 0.0;
   realtime reg_reset_fall  = 0.0;
   realtime reg_reset_rise  = 0.0;
@@ -225,6 +226,24 @@ module urtite_mnt_tb;
   always @(negedge core_rst_n) core_reset_fall = $realtime;
   always @(negedge reg_rst_n) reg_reset_fall = $realtime;
   always @(posedge reg_rst_n) reg_reset_rise = $realtime;
+
+  // The logic leaves a core reset at the second or third core_clk edge after
+  // core_rst_n rises. The model ignores a field that rises up to edge 3, and no
+  // test places a rise at edge 2 or 3, where either outcome is allowed.
+  localparam int RESET_EXIT_EDGES = 3;
+
+  int core_release_edges = 0;
+  bit sampled_sector     = 1'b0;
+  int sector_rise_edge   = 0;
+
+  // Edges since core_rst_n rose, and the edge of the last sampled rise
+  always @(posedge core_clk) begin : release_counter
+    int edge_number;
+    edge_number = core_rst_n ? core_release_edges + 1 : 0;
+    if (smp_sector && !sampled_sector) sector_rise_edge = edge_number;
+    sampled_sector = smp_sector;
+    core_release_edges <= edge_number;
+  end
 
   task automatic pulse_core_reset(input realtime length);
     core_rst_n = 1'b0;
@@ -243,6 +262,7 @@ module urtite_mnt_tb;
 
   task automatic pulse_tap_reset(input realtime length);
     tap_abort = 1'b1;
+    model_run_level = 1'b0;
     jtag_trst_n = 1'b0;
     #(length);
     jtag_trst_n = 1'b1;
@@ -486,6 +506,7 @@ module urtite_mnt_tb;
     logic [31:0] unused;
     tap_instruction(IR_MBIST_CTRL);
     tap_data_scan({31'b0, level}, 1, unused);
+    if (!tap_sequence_aborted) model_run_level = level;
   endtask
 
   task automatic bist_status(output logic [27:0] status);
@@ -599,15 +620,21 @@ module urtite_mnt_tb;
   // Driven cycles, k at k % 8
   logic [3:0] history_decisions [8];
   logic       history_sector [8];
+  logic [4:0] history_zone [8];
+  logic       history_hold [8];
   int         history_residual [8][4];
   longint     driven_cycles = 0;
   bit         zone_started [ZONES];
   bit         driven_sector = 1'b0;
+  longint     rise_cycle    = 0;
 
   // Reference counts
-  longint sent_transitions = 0;
-  longint in_field_cycles  = 0;
-  int     reference_field  = 0;
+  longint sent_transitions   = 0;
+  longint in_field_cycles    = 0;
+  int     reference_field    = 0;
+  bit     reference_tracking = 1'b0;
+  int     reference_ends     = 0;
+  int     reference_zone     = 0;
   int     field_unknown [MAX_FIELDS];
   int     field_hits [MAX_FIELDS][LANES][CONTEXTS];
   longint field_jitter_sum [MAX_FIELDS][CONTEXTS];
@@ -675,11 +702,29 @@ module urtite_mnt_tb;
     end
   endfunction
 
-  // Transitions of centre cycle k, once cycle k + 1 is known
+  // Transitions of centre cycle k, once cycle k + 1 is known. The sector mark
+  // is sampled in reset and BIST hold too, so a field that is high when either
+  // ends has no rise and is ignored up to its end.
   function automatic void reference_centre(input longint k);
     int slot;
-    if (!history_sector[int'(k % 8)]) return;
-    if (!history_sector[int'((k - 1) % 8)]) open_field();
+    int index;
+    index = int'(k % 8);
+    if (history_hold[index]) begin
+      reference_tracking = 1'b0;
+      reference_zone = 0;
+      return;
+    end
+    if (!history_sector[index]) begin
+      if (reference_tracking) reference_ends++;
+      reference_tracking = 1'b0;
+      return;
+    end
+    if (!history_sector[int'((k - 1) % 8)]) begin
+      open_field();
+      reference_tracking = 1'b1;
+      reference_zone = int'(history_zone[index]);
+    end
+    if (!reference_tracking) return;
     slot = reference_field % MAX_FIELDS;
     in_field_cycles++;
     for (int lane = 0; lane < LANES; lane++) begin
@@ -696,6 +741,8 @@ module urtite_mnt_tb;
     slot = int'(k % 8);
     history_decisions[slot] = cycle.decisions;
     history_sector[slot] = cycle.sector;
+    history_zone[slot] = cycle.zone;
+    history_hold[slot] = !core_rst_n || model_run_level || core_release_edges < RESET_EXIT_EDGES;
     for (int lane = 0; lane < LANES; lane++) begin
       longint m;
       m = 4 * k + lane;
@@ -720,7 +767,10 @@ module urtite_mnt_tb;
       cycle.decisions = {4{smp_dec[3]}};
       cycle.data = '0;
     end
-    if (cycle.sector && !driven_sector) zone_started[cycle.zone] = 1'b1;
+    if (cycle.sector && !driven_sector) begin
+      zone_started[cycle.zone] = 1'b1;
+      rise_cycle = core_cycle;
+    end
     driven_sector = cycle.sector;
     smp_sector = cycle.sector;
     smp_zone = cycle.zone;
@@ -1163,6 +1213,68 @@ module urtite_mnt_tb;
   endtask
 
   // ==========================================================================
+  // Field across a functional reset
+  // ==========================================================================
+
+  localparam int HELD_ZONE   = 5;
+  localparam int SHOWN_ZONE  = 9;
+  localparam int HELD_AFTER  = 300;
+
+  bit held_field_open = 1'b0;
+
+  // Alternating decisions reach contexts 37 and 90 alone. The field rises in
+  // zone 5, and smp_zone shows 9 in every later cycle, so a field start taken
+  // after the reset would track zone 9.
+  task automatic open_held_field();
+    for (int lane = 0; lane < LANES; lane++) begin
+      write_derivative(lane, 37, random_derivative(40));
+      write_derivative(lane, 90, random_derivative(40));
+    end
+    push_cycles(KIND_ALTERNATE, 1'b0, 0, 8);
+    push_cycles(KIND_ALTERNATE, 1'b1, HELD_ZONE, 1);
+    held_field_open = 1'b1;
+    fork
+      while (held_field_open) begin
+        if (sample_script.size() < 32) push_cycles(KIND_ALTERNATE, 1'b1, SHOWN_ZONE, 32);
+        @(negedge core_clk);
+      end
+    join_none
+  endtask
+
+  task automatic close_held_field(input int cycles);
+    repeat (cycles) @(negedge core_clk);
+    held_field_open = 1'b0;
+    push_cycles(KIND_ALTERNATE, 1'b0, 0, 40);
+    wait_script_done();
+  endtask
+
+  // The field must leave no trace: no fold, no drop, and the first table after
+  // the reset in the zone that the refresh held before any field.
+  task automatic check_held_field(input longint field_count, input longint drops, input int first_table,
+                                  input string when);
+    logic [31:0] value;
+    int          zone;
+    wait_fold_idle();
+    check_counter(REG_FIELD_COUNT, field_count, $sformatf("FIELD_COUNT after a field across %s", when));
+    check_counter(REG_DROP_COUNT, drops, $sformatf("DROP_COUNT after a field across %s", when));
+    for (int pick = 0; pick < 2; pick++) begin
+      zone = pick == 0 ? HELD_ZONE : SHOWN_ZONE;
+      check_stats(zone, 37, model_stats[zone][37], $sformatf("field across %s", when));
+      check_stats(zone, 90, model_stats[zone][90], $sformatf("field across %s", when));
+    end
+    wait_tables(first_table + 1 - tables_complete, 4 * table_cycles(), $sformatf("first table after %s", when));
+    if (table_zone_ring[first_table % TABLE_RING] != reference_zone) begin
+      fail($sformatf("first tap table after %s has tap_zone %0d, expected %0d", when,
+                     table_zone_ring[first_table % TABLE_RING], reference_zone));
+    end
+    reg_read(REG_ZONES, value);
+    if (value !== {11'b0, 5'(reference_zone), 3'b0, 5'(reference_zone), 3'b0, 5'(reference_zone)}) begin
+      fail($sformatf("ZONES reads %08h after a field across %s, expected zone %0d in all three fields",
+                     value, when, reference_zone));
+    end
+  endtask
+
+  // ==========================================================================
   // Test: workload
   // ==========================================================================
 
@@ -1311,6 +1423,8 @@ module urtite_mnt_tb;
     int          bist_cycles;
     int          index;
     int          waited;
+    int          first;
+    int          ends;
     int          deriv_contexts [LANES][3];
     realtime     run_update;
     realtime     sweep_ns;
@@ -1331,6 +1445,10 @@ module urtite_mnt_tb;
         write_derivative(lane, deriv_contexts[lane][pick], {random_word() | 32'h1, random_word() | 32'h1});
       end
     end
+
+    // field across the run
+    open_held_field();
+    ends = reference_ends;
 
     // March C- run
     stream_abort_allowed = 1'b1;
@@ -1386,6 +1504,7 @@ module urtite_mnt_tb;
     bist_set_run(1'b0);
     repeat (20) @(negedge core_clk);
     stream_abort_allowed = 1'b0;
+    first = tables_complete;
     waited = 0;
     while (!held_read_done) begin
       @(negedge core_clk);
@@ -1396,6 +1515,8 @@ module urtite_mnt_tb;
       fail($sformatf("STATS read after BIST gives %07h, expected DEFAULT_VAR %07h", held_read_value[25:0], new_default));
     end
     wait_init();
+    close_held_field(HELD_AFTER);
+    check_held_field(reference_ends - ends, 0, first, "a BIST run");
     for (int ctx = 0; ctx < 8; ctx++) check_stats(5, ctx, new_default, "after BIST");
     check_stats(0, 100, new_default, "after BIST");
     check_stats(31, 127, new_default, "after BIST");
@@ -1464,6 +1585,148 @@ module urtite_mnt_tb;
   endtask
 
   // ==========================================================================
+  // Refresh restart with refresh_en cleared
+  // ==========================================================================
+
+  localparam int OLD_ZONE     = 4;
+  localparam int NEW_ZONE     = 9;
+  localparam int LANDING_ZONE = 12;
+  localparam int LANDING_LEAD = 8;
+
+  // The CONTROL write is sampled by the register edge LANDING_LEAD periods
+  // after the next one. base is the index of the next cycle that the caller
+  // pushes.
+  task automatic aim_control_write(output realtime sample_edge, output longint base);
+    @(posedge reg_clk);
+    sample_edge = $realtime + LANDING_LEAD * REG_PERIOD;
+    @(posedge core_clk);
+    base = driven_cycles + longint'(sample_script.size());
+  endtask
+
+  task automatic timed_control_write(input realtime sample_edge, input logic [31:0] value);
+    while ($realtime < sample_edge - REG_PERIOD - 1.0) @(posedge reg_clk);
+    set_control(value);
+  endtask
+
+  // Driven cycle, counted from base, from which a timed CONTROL write acts.
+  // Alternating decisions give four transitions a cycle, so the transitions
+  // dropped after track_en falls give that cycle.
+  task automatic control_landing(output int landing);
+    logic [31:0] drops_before;
+    logic [31:0] drops_after;
+    realtime     sample_edge;
+    longint      base;
+    int          dropped;
+
+    set_control(CONTROL_TRACK);
+    wait_refresh_quiet();
+    reg_read(REG_DROP_COUNT, drops_before);
+    aim_control_write(sample_edge, base);
+    push_cycles(KIND_ALTERNATE, 1'b0, 0, 8);
+    push_cycles(KIND_ALTERNATE, 1'b1, LANDING_ZONE, 200);
+    push_cycles(KIND_ALTERNATE, 1'b0, 0, 40);
+    timed_control_write(sample_edge, 0);
+    wait_script_done();
+    reg_read(REG_DROP_COUNT, drops_after);
+    set_control(CONTROL_TRACK);
+    wait_fold_idle();
+    dropped = int'(drops_after - drops_before);
+    landing = 8 + 200 - dropped / LANES;
+    note($sformatf("a timed CONTROL write acts from driven cycle %0d of the script", landing));
+    if (dropped % LANES != 0 || dropped <= 0 || landing <= 8) begin
+      fatal($sformatf("%0d transitions dropped after a timed CONTROL write, the test timing is wrong", dropped));
+    end
+  endtask
+
+  function automatic bit table_since(input int first, input int zone);
+    for (int entry = first; entry < tables_complete; entry++) begin
+      if (table_zone_ring[entry % TABLE_RING] == zone) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // A refresh of zone 4 runs with CONTROL = 3 when refresh_en is cleared and a
+  // field of zone 9 starts. A drain offset below 0 clears refresh_en before the
+  // field, otherwise that many cycles after its start. The refresh must restart
+  // with zone 9, stay busy until its table is complete, stream it and stop.
+  task automatic refresh_restart(input int offset, input int landing, input string order);
+    logic [31:0] count_before;
+    logic [31:0] value;
+    logic [31:0] status;
+    realtime     sample_edge;
+    longint      base;
+    longint      aimed;
+    longint      start;
+    int          tables_before;
+    int          limit;
+
+    // refresh of zone 4
+    push_cycles(KIND_QUIET, 1'b0, 0, 4);
+    push_field(KIND_QUIET, OLD_ZONE, 20, 40);
+    wait_script_done();
+    wait_fold_idle();
+    reg_read(REG_REFRESH_COUNT, count_before);
+    tables_before = tables_complete;
+    set_control(CONTROL_TRACK | CONTROL_REFRESH);
+
+    // refresh_en cleared and the zone change, in either order
+    if (offset < 0) begin
+      set_control(CONTROL_TRACK);
+      read_status(status);
+      if (!status[STATUS_REFRESH_BUSY]) fail($sformatf("%s: no refresh runs before the zone change, the test timing is wrong", order));
+      push_cycles(KIND_QUIET, 1'b1, NEW_ZONE, 20);
+      push_cycles(KIND_QUIET, 1'b0, 0, 40);
+      repeat (2) @(negedge core_clk);
+    end else begin
+      read_status(status);
+      if (!status[STATUS_REFRESH_BUSY]) fail($sformatf("%s: no refresh runs before the zone change, the test timing is wrong", order));
+      aim_control_write(sample_edge, base);
+      aimed = core_cycle;
+      push_cycles(KIND_QUIET, 1'b0, 0, landing - offset);
+      push_cycles(KIND_QUIET, 1'b1, NEW_ZONE, 20);
+      push_cycles(KIND_QUIET, 1'b0, 0, 40);
+      timed_control_write(sample_edge, CONTROL_TRACK);
+      if (rise_cycle <= aimed) fatal($sformatf("%s: the field of zone %0d did not start before the write, the test timing is wrong", order, NEW_ZONE));
+      note($sformatf("%s: CONTROL write acknowledged %0d cycles after the field start", order, core_cycle - rise_cycle));
+    end
+    start = rise_cycle;
+    if (table_since(tables_before, OLD_ZONE)) fail($sformatf("%s: a table of zone %0d completed before the zone change, the test timing is wrong", order, OLD_ZONE));
+
+    // busy until the table is complete
+    limit = 3 * table_cycles();
+    forever begin
+      read_status(status);
+      if (!status[STATUS_REFRESH_BUSY]) begin
+        if (!table_since(tables_before, NEW_ZONE) && !(stream_in_table && stream_zone == NEW_ZONE)) begin
+          fail($sformatf("%s: STATUS.refresh_busy reads 0 %0d cycles after the zone change, before a table of zone %0d is complete",
+                         order, core_cycle - start, NEW_ZONE));
+        end
+        break;
+      end
+      if (core_cycle - start > limit) begin
+        fail($sformatf("%s: STATUS.refresh_busy still 1 %0d cycles after the zone change", order, core_cycle - start));
+        break;
+      end
+    end
+
+    // the table of zone 9 streamed, then nothing
+    while (!table_since(tables_before, NEW_ZONE) && core_cycle - start < limit) @(negedge core_clk);
+    if (!table_since(tables_before, NEW_ZONE)) begin
+      fail($sformatf("%s: no tap table of zone %0d within %0d cycles of the zone change", order, NEW_ZONE, limit));
+    end
+    wait_refresh_quiet();
+    repeat (table_cycles()) @(negedge core_clk);
+    read_status(status);
+    reg_read(REG_REFRESH_COUNT, value);
+    if (tables_complete != tables_before + 1 || table_zone_ring[tables_before % TABLE_RING] != NEW_ZONE
+        || value != count_before + 1 || status[STATUS_REFRESH_BUSY]) begin
+      fail($sformatf("%s: %0d tables streamed (first of zone %0d), REFRESH_COUNT %0d to %0d, refresh_busy %b; expected one table of zone %0d and no refresh after it",
+                     order, tables_complete - tables_before, table_zone_ring[tables_before % TABLE_RING],
+                     count_before, value, status[STATUS_REFRESH_BUSY], NEW_ZONE));
+    end
+  endtask
+
+  // ==========================================================================
   // Test: stream
   // ==========================================================================
 
@@ -1475,6 +1738,7 @@ module urtite_mnt_tb;
   task automatic test_stream();
     logic [31:0] refreshes;
     int          words_before;
+    int          landing;
 
     start_run();
 
@@ -1522,6 +1786,14 @@ module urtite_mnt_tb;
       fail($sformatf("REFRESH_COUNT %0d, but %0d tables were streamed", refreshes, tables_complete));
     end
     note($sformatf("%0d tables, %0d words streamed", tables_complete, words_taken));
+
+    // refresh_en cleared and a zone change
+    for (int pick = 0; pick < 16; pick++) write_stats(NEW_ZONE, 8 * pick + random_below(8), 26'(random_word()));
+    expect_zone(NEW_ZONE);
+    control_landing(landing);
+    refresh_restart(-1, landing, "refresh_en cleared before the zone change");
+    refresh_restart(4, landing, "refresh_en cleared 4 cycles into the drain");
+    refresh_restart(12, landing, "refresh_en cleared 12 cycles into the drain");
   endtask
 
   // ==========================================================================
@@ -1895,6 +2167,71 @@ module urtite_mnt_tb;
     reg_write(stats_address(zone, ctx), {6'b0, data});
   endtask
 
+  // A core reset released at a falling edge fixes the schedules of the fold and the
+  // refresh, so a read of each can be placed in one cycle. The figures below are the
+  // RTL's, in core cycles from that edge: the first refresh reads context k at
+  // TIE_REFRESH_START + 30 (k / engines) + 2 (k % engines), and the fold reads
+  // context 37 TIE_FOLD_LAG cycles after the first cycle driven with the sector low.
+  // If either schedule moves, the trial at shift -2 or at shift 0 fails, so these
+  // figures must follow the RTL.
+  localparam int TIE_RESET_CYCLES  = 64;
+  localparam int TIE_REFRESH_START = 259;
+  localparam int TIE_FOLD_LAG      = 99;
+  localparam int TIE_FIELD_START   = 320;
+  localparam int TIE_FOLD_CTX      = 37;
+  localparam int TIE_REFRESH_CTX   = 120;
+
+  function automatic int tie_refresh_read(input int ctx);
+    return TIE_REFRESH_START + ISSUE_INTERVAL * (ctx / engines) + 2 * (ctx % engines);
+  endfunction
+
+  // The fold reads context 37 of zone 0 (single error) shift cycles after the cycle
+  // in which its decode ends together with the refresh's decode of context 120
+  // (double error). At shift 0 the fold's error must be recorded. At shift -2 the
+  // refresh's error ends two cycles after the fold's and must be recorded.
+  task automatic decode_tie(input int shift, input logic [31:0] expected_last);
+    longint anchor;
+    int     field_end;
+
+    // core reset at a falling edge
+    wait_script_done();
+    stream_abort_allowed = 1'b1;
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    model_initial_sweep();
+    repeat (TIE_RESET_CYCLES) @(negedge core_clk);
+    core_rst_n = 1'b1;
+    anchor = core_cycle;
+
+    // field of contexts 37 and 90 in zone 0
+    field_end = tie_refresh_read(TIE_REFRESH_CTX) - 1 - TIE_FOLD_LAG + shift;
+    @(posedge core_clk);
+    push_cycles(KIND_ALTERNATE, 1'b0, 0, TIE_FIELD_START - 1);
+    push_cycles(KIND_ALTERNATE, 1'b1, 0, field_end - TIE_FIELD_START);
+    push_cycles(KIND_ALTERNATE, 1'b0, 0, 40);
+    repeat (20) @(negedge core_clk);
+    stream_abort_allowed = 1'b0;
+
+    // The refresh word is planted first, and refresh_en is cleared during the first
+    // table, so that no second read of that word replaces ECC_LAST.
+    inject_and_write(0, TIE_REFRESH_CTX, 26'(random_word()), (32'h1 << 4) | (32'h1 << 17));
+    set_control(CONTROL_TRACK);
+    reg_write(REG_ECC_INJECT, 32'h1 << 9);
+
+    // The fold word is written after the refresh has read it.
+    while (int'(core_cycle - anchor) < tie_refresh_read(TIE_FOLD_CTX) + 16) @(negedge core_clk);
+    reg_write(stats_address(0, TIE_FOLD_CTX), {6'b0, 26'(random_word())});
+    if (int'(core_cycle - anchor) >= field_end + TIE_FOLD_LAG) begin
+      fatal($sformatf("fold word written %0d cycles after the core reset, after the fold's read", core_cycle - anchor));
+    end
+
+    wait_refresh_quiet();
+    wait_fold_idle();
+    check_counter(REG_ECC_SINGLE_COUNT, 1, $sformatf("ECC_SINGLE_COUNT, fold read %0d cycles from the tie", shift));
+    check_counter(REG_ECC_DOUBLE_COUNT, 1, $sformatf("ECC_DOUBLE_COUNT, fold read %0d cycles from the tie", shift));
+    reg_check(REG_ECC_LAST, expected_last, $sformatf("ECC_LAST, fold read %0d cycles from the tie", shift));
+  endtask
+
   task automatic test_ecc();
     logic [25:0] error_default;
     logic [25:0] data;
@@ -2012,6 +2349,14 @@ module urtite_mnt_tb;
     if (last[11:0] != 12'd3 && last[11:0] != 12'd77) fail($sformatf("ECC_LAST %08h after refresh errors", last));
     if (last[11:0] == 12'd3 && last[16]) fail("ECC_LAST marks the corrected word as uncorrectable");
     if (last[11:0] == 12'd77 && !last[16]) fail("ECC_LAST marks the uncorrectable word as corrected");
+
+    // fold and refresh decodes ending in one cycle
+    for (int lane = 0; lane < LANES; lane++) begin
+      write_derivative(lane, TIE_FOLD_CTX, random_derivative(40));
+      write_derivative(lane, 90, random_derivative(40));
+    end
+    decode_tie(-2, {15'b0, 1'b1, 4'b0, 5'd0, 7'(TIE_REFRESH_CTX)});
+    decode_tie(0, {15'b0, 1'b0, 4'b0, 5'd0, 7'(TIE_FOLD_CTX)});
   endtask
 
   // ==========================================================================
@@ -2265,6 +2610,87 @@ module urtite_mnt_tb;
   // Test: resets
   // ==========================================================================
 
+  localparam int BOUNDARY_ZONE   = 7;
+  localparam int BOUNDARY_LENGTH = 600;
+
+  // smp_sector stays low through a core_rst_n pulse of the minimum length, and
+  // the field rises at the given edge after core_rst_n rises. A rise at edge 1
+  // is inside the reset, so the field is ignored. The field outlasts the
+  // initial sweeps, and each lane sees the same derivatives and residuals, so
+  // every transition of a context gives the same squares and the fold does not
+  // depend on how many were dropped during the sweeps.
+  task automatic boundary_field(input int edge_number);
+    string       when;
+    int          edges_before;
+    realtime     offset;
+    int          first;
+    int          ends;
+    int          field;
+    longint      sent;
+    logic [31:0] dropped;
+    logic [31:0] folded;
+    logic [31:0] value;
+
+    when = $sformatf("a field rising at edge %0d after core_rst_n", edge_number);
+    wait_script_done();
+    clear_squares();
+
+    // core_rst_n rises a quarter period after the rising edge before edge 1
+    edges_before = int'($ceil(CORE_RESET_NS / core_period - 0.25));
+    offset = (edges_before + 0.25) * core_period - CORE_RESET_NS;
+    script_hold = 1'b1;
+    push_cycles(KIND_MAPPED, 1'b0, 0, edges_before + edge_number - 1);
+    push_cycles(KIND_MAPPED, 1'b1, BOUNDARY_ZONE, BOUNDARY_LENGTH);
+    push_cycles(KIND_MAPPED, 1'b0, 0, 40);
+    @(posedge core_clk);
+    script_hold = 1'b0;
+    #(offset);
+    pulse_core_reset(CORE_RESET_NS);
+
+    // Zone 7 tables are not compared, because the refresh may read contexts
+    // 37 and 90 before or after the fold.
+    model_initial_sweep();
+    expected_known[BOUNDARY_ZONE] = 1'b0;
+    reference_target = TARGET_RESET[23:0];
+    first = tables_complete;
+    ends = reference_ends;
+    field = reference_field;
+    sent = sent_transitions;
+
+    wait_script_done();
+    if (sector_rise_edge != edge_number) begin
+      fail($sformatf("set-up: the field rose at edge %0d after core_rst_n, not at edge %0d", sector_rise_edge, edge_number));
+    end
+    if (square_varies[37] || square_varies[90]) fail("set-up: the field gives varying squares");
+    wait_fold_idle();
+
+    // counters
+    check_counter(REG_FIELD_COUNT, reference_ends - ends, $sformatf("FIELD_COUNT after %s", when));
+    reg_read(REG_DROP_COUNT, dropped);
+    reg_read(REG_FOLDED_TRANSITIONS, folded);
+    note($sformatf("%s: %0d transitions dropped, %0d folded", when, dropped, folded));
+    if (longint'(dropped) + longint'(folded) != sent_transitions - sent) begin
+      fail($sformatf("DROP_COUNT %0d and FOLDED_TRANSITIONS %0d after %s, expected %0d transitions in all",
+                     dropped, folded, when, sent_transitions - sent));
+    end
+
+    // statistics
+    if (reference_field != field) predict_fold(reference_field % MAX_FIELDS, BOUNDARY_ZONE, FOLD_ALPHA, FOLD_MIN_COUNT);
+    check_stats(BOUNDARY_ZONE, 37, model_stats[BOUNDARY_ZONE][37], when);
+    check_stats(BOUNDARY_ZONE, 90, model_stats[BOUNDARY_ZONE][90], when);
+
+    // first table and ZONES
+    wait_tables(first + 1 - tables_complete, 4 * table_cycles(), $sformatf("first table after %s", when));
+    if (table_zone_ring[first % TABLE_RING] != reference_zone) begin
+      fail($sformatf("first tap table after %s has tap_zone %0d, expected %0d", when,
+                     table_zone_ring[first % TABLE_RING], reference_zone));
+    end
+    reg_read(REG_ZONES, value);
+    if (value !== {11'b0, 5'(reference_zone), 3'b0, 5'(reference_zone), 3'b0, 5'(reference_zone)}) begin
+      fail($sformatf("ZONES reads %08h after %s, expected zone %0d in all three fields", value, when, reference_zone));
+    end
+  endtask
+
   // Register and TAP accesses in the first cycle after a reset
   task automatic first_accesses(input logic [15:0] address, input logic [31:0] expected, input string when);
     fork
@@ -2285,6 +2711,8 @@ module urtite_mnt_tb;
     longint      ack_cycle;
     int          waited;
     int          tap_offsets [12];
+    int          first;
+    int          ends;
 
     start_run();
     forget_expected();
@@ -2493,6 +2921,28 @@ module urtite_mnt_tb;
     check_counter(REG_FOLDED_TRANSITIONS, sent_transitions - release_cycle, "FOLDED_TRANSITIONS after the resets");
     check_counter(REG_DROP_COUNT, 0, "DROP_COUNT after the resets");
     check_counter(REG_FIELD_COUNT, 1, "FIELD_COUNT after the resets");
+
+    // field across core_rst_n
+    open_held_field();
+    repeat (200) @(negedge core_clk);
+    #0.21;
+    pulse_core_reset(CORE_RESET_NS);
+    model_initial_sweep();
+    first = tables_complete;
+    ends = reference_ends;
+    close_held_field(HELD_AFTER + 256);
+    check_held_field(reference_ends - ends, 0, first, "core_rst_n");
+
+    // field rising just after core_rst_n
+    for (int pick = 0; pick < 2; pick++) begin
+      logic [63:0] word;
+      word = random_derivative(4);
+      for (int lane = 0; lane < LANES; lane++) write_derivative(lane, pick == 0 ? 37 : 90, word);
+    end
+    for (int index = 0; index < 8; index++) generator.mapped_sample[index] = random_range(-60, 60);
+    generator.select(2, 0);
+    boundary_field(1);
+    boundary_field(4);
   endtask
 
   // ==========================================================================
@@ -2780,6 +3230,8 @@ module urtite_mnt_tb;
     for (int slot = 0; slot < 8; slot++) begin
       history_decisions[slot] = '0;
       history_sector[slot] = 1'b0;
+      history_zone[slot] = '0;
+      history_hold[slot] = 1'b1;
       for (int lane = 0; lane < LANES; lane++) history_residual[slot][lane] = 0;
     end
     clear_squares();
