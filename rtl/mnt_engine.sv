@@ -7,6 +7,7 @@ module mnt_engine #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        start,
   input  logic [6:0]  start_ctx,
   input  logic        rd_valid,

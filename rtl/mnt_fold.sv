@@ -5,6 +5,7 @@
 module mnt_fold (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         field_end,
   input  logic [4:0]   field_zone,
   output logic         sweep_req,

@@ -7,6 +7,7 @@ module mnt_refresh #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               enable,
   input  logic [4:0]         latest_zone,
   input  logic               field_start,

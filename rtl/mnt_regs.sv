@@ -16,6 +16,7 @@ module mnt_regs #(
   input  logic                 clk,
   input  logic                 core_rst_n,
   input  logic                 rst_n,
+  input  logic                 scan_en,
   input  logic                 init_busy,
   input  logic                 clear_busy,
   output logic                 cfg_track_en,
@@ -76,6 +77,7 @@ module mnt_regs #(
   mnt_regs_port u_port (
     .reg_clk           (reg_clk),
     .reg_rst_n         (reg_rst_n),
+    .scan_en           (scan_en),
     .reg_req           (reg_req),
     .reg_we            (reg_we),
     .reg_addr          (reg_addr),
@@ -97,6 +99,7 @@ module mnt_regs #(
     .clk               (clk),
     .core_rst_n        (core_rst_n),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .request_level     (request_level),
     .hold_we           (hold_we),
     .hold_addr         (hold_addr),

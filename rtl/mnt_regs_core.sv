@@ -10,6 +10,7 @@ module mnt_regs_core
   input  logic                 clk,
   input  logic                 core_rst_n,
   input  logic                 rst_n,
+  input  logic                 scan_en,
   input  logic                 request_level,
   input  logic                 hold_we,
   input  logic [15:0]          hold_addr,

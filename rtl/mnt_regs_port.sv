@@ -5,6 +5,7 @@
 module mnt_regs_port (
   input  logic        reg_clk,
   input  logic        reg_rst_n,
+  input  logic        scan_en,
   input  logic        reg_req,
   input  logic        reg_we,
   input  logic [15:0] reg_addr,

@@ -5,6 +5,7 @@
 module mnt_samples (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic [31:0]  smp_data,
   input  logic [3:0]   smp_dec,
   input  logic [4:0]   smp_zone,

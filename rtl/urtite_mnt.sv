@@ -120,6 +120,7 @@ module urtite_mnt
   mnt_samples u_samples (
     .clk         (core_clk),
     .rst_n       (func_rst_n),
+    .scan_en     (scan_en),
     .smp_data    (smp_data),
     .smp_dec     (smp_dec),
     .smp_zone    (smp_zone),
@@ -295,6 +296,7 @@ module urtite_mnt
   mnt_fold u_fold (
     .clk           (core_clk),
     .rst_n         (func_rst_n),
+    .scan_en       (scan_en),
     .field_end     (field_end),
     .field_zone    (field_zone),
     .sweep_req     (sweep_req),
@@ -406,6 +408,7 @@ module urtite_mnt
   ) u_refresh (
     .clk            (core_clk),
     .rst_n          (func_rst_n),
+    .scan_en        (scan_en),
     .enable         (cfg_refresh_en & ~init_busy),
     .latest_zone    (latest_zone),
     .field_start    (field_start),
@@ -431,6 +434,7 @@ module urtite_mnt
     ) u_engine (
       .clk              (core_clk),
       .rst_n            (func_rst_n),
+      .scan_en          (scan_en),
       .start            (eng_start[e]),
       .start_ctx        (eng_ctx),
       .rd_valid         (ref_rd_valid),
@@ -508,6 +512,7 @@ module urtite_mnt
     .clk              (core_clk),
     .core_rst_n       (core_rst_sync_n),
     .rst_n            (func_rst_n),
+    .scan_en          (scan_en),
     .init_busy        (init_busy),
     .clear_busy       (|clear_busy),
     .cfg_track_en     (cfg_track_en),
