@@ -12,7 +12,6 @@ include tools/sim.mk
 include tests/engines/engines.mk
 include scripts/power.mk
 include scripts/flow_check.mk
-include flow/eco.mk
 
 PYTHON  ?= python3
 SIGNOFF ?= signoff
@@ -28,10 +27,8 @@ help:
 	@echo "make place             flow through global placement"
 	@echo "make early             early sign-off on the placed design"
 	@echo "make flow-check        the flow's own reports against the CI conditions"
-	@echo "make eco               the release 1.1 ECO on release 1.0's routed database, to GDS"
-	@echo "make eco-function      the ECO's sign-off of lock, design, bench, coverage and mutants"
 	@echo "make ci                everything that CI runs"
-	@echo "make signoff           release 1.0 and the ECO to GDS, then the full sign-off of both"
+	@echo "make signoff           the layout to GDS, then the full sign-off and the own checks"
 
 # ============================================================================
 # Function
@@ -68,23 +65,18 @@ ci:
 	$(PYTHON) scripts/ci.py
 
 # Every check runs, so that one failure does not hide the next; the target
-# fails if any of them failed. Release 1.0's checks come first, then the
-# same checks of release 1.1, the ECO.
+# fails if any of them failed.
 OWN_CHECKS        = reset-check floorplan-check vt-share
 OWN_ROUTED_CHECKS = check-scan scan-view scan-shift scan-capture bist-netlist
-ECO_OWN_CHECKS    = eco-reset-check eco-floorplan-check eco-vt-share eco-check-scan eco-scan-view eco-scan-shift \
-	eco-scan-capture eco-bist-netlist
 
-# SIGNOFF_FLAGS adds --record or --release to both runs.
+# SIGNOFF_FLAGS adds --record or --release.
 SIGNOFF_FLAGS ?=
 
-signoff: final eco
+signoff: final
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
-	$(SIGNOFF) run $(ECO_CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) --out build/signoff/eco || status=1; \
 	for target in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$target || status=1; done; \
 	for target in $(OWN_ROUTED_CHECKS); do $(MAKE) --no-print-directory $$target SCAN_STAGE=6_final || status=1; done; \
-	for target in $(ECO_OWN_CHECKS); do $(MAKE) --no-print-directory $$target || status=1; done; \
 	exit $$status
 
 clean:

@@ -2,8 +2,8 @@
 # views.mk    Hand-off views of the routed block
 # ============================================================================
 
-# The release's layout by default. Another layout's views go into a folder
-# of their own, with its own work folder and scan build (views-eco below).
+# The routed layout by default. Another layout's views go into a folder of
+# their own, with its own work folder and scan build.
 VIEWS_DESIGN = urtite_mnt
 VIEWS_TARGET ?= views
 VIEWS_DIR    ?= $(FLOW_ROOT)/build/views
@@ -216,40 +216,20 @@ views-build: $(VIEWS_WORK)/check.log
 	@cd $(VIEWS_DIR) && ls -l $(notdir $(VIEWS_DIR)/$(VIEWS_DESIGN).gds $(VIEWS_LAYOUT) $(VIEWS_SCAN) $(VIEWS_SPEF) $(VIEWS_LIB) $(VIEWS_SDC))
 
 # ============================================================================
-# Release 1.1
+# Comparison with the previous release
 # ============================================================================
 
-# The ECO layout's views, written by the same rules into a folder of their
-# own and then compared with release 1.0's. The ECO layout's files are the
-# inputs, so make redoes the ECO's stages only where their stamps changed.
-# Give their paths in HELD_STAMPS to write the views of the layout as it
-# stands.
-VIEWS_RELEASE_DIR ?= $(FLOW_ROOT)/build/views
-VIEWS_ECO_DIR     ?= $(FLOW_ROOT)/build/views-eco
-VIEWS_ECO_WORK    ?= $(VIEWS_ECO_DIR)/work
+# The previous release's views are written from its own checkout; their
+# folder is given in VIEWS_REFERENCE_DIR.
+VIEWS_REFERENCE_DIR ?= $(FLOW_ROOT)/build/views-reference
+VIEWS_COMPARE        = $(FLOW_ROOT)/scripts/compare_views.py
 
-VIEWS_ECO = VIEWS_TARGET=views-eco VIEWS_DIR=$(VIEWS_ECO_DIR) VIEWS_WORK=$(VIEWS_ECO_WORK) \
-	VIEWS_ODB=$(ECO_LAYOUT)/6_final.odb VIEWS_GDS=$(ECO_LAYOUT)/6_final.gds \
-	VIEWS_SIGNOFF=$(FLOW_ROOT)/build/signoff/eco/report.json VIEWS_FIGURES=$(VIEWS_ECO_WORK)/views_figures.rst \
-	VIEWS_SCAN_BUILD=$(VIEWS_ECO_WORK)/scan \
-	VIEWS_SCAN_VARIABLES="SCAN_STAGE=6_final SCAN_RESULTS=$(ECO_LAYOUT) SCAN_BUILD=$(VIEWS_ECO_WORK)/scan"
-
-VIEWS_COMPARE = $(FLOW_ROOT)/scripts/compare_views.py
-
-# The new register that the ECO adds to one chain
-VIEWS_SCAN_ADDED ?= u_samples.armed
-
-.PHONY: views-eco views-compare
-
-views-eco:
-	@$(MAKE) --no-print-directory -j $(VIEWS_JOBS) -f $(firstword $(MAKEFILE_LIST)) $(addprefix -o ,$(HELD_STAMPS)) \
-		views-build $(VIEWS_ECO)
-	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views-compare
+.PHONY: views-compare
 
 views-compare:
-	@mkdir -p $(VIEWS_ECO_WORK)
-	@$(FLOW_PYTHON) $(VIEWS_COMPARE) --release $(VIEWS_RELEASE_DIR) --eco $(VIEWS_ECO_DIR) --design $(VIEWS_DESIGN) \
-		--corners $(VIEWS_CORNERS) --modes $(VIEWS_MODES) --scan-added $(VIEWS_SCAN_ADDED) \
-		> $(VIEWS_ECO_WORK)/compare.log.next || { cat $(VIEWS_ECO_WORK)/compare.log.next; exit 1; }
-	@cat $(VIEWS_ECO_WORK)/compare.log.next
-	@mv $(VIEWS_ECO_WORK)/compare.log.next $(VIEWS_ECO_WORK)/compare.log
+	@mkdir -p $(VIEWS_WORK)
+	@$(FLOW_PYTHON) $(VIEWS_COMPARE) --release $(VIEWS_REFERENCE_DIR) --eco $(VIEWS_DIR) --design $(VIEWS_DESIGN) \
+		--corners $(VIEWS_CORNERS) --modes $(VIEWS_MODES) \
+		> $(VIEWS_WORK)/compare.log.next || { cat $(VIEWS_WORK)/compare.log.next; exit 1; }
+	@cat $(VIEWS_WORK)/compare.log.next
+	@mv $(VIEWS_WORK)/compare.log.next $(VIEWS_WORK)/compare.log

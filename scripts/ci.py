@@ -12,7 +12,6 @@ import time
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 LOGS = os.path.join(ROOT, "build", "ci")
 STAMPS = os.path.join(ROOT, "build", "flow", "stamps")
-ECO_STAMPS = [os.path.join(ROOT, "build", "eco", "stamps"), os.path.join(ROOT, "build", "eco", "layout", "stamps")]
 
 # CI runs alone on 15 cores and 47 GB. A step starts once its threads and
 # memory fit beside the running ones; a step that fits nowhere runs alone.
@@ -21,20 +20,18 @@ MEMORY_GB = float(os.environ.get("CI_MEMORY_GB", "40"))
 
 
 class Step:
-    def __init__(self, name, target, threads, memory_gb, after=(), layout=False, eco=False, own=False):
+    def __init__(self, name, target, threads, memory_gb, after=(), layout=False, own=False):
         self.name = name
         self.target = target
         self.threads = threads
         self.memory_gb = memory_gb
         self.after = after
         self.layout = layout
-        self.eco = eco
         self.own = own
 
 
 # Steps in order of priority: name, make target and its variables, threads,
-# peak memory in GB, the steps it waits for, whether it reads release 1.0's
-# layout as built, whether it reads the ECO's patched sources or layout as
+# peak memory in GB, the steps it waits for, whether it reads the layout as
 # built, and whether it is one of the project's own checks, which
 # signoff/pending may list by its name
 STEPS = [
@@ -42,9 +39,6 @@ STEPS = [
     Step("early", ["early", "JOBS=4"], 4, 5, after=("place",), layout=True),
     Step("function", ["function", "JOBS=4"], 4, 4),
     Step("flow", ["final", "FLOW_THREADS=4"], 4, 3, after=("place",)),
-    Step("eco-synth", ["eco-synth", "FLOW_THREADS=4"], 4, 2),
-    Step("eco-patch", ["eco-patch", "FLOW_THREADS=4"], 4, 4, after=("flow", "eco-synth"), layout=True),
-    Step("eco", ["eco", "FLOW_THREADS=4"], 4, 4, after=("eco-patch",), layout=True),
     Step("engines", ["engines"], 4, 6),
     Step("model", ["model"], 1, 1),
     Step("script-tests", ["script-tests"], 1, 1),
@@ -56,14 +50,6 @@ STEPS = [
     Step("scan", ["check-scan", "SCAN_STAGE=6_final"], 1, 1, after=("flow",), layout=True, own=True),
     Step("vt-share", ["vt-share"], 1, 1, after=("flow",), layout=True, own=True),
     Step("equivalence", ["equiv"], 4, 3, after=("flow",), layout=True),
-    Step("eco-function", ["eco-function", "JOBS=4"], 4, 4, after=("eco-synth",), eco=True),
-    Step("eco-reset", ["eco-reset-check"], 4, 1, after=("eco-synth",), eco=True, own=True),
-    Step("eco-bist-sequence", ["eco-check-bist-sequence"], 1, 1, after=("eco-synth",), eco=True, own=True),
-    Step("eco-flow-check", ["eco-flow-check"], 1, 1, after=("eco",), layout=True, eco=True),
-    Step("eco-floorplan", ["eco-floorplan-check"], 1, 1, after=("eco",), layout=True, eco=True, own=True),
-    Step("eco-scan", ["eco-check-scan"], 1, 1, after=("eco",), layout=True, eco=True, own=True),
-    Step("eco-vt-share", ["eco-vt-share"], 1, 1, after=("eco",), layout=True, eco=True, own=True),
-    Step("eco-equivalence", ["equiv-eco"], 4, 3, after=("eco",), layout=True, eco=True),
 ]
 
 
@@ -83,10 +69,9 @@ def listed_misses():
 def command(step):
     """A step after a flow stage takes the layout as built. The stage stamps
     are given to make as old files, so that no step rewrites them while the
-    flow runs beside it, and none redoes a stage. A step after the ECO's
-    synthesis holds the ECO's stamps in the same way. Make passes no -o to a
+    flow runs beside it, and none redoes a stage. Make passes no -o to a
     recursive make, so the held stamps are also named in HELD_STAMPS."""
-    folders = ([STAMPS] if step.layout else []) + (ECO_STAMPS if step.eco else [])
+    folders = [STAMPS] if step.layout else []
     held = [stamp for folder in folders for stamp in sorted(glob.glob(os.path.join(folder, "*")))
             if not stamp.endswith(".next")]
     options = [word for stamp in held for word in ("-o", stamp)]
