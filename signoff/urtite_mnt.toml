@@ -103,3 +103,24 @@ reason = "the scan flops are swapped in after the floorplan and stitched after g
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "DLLx1 lockup latches where a scan chain passes between core_clk and reg_clk flops"
+
+# ============================================================================
+# Release 1.2 goals: power and area recovery against release 1.1
+# ============================================================================
+
+# Release 1.1 measured 126.3 mW, 15,722 um2, +11.4 ps setup and +12.6 ps hold.
+[[goal]]
+figure = "power_mw"
+max    = 115.0
+
+[[goal]]
+figure = "cell_area_um2"
+max    = 15722
+
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.010
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.010
