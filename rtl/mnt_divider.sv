@@ -4,9 +4,9 @@
 
 module mnt_divider (
   input  logic             clk,
+  input  logic             result_clk,
   input  logic [1:0][27:0] dividend,
   input  logic [13:0]      divisor,
-  input  logic             load_result,
   output logic [1:0][12:0] quotient,
   output logic [1:0]       saturated
 );
@@ -126,13 +126,12 @@ module mnt_divider (
   end
 
   // Result, held until the next load
-  always_ff @(posedge clk) begin
-    if (load_result) begin
-      for (int i = 0; i < 2; i++) begin
-        saturated[i] <= stage_saturated[i][STAGES-1];
-        quotient[i]  <= stage_saturated[i][STAGES-1] ? 13'h1FFF
-                                                     : {stage_top_bit[i][STAGES-1], stage_tail[i][STAGES-1]};
-      end
+  // result_clk is the caller's gated clock, which passes only the loading edges.
+  always_ff @(posedge result_clk) begin
+    for (int i = 0; i < 2; i++) begin
+      saturated[i] <= stage_saturated[i][STAGES-1];
+      quotient[i]  <= stage_saturated[i][STAGES-1] ? 13'h1FFF
+                                                   : {stage_top_bit[i][STAGES-1], stage_tail[i][STAGES-1]};
     end
   end
 

@@ -111,11 +111,22 @@ module mnt_fold (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take_next) begin
-      take_addr <= {sweep_zone, sweep_ctx};
-      take_last <= sweep_ctx == 7'd127;
-    end
+  // Take bank
+  logic take_enable;
+  logic take_clk;
+
+  assign take_enable = take_next;
+
+  mnt_clock_gate u_gate_take (
+    .clk         (clk),
+    .enable      (take_enable),
+    .test_enable (scan_en),
+    .gated_clk   (take_clk)
+  );
+
+  always_ff @(posedge take_clk) begin
+    take_addr <= {sweep_zone, sweep_ctx};
+    take_last <= sweep_ctx == 7'd127;
   end
 
   // ==========================================================================
@@ -142,11 +153,9 @@ module mnt_fold (
 
   pair_t pair [2];
 
-  always_ff @(posedge clk) begin
-    if (take_next) begin
-      pair[0] <= pair_total(hold_word[63:0], hold_word[127:64]);
-      pair[1] <= pair_total(hold_word[191:128], hold_word[255:192]);
-    end
+  always_ff @(posedge take_clk) begin
+    pair[0] <= pair_total(hold_word[63:0], hold_word[127:64]);
+    pair[1] <= pair_total(hold_word[191:128], hold_word[255:192]);
   end
 
   logic        sum_valid;
@@ -215,13 +224,27 @@ module mnt_fold (
 
   assign arrive = divide_valid[DIVIDE_STAGES-1];
 
-  mnt_divider u_divider (
+  // Mean bank
+  // The gate also clocks the divider's result registers.
+  logic mean_enable;
+  logic mean_clk;
+
+  assign mean_enable = arrive;
+
+  mnt_clock_gate u_gate_mean (
     .clk         (clk),
-    .dividend    ({sum_width, sum_jitter}),
-    .divisor     (sum_count),
-    .load_result (arrive),
-    .quotient    ({width_mean, jitter_mean}),
-    .saturated   ({width_saturated, jitter_saturated})
+    .enable      (mean_enable),
+    .test_enable (scan_en),
+    .gated_clk   (mean_clk)
+  );
+
+  mnt_divider u_divider (
+    .clk        (clk),
+    .result_clk (mean_clk),
+    .dividend   ({sum_width, sum_jitter}),
+    .divisor    (sum_count),
+    .quotient   ({width_mean, jitter_mean}),
+    .saturated  ({width_saturated, jitter_saturated})
   );
 
   // ==========================================================================
@@ -244,28 +267,37 @@ module mnt_fold (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (arrive) begin
-      mean_enough <= divide_enough[DIVIDE_STAGES-1];
-      mean_last   <= divide_last[DIVIDE_STAGES-1];
-      mean_addr   <= divide_addr[DIVIDE_STAGES-1];
-    end
+  always_ff @(posedge mean_clk) begin
+    mean_enough <= divide_enough[DIVIDE_STAGES-1];
+    mean_last   <= divide_last[DIVIDE_STAGES-1];
+    mean_addr   <= divide_addr[DIVIDE_STAGES-1];
   end
 
   assign issue      = mean_valid & slot_even;
   assign st_rd      = issue & mean_enough;
   assign st_rd_addr = mean_addr;
 
-  // Dither
+  // Dither bank
+  logic        dither_enable;
+  logic        dither_clk;
   logic [15:0] lfsr;
   logic [6:0]  dither_mask;
   logic [13:0] jitter_target;
   logic [13:0] width_target;
 
-  always_ff @(posedge clk) begin
+  assign dither_enable = ~rst_n | st_rd;
+
+  mnt_clock_gate u_gate_dither (
+    .clk         (clk),
+    .enable      (dither_enable),
+    .test_enable (scan_en),
+    .gated_clk   (dither_clk)
+  );
+
+  always_ff @(posedge dither_clk) begin
     if (!rst_n) begin
       lfsr <= 16'hACE1;
-    end else if (st_rd) begin
+    end else begin
       lfsr <= {lfsr[14:0], lfsr[15] ^ lfsr[13] ^ lfsr[12] ^ lfsr[10]};
     end
   end
