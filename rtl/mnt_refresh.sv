@@ -54,6 +54,9 @@ module mnt_refresh #(
   logic       table_complete;
   logic       issue_next;
   logic       drained;
+  logic       start;
+  logic       finish;
+  logic       issue_read;
 
   assign position_next  = (position == 5'(ROUND - 1)) ? 5'd0 : position + 5'd1;
   assign zone_change    = field_start && (latest_zone != refresh_zone);
@@ -64,38 +67,66 @@ module mnt_refresh #(
                    && (position_next < 5'(2 * ENGINES))
                    && (next_ctx < 8'(CONTEXTS));
 
+  // A restart after a zone change completes its table even when enable has been
+  // cleared in the meantime.
+  assign start      = (mode == IDLE || mode == RESTART) && (enable || mode == RESTART)
+                   && shadow_free && slot_even && !table_done;
+  assign finish     = (mode == ISSUE) && table_complete;
+  assign issue_read = (mode == ISSUE) && !table_complete && !zone_change && issue_next;
+
+  assign busy = (mode != IDLE);
+
+  // Strobes
   // Outputs are registered, so every decision is taken for the following cycle. A start
   // is taken in an even cycle, which makes the first read, and every read after it, odd.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      mode           <= IDLE;
-      position       <= '0;
-      next_ctx       <= '0;
-      refresh_zone   <= '0;
-      ref_rd         <= 1'b0;
-      ref_rd_addr    <= '0;
-      eng_start      <= '0;
-      eng_ctx        <= '0;
-      table_done     <= 1'b0;
-      table_zone     <= '0;
-      refresh_cycles <= '0;
-    end else begin
       ref_rd     <= 1'b0;
       eng_start  <= '0;
       table_done <= 1'b0;
+    end else begin
+      ref_rd     <= start || issue_read;
+      eng_start  <= start ? ENGINES'(1) : issue_read ? ENGINES'(1) << position_next[4:1] : '0;
+      table_done <= finish;
+    end
+  end
 
+  // ==========================================================================
+  // Issue bank
+  // ==========================================================================
+
+  // The enable takes the refresh enable in place of the whole start condition, which
+  // keeps it two gate levels from flops, and in the extra cycles the flops hold by
+  // their own conditions. ref_rd is in it because elapsed restarts on a read.
+  logic issue_enable;
+  logic issue_clk;
+
+  assign issue_enable = ~rst_n | enable | busy | ref_rd;
+
+  mnt_clock_gate u_gate_issue (
+    .clk         (clk),
+    .enable      (issue_enable),
+    .test_enable (scan_en),
+    .gated_clk   (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk) begin
+    if (!rst_n) begin
+      mode         <= IDLE;
+      position     <= '0;
+      next_ctx     <= '0;
+      refresh_zone <= '0;
+      ref_rd_addr  <= '0;
+      eng_ctx      <= '0;
+    end else begin
       case (mode)
-        // A restart after a zone change completes its table even when enable has been
-        // cleared in the meantime.
         IDLE, RESTART: begin
-          if ((enable || mode == RESTART) && shadow_free && slot_even && !table_done) begin
+          if (start) begin
             mode         <= ISSUE;
             position     <= '0;
             next_ctx     <= 8'd1;
             refresh_zone <= latest_zone;
-            ref_rd       <= 1'b1;
             ref_rd_addr  <= {latest_zone, 7'd0};
-            eng_start    <= ENGINES'(1);
             eng_ctx      <= '0;
           end
         end
@@ -103,17 +134,12 @@ module mnt_refresh #(
         ISSUE: begin
           position <= position_next;
           if (table_complete) begin
-            mode           <= IDLE;
-            table_done     <= 1'b1;
-            table_zone     <= refresh_zone;
-            refresh_cycles <= elapsed;
+            mode <= IDLE;
           end else if (zone_change) begin
             mode <= DRAIN;
           end else if (issue_next) begin
             next_ctx    <= next_ctx + 8'd1;
-            ref_rd      <= 1'b1;
             ref_rd_addr <= {refresh_zone, next_ctx[6:0]};
-            eng_start   <= ENGINES'(1) << position_next[4:1];
             eng_ctx     <= next_ctx[6:0];
           end
         end
@@ -129,21 +155,43 @@ module mnt_refresh #(
     end
   end
 
-  assign busy = (mode != IDLE);
-
-  // ==========================================================================
-  // Refresh length
-  // ==========================================================================
-
   // elapsed counts from the read of context 0, so it holds the cycle count of the
   // refresh in the cycle of the last tap write
-  always_ff @(posedge clk) begin
+  always_ff @(posedge issue_clk) begin
     if (!rst_n) begin
       elapsed <= '0;
     end else if (ref_rd && eng_ctx == '0) begin
       elapsed <= 16'd1;
     end else if (mode != IDLE && elapsed != '1) begin
       elapsed <= elapsed + 16'd1;
+    end
+  end
+
+  // ==========================================================================
+  // Result bank
+  // ==========================================================================
+
+  // The gate opens on every tap write, not only the last, because the write bus is an
+  // OR of the engines' flops and the context compare would add two more levels.
+  logic result_enable;
+  logic result_clk;
+
+  assign result_enable = ~rst_n | tap_wr;
+
+  mnt_clock_gate u_gate_result (
+    .clk         (clk),
+    .enable      (result_enable),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    if (!rst_n) begin
+      table_zone     <= '0;
+      refresh_cycles <= '0;
+    end else if (finish) begin
+      table_zone     <= refresh_zone;
+      refresh_cycles <= elapsed;
     end
   end
 
