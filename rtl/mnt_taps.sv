@@ -164,7 +164,6 @@ module mnt_taps (
   // Entry i holds the last word read with context bit 0 equal to i. Its tag tells
   // whether that word is the head; the tags start as the last two words of a stream.
   logic [6:0]  entry_ctx  [2];
-  logic [63:0] entry_data [2];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -175,9 +174,28 @@ module mnt_taps (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_pending_q) begin
-      entry_data[read_word_q[0]] <= read_data;
+  // Entry banks
+  // Each entry's data is a bank of its own, on its own gated clock, which the lint
+  // reports as two clockings of one array.
+  /* verilator lint_off MULTIDRIVEN */
+  logic [63:0] entry_data [2];
+  /* verilator lint_on MULTIDRIVEN */
+
+  for (genvar i = 0; i < 2; i++) begin : gen_entry
+    logic entry_enable;
+    logic entry_clk;
+
+    assign entry_enable = read_pending_q && (read_word_q[0] == 1'(i));
+
+    mnt_clock_gate u_gate_entry (
+      .clk         (clk),
+      .enable      (entry_enable),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_data[i] <= read_data;
     end
   end
 
@@ -206,23 +224,43 @@ module mnt_taps (
 
   assign load = ~stage_valid | tap_ready;
 
+  // An empty stage loads in every cycle, so the valid flops stay on the free clock.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tap_valid   <= 1'b0;
       stage_valid <= 1'b0;
-      tap_zone    <= '0;
-      tap_ctx     <= 7'd127;
-      stage_ctx   <= 7'd127;
-      tap_data    <= '0;
     end else if (load) begin
       tap_valid   <= head_valid;
       stage_valid <= head_valid;
-      if (head_valid) begin
-        tap_zone  <= stream_zone;
-        tap_ctx   <= head;
-        stage_ctx <= head;
-        tap_data  <= head_data;
-      end
+    end
+  end
+
+  // Word bank
+  // The gate opens on head_valid alone and the flops keep load as their multiplexer,
+  // so tap_ready reaches no clock gate and keeps the budget above.
+  logic word_enable;
+  logic word_clk;
+
+  assign word_enable = ~rst_n | head_valid;
+
+  mnt_clock_gate u_gate_word (
+    .clk         (clk),
+    .enable      (word_enable),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    if (!rst_n) begin
+      tap_zone  <= '0;
+      tap_ctx   <= 7'd127;
+      stage_ctx <= 7'd127;
+      tap_data  <= '0;
+    end else if (load) begin
+      tap_zone  <= stream_zone;
+      tap_ctx   <= head;
+      stage_ctx <= head;
+      tap_data  <= head_data;
     end
   end
 
