@@ -176,11 +176,27 @@ module mnt_engine #(
 
   logic [15:0] jitter_template_q;
   logic [15:0] width_template_q;
+  logic        templates_enable;
+  logic        templates_clk;
+
+  // The gate also stays open while either register is nonzero, so that the clear after
+  // lag 3, or after a reset in the middle of the lags, is never skipped. Taking that
+  // term from the registers rather than the step keeps the enable exact from any state.
+  assign templates_enable = ((step >= TAKE) && (step < LAG3))
+                         || (jitter_template_q != '0)
+                         || (width_template_q != '0);
+
+  mnt_clock_gate u_gate_templates (
+    .clk         (clk),
+    .enable      (templates_enable),
+    .test_enable (scan_en),
+    .gated_clk   (templates_clk)
+  );
 
   // The templates come from registers across the block, so each lag's pair is
   // captured a cycle before its products. Outside the lags both registers hold zero,
   // which takes them off the multiplicand buses without a select.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge templates_clk) begin
     jitter_template_q <= '0;
     width_template_q  <= '0;
     for (int index = 0; index < 4; index++) begin
@@ -347,10 +363,20 @@ module mnt_engine #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (sum_lags) begin
-      lag_sum_q <= 24'((product[0] + product[1]) >> 12);
-    end
+  logic lag_sum_enable;
+  logic lag_sum_clk;
+
+  assign lag_sum_enable = sum_lags;
+
+  mnt_clock_gate u_gate_lag_sum (
+    .clk         (clk),
+    .enable      (lag_sum_enable),
+    .test_enable (scan_en),
+    .gated_clk   (lag_sum_clk)
+  );
+
+  always_ff @(posedge lag_sum_clk) begin
+    lag_sum_q <= 24'((product[0] + product[1]) >> 12);
   end
 
   assign lag_value = saturate18(lag_sum_q);
@@ -432,20 +458,68 @@ module mnt_engine #(
   assign finish_update  = finish[UPDATE_1] | finish[UPDATE_2] | finish[UPDATE_3];
   assign finish_reflect = finish[REFLECT_1] | finish[REFLECT_2] | finish[REFLECT_3];
 
-  always_comb begin
-    if (finish[LAG_0]) begin
-      energy_next = lag_value;
-    end else if (finish_update) begin
-      energy_next = updated[0];
-    end else begin
-      energy_next = energy_q;
-    end
+  // clock gates
+  logic energy_enable;
+  logic lags_enable;
+  logic reflection_enable;
+  logic coefficients_enable;
+  logic numerator_enable;
+  logic energy_clk;
+  logic lags_clk;
+  logic reflection_clk;
+  logic coefficients_clk;
+  logic numerator_clk;
+
+  assign energy_enable       = finish[LAG_0] | finish_update;
+  assign lags_enable         = finish[LAG_1] | finish[LAG_2] | finish[LAG_3];
+  assign reflection_enable   = (step == TAKE) | finish_reflect | finish[UPDATE_2];
+  assign coefficients_enable = finish[REFLECT_1] | finish[REFLECT_2] | finish[UPDATE_2] | finish[UPDATE_3];
+  assign numerator_enable    = (step == TAKE) | (step == REFLECT1 - 5'd1) | finish[UPDATE_1] | finish[UPDATE_2] | finish[NUMERATOR];
+
+  mnt_clock_gate u_gate_energy (
+    .clk         (clk),
+    .enable      (energy_enable),
+    .test_enable (scan_en),
+    .gated_clk   (energy_clk)
+  );
+
+  mnt_clock_gate u_gate_lags (
+    .clk         (clk),
+    .enable      (lags_enable),
+    .test_enable (scan_en),
+    .gated_clk   (lags_clk)
+  );
+
+  mnt_clock_gate u_gate_reflection (
+    .clk         (clk),
+    .enable      (reflection_enable),
+    .test_enable (scan_en),
+    .gated_clk   (reflection_clk)
+  );
+
+  mnt_clock_gate u_gate_coefficients (
+    .clk         (clk),
+    .enable      (coefficients_enable),
+    .test_enable (scan_en),
+    .gated_clk   (coefficients_clk)
+  );
+
+  mnt_clock_gate u_gate_numerator (
+    .clk         (clk),
+    .enable      (numerator_enable),
+    .test_enable (scan_en),
+    .gated_clk   (numerator_clk)
+  );
+
+  // E0, then E1 to E3
+  assign energy_next = finish[LAG_0] ? lag_value : updated[0];
+
+  always_ff @(posedge energy_clk) begin
+    energy_q <= energy_next;
   end
 
-  always_ff @(posedge clk) begin
-    energy_q <= energy_next;
-
-    // lags 1 to 3
+  // lags 1 to 3
+  always_ff @(posedge lags_clk) begin
     if (finish[LAG_1]) begin
       lag1_q <= lag_value;
     end
@@ -455,16 +529,20 @@ module mnt_engine #(
     if (finish[LAG_3]) begin
       lag3_q <= lag_value;
     end
+  end
 
-    // width variance, then k1, k2, r2 and k3
+  // width variance, then k1, k2, r2 and k3
+  always_ff @(posedge reflection_clk) begin
     if (step == TAKE) begin
       reflection_q <= {5'b0, rd_data[25:13]};
     end else if (finish_reflect) begin
       reflection_q <= 18'(reflection);
-    end else if (finish[UPDATE_2]) begin
+    end else begin
       reflection_q <= lag2_q;
     end
+  end
 
+  always_ff @(posedge coefficients_clk) begin
     // a1
     if (finish[REFLECT_1]) begin
       coefficient1_q <= 18'(reflection);
@@ -478,8 +556,10 @@ module mnt_engine #(
     end else if (finish[UPDATE_3]) begin
       coefficient2_q <= updated[2];
     end
+  end
 
-    // jitter variance, then r1, n2, r3 - k2 * r1 and n3
+  // jitter variance, then r1, n2, r3 - k2 * r1 and n3
+  always_ff @(posedge numerator_clk) begin
     if (step == TAKE) begin
       numerator_q <= {6'b0, rd_data[12:0]};
     end else if (step == REFLECT1 - 5'd1) begin
@@ -488,7 +568,7 @@ module mnt_engine #(
       numerator_q <= 19'($signed(updated[1]));
     end else if (finish[UPDATE_2]) begin
       numerator_q <= product[2][32:14];
-    end else if (finish[NUMERATOR]) begin
+    end else begin
       numerator_q <= 19'($signed(updated[2]));
     end
   end
@@ -503,20 +583,42 @@ module mnt_engine #(
   assign gain     = energy_invalid ? 16'd0 : {5'd17 - energy_shift, 11'(energy_mantissa >> 5)};
   assign tap_word = {gain, reflection_q[15:0], saturate16(coefficient2_q), saturate16(coefficient1_q)};
 
+  logic result_enable;
+  logic result_clk;
+
+  // The bus's own nonzero value holds the gate open for its return to zero, as for the
+  // templates. That also covers the reset, since a bus that is already zero has
+  // nothing to clear, so the reset tree stays off the enable.
+  assign result_enable = (step == OUTPUT)
+                      || wr_valid
+                      || (wr_ctx != '0)
+                      || (wr_data != '0);
+
+  mnt_clock_gate u_gate_result (
+    .clk         (clk),
+    .enable      (result_enable),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
   // The engines' write buses are ORed at the top, so every field is zero outside the write.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge result_clk) begin
     if (!rst_n) begin
       wr_valid <= 1'b0;
       wr_ctx   <= '0;
       wr_data  <= '0;
-      latency  <= '0;
     end else begin
       wr_valid <= (step == OUTPUT);
       wr_ctx   <= (step == OUTPUT) ? context_q : 7'd0;
       wr_data  <= (step == OUTPUT) ? tap_word : 64'd0;
-      if (step == WRITE) begin
-        latency <= 8'(step);
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      latency <= '0;
+    end else if (step == WRITE) begin
+      latency <= 8'(step);
     end
   end
 
