@@ -115,12 +115,26 @@ module mnt_regs_core
   logic [15:0] access_addr;
   logic [31:0] access_wdata;
 
-  always_ff @(posedge clk) begin
+  // This gate qualifies the crossing from the holding registers, since it
+  // opens only on a reset or once the synchronized request is seen.
+  logic access_enable;
+  logic access_clk;
+
+  assign access_enable = ~core_rst_n | capture;
+
+  mnt_clock_gate u_gate_access (
+    .clk         (clk),
+    .enable      (access_enable),
+    .test_enable (scan_en),
+    .gated_clk   (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
     if (!core_rst_n) begin
       access_we    <= 1'b0;
       access_addr  <= '0;
       access_wdata <= '0;
-    end else if (capture) begin
+    end else begin
       access_we    <= hold_we;
       access_addr  <= hold_addr;
       access_wdata <= hold_wdata;
@@ -360,10 +374,22 @@ module mnt_regs_core
   end
 
   // Half 0 of a derivative word waits in the staging register for half 1.
-  always_ff @(posedge clk) begin
+  logic staging_enable;
+  logic staging_clk;
+
+  assign staging_enable = ~core_rst_n | (executing & staging_write & unit_ready);
+
+  mnt_clock_gate u_gate_staging (
+    .clk         (clk),
+    .enable      (staging_enable),
+    .test_enable (scan_en),
+    .gated_clk   (staging_clk)
+  );
+
+  always_ff @(posedge staging_clk) begin
     if (!core_rst_n) begin
       staging <= '0;
-    end else if (executing && staging_write && unit_ready) begin
+    end else begin
       staging <= access_wdata;
     end
   end
@@ -392,7 +418,33 @@ module mnt_regs_core
   assign write_jit_template = {4{csr_write}} & register_select[REG_JIT_TEMPLATE0 +: 4];
   assign write_wid_template = {4{csr_write}} & register_select[REG_WID_TEMPLATE0 +: 4];
 
-  always_ff @(posedge clk) begin
+  // The gate enables take the registered selects without the page decode of
+  // csr_write, which is too deep for a gate's earlier clock. A CSR select is
+  // never set together with a table page, so the enables still open on exactly
+  // the write cycles, and every register keeps its own write condition.
+  logic select_write;
+
+  assign select_write = executing & decoded & access_we;
+
+  // Control, lane and fold settings
+  logic configuration_enable;
+  logic configuration_clk;
+
+  assign configuration_enable = ~core_rst_n
+                              | (select_write & (register_select[REG_CONTROL]
+                                                 | register_select[REG_TARGET]
+                                                 | register_select[REG_PROJECT]
+                                                 | register_select[REG_FOLD]
+                                                 | register_select[REG_DEFAULT_VAR]));
+
+  mnt_clock_gate u_gate_configuration (
+    .clk         (clk),
+    .enable      (configuration_enable),
+    .test_enable (scan_en),
+    .gated_clk   (configuration_clk)
+  );
+
+  always_ff @(posedge configuration_clk) begin
     if (!core_rst_n) begin
       cfg_track_en   <= RESET_TRACK_EN;
       cfg_refresh_en <= RESET_REFRESH_EN;
@@ -402,7 +454,7 @@ module mnt_regs_core
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge configuration_clk) begin
     if (!core_rst_n) begin
       cfg_target <= RESET_TARGET;
     end else if (write_target) begin
@@ -410,7 +462,7 @@ module mnt_regs_core
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge configuration_clk) begin
     if (!core_rst_n) begin
       cfg_shift <= RESET_SHIFT;
     end else if (write_project) begin
@@ -418,7 +470,7 @@ module mnt_regs_core
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge configuration_clk) begin
     if (!core_rst_n) begin
       cfg_alpha     <= RESET_ALPHA;
       cfg_min_count <= RESET_MIN_COUNT;
@@ -428,7 +480,7 @@ module mnt_regs_core
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge configuration_clk) begin
     if (!core_rst_n) begin
       cfg_default <= RESET_DEFAULT_VAR;
     end else if (write_default_var) begin
@@ -436,9 +488,25 @@ module mnt_regs_core
     end
   end
 
+  // Engine settings
+  logic engine_settings_enable;
+  logic engine_settings_clk;
+
+  assign engine_settings_enable = ~core_rst_n
+                                | (select_write & ((|register_select[REG_JIT_TEMPLATE0 +: 4])
+                                                   | (|register_select[REG_WID_TEMPLATE0 +: 4])
+                                                   | register_select[REG_NOISE_FLOOR]));
+
+  mnt_clock_gate u_gate_engine_settings (
+    .clk         (clk),
+    .enable      (engine_settings_enable),
+    .test_enable (scan_en),
+    .gated_clk   (engine_settings_clk)
+  );
+
   // One register per lag, each with its own select
   for (genvar lag = 0; lag < 4; lag++) begin : gen_template
-    always_ff @(posedge clk) begin
+    always_ff @(posedge engine_settings_clk) begin
       if (!core_rst_n) begin
         cfg_jit_template[16*lag +: 16] <= RESET_JIT_TEMPLATE[16*lag +: 16];
       end else if (write_jit_template[lag]) begin
@@ -446,7 +514,7 @@ module mnt_regs_core
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge engine_settings_clk) begin
       if (!core_rst_n) begin
         cfg_wid_template[16*lag +: 16] <= RESET_WID_TEMPLATE[16*lag +: 16];
       end else if (write_wid_template[lag]) begin
@@ -455,7 +523,7 @@ module mnt_regs_core
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_settings_clk) begin
     if (!core_rst_n) begin
       cfg_floor <= RESET_NOISE_FLOOR;
     end else if (write_noise_floor) begin
@@ -464,7 +532,21 @@ module mnt_regs_core
   end
 
   // The mask applies to one statistics write and then clears itself.
-  always_ff @(posedge clk) begin
+  logic ecc_inject_enable;
+  logic ecc_inject_clk;
+
+  assign ecc_inject_enable = ~core_rst_n
+                           | (select_write & register_select[REG_ECC_INJECT])
+                           | sreg_inject_used;
+
+  mnt_clock_gate u_gate_ecc_inject (
+    .clk         (clk),
+    .enable      (ecc_inject_enable),
+    .test_enable (scan_en),
+    .gated_clk   (ecc_inject_clk)
+  );
+
+  always_ff @(posedge ecc_inject_clk) begin
     if (!core_rst_n) begin
       sreg_inject <= '0;
     end else if (write_ecc_inject) begin
@@ -536,6 +618,17 @@ module mnt_regs_core
   assign counter_increment[6] = 14'(event_merged);
   assign counter_increment[7] = 14'(event_table);
 
+  logic [COUNTERS-1:0] counter_event;
+
+  assign counter_event[0] = |event_drop;
+  assign counter_event[1] = |event_sat;
+  assign counter_event[2] = |event_single;
+  assign counter_event[3] = |event_double;
+  assign counter_event[4] = event_field;
+  assign counter_event[5] = |event_folded_count;
+  assign counter_event[6] = event_merged;
+  assign counter_event[7] = event_table;
+
   // Each counter is split into a low segment and bytes above it. The carry out of a
   // segment is registered and added to the next one a cycle later. The value is exact
   // whenever no carry is waiting, and a read waits for such a cycle: a low segment
@@ -581,6 +674,23 @@ module mnt_regs_core
 
     assign write = csr_write & register_select[REG_DROP_COUNT + counter];
 
+    // A carry lands in the cycle after its event, so a waiting carry keeps the
+    // gate open. Without it the read of this counter would wait forever.
+    logic counter_enable;
+    logic counter_clk;
+
+    assign counter_enable = ~core_rst_n
+                          | (select_write & register_select[REG_DROP_COUNT + counter])
+                          | counter_event[counter]
+                          | (|carry);
+
+    mnt_clock_gate u_gate_counter (
+      .clk         (clk),
+      .enable      (counter_enable),
+      .test_enable (scan_en),
+      .gated_clk   (counter_clk)
+    );
+
     if (counter == FOLDED) begin : gen_half_word
       assign low_sum = prefix_add(low, 16'(counter_increment[counter]));
     end else begin : gen_byte
@@ -593,7 +703,7 @@ module mnt_regs_core
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge counter_clk) begin
       if (!core_rst_n) begin
         low   <= '0;
         carry <= '0;
@@ -756,8 +866,22 @@ module mnt_regs_core
     local_word    <= local_rdata;
   end
 
+  logic read_word_enable;
+  logic read_word_clk;
+
+  // Both ways to finish a read, without the page decode that picks one. The
+  // gate also opens while a table read waits, when the word keeps its value.
+  assign read_word_enable = executing & ~access_we & (unit_acked | (decoded & csr_gathered));
+
+  mnt_clock_gate u_gate_read_word (
+    .clk         (clk),
+    .enable      (read_word_enable),
+    .test_enable (scan_en),
+    .gated_clk   (read_word_clk)
+  );
+
   // No reset: the register clock reads this only after the acknowledge.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge read_word_clk) begin
     if (executing && finish && !access_we) begin
       hold_rdata <= (stats_select | (|lane_select)) ? unit_rdata : (settings_word | local_word);
     end
