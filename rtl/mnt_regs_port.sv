@@ -113,19 +113,43 @@ module mnt_regs_port (
   // Holding registers
   // ==========================================================================
 
+  logic request_word_enable;
+  logic request_word_clk;
+
+  assign request_word_enable = accept;
+
+  mnt_clock_gate u_gate_request_word (
+    .clk         (reg_clk),
+    .enable      (request_word_enable),
+    .test_enable (scan_en),
+    .gated_clk   (request_word_clk)
+  );
+
   // No reset, so that a register reset cannot change what the core is reading.
-  always_ff @(posedge reg_clk) begin
-    if (accept) begin
-      hold_we    <= reg_we;
-      hold_addr  <= reg_addr;
-      hold_wdata <= reg_wdata;
-    end
+  always_ff @(posedge request_word_clk) begin
+    hold_we    <= reg_we;
+    hold_addr  <= reg_addr;
+    hold_wdata <= reg_wdata;
   end
 
-  always_ff @(posedge reg_clk) begin
+  // This gate qualifies the crossing of the read word, since it opens only on
+  // a reset or once the synchronized acknowledge is seen.
+  logic read_data_enable;
+  logic read_data_clk;
+
+  assign read_data_enable = ~reg_rst_n | complete;
+
+  mnt_clock_gate u_gate_read_data (
+    .clk         (reg_clk),
+    .enable      (read_data_enable),
+    .test_enable (scan_en),
+    .gated_clk   (read_data_clk)
+  );
+
+  always_ff @(posedge read_data_clk) begin
     if (!reg_rst_n) begin
       reg_rdata <= '0;
-    end else if (complete) begin
+    end else begin
       reg_rdata <= hold_rdata;
     end
   end
