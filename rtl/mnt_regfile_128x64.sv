@@ -28,8 +28,49 @@ module mnt_regfile_128x64
   logic                   bist_value;
   logic                   bist_clear;
   logic [BIST_ADDR_W-1:0] bist_addr;
+  logic                   bist_in_range;
 
-  always_ff @(posedge clk) begin
+  logic                   bist_check;
+  logic                   bist_expect;
+  logic                   bist_mismatch;
+  logic                   command_change;
+  logic                   check_next;
+  logic                   bist_enable;
+  logic                   bist_clk;
+
+  // The broadcast must now meet the gate's setup through this compare, so its
+  // wires no longer get a whole cycle.
+  assign command_change = (bist_cmd[BIST_ACTIVE] != bist_active)
+                        | (bist_cmd[BIST_WRITE] != bist_write)
+                        | (bist_cmd[BIST_READ] != bist_read)
+                        | (bist_cmd[BIST_VALUE] != bist_value)
+                        | (bist_cmd[BIST_CLEAR] != bist_clear)
+                        | (bist_cmd[BIST_ADDR_LSB +: BIST_ADDR_W] != bist_addr);
+
+  // The upper half of the BIST sweep has no word here.
+  assign bist_in_range = ~bist_addr[7];
+
+  assign check_next = bist_active & bist_read & bist_in_range;
+
+  // Open on reset or whenever a register below would change. The mismatch
+  // register is covered by check and mismatch, which keeps the macro's read
+  // data off the gate.
+  assign bist_enable = ~core_rst_n
+                     | command_change
+                     | (check_next != bist_check)
+                     | (bist_value != bist_expect)
+                     | bist_check
+                     | bist_mismatch
+                     | bist_clear;
+
+  mnt_clock_gate u_gate_bist (
+    .clk         (clk),
+    .enable      (bist_enable),
+    .test_enable (scan_en),
+    .gated_clk   (bist_clk)
+  );
+
+  always_ff @(posedge bist_clk) begin
     if (!core_rst_n) begin
       bist_active <= 1'b0;
       bist_write  <= 1'b0;
@@ -46,11 +87,6 @@ module mnt_regfile_128x64
       bist_addr   <= bist_cmd[BIST_ADDR_LSB +: BIST_ADDR_W];
     end
   end
-
-  // The upper half of the BIST sweep has no word here.
-  logic bist_in_range;
-
-  assign bist_in_range = ~bist_addr[7];
 
   // ==========================================================================
   // Macro
@@ -100,24 +136,19 @@ module mnt_regfile_128x64
   // Comparator
   // ==========================================================================
 
-  logic bist_check;
-  logic bist_expect;
-
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bist_clk) begin
     if (!core_rst_n) begin
       bist_check  <= 1'b0;
       bist_expect <= 1'b0;
     end else begin
-      bist_check  <= bist_active & bist_read & bist_in_range;
+      bist_check  <= check_next;
       bist_expect <= bist_value;
     end
   end
 
   // The compare is registered beside the macro, and the sticky bit is set a cycle
   // later, so that the wire towards the controller does not follow the compare.
-  logic bist_mismatch;
-
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bist_clk) begin
     if (!core_rst_n) begin
       bist_mismatch <= 1'b0;
     end else begin
@@ -125,7 +156,7 @@ module mnt_regfile_128x64
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bist_clk) begin
     if (!core_rst_n) begin
       bist_fail <= 1'b0;
     end else if (bist_clear) begin

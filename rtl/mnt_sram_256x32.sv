@@ -28,7 +28,44 @@ module mnt_sram_256x32
   logic                   bist_clear;
   logic [BIST_ADDR_W-1:0] bist_addr;
 
-  always_ff @(posedge clk) begin
+  logic                   bist_check;
+  logic                   bist_expect;
+  logic                   bist_mismatch;
+  logic                   command_change;
+  logic                   check_next;
+  logic                   bist_enable;
+  logic                   bist_clk;
+
+  // The broadcast must now meet the gate's setup through this compare, so its
+  // wires no longer get a whole cycle.
+  assign command_change = (bist_cmd[BIST_ACTIVE] != bist_active)
+                        | (bist_cmd[BIST_WRITE] != bist_write)
+                        | (bist_cmd[BIST_READ] != bist_read)
+                        | (bist_cmd[BIST_VALUE] != bist_value)
+                        | (bist_cmd[BIST_CLEAR] != bist_clear)
+                        | (bist_cmd[BIST_ADDR_LSB +: BIST_ADDR_W] != bist_addr);
+
+  assign check_next = bist_active & bist_read;
+
+  // Open on reset or whenever a register below would change. The mismatch
+  // register is covered by check and mismatch, which keeps the macro's read
+  // data off the gate.
+  assign bist_enable = ~core_rst_n
+                     | command_change
+                     | (check_next != bist_check)
+                     | (bist_value != bist_expect)
+                     | bist_check
+                     | bist_mismatch
+                     | bist_clear;
+
+  mnt_clock_gate u_gate_bist (
+    .clk         (clk),
+    .enable      (bist_enable),
+    .test_enable (scan_en),
+    .gated_clk   (bist_clk)
+  );
+
+  always_ff @(posedge bist_clk) begin
     if (!core_rst_n) begin
       bist_active <= 1'b0;
       bist_write  <= 1'b0;
@@ -81,24 +118,19 @@ module mnt_sram_256x32
   // Comparator
   // ==========================================================================
 
-  logic bist_check;
-  logic bist_expect;
-
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bist_clk) begin
     if (!core_rst_n) begin
       bist_check  <= 1'b0;
       bist_expect <= 1'b0;
     end else begin
-      bist_check  <= bist_active & bist_read;
+      bist_check  <= check_next;
       bist_expect <= bist_value;
     end
   end
 
   // The compare is registered beside the macro, and the sticky bit is set a cycle
   // later, so that the wire towards the controller does not follow the compare.
-  logic bist_mismatch;
-
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bist_clk) begin
     if (!core_rst_n) begin
       bist_mismatch <= 1'b0;
     end else begin
@@ -106,7 +138,7 @@ module mnt_sram_256x32
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bist_clk) begin
     if (!core_rst_n) begin
       bist_fail <= 1'b0;
     end else if (bist_clear) begin
