@@ -18,6 +18,11 @@ SYNTH_MAKE_ARGS = YOSYS_EXE=$(shell command -v $(GATESYN)) RUN_YOSYS_ARGS=$(TOOL
 # Every OpenROAD step of the flow runs in the router.
 OPENROAD_EXE := $(shell command -v $(LAYPNR))
 
+# laypnr's repair_timing pads hold endpoints that already meet the margin as
+# well, unless told -hold_missed_only. The hold repair after routing passes
+# these options on.
+export HOLD_REPAIR_ARGS = -hold_missed_only
+
 # Stock OpenROAD, sign-off's own timer and extractor: the hand-off parasitics
 # and the port figures that the timing models are compared with
 OPENROAD_STOCK_EXE := $(shell command -v openroad)
