@@ -117,8 +117,11 @@ export HOLD_SLACK_MARGIN = 10
 # Routing
 # ============================================================================
 
-# Hold is repaired once more on the extracted wires after detailed routing.
+# Hold is repaired once more on the extracted wires after detailed routing,
+# only where an endpoint is under the margin. Sign-off reads hold about 1 ps
+# below the flow (run r10), so 12 ps here lands it above the 10 ps target.
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/eco_hold.tcl
+export ROUTED_HOLD_MARGIN    = 12
 
 # ============================================================================
 # Finishing

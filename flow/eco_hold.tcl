@@ -11,8 +11,7 @@ set eco_start [clock milliseconds]
 set block [ord::get_db_block]
 set spef $::env(OBJECTS_DIR)/eco_hold.spef
 
-# Same margin as HOLD_SLACK_MARGIN, which the flow clears before this stage
-set hold_margin 10.0
+set hold_margin $::env(ROUTED_HOLD_MARGIN)
 
 # extract: parasitics of the routed wires, read at every corner
 proc extract {spef} {
@@ -22,13 +21,16 @@ proc extract {spef} {
   read_spef $spef
 }
 
-# report_ports: worst slacks and the port hold paths at the fast corner
-proc report_ports {title file} {
+# report_ports: worst slacks, hold endpoints under the margin and the port
+# hold paths at the fast corner
+proc report_ports {title file margin} {
   set stream [open $file a]
   puts $stream "== $title"
   foreach corner {slow fast} {
-    puts $stream [format "%-5s setup %8.2f ps   hold %8.2f ps" $corner \
-      [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+    set under [llength [find_timing_paths -path_delay min -corner $corner -slack_max $margin \
+      -group_path_count 100000 -endpoint_path_count 1]]
+    puts $stream [format "%-5s setup %8.2f ps   hold %8.2f ps   %5d hold endpoints under %.1f ps" $corner \
+      [worst_slack -max -corner $corner] [worst_slack -min -corner $corner] $under $margin]
   }
   close $stream
   report_checks -path_delay min -corner fast -from [all_inputs] -group_path_count 10 \
@@ -70,7 +72,7 @@ set extract_seconds [expr {([clock milliseconds] - $extract_start) / 1000.0}]
 
 set report $::env(REPORTS_DIR)/5_eco_hold.rpt
 file delete $report
-report_ports "Routed, before the repair" $report
+report_ports "Routed, before the repair" $report $hold_margin
 set setup_before [worst_slack -max -corner slow]
 
 # ============================================================================
@@ -80,9 +82,15 @@ set setup_before [worst_slack -max -corner slow]
 set_dont_use $::env(DONT_USE_CELLS)
 lassign [layout_state $block] cells_before nets_before
 
+# The router also pads endpoints that meet the margin, by up to 15 ps more
+# at the fast corner, unless its own options in HOLD_REPAIR_ARGS stop it.
+# Unstopped, it put 564 buffers on shift and input paths where one endpoint
+# was under the margin.
+set repair_args [expr {[info exists ::env(HOLD_REPAIR_ARGS)] ? $::env(HOLD_REPAIR_ARGS) : {}}]
+
 global_route -start_incremental
 set repair_start [clock milliseconds]
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
+repair_timing -hold -hold_margin $hold_margin {*}$repair_args -setup_margin 0 -verbose
 set repair_seconds [expr {([clock milliseconds] - $repair_start) / 1000.0}]
 
 # ============================================================================
@@ -141,6 +149,18 @@ foreach name [dict keys $touched] {
     odb::dbWire_destroy $wire
   }
 }
+# Cells whose names were not in the layout before the repair, by master
+set masters {}
+foreach name $added {
+  dict incr masters [[[$block findInst $name] getMaster] getName]
+}
+set stream [open $report a]
+puts $stream "== Cells added by the repair: [llength $added]"
+dict for {master count} $masters {
+  puts $stream [format "%-28s %5d" $master $count]
+}
+close $stream
+
 utl::info FLW 951 [format "Hold repair added %d buffers and resized %d cells in %.1f s; %d nets lost their wires." \
   [llength $added] [llength $resized] $repair_seconds [dict size $touched]]
 
@@ -164,7 +184,7 @@ utl::info FLW 952 [format "The second detailed route took %.1f s and left %d vio
 set extract_start [clock milliseconds]
 extract $spef
 set extract_seconds [expr {$extract_seconds + ([clock milliseconds] - $extract_start) / 1000.0}]
-report_ports "Routed again, after the repair" $report
+report_ports "Routed again, after the repair" $report $hold_margin
 file delete $spef
 
 utl::info FLW 953 [format "Setup at the slow corner %.2f ps before the repair and %.2f ps after it." \
