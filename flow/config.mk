@@ -90,7 +90,13 @@ export MAX_ROUTING_LAYER     = M7
 # ============================================================================
 
 export PLACE_DENSITY         = 0.60
+
+# Each statistics bank's wrapper is placed in the channel that its pins
+# face, else its wires back to the pins crowd M6 over the row. The regions
+# are released before legalization, so that buffers may join the wrappers.
+export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/bank_channels.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL  = $(FLOW_DIR)/release_channels.tcl
 export PRE_RESIZE_TCL        = $(FLOW_DIR)/port_buffers.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/grid_check.tcl
 
