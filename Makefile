@@ -19,7 +19,7 @@ SIGNOFF ?= signoff
 CONFIG   = signoff/urtite_mnt.toml
 JOBS    ?= 4
 
-.PHONY: help model script-tests lint function early floorplan-check ci signoff views clean
+.PHONY: help model script-tests lint function early floorplan-check frame-check ci signoff views clean
 
 help:
 	@echo "make model             reference model tests"
@@ -28,6 +28,7 @@ help:
 	@echo "make place             flow through global placement"
 	@echo "make early             early sign-off on the placed design"
 	@echo "make flow-check        the flow's own reports against the CI conditions"
+	@echo "make frame-check       the routed layout against the frame kept from release 1.1"
 	@echo "make eco               the release 1.1 ECO on release 1.0's routed database, to GDS"
 	@echo "make eco-function      the ECO's sign-off of lock, design, bench, coverage and mutants"
 	@echo "make ci                everything that CI runs"
@@ -60,6 +61,14 @@ early: $(FLOW_RESULTS)/3_place.def
 floorplan-check: $(FLOW_RESULTS)/3_place.def
 	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_RESULTS)/3_place.def --config flow/config.mk
 
+# Outline, pins, macros, bumps and the M8 and M9 grid of release 1.1, which
+# the top level's abstract relies on
+FRAME     = tests/cases/release_1.1_frame.txt
+FRAME_DEF ?= $(FLOW_RESULTS)/6_final.def
+
+frame-check: $(FRAME_DEF)
+	$(PYTHON) scripts/check_frame.py check --frame $(FRAME) --def $(FRAME_DEF) --config flow/config.mk
+
 # ============================================================================
 # CI and sign-off
 # ============================================================================
@@ -70,7 +79,7 @@ ci:
 # Every check runs, so that one failure does not hide the next; the target
 # fails if any of them failed. Release 1.0's checks come first, then the
 # same checks of release 1.1, the ECO.
-OWN_CHECKS        = reset-check floorplan-check vt-share
+OWN_CHECKS        = reset-check floorplan-check frame-check vt-share
 OWN_ROUTED_CHECKS = check-scan scan-view scan-shift scan-capture bist-netlist
 ECO_OWN_CHECKS    = eco-reset-check eco-floorplan-check eco-vt-share eco-check-scan eco-scan-view eco-scan-shift \
 	eco-scan-capture eco-bist-netlist

@@ -55,6 +55,7 @@ STEPS = [
     Step("flow-check", ["flow-check"], 1, 1, after=("flow",), layout=True),
     Step("scan", ["check-scan", "SCAN_STAGE=6_final"], 1, 1, after=("flow",), layout=True, own=True),
     Step("vt-share", ["vt-share"], 1, 1, after=("flow",), layout=True, own=True),
+    Step("frame", ["frame-check"], 1, 1, after=("flow",), layout=True, own=True),
     Step("equivalence", ["equiv"], 4, 3, after=("flow",), layout=True),
     Step("eco-function", ["eco-function", "JOBS=4"], 4, 4, after=("eco-synth",), eco=True),
     Step("eco-reset", ["eco-reset-check"], 4, 1, after=("eco-synth",), eco=True, own=True),
