@@ -97,6 +97,15 @@ export PLACE_DENSITY         = 0.60
 export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/bank_channels.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL  = $(FLOW_DIR)/release_channels.tcl
+
+# Each wrapper's clock gate is moved to the registers that it clocks, with
+# a copy for every further cluster of at least 8 of them whose box is over
+# 40 um wide plus high, so that the gated nets stay short. The tree report
+# compares the leaves behind gates with the rest.
+export POST_RESIZE_TCL  = $(FLOW_DIR)/clock_gates.tcl
+export CLOCK_GATE_CELL  = ICGx1_ASAP7_75t_R
+export CLOCK_GATE_SPAN  = 40
+export CLOCK_GATE_LEAST = 8
 export PRE_RESIZE_TCL        = $(FLOW_DIR)/port_buffers.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/grid_check.tcl
 
