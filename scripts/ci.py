@@ -49,6 +49,7 @@ STEPS = [
     Step("flow-check", ["flow-check"], 1, 1, after=("flow",), layout=True),
     Step("scan", ["check-scan", "SCAN_STAGE=6_final"], 1, 1, after=("flow",), layout=True, own=True),
     Step("vt-share", ["vt-share"], 1, 1, after=("flow",), layout=True, own=True),
+    Step("frame", ["frame-check"], 1, 1, after=("flow",), layout=True, own=True),
     Step("equivalence", ["equiv"], 4, 3, after=("flow",), layout=True),
 ]
 
