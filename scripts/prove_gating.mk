@@ -1,0 +1,19 @@
+# ============================================================================
+# prove_gating.mk    Gated RTL proved equal to release 1.1's RTL
+# ============================================================================
+
+GATING_BUILD      ?= build/prove_gating
+GATING_REFERENCE  ?= 7e200fe
+GATING_TEST_BUILD ?= build/gating_proof_tests
+GATING_TEST_JOBS  ?= 2
+
+.PHONY: prove-gating prove-gating-test
+
+# The log and the one-line verdict land in GATING_BUILD.
+prove-gating:
+	$(PYTHON) scripts/prove_gating.py --reference $(GATING_REFERENCE) --build $(GATING_BUILD)
+
+# Samples of the CSR unit, two of which must fail, and an unreadable reference
+prove-gating-test:
+	GATING_TEST_BUILD=$(GATING_TEST_BUILD) GATING_TEST_JOBS=$(GATING_TEST_JOBS) \
+		$(PYTHON) -m pytest -q tests/gating_proof
