@@ -342,45 +342,83 @@ in the document *urtite-mnt release 1.1 ECO plan*. It corrects two defects
 specification states, and sets the IDCODE version field to 4'h1. The IDCODE
 then reads 32'h1A7E_1003, against 32'h0A7E_1003 in release 1.0, and test
 programs that check it must expect the new value. The ports, pins, outline,
-power grid and placement of release 1.0 are kept, and no release cell is
-moved or removed (run r16).
+power grid and placement of release 1.0 are kept, and no logic cell of
+release 1.0 is moved, resized or removed (run r16).
 
-``make views-eco`` writes the views of the ECO layout into
-``build/views-eco/`` by the rules of section 2, from the ECO's routed
+At commit ``65c5c60``, ``make views-eco`` writes the views of the ECO layout
+into ``build/views-eco/`` by the rules of section 2, from the ECO's routed
 database, DEF, GDS and netlist, and checks them against that layout and
-against the ECO's sign-off run. Its ``MANIFEST`` names the ECO database. It
-then compares them with release 1.0's views in ``build/views/`` (``make
-views-compare``). The comparison fails if a pin of the abstract, the pin
+against the ECO's sign-off run. Its ``MANIFEST`` names the ECO database.
+``make views-compare`` then compares them with release 1.0's views in
+``build/views/``. The comparison fails if a pin of the abstract, the pin
 order, or any flop of the scan view beyond ``u_samples.armed`` changes, or
 if any figure of a timing model moves by more than 2 ps (times) or 2%
 (capacitances), at any pin and arc of any mode and corner. The bound is well
 below the 5 ps to which every model is held against sign-off.
 
-The table below gives what the top level takes again from release 1.1.
+Run r18 wrote both sets of views from the layouts that run r17 signed off
+(DEF ``77de3e47f75d31d9`` and ``65b4e64e51f5148c``). The views of the ECO
+layout passed 87 of their 88 checks, with every model within 3.1 ps
+optimistic and 5.8 ps pessimistic of the ECO's sign-off at every pin. The
+one failure is in the check, which reads release 1.0's DEF from the ECO's
+sign-off report, where it stands as the start of the frozen table, and not
+the ECO's DEF that the same report judged. The comparison found the abstract
+and the pin order unchanged and the scan view changed only by ``armed``, and
+every timing model moved past the 2 ps bound. The hand-off files and their
+SHA-256 are listed in *urtite-mnt release 1.1*, section 3.
 
-=============  ==========================================================  ==========================
-View           Release 1.1 against release 1.0                             Top level
-=============  ==========================================================  ==========================
-GDS            new cells and rerouted nets                                 takes it again
-Netlist        new cells and nets, both netlists                           takes it again
-SPEF           extracted from the ECO layout                               takes it again
-Scan view      chain 11 gains ``u_samples.armed`` (812 to 813 flops)       takes it again
-Liberty, SDC   written from the ECO layout                                 takes them again
-LEF abstract   same pins, sides and layers (run r16's frozen check)        takes it again until the
-                                                                           comparison has passed
-Pin order      every pin on the same edge, layer and position              need not take it again
-Floorplan      outline, pins and power grid kept                           need not take it again
-=============  ==========================================================  ==========================
+The table below gives what the top level takes again from release 1.1 and
+what it need not.
 
-The comparison of release 1.1's views with release 1.0's was not completed on
-the final ECO layout, so the Liberty models and the abstract are to be taken
-again. On that layout sign-off's worst setup slack is +11.4 ps against
-+11.4 ps in release 1.0, its worst hold slack +12.6 ps in both, and the ten
-worst paths of every mode are the same (run r16). A run of the comparison on
-an earlier ECO layout showed where the models move: the new register
-``u_samples.armed`` is a second register behind ``smp_sector`` and the reset
-ports reach it, so the setup of ``smp_sector`` and of ``core_rst_n`` in the
-scan modes can change by more than the bound.
+=============  ==============================================================  ====================
+View           Release 1.1 against release 1.0 (run r18)                       Top level
+=============  ==============================================================  ====================
+GDS            new cells and rerouted nets                                     takes it again
+Netlist        new cells and nets, both netlists                               takes them again
+SPEF           extracted from the ECO layout                                   takes them again
+Scan view      chain 11 gains ``u_samples.armed`` (812 to 813 flops)           takes it again
+Liberty        all 12 models moved past the 2 ps bound, ``smp_sector`` most    takes them again
+SDC            same constraints, another reference register for ``core_clk``   takes them again
+LEF abstract   the same file (SHA-256 ``ba689798d8fd341e``)                    need not take it
+Pin order      every pin on the same edge, layer and position, in order        need not take it
+Floorplan      outline, pins, macros, power grid and feed points kept          need not take it
+=============  ==============================================================  ====================
+
+The top level must time the block again with the new models, because the
+samples interface now asks more of it. The new register ``armed`` lies
+behind ``smp_sector``'s input buffer and is reached through the gates of the
+netlist edit, so the setup that ``smp_sector`` needs grows and its hold
+falls. In the scan modes ``core_rst_n`` reaches ``armed``'s reset directly.
+The figures at the pins that moved by more than 2 ps are given below, as
+sign-off times them with the top's drivers and loads (``func``, and
+``shift`` for ``core_rst_n``). A dash marks a corner where the pin moved by
+2 ps or less.
+
+=================  ===============  ==============  ================  ================  ================
+Pin                Figure           Modes           Slow (ps)         Typical (ps)      Fast (ps)
+=================  ===============  ==============  ================  ================  ================
+``smp_sector``     input setup      all four        -46.1 to 119.8    -47.1 to 62.2     -44.3 to 31.2
+``smp_sector``     input hold       all four        130.8 to 81.8     102.0 to 69.8     88.2 to 64.4
+``core_rst_n``     input setup      shift, capture  328.0 to 346.1    226.2 to 235.7    173.8 to 178.8
+``reg_wdata[22]``  input setup      all four        258.0 to 253.8    165.5 to 162.9    -
+``reg_wdata[22]``  input hold       all four        -161.9 to -158.9  -98.5 to -96.4    -
+``reg_rdata[3]``   output latest    all four        387.4 to 391.0    290.7 to 292.9    -
+``reg_rdata[3]``   output earliest  all four        330.1 to 333.0    -                 -
+=================  ===============  ==============  ================  ================  ================
+
+``smp_sector`` then sets the samples interface's input setup in the budgets
+of section 4, which become 119.8 ps, 62.2 ps and 31.2 ps at the slow,
+typical and fast corners (release 1.0: 19.0 ps, -6.3 ps and -20.9 ps, set by
+``smp_data[30]``). Within the block's 300 ps input budget, sign-off's setup
+slack on ``smp_sector`` falls from +231.6 ps to +64.7 ps at the slow corner.
+Every other budget of section 4 moves by 0.5 ps or less. The ``core_clk``
+tree gains one sink on a leaf net and no buffer, and its insertion delay at
+the registers moves by 0.4 ps or less (mean 213.8 ps at the slow corner).
+Inside the models, a few arcs of the register port and the TAP move by up to
+7.8 ps (the minimum period of ``jtag_tck``) at the tables' extreme slews and
+loads. Sign-off's worst slacks are those of release 1.0 (+11.4 ps of setup
+at the slow corner and +12.6 ps of hold at the fast one, run r16), and the
+record of run r18 lists every figure that moved.
 
 The new register joins chain 11, one of the chains of 812 flops, on
 ``core_clk``, with no lockup latch. That chain then holds 813 flops and its
@@ -388,8 +426,5 @@ output becomes inverted, and the chains hold 13,004 flops, still within one
 flop of each other. Every other chain, the lockup latches and the test-mode
 pin values of section 8 are unchanged. Because every flop inverts towards
 the next one, each flop of that chain changes either its load or its unload
-polarity, so the chain's test patterns must be generated again from the new
-scan view.
-
-The clock insertion delays and port budgets of section 4 are those of
-release 1.0. The core clock tree gains one sink on a leaf net and no buffer.
+polarity (428 flops their load and 384 their unload, run r18), so the
+chain's test patterns must be generated again from the new scan view.
