@@ -12,6 +12,7 @@ include tools/sim.mk
 include tests/engines/engines.mk
 include scripts/power.mk
 include scripts/flow_check.mk
+include scripts/prove_gating.mk
 
 PYTHON  ?= python3
 SIGNOFF ?= signoff

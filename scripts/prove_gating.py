@@ -333,6 +333,68 @@ def read_gates_as_enables(module, tag, signals):
     return {gate_name[1:]: count for gate_name, count in flops_by_gate.items()}, sum(rewritten.values())
 
 
+def signal_of(bits):
+    signal = ys.SigSpec()
+    for bit in bits:
+        signal.append(ys.SigSpec(bit, 1))
+    return signal
+
+
+def read_memory_gates_as_enables(module, tag):
+    """Move each memory write port on a gated clock onto the gate's clock, with
+    the gate's enable on its write enables, so that the memory maps to flops
+    on one clock. A gate left with no load is removed."""
+    # The reader joins instance ports through buffer cells until the netlist
+    # is cleaned, so the gated clocks are followed through them here.
+    signals = SignalMap(module)
+    driven_by = {}
+    for buffer in cells_of(module, "$buf"):
+        for first, second in zip(buffer.getPort(name("\\A")).bits(), buffer.getPort(name("\\Y")).bits()):
+            signals.join(bit_key(first), bit_key(second))
+            driven_by[bit_key(second)] = first
+
+    # Ports on one clock must name the same bit, so each takes the bit at
+    # the start of its buffer chain.
+    def source(bit):
+        while bit_key(bit) in driven_by:
+            bit = driven_by[bit_key(bit)]
+        return bit
+    new_name = Counter(tag + "$memory")
+    gates = {signals.bits(cell.getPort(name("\\GCLK")))[0]: cell for cell in cells_of(module, "\\" + GATE_CELL)}
+    used = {}
+    for memory in cells_of(module, "$mem_v2"):
+        ports = memory.getParam(name("\\WR_PORTS")).as_int()
+        width = memory.getParam(name("\\WIDTH")).as_int()
+        clock_bits = list(memory.getPort(name("\\WR_CLK")).bits())
+        enable_bits = list(memory.getPort(name("\\WR_EN")).bits())
+        for port in range(ports):
+            gate = gates.get(signals.bit(clock_bits[port]))
+            if gate is None:
+                continue
+            enable = ys.SigSpec(module.addWire(new_name(), 1))
+            module.addOr(new_name(), gate.getPort(name("\\ENA")), gate.getPort(name("\\SE")), enable)
+            for index in range(port * width, (port + 1) * width):
+                loaded = ys.SigSpec(module.addWire(new_name(), 1))
+                module.addAnd(new_name(), ys.SigSpec(enable_bits[index], 1), enable, loaded)
+                enable_bits[index] = loaded.bits()[0]
+            clock_bits[port] = source(gate.getPort(name("\\CLK")).bits()[0])
+            used[gate.name.str()] = used.get(gate.name.str(), 0) + 1
+        memory.setPort(name("\\WR_CLK"), signal_of(clock_bits))
+        memory.setPort(name("\\WR_EN"), signal_of(enable_bits))
+
+    # Gates whose clock now reaches nothing
+    loaded = set()
+    for cell in module.cells_.values():
+        for port, signal in cell.connections().items():
+            if cell.input(port):
+                loaded.update(signals.bits(signal))
+    for gate_name in used:
+        gate = module.cell(name(gate_name))
+        if signals.bits(gate.getPort(name("\\GCLK")))[0] not in loaded:
+            module.remove(gate)
+    return {gate_name[1:]: count for gate_name, count in used.items()}
+
+
 def declared_names(module):
     """The name each flop bit has where its register is declared, read before
     the netlist is cleaned, since cleaning may pick an alias elsewhere."""
@@ -478,7 +540,13 @@ def main(options):
     # Both designs, flat, with memories as flops and enables as multiplexers
     read_design(design, options, reference, "gold", 1)
     read_design(design, options, revised, "gate", 1)
-    for command in ("memory_collect gold gate", "memory_map gold gate", "dffunmap gold gate"):
+    ys.run_pass("memory_collect gold gate", design)
+    memory_gates = {tag: read_memory_gates_as_enables(design.module(name("\\" + tag)), tag) for tag in ("gold", "gate")}
+    for tag in ("gold", "gate"):
+        if memory_gates[tag]:
+            say(f"{tag}: memory write ports read behind gates: "
+                + ", ".join(f"{gate} ({count})" for gate, count in sorted(memory_gates[tag].items())))
+    for command in ("memory_map gold gate", "dffunmap gold gate"):
         ys.run_pass(command, design)
     declared = {tag: declared_names(design.module(name("\\" + tag))) for tag in ("gold", "gate")}
     ys.run_pass("opt_clean gold gate", design)
