@@ -653,19 +653,42 @@ module mnt_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (sweep_take) begin
-      if (spare_valid) begin
-        hold_word <= spare_word;
-      end else begin
-        hold_word <= current;
-      end
-    end else if (add_sweep && !hold_valid) begin
+  // Hold word
+  logic hold_enable;
+  logic hold_clk;
+
+  assign hold_enable = sweep_take | (add_sweep & ~hold_valid);
+
+  mnt_clock_gate u_gate_hold (
+    .clk         (clk),
+    .enable      (hold_enable),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    if (sweep_take && spare_valid) begin
+      hold_word <= spare_word;
+    end else begin
       hold_word <= current;
     end
-    if (add_sweep) begin
-      spare_word <= current;
-    end
+  end
+
+  // Spare word
+  logic spare_enable;
+  logic spare_clk;
+
+  assign spare_enable = add_sweep;
+
+  mnt_clock_gate u_gate_spare (
+    .clk         (clk),
+    .enable      (spare_enable),
+    .test_enable (scan_en),
+    .gated_clk   (spare_clk)
+  );
+
+  always_ff @(posedge spare_clk) begin
+    spare_word <= current;
   end
 
   // ==========================================================================
