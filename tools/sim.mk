@@ -24,3 +24,13 @@ SIM_THREADS ?= 4
 define sim_bench
 $(SIM_CMD) -f $(2) --top $(1) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) $(3) > $(4) 2>&1
 endef
+
+# ============================================================================
+# Netlist runs of the power windows
+# ============================================================================
+
+# Two stimuli run side by side with two threads each. The block runs in two
+# states from a random start, as the sign-off activity run starts its flops,
+# so that no unknown value reaches the dump.
+POWER_SIM_CMD = $(SIM_CMD) --threads 2 --build-threads 2 --timescale 1ns/1ps --two-state=random:1 \
+	--two-state-module urtite_mnt
