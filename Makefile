@@ -30,6 +30,7 @@ help:
 	@echo "make flow-check        the flow's own reports against the CI conditions"
 	@echo "make eco               the release 1.1 ECO on release 1.0's routed database, to GDS"
 	@echo "make eco-function      the ECO's sign-off of lock, design, bench, coverage and mutants"
+	@echo "make power-breakdown   power of a routed layout by unit and kind, two windows"
 	@echo "make ci                everything that CI runs"
 	@echo "make signoff           release 1.0 and the ECO to GDS, then the full sign-off of both"
 
