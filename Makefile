@@ -29,6 +29,7 @@ help:
 	@echo "make early             early sign-off on the placed design"
 	@echo "make flow-check        the flow's own reports against the CI conditions"
 	@echo "make frame-check       the routed layout against the frame kept from release 1.1"
+	@echo "make power-breakdown   power of a routed layout by unit and kind, two windows"
 	@echo "make ci                everything that CI runs"
 	@echo "make signoff           the layout to GDS, then the full sign-off and the own checks"
 
