@@ -798,9 +798,11 @@ The following are never gated:
 - the TAP and its data registers;
 - banks under 16 flops, and the BIST controller.
 
-The gated banks are listed in the following table. The share is the part of
-the cycles in which the gate is open, in the workload's power window (every
-engine refreshing) and in full-rate tracking with the refresh idle.
+The gated banks are listed in the following table, with the flops behind
+each gate (the counter of FOLDED_TRANSITIONS has 34). A number in parentheses
+counts the gates of one unit copy. The share is the part of the cycles in
+which the gate is open, in the workload's power window (every engine
+refreshing) and in full-rate tracking with the refresh idle.
 
 =========  ==================================================  =====  ==================================================================  ================
 Unit       Gates                                               Flops  Enable                                                              Share (%)
@@ -825,7 +827,7 @@ registers  ``u_core.u_gate_staging``                           32     derivative
 registers  ``u_core.u_gate_configuration``                     71     write of CONTROL, TARGET, PROJECT, FOLD or DEFAULT_VAR              0 / 0
 registers  ``u_core.u_gate_engine_settings``                   144    write of a template or NOISE_FLOOR                                  0 / 0
 registers  ``u_core.u_gate_ecc_inject``                        32     write of ECC_INJECT, or the mask used                               0 / 0
-registers  ``u_core.gen_counter[k].u_gate_counter`` (8)        279    write of the counter, an event, or a carry pending                  0 to 15 / 0 to 15
+registers  ``u_core.gen_counter[k].u_gate_counter`` (8)        35     write of the counter, an event, or a carry pending                  0 to 15 / 0 to 15
 registers  ``u_core.u_gate_read_word``                         32     read word ready                                                     0 / 0
 registers  ``u_port.u_gate_request_word`` (``reg_clk``)       49     request accepted                                                    0 / 0
 registers  ``u_port.u_gate_read_data`` (``reg_clk``)          32     read completed                                                      0 / 0
