@@ -54,14 +54,15 @@ endef
 # Stage stamps
 # ============================================================================
 
-# A stamp holds the hash of a stage's inputs and of the stamp before it. Its
-# file is rewritten only when the hash changes, so a stage is redone only
-# when the content of its inputs changes.
+# A stamp holds the hash of a stage's inputs and of the stamp before it, with
+# the inputs named from the project's root, so that a checkout elsewhere reads
+# the same stamp. Its file is rewritten only when the hash changes, so a stage
+# is redone only when the content of its inputs changes.
 # stamp: input files, earlier stamp
 define stamp
 	@mkdir -p $(FLOW_STAMPS)
 	@cat $(2) /dev/null > $@.next
-	@sha256sum $(1) >> $@.next
+	@cd $(FLOW_ROOT) && sha256sum $(patsubst $(FLOW_ROOT)/%,%,$(1)) >> $@.next
 	@echo "$(FLOW_THREADS) $(OPENROAD_EXE)" >> $@.next
 	@if cmp -s $@.next $@; then rm -f $@.next; else mv $@.next $@; fi
 endef
