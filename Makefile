@@ -8,6 +8,7 @@ ROOT  := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 include flow/flow.mk
 include flow/views.mk
 include flow/paths.mk
+include scripts/reset.mk
 include tools/sim.mk
 include tests/engines/engines.mk
 include scripts/power.mk
