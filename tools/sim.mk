@@ -2,16 +2,18 @@
 # sim.mk    Reset check and bench runs in the house simulator
 # ============================================================================
 
-RESET_CHECK_LOG = build/reset_check/poppy.log
+RESET_CHECK_LOG = $(RESET_BUILD)/poppy.log
 
 .PHONY: reset-check
 
 # The bench flags any unknown control output once the resets have acted, and
-# the simulator exits 1 on $error or a failed assertion.
-reset-check:
-	@mkdir -p $(dir $(RESET_CHECK_LOG))
-	poppy sim models/icg_cell.sv -f models/files.f -f rtl/files.f tests/reset/reset_xcheck_tb.sv \
-		--top reset_xcheck_tb --threads 2 > $(RESET_CHECK_LOG) 2>&1 || { tail -n 20 $(RESET_CHECK_LOG); exit 1; }
+# any gated reset flop that is unknown or off its reset value at the end of
+# each reset. The simulator exits 1 on $error or a failed assertion.
+reset-check: $(RESET_FLOPS)
+	@mkdir -p $(RESET_BUILD)
+	cd $(RESET_TREE) && poppy sim models/icg_cell.sv -f models/files.f -f rtl/files.f tests/reset/reset_xcheck_tb.sv \
+		+incdir+$(RESET_BUILD) --top reset_xcheck_tb --threads 2 > $(RESET_CHECK_LOG) 2>&1 || { grep "^RESET" $(RESET_CHECK_LOG); tail -n 20 $(RESET_CHECK_LOG); exit 1; }
+	@grep "^RESET CASE" $(RESET_CHECK_LOG)
 	grep -q "RESET CHECK PASS" $(RESET_CHECK_LOG)
 
 # ============================================================================
