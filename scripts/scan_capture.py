@@ -4,20 +4,19 @@
 # ============================================================================
 
 import argparse
-import glob
 import os
-import re
 import sys
 
 import check_scan
 import netlist_sim
+import scan_clocks
+import scan_patterns
 import scan_shift
-import scan_view
 
 BENCH = os.path.join(netlist_sim.ROOT, "tests", "scan", "scan_capture_tb.sv")
 RECORDS = {"design", "source", "pin", "chain", "flop", "lockup", "end"}
 CAPTURE_PORTS = {"scan_mode", "scan_en", "jtag_trst_n", "jtag_tck", "core_clk", "reg_clk"}
-PULSED = ("core_clk", "reg_clk")
+PULSED = scan_clocks.PULSED
 
 
 def fail(message):
@@ -55,89 +54,43 @@ def capture_settings(pins):
 
 
 # ============================================================================
-# Clock tracing
-# ============================================================================
-
-def clock_root(design, directions, cell):
-    """The port and the clock gate, if any, that drive a flop's CLK pin, or a reason why none is found."""
-    end = (cell, "CLK")
-    gate = None
-    seen = set()
-    while True:
-        net = design["pins"].get(end)
-        if net is None or net in seen:
-            return None, None, f"{end[0]}/{end[1]} has no driver that can be followed"
-        seen.add(net)
-        driver = design["drivers"].get(net)
-        if driver is None:
-            return None, None, f"net {net} has no driver"
-        if driver[0] == "PIN":
-            return driver[1], gate, None
-        master = design["cells"][driver[0]]["master"]
-        if check_scan.CLOCK_GATE.match(master):
-            if gate is not None:
-                return None, None, f"clock gate {gate} is driven by another, {driver[0]}"
-            gate = driver[0]
-            end = (driver[0], "CLK")
-        elif check_scan.INVERTER.match(master):
-            return None, None, f"the clock is inverted at {driver[0]}"
-        elif check_scan.BUFFER.match(master):
-            end = (driver[0], check_scan.single_input(design, directions, driver[0]))
-        else:
-            return None, None, f"the clock passes {master} {driver[0]}"
-
-
-def trace_clocks(netlist, flops):
-    """Pulsed clock and gate of every flop in view order, the gates used, and the faults found."""
-    lefs = sorted(glob.glob(os.path.join(netlist_sim.flow_home(), "platforms/asap7/lef/*.lef")))
-    if not lefs:
-        return None, None, ["no LEF files"]
-    directions = check_scan.read_lefs(lefs)
-    design = scan_view.read_netlist(netlist, directions)
-
-    clocks = []
-    gates = []
-    faults = []
-    for flop in flops:
-        if flop["cell"] not in design["cells"]:
-            faults.append(f"{flop['cell']} is not in the netlist")
-            continue
-        port, gate, problem = clock_root(design, directions, flop["cell"])
-        if problem:
-            faults.append(f"{flop['cell']}: {problem}")
-        elif port not in PULSED:
-            faults.append(f"{flop['cell']} is clocked from {port}")
-        elif port != flop["clock"]:
-            faults.append(f"{flop['cell']} is clocked from {port}, the view gives {flop['clock']}")
-        if gate is not None and gate not in gates:
-            gates.append(gate)
-        clocks.append((port, gate))
-    return clocks, gates, faults
-
-
-# ============================================================================
 # Settings
 # ============================================================================
 
-def write_capture_settings(build, flops, clocks, gates, levels, periods):
-    """Capture parameters and the probes on D, CLK and the clock gates."""
+def write_capture_settings(build, flops, clocks, gates, levels, periods, targeted, loads):
+    """Capture parameters, the targeted patterns and the probes on D, CLK and the clock gates."""
     unload = [flop["unload"] for flop in flops]
     clock_index = [PULSED.index(port) for port, _ in clocks]
 
     # Gate 0 stands for an open path, so ungated flops need no case of their own
     gate_index = [0 if gate is None else gates.index(gate) + 1 for _, gate in clocks]
+    gate_clock = [0] * (len(gates) + 1)
+    for (port, gate) in clocks:
+        if gate is not None:
+            gate_clock[gates.index(gate) + 1] = PULSED.index(port)
+    gate_names = ['"ungated"'] + [f'"{gate}"' for gate in gates]
 
     with open(os.path.join(build, "capture_settings.svh"), "w") as handle:
         handle.write(f"localparam bit UNLOAD [CELLS] = '{{{', '.join(str(value) for value in unload)}}};\n")
         handle.write(f"localparam bit CELL_CLOCK [CELLS] = '{{{', '.join(str(value) for value in clock_index)}}};\n")
         handle.write(f"localparam int GATES = {len(gates)};\n")
         handle.write(f"localparam int CELL_GATE [CELLS] = '{{{', '.join(str(value) for value in gate_index)}}};\n")
+        handle.write(f"localparam bit GATE_CLOCK [GATES+1] = '{{{', '.join(str(value) for value in gate_clock)}}};\n")
+        handle.write(f"localparam string GATE_NAME [GATES+1] = '{{{', '.join(gate_names)}}};\n")
         handle.write(f"localparam real CAPTURE_PERIOD [2] = '{{{periods[0]}, {periods[1]}}};\n")
         handle.write(f"localparam bit CAPTURE_SCAN_MODE = {levels['scan_mode']};\n")
         handle.write(f"localparam bit CAPTURE_SCAN_EN = {levels['scan_en']};\n")
         handle.write(f"localparam bit CAPTURE_TRST_N = {levels['jtag_trst_n']};\n")
         handle.write(f"localparam bit CAPTURE_TCK = {levels['jtag_tck']};\n")
+        handle.write(f"localparam int TARGETED = {len(targeted)};\n")
+        handle.write(f"localparam bit TARGET_CLOCK [TARGETED+1] = '{{{', '.join(str(pattern[0]) for pattern in targeted + [(0,)])}}};\n")
+        handle.write(f"localparam int INPUT_BITS = {scan_patterns.INPUT_BITS};\n")
+        handle.write(f"localparam string LOAD_FILE = \"{loads[0]}\";\n")
+        handle.write(f"localparam string INPUT_FILE = \"{loads[1]}\";\n")
+        handle.write(f"localparam string GATE_FILE = \"{loads[2]}\";\n")
 
+    # The gate is expected to pass when its enable or scan_en is high, so a
+    # gate whose SE pin is wired elsewhere shows as a wrong capture.
     with open(os.path.join(build, "capture_cells.svh"), "w") as handle:
         handle.write("wire [CELLS-1:0] cell_d;\n")
         handle.write("wire [CELLS-1:0] cell_clk;\n")
@@ -147,27 +100,7 @@ def write_capture_settings(build, flops, clocks, gates, levels, periods):
             handle.write(f"assign cell_d[{number}] = dut.\\{flop['cell']} .D;\n")
             handle.write(f"assign cell_clk[{number}] = dut.\\{flop['cell']} .CLK;\n")
         for number, gate in enumerate(gates, 1):
-            handle.write(f"assign gate_enable[{number}] = dut.\\{gate} .ENA | dut.\\{gate} .SE;\n")
-
-
-# ============================================================================
-# Tampered netlist
-# ============================================================================
-
-def tie_scan_enable(netlist, instance, output):
-    """Copy the netlist with the SE pin of one instance tied to 1."""
-    with open(netlist) as handle:
-        text = handle.read()
-    head = re.search(r"(?<=\s)\\?" + re.escape(instance) + r"\s+\(", text)
-    if head is None:
-        return f"{instance} is not in {netlist}"
-    tail = text.index(";", head.end())
-    body, count = re.subn(r"\.SE\s*\([^()]*\)", ".SE(1'b1)", text[head.end():tail])
-    if count != 1:
-        return f"{instance} has {count} SE pins"
-    with open(output, "w") as handle:
-        handle.write(text[:head.end()] + body + text[tail:])
-    return None
+            handle.write(f"assign gate_enable[{number}] = dut.\\{gate} .ENA | scan_en;\n")
 
 
 # ============================================================================
@@ -175,14 +108,14 @@ def tie_scan_enable(netlist, instance, output):
 # ============================================================================
 
 def main():
-    parser = argparse.ArgumentParser(description="Load, capture and unload random patterns through every scan chain of a netlist.")
+    parser = argparse.ArgumentParser(description="Load, capture and unload random and targeted patterns through every scan chain of a netlist.")
     parser.add_argument("--netlist", required=True, help="netlist written from the placed or routed database")
     parser.add_argument("--view", required=True, help="scan view of the same database, for the chains and the pin values")
     parser.add_argument("--build", required=True, help="folder for the models, the simulator's build and the logs")
     parser.add_argument("--threads", type=int, default=3, help="compile jobs")
     parser.add_argument("--seed", type=int, default=1, help="seed of the patterns, the free inputs and the start state")
-    parser.add_argument("--core-patterns", type=int, default=4, help="patterns captured with a core_clk pulse")
-    parser.add_argument("--reg-patterns", type=int, default=2, help="patterns captured with a reg_clk pulse")
+    parser.add_argument("--core-patterns", type=int, default=4, help="random patterns captured with a core_clk pulse")
+    parser.add_argument("--reg-patterns", type=int, default=2, help="random patterns captured with a reg_clk pulse")
     parser.add_argument("--tie-se", metavar="INSTANCE", help="simulate a copy of the netlist with this instance's SE pin tied to 1")
     arguments = parser.parse_args()
 
@@ -190,8 +123,8 @@ def main():
     problem = netlist_sim.missing_input([arguments.netlist, arguments.view, BENCH] + models)
     if problem:
         return fail(problem)
-    if arguments.core_patterns < 0 or arguments.reg_patterns < 0 or arguments.core_patterns + arguments.reg_patterns == 0:
-        return fail("no patterns to run")
+    if arguments.core_patterns < 0 or arguments.reg_patterns < 0:
+        return fail("a negative pattern count")
 
     build = os.path.abspath(arguments.build)
     os.makedirs(build, exist_ok=True)
@@ -211,21 +144,43 @@ def main():
     netlist = arguments.netlist
     if arguments.tie_se:
         netlist = os.path.join(build, "tampered.v")
-        problem = tie_scan_enable(arguments.netlist, arguments.tie_se, netlist)
+        problem = scan_clocks.tie_scan_enable(arguments.netlist, arguments.tie_se, netlist, 1)
         if problem:
             return fail(problem)
         print(f"scan capture: SE of {arguments.tie_se} tied to 1 in {netlist}")
 
     # Clock of every flop
+    directions, design = scan_clocks.read_design(netlist)
+    if design is None:
+        return fail("no LEF files")
     flops = [flop for index in range(check_scan.CHAINS) for flop in chains[index]["flops"]]
-    clocks, gates, faults = trace_clocks(netlist, flops)
+    clocks, gates, faults = scan_clocks.trace_clocks(design, directions, flops)
     if faults:
         return fail(f"{len(faults)} flop clocks cannot be traced to a pulsed port: " + "; ".join(faults[:4]))
-    write_capture_settings(build, flops, clocks, gates, levels, periods)
     counts = {port: sum(clock == port for clock, _ in clocks) for port in PULSED}
     gated = sum(gate is not None for _, gate in clocks)
     print(f"scan capture: {counts['core_clk']} flops on core_clk, {counts['reg_clk']} on reg_clk, "
           f"{gated} of them behind {len(gates)} clock gates")
+
+    # Targeted loads: each gate open once and closed once at a pulse of its
+    # own clock, several gates to a pattern
+    fixed = {port: levels[port] for port in ("scan_mode", "scan_en", "jtag_trst_n", "jtag_tck")}
+    fixed.update({port: 0 for port in PULSED})
+    try:
+        functions = scan_patterns.read_functions(netlist_sim.cell_libraries())
+        targeted, missed, size = scan_patterns.plan(design, functions, flops, clocks, gates, fixed, build, arguments.seed)
+    except RuntimeError as error:
+        return fail(f"the gate patterns cannot be planned: {error}")
+    print(f"scan capture: {len(targeted)} targeted patterns for {len(gates)} clock gates, from enable cones of "
+          f"{size['gates']} gates over {size['states']} flops and {size['inputs']} ports "
+          f"({size['unknown']} nets that no load sets)")
+    for gate, is_open in missed:
+        print(f"scan capture: no load {'opens' if is_open else 'closes'} {gate}")
+    loads = scan_patterns.write_loads(build, chains, gates, targeted, arguments.seed)
+    patterns = arguments.core_patterns + arguments.reg_patterns + len(targeted)
+    if patterns == 0:
+        return fail("no patterns to run")
+    write_capture_settings(build, flops, clocks, gates, levels, periods, targeted, loads)
 
     # Cell models
     cells = netlist_sim.write_cell_models(build)
@@ -250,8 +205,10 @@ def main():
     passed = sum(line.startswith("PASS pattern") for line in text.splitlines())
     if status != 0 or "SCAN CAPTURE PASS" not in text or "FAIL" in text:
         return fail(f"see {log}")
-    if passed != arguments.core_patterns + arguments.reg_patterns:
-        return fail(f"{passed} patterns passed of {arguments.core_patterns + arguments.reg_patterns}; see {log}")
+    if passed != patterns:
+        return fail(f"{passed} patterns passed of {patterns}; see {log}")
+    if missed:
+        return fail(f"{len(missed)} gate states cannot be set by any load")
     return 0
 
 

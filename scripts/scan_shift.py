@@ -9,6 +9,7 @@ import sys
 
 import check_scan
 import netlist_sim
+import scan_clocks
 
 BENCH = os.path.join(netlist_sim.ROOT, "tests", "scan", "scan_shift_tb.sv")
 
@@ -138,6 +139,7 @@ def main():
     parser.add_argument("--build", required=True, help="folder for the models, the simulator's build and the logs")
     parser.add_argument("--threads", type=int, default=3, help="compile jobs")
     parser.add_argument("--seed", type=int, default=1, help="seed of the random pattern and start state")
+    parser.add_argument("--tie-se-low", metavar="GATE", help="simulate a copy of the netlist with this clock gate's SE pin tied to 0")
     arguments = parser.parse_args()
 
     models = netlist_sim.model_files()
@@ -157,6 +159,26 @@ def main():
     except (KeyError, ValueError) as error:
         return fail(f"the view's pin settings cannot be applied: {error}")
 
+    # Netlist under test
+    netlist = arguments.netlist
+    if arguments.tie_se_low:
+        netlist = os.path.join(build, "tampered.v")
+        problem = scan_clocks.tie_scan_enable(arguments.netlist, arguments.tie_se_low, netlist, 0)
+        if problem:
+            return fail(problem)
+        print(f"scan shift: SE of {arguments.tie_se_low} tied to 0 in {netlist}")
+
+    # Gated flops shift only because scan_en opens their gates.
+    directions, design = scan_clocks.read_design(netlist)
+    if design is None:
+        return fail("no LEF files")
+    flops = [flop for index in range(check_scan.CHAINS) for flop in chains[index]["flops"]]
+    clocks, gates, faults = scan_clocks.trace_clocks(design, directions, flops)
+    if faults:
+        return fail(f"{len(faults)} flop clocks cannot be traced to a shift clock: " + "; ".join(faults[:4]))
+    gated = sum(gate is not None for _, gate in clocks)
+    print(f"scan shift: {gated} of {len(flops)} flops shift through {len(gates)} clock gates")
+
     # Cell models
     cells = netlist_sim.write_cell_models(build)
     if cells is None:
@@ -165,8 +187,8 @@ def main():
     # Build
     log = os.path.join(build, "verilator.log")
     command = netlist_sim.verilator_command("scan_shift_tb", build, arguments.threads,
-                                            [cells] + models + [arguments.netlist, BENCH])
-    print(f"scan shift: building {os.path.basename(arguments.netlist)} with {longest} flops on the longest chain")
+                                            [cells] + models + [netlist, BENCH])
+    print(f"scan shift: building {os.path.basename(netlist)} with {longest} flops on the longest chain")
     if netlist_sim.run(command, log) != 0:
         netlist_sim.tail(log)
         return fail("the simulator could not build the netlist")

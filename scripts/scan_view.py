@@ -102,7 +102,7 @@ def read_netlist(path, directions):
             name = aliases[name]
         return name
 
-    design = {"cells": {}, "ports": {}, "drivers": {}, "loads": {}, "pins": {}}
+    design = {"cells": {}, "ports": {}, "drivers": {}, "loads": {}, "pins": {}, "constants": {}}
 
     def attach(end, net, output):
         net = canonical(net)
@@ -137,6 +137,9 @@ def read_netlist(path, directions):
         master, cell, body = match.group(1), net_name(match.group(2)), match.group(3)
         design["cells"][cell] = {"master": master, "location": None}
         for pin, net in re.findall(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]*)\s*\)", body):
+            level = re.match(r"^1'[bh]([01])$", net)
+            if level:
+                design["constants"][(cell, pin)] = int(level.group(1))
             if not net or "'" in net:
                 continue
             attach((cell, pin), net_name(net), directions.get(master, {}).get(pin) == "OUTPUT")
