@@ -107,10 +107,19 @@ class Design:
                     for bit in cell["connections"][pin]:
                         self.drivers[bit] = (name, pin)
 
+        # A register written in slices is named with each slice, and an
+        # array element keeps its index, so a name is cut back to the
+        # nearest variable that the design holds.
+        variables = set()
+        for name in registers:
+            while name not in module["netnames"] and re.search(r"\[[^\[\]]*\]$", name):
+                name = re.sub(r"\[[^\[\]]*\]$", "", name)
+            variables.add(name)
+
         # Register variable and index of each flop output bit
         self.places = {}
         for name, net in module["netnames"].items():
-            if net["hide_name"] or name not in registers:
+            if net["hide_name"] or name not in variables:
                 continue
             offset = net.get("offset", 0)
             for index, bit in enumerate(net["bits"]):
