@@ -766,6 +766,22 @@ which sees only the request level fall and ends its side of the handshake as a
 normal one. A TAP reset reaches the core only as a fall of the run level, which
 is a normal end of a BIST run.
 
+A gated flop resets only on an edge that its gate passes, so every gate's
+enable contains its bank's reset. The four-state reset simulation (``make
+reset-check``) checks this at the lengths above. Before it runs,
+``scripts/gated_resets.py`` elaborates the RTL and lists, for every clock
+gate, the flops on its gated clock that have a synchronous reset, with their
+reset values and the reset ports that reach the reset through logic and
+synchronizer stages. The testbench starts with all three resets low for
+80 ns from an unknown state, and then applies each reset alone, falling just
+after an edge of its own clock and held low for exactly its minimum length
+with every clock running. The listed flops of that reset are made unknown
+as it falls, and when it rises each must be known and at its reset value. A
+gate whose enable is unknown passes an unknown edge, which the simulator
+would take as a rising edge, so after every such edge the flops behind the
+gate are made unknown again, and only an edge that the gate surely passes
+can reset them. No control output may be unknown once the resets have acted.
+
 10 Test
 =======
 
@@ -831,19 +847,40 @@ with zeros, steps it to ones to measure its length, shifts the pattern 0011
 and random data through it, comparing every bit that leaves the chain with the
 one sent that many cycles before, and compares every flop's state with the
 view's position and polarity on each cycle of the last random segment.
+Flops behind a clock gate shift only because ``scan_en`` opens the gate, and
+the script reports how many there are. With ``--tie-se-low GATE`` it
+simulates a copy of the netlist in which that gate's test enable is tied
+low.
 
 The capture simulation (``make scan-capture``) builds the same netlist with
-probes on every flop's ``D`` and ``CLK`` pins. It traces each flop's clock in
-the netlist, through buffers, to ``core_clk`` or ``reg_clk`` and any clock
-gate. Each pattern is loaded at random through all chains and checked flop by
-flop, the capture pin values are applied with every other input at random,
-and one clock is pulsed once. Every flop on the pulsed clock must then hold
-the value its ``D`` pin had before the edge, and every other flop its loaded
-value. The pattern is unloaded through ``scan_out`` while the next one is
+probes on every flop's ``D`` and ``CLK`` pins and every clock gate's ``ENA``
+pin. It traces each flop's clock in the netlist, through buffers, to
+``core_clk`` or ``reg_clk`` and any clock gate. Each pattern is loaded
+through all chains and checked flop by flop, the capture pin values are
+applied with every other input at random, and one clock is pulsed once. A
+gate is expected to pass the edge when its ``ENA`` or ``scan_en`` is high.
+Every flop on the pulsed clock behind a passing gate must then hold the value
+its ``D`` pin had before the edge, every other flop its loaded value, and
+every flop's ``CLK`` pin must be high at mid-pulse exactly when it is
+clocked. The pattern is unloaded through ``scan_out`` while the next one is
 loaded, and each bit is compared with the captured state at the view's
-polarity. The default run has four ``core_clk`` and two ``reg_clk`` patterns.
-No scan flop is behind a clock gate, because the clock gates drive only the
-memory macros.
+polarity. The default run has four random ``core_clk`` and two random
+``reg_clk`` patterns.
+
+A clock gate's enable is a function of flop states and inputs, so random
+loads may leave a gate open or closed in every pattern. The script therefore
+collects the logic that drives each gate's ``ENA`` pin back to flops and
+ports, with the cell functions of the kit's Liberty, and asks a solver for
+loads and input values that open and close every gate at a pulse of its own
+clock, as many gates to a pattern as can be met together. These targeted
+patterns follow the random ones, with their other bits at random. The
+testbench checks that each gate is in the state that its load aimed at,
+counts for every gate and gated flop the captures in which it passed and
+blocked the edge, and fails if a gate was not seen both ways. A blocked edge
+shows in the captured state only when some flop behind the gate has a ``D``
+other than its loaded value. In a bank whose flops all keep their own load
+condition, ``D`` equals ``Q`` whenever the gate is closed, so there a
+blocked edge is seen at the ``CLK`` pins alone.
 
 The shift results on the routed design of run r11 (``SCAN_STAGE=6_final``)
 and the capture results of run r14 on the same layout are given in the
