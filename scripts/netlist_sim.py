@@ -2,6 +2,7 @@
 # netlist_sim.py    Shared steps of the netlist simulations
 # ============================================================================
 
+import filecmp
 import glob
 import os
 import shutil
@@ -66,6 +67,17 @@ def missing_input(paths):
     return None
 
 
+# A generated input replaces the old one only when its text differs, so that
+# the simulator's build, which compares file dates, is skipped when nothing
+# changed.
+def settle(path):
+    fresh = path + ".next"
+    if os.path.exists(path) and filecmp.cmp(path, fresh, shallow=False):
+        os.remove(fresh)
+    else:
+        os.replace(fresh, path)
+
+
 # Cell models from Liberty. The clock gate's Liberty has no function, so the
 # project's own model of it is used.
 def write_cell_models(build):
@@ -74,11 +86,12 @@ def write_cell_models(build):
     with open(script, "w") as handle:
         for library in cell_libraries():
             handle.write(f"read_liberty -ignore_miss_func {library}\n")
-        handle.write(f"write_verilog -noattr {cells}\n")
+        handle.write(f"write_verilog -noattr {cells}.next\n")
     log = os.path.join(build, "cells.log")
-    if run(["yosys", "-q", "-s", script], log, cwd=build) != 0 or not os.path.exists(cells):
+    if run(["yosys", "-q", "-s", script], log, cwd=build) != 0 or not os.path.exists(cells + ".next"):
         tail(log)
         return None
+    settle(cells)
     return cells
 
 

@@ -57,8 +57,10 @@ def capture_settings(pins):
 # Settings
 # ============================================================================
 
-def write_capture_settings(build, flops, clocks, gates, levels, periods, targeted, loads):
-    """Capture parameters, the targeted patterns and the probes on D, CLK and the clock gates."""
+def write_capture_settings(build, flops, clocks, gates, levels, periods, loads):
+    """Capture parameters, the files of the targeted patterns and the probes on D, CLK and the clock gates.
+
+    The targeted patterns are read at run time, so a new plan for the same netlist needs no new build."""
     unload = [flop["unload"] for flop in flops]
     clock_index = [PULSED.index(port) for port, _ in clocks]
 
@@ -70,7 +72,7 @@ def write_capture_settings(build, flops, clocks, gates, levels, periods, targete
             gate_clock[gates.index(gate) + 1] = PULSED.index(port)
     gate_names = ['"ungated"'] + [f'"{gate}"' for gate in gates]
 
-    with open(os.path.join(build, "capture_settings.svh"), "w") as handle:
+    with open(os.path.join(build, "capture_settings.svh.next"), "w") as handle:
         handle.write(f"localparam bit UNLOAD [CELLS] = '{{{', '.join(str(value) for value in unload)}}};\n")
         handle.write(f"localparam bit CELL_CLOCK [CELLS] = '{{{', '.join(str(value) for value in clock_index)}}};\n")
         handle.write(f"localparam int GATES = {len(gates)};\n")
@@ -82,16 +84,15 @@ def write_capture_settings(build, flops, clocks, gates, levels, periods, targete
         handle.write(f"localparam bit CAPTURE_SCAN_EN = {levels['scan_en']};\n")
         handle.write(f"localparam bit CAPTURE_TRST_N = {levels['jtag_trst_n']};\n")
         handle.write(f"localparam bit CAPTURE_TCK = {levels['jtag_tck']};\n")
-        handle.write(f"localparam int TARGETED = {len(targeted)};\n")
-        handle.write(f"localparam bit TARGET_CLOCK [TARGETED+1] = '{{{', '.join(str(pattern[0]) for pattern in targeted + [(0,)])}}};\n")
+        handle.write(f"localparam int TARGET_CAPACITY = {scan_patterns.CAPACITY};\n")
         handle.write(f"localparam int INPUT_BITS = {scan_patterns.INPUT_BITS};\n")
-        handle.write(f"localparam string LOAD_FILE = \"{loads[0]}\";\n")
-        handle.write(f"localparam string INPUT_FILE = \"{loads[1]}\";\n")
-        handle.write(f"localparam string GATE_FILE = \"{loads[2]}\";\n")
+        for name, path in zip(("LOAD_FILE", "INPUT_FILE", "GATE_FILE", "CLOCK_FILE"), loads):
+            handle.write(f"localparam string {name} = \"{path}\";\n")
+    netlist_sim.settle(os.path.join(build, "capture_settings.svh"))
 
     # The gate is expected to pass when its enable or scan_en is high, so a
     # gate whose SE pin is wired elsewhere shows as a wrong capture.
-    with open(os.path.join(build, "capture_cells.svh"), "w") as handle:
+    with open(os.path.join(build, "capture_cells.svh.next"), "w") as handle:
         handle.write("wire [CELLS-1:0] cell_d;\n")
         handle.write("wire [CELLS-1:0] cell_clk;\n")
         handle.write("wire [GATES:0] gate_enable;\n")
@@ -101,6 +102,7 @@ def write_capture_settings(build, flops, clocks, gates, levels, periods, targete
             handle.write(f"assign cell_clk[{number}] = dut.\\{flop['cell']} .CLK;\n")
         for number, gate in enumerate(gates, 1):
             handle.write(f"assign gate_enable[{number}] = dut.\\{gate} .ENA | scan_en;\n")
+    netlist_sim.settle(os.path.join(build, "capture_cells.svh"))
 
 
 # ============================================================================
@@ -116,6 +118,8 @@ def main():
     parser.add_argument("--seed", type=int, default=1, help="seed of the patterns, the free inputs and the start state")
     parser.add_argument("--core-patterns", type=int, default=4, help="random patterns captured with a core_clk pulse")
     parser.add_argument("--reg-patterns", type=int, default=2, help="random patterns captured with a reg_clk pulse")
+    parser.add_argument("--targeted", action=argparse.BooleanOptionalAction, default=True,
+                        help="add the patterns that open and close every clock gate")
     parser.add_argument("--tie-se", metavar="INSTANCE", help="simulate a copy of the netlist with this instance's SE pin tied to 1")
     arguments = parser.parse_args()
 
@@ -164,23 +168,27 @@ def main():
 
     # Targeted loads: each gate open once and closed once at a pulse of its
     # own clock, several gates to a pattern
-    fixed = {port: levels[port] for port in ("scan_mode", "scan_en", "jtag_trst_n", "jtag_tck")}
-    fixed.update({port: 0 for port in PULSED})
-    try:
-        functions = scan_patterns.read_functions(netlist_sim.cell_libraries())
-        targeted, missed, size = scan_patterns.plan(design, functions, flops, clocks, gates, fixed, build, arguments.seed)
-    except RuntimeError as error:
-        return fail(f"the gate patterns cannot be planned: {error}")
-    print(f"scan capture: {len(targeted)} targeted patterns for {len(gates)} clock gates, from enable cones of "
-          f"{size['gates']} gates over {size['states']} flops and {size['inputs']} ports "
-          f"({size['unknown']} nets that no load sets)")
-    for gate, is_open in missed:
-        print(f"scan capture: no load {'opens' if is_open else 'closes'} {gate}")
+    targeted, missed = [], []
+    if arguments.targeted:
+        fixed = {port: levels[port] for port in ("scan_mode", "scan_en", "jtag_trst_n", "jtag_tck")}
+        fixed.update({port: 0 for port in PULSED})
+        try:
+            functions = scan_patterns.read_functions(netlist_sim.cell_libraries())
+            targeted, missed, size = scan_patterns.plan(design, functions, flops, clocks, gates, fixed, build)
+        except RuntimeError as error:
+            return fail(f"the gate patterns cannot be planned: {error}")
+        print(f"scan capture: {len(targeted)} targeted patterns for {len(gates)} clock gates, from enable cones of "
+              f"{size['gates']} gates over {size['states']} flops and {size['inputs']} ports "
+              f"({size['unknown']} nets that no load sets)")
+        for gate, is_open in missed:
+            print(f"scan capture: no load {'opens' if is_open else 'closes'} {gate}")
+        if len(targeted) > scan_patterns.CAPACITY:
+            return fail(f"{len(targeted)} targeted patterns, more than the testbench holds ({scan_patterns.CAPACITY})")
     loads = scan_patterns.write_loads(build, chains, gates, targeted, arguments.seed)
     patterns = arguments.core_patterns + arguments.reg_patterns + len(targeted)
     if patterns == 0:
         return fail("no patterns to run")
-    write_capture_settings(build, flops, clocks, gates, levels, periods, targeted, loads)
+    write_capture_settings(build, flops, clocks, gates, levels, periods, loads)
 
     # Cell models
     cells = netlist_sim.write_cell_models(build)
@@ -198,7 +206,8 @@ def main():
 
     # Run
     log = os.path.join(build, "scan_capture.log")
-    plusargs = [f"+core_patterns={arguments.core_patterns}", f"+reg_patterns={arguments.reg_patterns}"]
+    plusargs = [f"+core_patterns={arguments.core_patterns}", f"+reg_patterns={arguments.reg_patterns}",
+                f"+targeted={len(targeted)}"]
     status, text = netlist_sim.simulate("scan_capture_tb", build, arguments.seed, plusargs, log)
     shown = [line for line in text.splitlines() if line.startswith(("PASS", "FAIL", "SCAN", "%Error")) or "%Fatal" in line]
     print("".join(line + "\n" for line in shown), end="")

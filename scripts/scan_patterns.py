@@ -19,6 +19,7 @@ FREE_INPUTS = (("smp_data", 32), ("smp_dec", 4), ("smp_zone", 5), ("smp_sector",
 INPUT_BITS = sum(width for _, width in FREE_INPUTS)
 SOLVER = "z3"
 SOLVER_SECONDS = 600
+CAPACITY = 64
 
 
 # ============================================================================
@@ -231,7 +232,7 @@ def solve(lines, targets, wanted, log):
     return values, met
 
 
-def plan(design, functions, flops, clocks, gates, fixed, build, seed):
+def plan(design, functions, flops, clocks, gates, fixed, build):
     """Chain loads and input values, one per pattern, that open and close every clock gate on its own clock.
 
     Returns the patterns as (clock index, {flop index: QN level}, {input port bit: level}, {gate: open}),
@@ -313,8 +314,11 @@ def write_loads(build, chains, gates, patterns, seed):
     load_path = os.path.join(build, "capture_loads.hex")
     input_path = os.path.join(build, "capture_inputs.hex")
     gate_path = os.path.join(build, "capture_gates.hex")
-    with open(load_path, "w") as loads, open(input_path, "w") as inputs, open(gate_path, "w") as aims:
-        for _, states, values, goals in patterns:
+    clock_path = os.path.join(build, "capture_clocks.hex")
+    with open(load_path, "w") as loads, open(input_path, "w") as inputs, open(gate_path, "w") as aims, \
+            open(clock_path, "w") as clocks:
+        for clock, states, values, goals in patterns:
+            clocks.write(f"{clock}\n")
             for chain in range(check_scan.CHAINS):
                 word = 0
                 for cycle in range(longest):
@@ -341,4 +345,4 @@ def write_loads(build, chains, gates, patterns, seed):
                 mask |= 1 << (gates.index(gate) + 1)
                 value |= int(is_open) << (gates.index(gate) + 1)
             aims.write(f"{mask:x}\n{value:x}\n")
-    return load_path, input_path, gate_path
+    return load_path, input_path, gate_path, clock_path

@@ -100,7 +100,7 @@ def write_settings(build, chains, pins):
     if pulses[0] != "pulse" or len(pulses) != 3:
         raise ValueError(f"setup jtag_tck {' '.join(pulses)}")
 
-    with open(os.path.join(build, "scan_chains.svh"), "w") as handle:
+    with open(os.path.join(build, "scan_chains.svh.next"), "w") as handle:
         handle.write(f"localparam int CHAINS = {check_scan.CHAINS};\n")
         handle.write(f"localparam int MAX_LENGTH = {max(lengths)};\n")
         handle.write(f"localparam int LENGTH [CHAINS] = '{{{', '.join(str(value) for value in lengths)}}};\n")
@@ -118,13 +118,15 @@ def write_settings(build, chains, pins):
         handle.write(f"localparam bit SHIFT_SCAN_EN = {level(shift['scan_en'])};\n")
         handle.write(f"localparam bit SHIFT_TRST_N = {level(shift['jtag_trst_n'])};\n")
         handle.write(f"localparam bit SHIFT_TCK = {level(shift['jtag_tck'])};\n")
+    netlist_sim.settle(os.path.join(build, "scan_chains.svh"))
 
     # Each flop's QN, in the view's order; the instance names are escaped
     # because the synthesis names hold brackets, dots and dollar signs.
-    with open(os.path.join(build, "scan_cells.svh"), "w") as handle:
+    with open(os.path.join(build, "scan_cells.svh.next"), "w") as handle:
         handle.write("wire [CELLS-1:0] cell_qn;\n")
         for number, flop in enumerate(flops):
             handle.write(f"assign cell_qn[{number}] = dut.\\{flop['cell']} .QN;\n")
+    netlist_sim.settle(os.path.join(build, "scan_cells.svh"))
     return max(lengths)
 
 

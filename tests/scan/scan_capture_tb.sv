@@ -67,9 +67,11 @@ module scan_capture_tb;
 
   // Targeted loads in shift order, and masks and values of the free inputs
   // and of the gate states that each load aims at
-  logic [MAX_LENGTH-1:0] target_load [(TARGETED+1)*CHAINS];
-  logic [INPUT_BITS-1:0] target_input [2*(TARGETED+1)];
-  logic [GATES:0]        target_gate [2*(TARGETED+1)];
+  int                    targeted = 0;
+  logic [MAX_LENGTH-1:0] target_load [TARGET_CAPACITY*CHAINS];
+  logic [INPUT_BITS-1:0] target_input [2*TARGET_CAPACITY];
+  logic [GATES:0]        target_gate [2*TARGET_CAPACITY];
+  logic                  target_clock [TARGET_CAPACITY];
   int                    aim_wrong;
   int                    aim_first;
 
@@ -331,8 +333,18 @@ module scan_capture_tb;
     int random_patterns;
     void'($value$plusargs("core_patterns=%d", core_patterns));
     void'($value$plusargs("reg_patterns=%d", reg_patterns));
+    void'($value$plusargs("targeted=%d", targeted));
+    if (targeted > TARGET_CAPACITY) begin
+      $fatal(1, "scan capture: %0d targeted patterns, room for %0d", targeted, TARGET_CAPACITY);
+    end
+    if (targeted > 0) begin
+      $readmemh(LOAD_FILE, target_load, 0, targeted*CHAINS - 1);
+      $readmemh(INPUT_FILE, target_input, 0, 2*targeted - 1);
+      $readmemh(GATE_FILE, target_gate, 0, 2*targeted - 1);
+      $readmemh(CLOCK_FILE, target_clock, 0, targeted - 1);
+    end
     random_patterns = core_patterns + reg_patterns;
-    patterns = random_patterns + TARGETED;
+    patterns = random_patterns + targeted;
     pulse_clock = new[patterns + 1];
     pattern_target = new[patterns + 1];
     for (int pattern = 0; pattern <= patterns; pattern++) begin
@@ -345,14 +357,9 @@ module scan_capture_tb;
       pulse_clock[pattern] = pulse_clock[other];
       pulse_clock[other] = swap;
     end
-    for (int target = 0; target < TARGETED; target++) begin
-      pulse_clock[random_patterns + target] = TARGET_CLOCK[target];
+    for (int target = 0; target < targeted; target++) begin
+      pulse_clock[random_patterns + target] = target_clock[target];
       pattern_target[random_patterns + target] = target;
-    end
-    if (TARGETED > 0) begin
-      $readmemh(LOAD_FILE, target_load, 0, TARGETED*CHAINS - 1);
-      $readmemh(INPUT_FILE, target_input, 0, 2*TARGETED - 1);
-      $readmemh(GATE_FILE, target_gate, 0, 2*TARGETED - 1);
     end
   endtask
 
@@ -492,7 +499,7 @@ module scan_capture_tb;
       $fatal(1, "scan capture: %0d checks failed over %0d patterns", failures, patterns);
     end
     $display("SCAN CAPTURE PASS: %0d patterns (%0d random on core_clk, %0d random on reg_clk, %0d targeted), %0d flops checked in each, %0d changed by capture, %0d bits unloaded",
-             patterns, core_patterns, reg_patterns, TARGETED, CELLS, changed_total, unloaded_total);
+             patterns, core_patterns, reg_patterns, targeted, CELLS, changed_total, unloaded_total);
     $finish;
   endtask
 
