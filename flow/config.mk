@@ -90,7 +90,22 @@ export MAX_ROUTING_LAYER     = M7
 # ============================================================================
 
 export PLACE_DENSITY         = 0.60
+
+# Each statistics bank's wrapper is placed in the channel that its pins
+# face, else its wires back to the pins crowd M6 over the row. The regions
+# are released before legalization, so that buffers may join the wrappers.
+export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/bank_channels.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL  = $(FLOW_DIR)/release_channels.tcl
+
+# Each wrapper's clock gate is moved to the registers that it clocks, with
+# a copy for every further cluster of at least 8 of them whose box is over
+# 40 um wide plus high, so that the gated nets stay short. The tree report
+# compares the leaves behind gates with the rest.
+export POST_RESIZE_TCL  = $(FLOW_DIR)/clock_gates.tcl
+export CLOCK_GATE_CELL  = ICGx1_ASAP7_75t_R
+export CLOCK_GATE_SPAN  = 40
+export CLOCK_GATE_LEAST = 8
 export PRE_RESIZE_TCL        = $(FLOW_DIR)/port_buffers.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/grid_check.tcl
 
@@ -117,8 +132,11 @@ export HOLD_SLACK_MARGIN = 10
 # Routing
 # ============================================================================
 
-# Hold is repaired once more on the extracted wires after detailed routing.
+# Hold is repaired once more on the extracted wires after detailed routing,
+# only where an endpoint is under the margin. Sign-off reads hold about 1 ps
+# below the flow (run r10), so 12 ps here lands it above the 10 ps target.
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/eco_hold.tcl
+export ROUTED_HOLD_MARGIN    = 12
 
 # ============================================================================
 # Finishing
