@@ -78,6 +78,13 @@ def settle(path):
         os.replace(fresh, path)
 
 
+# The simulator limits the tokens on one line, so long lists are wrapped.
+def array_literal(values, per_line=64):
+    lines = [", ".join(str(value) for value in values[start:start + per_line])
+             for start in range(0, len(values), per_line)]
+    return "'{" + ",\n  ".join(lines) + "}"
+
+
 # Cell models from Liberty. The clock gate's Liberty has no function, so the
 # project's own model of it is used.
 def write_cell_models(build):

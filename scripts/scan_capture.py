@@ -73,12 +73,12 @@ def write_capture_settings(build, flops, clocks, gates, levels, periods, loads):
     gate_names = ['"ungated"'] + [f'"{gate}"' for gate in gates]
 
     with open(os.path.join(build, "capture_settings.svh.next"), "w") as handle:
-        handle.write(f"localparam bit UNLOAD [CELLS] = '{{{', '.join(str(value) for value in unload)}}};\n")
-        handle.write(f"localparam bit CELL_CLOCK [CELLS] = '{{{', '.join(str(value) for value in clock_index)}}};\n")
+        handle.write(f"localparam bit UNLOAD [CELLS] = {netlist_sim.array_literal(unload)};\n")
+        handle.write(f"localparam bit CELL_CLOCK [CELLS] = {netlist_sim.array_literal(clock_index)};\n")
         handle.write(f"localparam int GATES = {len(gates)};\n")
-        handle.write(f"localparam int CELL_GATE [CELLS] = '{{{', '.join(str(value) for value in gate_index)}}};\n")
-        handle.write(f"localparam bit GATE_CLOCK [GATES+1] = '{{{', '.join(str(value) for value in gate_clock)}}};\n")
-        handle.write(f"localparam string GATE_NAME [GATES+1] = '{{{', '.join(gate_names)}}};\n")
+        handle.write(f"localparam int CELL_GATE [CELLS] = {netlist_sim.array_literal(gate_index)};\n")
+        handle.write(f"localparam bit GATE_CLOCK [GATES+1] = {netlist_sim.array_literal(gate_clock)};\n")
+        handle.write(f"localparam string GATE_NAME [GATES+1] = {netlist_sim.array_literal(gate_names, 4)};\n")
         handle.write(f"localparam real CAPTURE_PERIOD [2] = '{{{periods[0]}, {periods[1]}}};\n")
         handle.write(f"localparam bit CAPTURE_SCAN_MODE = {levels['scan_mode']};\n")
         handle.write(f"localparam bit CAPTURE_SCAN_EN = {levels['scan_en']};\n")

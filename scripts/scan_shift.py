@@ -108,7 +108,7 @@ def write_settings(build, chains, pins):
                      f"'{{{', '.join(str(chains[index]['inverted']) for index in range(check_scan.CHAINS))}}};\n")
         handle.write(f"localparam int CELLS = {len(flops)};\n")
         handle.write(f"localparam int FIRST [CHAINS] = '{{{', '.join(str(value) for value in firsts)}}};\n")
-        handle.write(f"localparam bit LOAD [CELLS] = '{{{', '.join(str(flop['load']) for flop in flops)}}};\n")
+        handle.write(f"localparam bit LOAD [CELLS] = {netlist_sim.array_literal([flop['load'] for flop in flops])};\n")
         handle.write(f"localparam real PERIOD = {float(clocks['core_clk'][1]) / 1000.0};\n")
         handle.write(f"localparam bit SETUP_SCAN_MODE = {level(setup['scan_mode'])};\n")
         handle.write(f"localparam bit SETUP_TRST_N = {level(setup['jtag_trst_n'])};\n")
