@@ -162,7 +162,8 @@ def main():
         return fail(f"the view's pin settings cannot be applied: {error}")
 
     # Netlist under test
-    netlist = arguments.netlist
+    # The simulator skips a build only for the same command, so paths are absolute.
+    netlist = os.path.abspath(arguments.netlist)
     if arguments.tie_se_low:
         netlist = os.path.join(build, "tampered.v")
         problem = scan_clocks.tie_scan_enable(arguments.netlist, arguments.tie_se_low, netlist, 0)
