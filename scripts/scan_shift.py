@@ -9,6 +9,7 @@ import sys
 
 import check_scan
 import netlist_sim
+import scan_clocks
 
 BENCH = os.path.join(netlist_sim.ROOT, "tests", "scan", "scan_shift_tb.sv")
 
@@ -99,7 +100,7 @@ def write_settings(build, chains, pins):
     if pulses[0] != "pulse" or len(pulses) != 3:
         raise ValueError(f"setup jtag_tck {' '.join(pulses)}")
 
-    with open(os.path.join(build, "scan_chains.svh"), "w") as handle:
+    with open(os.path.join(build, "scan_chains.svh.next"), "w") as handle:
         handle.write(f"localparam int CHAINS = {check_scan.CHAINS};\n")
         handle.write(f"localparam int MAX_LENGTH = {max(lengths)};\n")
         handle.write(f"localparam int LENGTH [CHAINS] = '{{{', '.join(str(value) for value in lengths)}}};\n")
@@ -107,7 +108,7 @@ def write_settings(build, chains, pins):
                      f"'{{{', '.join(str(chains[index]['inverted']) for index in range(check_scan.CHAINS))}}};\n")
         handle.write(f"localparam int CELLS = {len(flops)};\n")
         handle.write(f"localparam int FIRST [CHAINS] = '{{{', '.join(str(value) for value in firsts)}}};\n")
-        handle.write(f"localparam bit LOAD [CELLS] = '{{{', '.join(str(flop['load']) for flop in flops)}}};\n")
+        handle.write(f"localparam bit LOAD [CELLS] = {netlist_sim.array_literal([flop['load'] for flop in flops])};\n")
         handle.write(f"localparam real PERIOD = {float(clocks['core_clk'][1]) / 1000.0};\n")
         handle.write(f"localparam bit SETUP_SCAN_MODE = {level(setup['scan_mode'])};\n")
         handle.write(f"localparam bit SETUP_TRST_N = {level(setup['jtag_trst_n'])};\n")
@@ -117,13 +118,15 @@ def write_settings(build, chains, pins):
         handle.write(f"localparam bit SHIFT_SCAN_EN = {level(shift['scan_en'])};\n")
         handle.write(f"localparam bit SHIFT_TRST_N = {level(shift['jtag_trst_n'])};\n")
         handle.write(f"localparam bit SHIFT_TCK = {level(shift['jtag_tck'])};\n")
+    netlist_sim.settle(os.path.join(build, "scan_chains.svh"))
 
     # Each flop's QN, in the view's order; the instance names are escaped
     # because the synthesis names hold brackets, dots and dollar signs.
-    with open(os.path.join(build, "scan_cells.svh"), "w") as handle:
+    with open(os.path.join(build, "scan_cells.svh.next"), "w") as handle:
         handle.write("wire [CELLS-1:0] cell_qn;\n")
         for number, flop in enumerate(flops):
             handle.write(f"assign cell_qn[{number}] = dut.\\{flop['cell']} .QN;\n")
+    netlist_sim.settle(os.path.join(build, "scan_cells.svh"))
     return max(lengths)
 
 
@@ -138,6 +141,7 @@ def main():
     parser.add_argument("--build", required=True, help="folder for the models, the simulator's build and the logs")
     parser.add_argument("--threads", type=int, default=3, help="compile jobs")
     parser.add_argument("--seed", type=int, default=1, help="seed of the random pattern and start state")
+    parser.add_argument("--tie-se-low", metavar="GATE", help="simulate a copy of the netlist with this clock gate's SE pin tied to 0")
     arguments = parser.parse_args()
 
     models = netlist_sim.model_files()
@@ -157,6 +161,27 @@ def main():
     except (KeyError, ValueError) as error:
         return fail(f"the view's pin settings cannot be applied: {error}")
 
+    # Netlist under test
+    # The simulator skips a build only for the same command, so paths are absolute.
+    netlist = os.path.abspath(arguments.netlist)
+    if arguments.tie_se_low:
+        netlist = os.path.join(build, "tampered.v")
+        problem = scan_clocks.tie_scan_enable(arguments.netlist, arguments.tie_se_low, netlist, 0)
+        if problem:
+            return fail(problem)
+        print(f"scan shift: SE of {arguments.tie_se_low} tied to 0 in {netlist}")
+
+    # Gated flops shift only because scan_en opens their gates.
+    directions, design = scan_clocks.read_design(netlist)
+    if design is None:
+        return fail("no LEF files")
+    flops = [flop for index in range(check_scan.CHAINS) for flop in chains[index]["flops"]]
+    clocks, gates, faults = scan_clocks.trace_clocks(design, directions, flops)
+    if faults:
+        return fail(f"{len(faults)} flop clocks cannot be traced to a shift clock: " + "; ".join(faults[:4]))
+    gated = sum(gate is not None for _, gate in clocks)
+    print(f"scan shift: {gated} of {len(flops)} flops shift through {len(gates)} clock gates")
+
     # Cell models
     cells = netlist_sim.write_cell_models(build)
     if cells is None:
@@ -165,8 +190,8 @@ def main():
     # Build
     log = os.path.join(build, "verilator.log")
     command = netlist_sim.verilator_command("scan_shift_tb", build, arguments.threads,
-                                            [cells] + models + [arguments.netlist, BENCH])
-    print(f"scan shift: building {os.path.basename(arguments.netlist)} with {longest} flops on the longest chain")
+                                            [cells] + models + [netlist, BENCH])
+    print(f"scan shift: building {os.path.basename(netlist)} with {longest} flops on the longest chain")
     if netlist_sim.run(command, log) != 0:
         netlist_sim.tail(log)
         return fail("the simulator could not build the netlist")
