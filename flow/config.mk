@@ -89,7 +89,7 @@ export MAX_ROUTING_LAYER     = M7
 # Placement
 # ============================================================================
 
-export PLACE_DENSITY         = 0.60
+export PLACE_DENSITY         = 0.56
 
 # Each statistics bank's wrapper is placed in the channel that its pins
 # face, else its wires back to the pins crowd M6 over the row. The regions
@@ -123,6 +123,9 @@ export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 export CTS_SDC_FILE          := $(SDC_FILE)
+
+# Setup is repaired to 20 ps, so that sign-off's slack stays above 10 ps.
+export SETUP_SLACK_MARGIN = 20
 
 # Hold is repaired to 10 ps beyond the 8 ps uncertainty at both corners.
 # Extraction took up to 0.5 ps of it back at the final report.
