@@ -135,7 +135,10 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/cts | $(FLOW_RESULTS)/3_place.odb
 	$(call run_stage,4_cts,$(ORFS) do-cts)
 	$(call write_def,$@,$(FLOW_RESULTS)/4_cts.def)
 
+# The router writes a congestion report only where an edge overflows, so
+# the reports of an earlier run are removed first.
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/grt | $(FLOW_RESULTS)/4_cts.odb
+	@rm -f $(FLOW_REPORTS)/congestion*.rpt
 	$(call run_stage,5_1_grt,$(ORFS) do-5_1_grt)
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/route | $(FLOW_RESULTS)/5_1_grt.odb
