@@ -668,10 +668,13 @@ Clock         Period                     Setup uncertainty          Hold uncerta
 ============  =========================  =========================  ================  ==================================================
 
 The setup uncertainty is 3% of each period. Timing uses 5% OCV at every corner
-and is closed at SS for setup and at SS and FF for hold. The clocks are
-asynchronous to each other in every mode except shift, where ``core_clk`` and
-``reg_clk`` run at 10 ns on the same edge. SLVT cells may make up at most 28%
-of the instances.
+and is closed at SS for setup and at SS and FF for hold. After detailed routing
+the flow repairs hold on extracted wires to 12 ps, and pads only the endpoints
+under that margin. Sign-off reads hold about 1 ps below the flow on the same
+paths (runs r10 and r18), so its hold slack lands at 11 ps or more. The clocks
+are asynchronous to each other in every mode except shift, where ``core_clk``
+and ``reg_clk`` run at 10 ns on the same edge. SLVT cells may make up at most
+28% of the instances.
 
 9.2 Modes
 ---------
@@ -941,10 +944,15 @@ none is planned above 70% local density.
 The regions are placed from the data flow:
 
 - North row: the 16 statistics banks in eight mirrored pairs. The two banks of
-  a pair face one shared channel that holds their wrappers and the statistics
-  read path. The pairs need 8 x 2 x 8.36 = 133.8 um, so at a core width of
-  229.6 um each channel is at most 12.0 um wide with neighbouring pairs back to
-  back. Engines and the refresh unit sit in the band below the row.
+  a pair face one shared channel. The pairs need 8 x 2 x 8.36 = 133.8 um, so at
+  a core width of 229.6 um each channel is at most 12.0 um wide with
+  neighbouring pairs back to back. Each bank's wrapper, with the logic that
+  serves its macro alone (input multiplexers, BIST registers, comparator and
+  the bank's own slot selection, about 170 cells), is placed in its channel,
+  which global placement keeps clear of other cells. Wires from there to the
+  macro pins then stay in the channel, because M6 is the only horizontal layer
+  over the banks. The statistics read path, the engines and the refresh unit
+  sit in the band below the row.
 - Centre: the fold unit, between the accumulators and the statistics row.
 - South row, a few rows above the south edge: per lane, west to east, the
   derivative table and the accumulator, facing a shared channel, then the two
@@ -959,6 +967,11 @@ The lane and tap buses cross the south row, and the north-edge buses cross the
 statistics row, through the channels and over the macros on M5 to M7. The stock
 tap step leaves rows narrower than 14 um without taps, so the floorplan places
 a tap in every row segment of such a channel.
+
+Each clock gate is placed at the registers or macro pins that it clocks. Where
+those leaves form clusters whose box exceeds 40 um in width plus height, each
+further cluster of at least 8 leaves gets its own copy of the gate, on the same
+clock, enable and test enable, so that each gated net stays short.
 
 11.3 Pins
 ---------

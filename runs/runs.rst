@@ -38,6 +38,7 @@ r14   456d191  capture sim      n/a         n/a          n/a       n/a       n/a
 r15   998068e  make signoff     +7.5        0            +12.5     10        0      22,520         `r15-head-signoff.rst`_
 r16   7c52bd4  ECO sign-off     +7.5        0            +12.5     n/a       0      22,520 + ECO   `r16-eco.rst`_
 r17   65c5c60  release 1.1      +7.5        0            +12.5     10        0      22,520 + ECO   `r17-release-1.1.rst`_
+r18   5490704  GDS (main line)  +14.0       0            +12.1     0         0      22,483         `r18-flow-hold-channels.rst`_
 ====  =======  ===============  ==========  ===========  ========  ========  =====  =============  ======================================
 
 .. _r01-first-placement.rst: r01-first-placement.rst
@@ -57,3 +58,4 @@ r17   65c5c60  release 1.1      +7.5        0            +12.5     10        0  
 .. _r15-head-signoff.rst: r15-head-signoff.rst
 .. _r16-eco.rst: r16-eco.rst
 .. _r17-release-1.1.rst: r17-release-1.1.rst
+.. _r18-flow-hold-channels.rst: r18-flow-hold-channels.rst
