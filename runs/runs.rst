@@ -39,6 +39,8 @@ r15   998068e  make signoff     +7.5        0            +12.5     10        0  
 r16   7c52bd4  ECO sign-off     +7.5        0            +12.5     n/a       0      22,520 + ECO   `r16-eco.rst`_
 r17   65c5c60  release 1.1      +7.5        0            +12.5     10        0      22,520 + ECO   `r17-release-1.1.rst`_
 r18   65c5c60  hand-off views   n/a         n/a          n/a       n/a       n/a    22,520 + ECO   `r18-views-1.1.rst`_
+r19   65c5c60  power baseline   n/a         n/a          n/a       n/a       n/a    22,520 + ECO   `r19-baseline-power.rst`_
+r20   5490704  GDS (1.1 RTL)    +14.0       0            +12.1     0         0      22,483         `r20-flow-hold-channels.rst`_
 ====  =======  ===============  ==========  ===========  ========  ========  =====  =============  ======================================
 
 .. _r01-first-placement.rst: r01-first-placement.rst
@@ -59,3 +61,5 @@ r18   65c5c60  hand-off views   n/a         n/a          n/a       n/a       n/a
 .. _r16-eco.rst: r16-eco.rst
 .. _r17-release-1.1.rst: r17-release-1.1.rst
 .. _r18-views-1.1.rst: r18-views-1.1.rst
+.. _r19-baseline-power.rst: r19-baseline-power.rst
+.. _r20-flow-hold-channels.rst: r20-flow-hold-channels.rst
