@@ -16,7 +16,10 @@ test or run that covers it. Rows R1 to R10 come from the first review and rows
 S1 to S5 from the second. Rows E1 to E3 are the defects of release 1.0 that
 release 1.1 corrects, found by reading the released RTL against the interface
 specification, and rows V1 to V6 come from the review of the release 1.1 ECO
-plan, which was held before its scripts were written.
+plan, which was held before its scripts were written. Rows P1 to P5 come from
+the review of release 1.2's clock gating plan, and rows G1 to G5 from a second
+review of that plan as specified (specification section 9.6) against the
+requirements and the gated RTL.
 
 A testbench run is named by its plusargs (``+test=NAME``), a layout run by its
 record (run r05), a script of the project by its make target, and an RTL
@@ -181,4 +184,61 @@ assertion by its label. The assertions are checked in every testbench run.
 |     |          | corner only and with no margin,      | both corners with the flow's 10 ps | every mode at both corners), run r16.    |
 |     |          | where the release flow keeps 10 ps   | margin on every touched endpoint.  |                                          |
 |     |          | at both corners.                     |                                    |                                          |
++-----+----------+--------------------------------------+------------------------------------+------------------------------------------+
+| P1  | high     | A bank gated on its unit's main      | Each enable is the OR of every     | make prove-gating (122 gates read as     |
+|     |          | activity misses a second user: a     | condition under which 1.1 changed  | load enables, every register paired with |
+|     |          | derivative read in a field gap       | the bank's flops, with the reset.  | 1.1's); +test=regs, +test=stream,        |
+|     |          | returns the last transition's word,  | taps_word, the statistics held     | +test=workload.                          |
+|     |          | a statistics read returns the fold's | word and bank_select stay on the   |                                          |
+|     |          | word, and refresh reads take the     | free clock, since 1.1 loads them   |                                          |
+|     |          | wrong bank when bank_select is gated | every cycle.                       |                                          |
+|     |          | with the fold.                       |                                    |                                          |
++-----+----------+--------------------------------------+------------------------------------+------------------------------------------+
+| P2  | medium   | A counter gated on increment, write  | Each counter's enable holds its    | make prove-gating (fails with the carry  |
+|     |          | or reset leaves its registered carry | pending carries.                   | term removed, tests/gating_proof);       |
+|     |          | behind a closed gate after the low   |                                    | +test=regs (times out on that version).  |
+|     |          | byte wraps, and the regs run times   |                                    |                                          |
+|     |          | out on counter_waiting.              |                                    |                                          |
++-----+----------+--------------------------------------+------------------------------------+------------------------------------------+
+| P3  | medium   | Hold repaired to the flow's 10 ps    | The repair after routing pads only | Sign-off hold at FF in every mode (run   |
+|     |          | lands sign-off near +9.1 ps, since   | endpoints under a 12 ps margin.    | r20: +11.2 ps on 1.1's RTL; run r22 on   |
+|     |          | sign-off reads about 1 ps below the  |                                    | the gated layout); 5_eco_hold.rpt counts |
+|     |          | flow.                                |                                    | the buffers.                             |
++-----+----------+--------------------------------------+------------------------------------+------------------------------------------+
+| P4  | medium   | The idle-refresh power target had no | tests/power gives full-rate        | Runs r19 (release 1.1) and r22 (release  |
+|     |          | window in the locked bench, and the  | tracking with the refresh idle,    | 1.2); the cell_area_um2 goal.            |
+|     |          | area baseline was release 1.0's      | run by make power-breakdown on     |                                          |
+|     |          | 15,708 um2.                          | both layouts; the area goal is     |                                          |
+|     |          |                                      | 15,722 um2.                        |                                          |
++-----+----------+--------------------------------------+------------------------------------+------------------------------------------+
+| P5  | medium   | A 1.2 die reads the same IDCODE as   | The IDCODE stays 32'h1A7E_1003;    | Integration notes section 11; the 1.2    |
+|     |          | 1.1, so a tester that picks the scan | the integration notes say that 1.2 | scan view (make scan-view) is new.       |
+|     |          | view by IDCODE loads 1.1's chains.   | has its own scan view and pattern  |                                          |
+|     |          |                                      | set, chosen by the SoC's revision. |                                          |
++-----+----------+--------------------------------------+------------------------------------+------------------------------------------+
+| G1  | high     | After synthesis of one engine the    | None in the RTL: the flow times    | Sign-off slack of every mode at SS on    |
+|     |          | latest gate enable arrived at 554    | every enable as a clock gating     | the gated layout (run r22; flow +25.5 ps |
+|     |          | ps, over the 543.5 ps budget, and    | check and repairs it with the      | over all checks).                        |
+|     |          | the +10 ps goal leaves 528.5 ps.     | rest. A registered early enable    |                                          |
+|     |          |                                      | stays the fallback.                |                                          |
++-----+----------+--------------------------------------+------------------------------------+------------------------------------------+
+| G2  | medium   | ICGx1 drives at most 46 fF, and the  | The tree builder buffers every     | 4_clock_leaves.rpt (gated against        |
+|     |          | largest banks present 64 to 66 fF of | gated net below its gate, and the  | ungated leaves), sign-off's clocks and   |
+|     |          | clock pins; the 100 ps lead of a     | flow copies a gate whose leaves    | electrical checks, run r22.              |
+|     |          | gate over its leaves is assumed.     | span over 40 um; the lead is read  |                                          |
+|     |          |                                      | from the tree.                     |                                          |
++-----+----------+--------------------------------------+------------------------------------+------------------------------------------+
+| G3  | medium   | The wrappers' BIST enables compare   | Kept; the paths are timed as       | Sign-off slack in the bist mode, run     |
+|     |          | the command four gate levels after   | gating checks in the bist mode. A  | r22; +test=bist and +test=bist_fault;    |
+|     |          | its long wires, which reach the      | registered change bit from the     | make bist-netlist.                       |
+|     |          | wrappers at 329 to 386 ps.           | controller is the fallback.        |                                          |
++-----+----------+--------------------------------------+------------------------------------+------------------------------------------+
+| G4  | medium   | Random capture patterns cannot show  | The capture simulation plans       | make scan-capture SCAN_STAGE=6_final.    |
+|     |          | each gate open and closed: one gate  | targeted loads from each gate's    |                                          |
+|     |          | opens with probability 1/16 a        | enable logic and fails a gate that |                                          |
+|     |          | pattern, another closes with 2^-32.  | is never seen both ways.           |                                          |
++-----+----------+--------------------------------------+------------------------------------+------------------------------------------+
+| G5  | low      | The gates' table mixed totals and    | Flops are given per gate; the      | Review of specification section 9.6.     |
+|     |          | per-gate counts, and cited a section | proof is named by its make target. |                                          |
+|     |          | that does not exist.                 |                                    |                                          |
 +-----+----------+--------------------------------------+------------------------------------+------------------------------------------+
