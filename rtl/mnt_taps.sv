@@ -174,29 +174,24 @@ module mnt_taps (
     end
   end
 
-  // Entry banks
-  // Each entry's data is a bank of its own, on its own gated clock, which the lint
-  // reports as two clockings of one array.
-  /* verilator lint_off MULTIDRIVEN */
+  // Entry bank
+  // Both entries share one gate, since an array on two clocks does not map to
+  // flops in the equivalence tools. Each entry keeps its own write select.
   logic [63:0] entry_data [2];
-  /* verilator lint_on MULTIDRIVEN */
+  logic        entry_enable;
+  logic        entry_clk;
 
-  for (genvar i = 0; i < 2; i++) begin : gen_entry
-    logic entry_enable;
-    logic entry_clk;
+  assign entry_enable = read_pending_q;
 
-    assign entry_enable = read_pending_q && (read_word_q[0] == 1'(i));
+  mnt_clock_gate u_gate_entry (
+    .clk         (clk),
+    .enable      (entry_enable),
+    .test_enable (scan_en),
+    .gated_clk   (entry_clk)
+  );
 
-    mnt_clock_gate u_gate_entry (
-      .clk         (clk),
-      .enable      (entry_enable),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      entry_data[i] <= read_data;
-    end
+  always_ff @(posedge entry_clk) begin
+    entry_data[read_word_q[0]] <= read_data;
   end
 
   // The head comes from its entry, or straight from the table in the cycle it is read.
