@@ -428,3 +428,31 @@ pin values of section 8 are unchanged. Because every flop inverts towards
 the next one, each flop of that chain changes either its load or its unload
 polarity (428 flops their load and 384 their unload, run r18), so the
 chain's test patterns must be generated again from the new scan view.
+
+11 Release 1.2
+==============
+
+Release 1.2 is a new implementation of release 1.1's function, rebuilt from
+RTL through the same flow with register clock gates (specification section
+9.6). No port, register, TAP instruction or outcome of the interface
+specification changes. The 1.2 RTL equals release 1.1's register by register
+with each clock gate read as a load enable (``make prove-gating``).
+
+The outline, every pin's position, layer and order, the 26 macros' positions
+and orientations, and the bump and M8/M9 grid are kept from release 1.1.
+``make frame-check`` holds each routed layout to them, from a record of
+release 1.1's routed DEF (``tests/cases/release_1.1_frame.txt``). The LEF
+abstract's pins are therefore expected to stay identical, and the top level's
+floorplan and pin order stay valid.
+
+The block's IDCODE stays 32'h1A7E_1003, because its version field counts
+revisions that firmware can see, and release 1.2 has none. Release 1.2 has
+its own scan view and its own pattern set, since its chains are stitched
+anew and 4,350 of its flops sit behind clock gates. The block's IDCODE does not
+tell 1.1 from 1.2, so a test program must choose the scan view and patterns
+by the SoC's own revision, which identifies the die.
+
+The hand-off views of release 1.2 have not been written yet. Until ``make
+views`` has run on the signed-off layout and ``make views-compare`` has
+compared them with release 1.1's, the top level must not take any view of
+release 1.2.
