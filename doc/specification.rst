@@ -784,7 +784,7 @@ fold       ``u_gate_mean``                                     42     divider re
 fold       ``u_gate_dither``                                   16     reset, or a statistics read                                         14 / 14
 refresh    ``u_gate_issue``                                    55     reset, refresh enabled, refresh busy, or a read                     100 / 0
 refresh    ``u_gate_result``                                   21     reset, or a tap write                                               26 / 0
-taps       ``gen_entry[i].u_gate_entry`` (2)                   64     table read lands in entry i                                         13 / 0
+taps       ``u_gate_entry``                                    128    table read lands in an entry (each entry keeps its select)         25 / 0
 taps       ``u_gate_word``                                     83     reset, or a head word available                                     26 / 0
 registers  ``u_core.u_gate_access``                            49     request captured                                                    0 / 0
 registers  ``u_core.u_gate_staging``                           32     derivative write, first half                                        0 / 0
@@ -804,7 +804,7 @@ The shares of the engines, the fold and the wrappers are estimated from the
 RTL's schedule, those of the register unit, the refresh and the taps were
 counted over the workload's window in a simulation of the RTL, and the
 refresh-idle shares are estimated. With two gates in each lane, eight in each engine
-and one in each wrapper, the table stands for 122 gates clocking 4,350 of the
+and one in each wrapper, the table stands for 121 gates clocking 4,350 of the
 block's 13,054 flops.
 
 The enable must settle before the gate's clock edge less the ICG's setup
