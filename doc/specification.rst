@@ -778,7 +778,7 @@ engine     ``u_gate_energy``                                   18     lag 0 or a
 engine     ``u_gate_reflection``                               18     step 2, a reflection or update 2 finishing                          16 / 0
 engine     ``u_gate_coefficients``                             36     reflection 1 or 2, update 2 or 3 finishing                          13 / 0
 engine     ``u_gate_numerator``                                19     step 2 or 8, update 1 or 2, numerator 3 finishing                   16 / 0
-engine     ``u_gate_result``                                   72     step 28, or the write word not zero                                 6 / 0
+engine     ``u_gate_result``                                   72     reset, step 28, or the write word not zero                          6 / 0
 fold       ``u_gate_take``                                     147    sweep takes a context                                               14 / 14
 fold       ``u_gate_mean``                                     42     divider result arrives                                              14 / 14
 fold       ``u_gate_dither``                                   16     reset, or a statistics read                                         14 / 14

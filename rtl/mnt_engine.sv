@@ -587,9 +587,9 @@ module mnt_engine #(
   logic result_clk;
 
   // The bus's own nonzero value holds the gate open for its return to zero, as for the
-  // templates. That also covers the reset, since a bus that is already zero has
-  // nothing to clear, so the reset tree stays off the enable.
-  assign result_enable = (step == OUTPUT)
+  // templates. The reset is in the enable too, so that a four-state start is cleared.
+  assign result_enable = !rst_n
+                      || (step == OUTPUT)
                       || wr_valid
                       || (wr_ctx != '0)
                       || (wr_data != '0);
