@@ -41,7 +41,7 @@ r17   65c5c60  release 1.1      +7.5        0            +12.5     10        0  
 r18   65c5c60  hand-off views   n/a         n/a          n/a       n/a       n/a    22,520 + ECO   `r18-views-1.1.rst`_
 r19   65c5c60  power baseline   n/a         n/a          n/a       n/a       n/a    22,520 + ECO   `r19-baseline-power.rst`_
 r20   5490704  GDS (1.1 RTL)    +14.0       0            +12.1     0         0      22,483         `r20-flow-hold-channels.rst`_
-r21   1c32743  GDS (gated RTL)  +7.1        0            +9.6      13        0      24,642         `r21-gated-layouts.rst`_
+r21   1c32743  GDS (gated RTL)  +7.1        0            +9.6      13        0      24,642 routed  `r21-gated-layouts.rst`_
 ====  =======  ===============  ==========  ===========  ========  ========  =====  =============  ======================================
 
 .. _r01-first-placement.rst: r01-first-placement.rst
