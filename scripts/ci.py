@@ -50,7 +50,7 @@ STEPS = [
     Step("scan", ["check-scan", "SCAN_STAGE=6_final"], 1, 1, after=("flow",), layout=True, own=True),
     Step("vt-share", ["vt-share"], 1, 1, after=("flow",), layout=True, own=True),
     Step("frame", ["frame-check"], 1, 1, after=("flow",), layout=True, own=True),
-    Step("equivalence", ["equiv"], 4, 3, after=("flow",), layout=True),
+    Step("equivalence", ["equiv"], 4, 3, after=("flow",), layout=True, own=True),
     Step("gating-proof", ["prove-gating"], 1, 2),
 ]
 
