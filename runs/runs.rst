@@ -42,6 +42,7 @@ r18   65c5c60  hand-off views   n/a         n/a          n/a       n/a       n/a
 r19   65c5c60  power baseline   n/a         n/a          n/a       n/a       n/a    22,520 + ECO   `r19-baseline-power.rst`_
 r20   5490704  GDS (1.1 RTL)    +14.0       0            +12.1     0         0      22,483         `r20-flow-hold-channels.rst`_
 r21   1c32743  GDS (gated RTL)  +7.1        0            +9.6      13        0      24,642 routed  `r21-gated-layouts.rst`_
+r22   90514d5  sign-off (FAIL)  +32.4       0            +7.3      3         0      24,717 routed  `r22-candidate-signoff.rst`_
 ====  =======  ===============  ==========  ===========  ========  ========  =====  =============  ======================================
 
 .. _r01-first-placement.rst: r01-first-placement.rst
@@ -65,3 +66,4 @@ r21   1c32743  GDS (gated RTL)  +7.1        0            +9.6      13        0  
 .. _r19-baseline-power.rst: r19-baseline-power.rst
 .. _r20-flow-hold-channels.rst: r20-flow-hold-channels.rst
 .. _r21-gated-layouts.rst: r21-gated-layouts.rst
+.. _r22-candidate-signoff.rst: r22-candidate-signoff.rst
