@@ -989,16 +989,15 @@ other than its loaded value. In a bank whose flops all keep their own load
 condition, ``D`` equals ``Q`` whenever the gate is closed, so there a
 blocked edge is seen at the ``CLK`` pins alone.
 
-The shift results on the routed design of run r11 (``SCAN_STAGE=6_final``)
-and the capture results of run r14 on the same layout are given in the
-following table.
+The results on release 1.2's candidate layout (run r22, ``SCAN_STAGE=6_final``)
+are given in the following table.
 
 =====================  ======================================================
 Check                  Result
 =====================  ======================================================
-``make check-scan``    11 of 11 checks pass, 4 lockup latches
-``make scan-shift``    16 of 16 chains pass on the routed netlist (812 or 813 bits), every flop as the view gives it
-``make scan-capture``  6 of 6 patterns pass (4 on ``core_clk``, 2 on ``reg_clk``), every one of the 13,003 flops checked after each capture and unload
+``make check-scan``    every check passes, 16 chains of 812 or 813 flops, 14 lockup latches
+``make scan-shift``    16 of 16 chains pass on the routed netlist, every flop as the view gives it
+``make scan-capture``  11 of 11 patterns pass (4 random on ``core_clk``, 2 on ``reg_clk``, 5 targeted), 173 of 173 placed gates and all 4,350 gated flops seen passing and blocking, 13,004 flops checked after each capture and unload
 =====================  ======================================================
 
 10.2 Test access port
