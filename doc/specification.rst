@@ -769,71 +769,6 @@ which sees only the request level fall and ends its side of the handshake as a
 normal one. A TAP reset reaches the core only as a fall of the run level, which
 is a normal end of a BIST run.
 
-Unit       Gates                                               Flops  Enable                                                              Share (%)
-=========  ==================================================  =====  ==================================================================  ================
-engine     ``u_gate_templates``                                32     steps 2 to 5, or either template register not zero                  16 / 0
-engine     ``u_gate_lag_sum``                                  24     lag sum decoded                                                     13 / 0
-engine     ``u_gate_lags``                                     54     lag 1, 2 or 3 finishing                                             10 / 0
-engine     ``u_gate_energy``                                   18     lag 0 or an update finishing                                        13 / 0
-engine     ``u_gate_reflection``                               18     step 2, a reflection or update 2 finishing                          16 / 0
-engine     ``u_gate_coefficients``                             36     reflection 1 or 2, update 2 or 3 finishing                          13 / 0
-engine     ``u_gate_numerator``                                19     step 2 or 8, update 1 or 2, numerator 3 finishing                   16 / 0
-engine     ``u_gate_result``                                   72     reset, step 28, or the write word not zero                          6 / 0
-fold       ``u_gate_take``                                     147    sweep takes a context                                               14 / 14
-fold       ``u_gate_mean``                                     42     divider result arrives                                              14 / 14
-fold       ``u_gate_dither``                                   16     reset, or a statistics read                                         14 / 14
-refresh    ``u_gate_issue``                                    55     reset, refresh enabled, refresh busy, or a read                     100 / 0
-refresh    ``u_gate_result``                                   21     reset, or a tap write                                               26 / 0
-taps       ``u_gate_entry``                                    128    table read lands in an entry (each entry keeps its select)         25 / 0
-taps       ``u_gate_word``                                     83     reset, or a head word available                                     26 / 0
-registers  ``u_core.u_gate_access``                            49     request captured                                                    0 / 0
-registers  ``u_core.u_gate_staging``                           32     derivative write, first half                                        0 / 0
-registers  ``u_core.u_gate_configuration``                     71     write of CONTROL, TARGET, PROJECT, FOLD or DEFAULT_VAR              0 / 0
-registers  ``u_core.u_gate_engine_settings``                   144    write of a template or NOISE_FLOOR                                  0 / 0
-registers  ``u_core.u_gate_ecc_inject``                        32     write of ECC_INJECT, or the mask used                               0 / 0
-registers  ``u_core.gen_counter[k].u_gate_counter`` (8)        35     write of the counter, an event, or a carry pending                  0 to 15 / 0 to 15
-registers  ``u_core.u_gate_read_word``                         32     read word ready                                                     0 / 0
-registers  ``u_port.u_gate_request_word`` (``reg_clk``)       49     request accepted                                                    0 / 0
-registers  ``u_port.u_gate_read_data`` (``reg_clk``)          32     read completed                                                      0 / 0
-lanes      ``u_gate_hold``                                     64     sweep takes a word, or a sweep word enters an empty entry           sweeps only
-lanes      ``u_gate_spare``                                    64     a sweep word                                                        sweeps only
-wrappers   ``u_gate_bist`` (26)                                17     reset, or a BIST command field, check, expect or mismatch changing  0 / 0
-=========  ==================================================  =====  ==================================================================  ================
-
-The shares of the engines, the fold and the wrappers are estimated from the
-RTL's schedule, those of the register unit, the refresh and the taps were
-counted over the workload's window in a simulation of the RTL, and the
-refresh-idle shares are estimated. With two gates in each lane, eight in each engine
-and one in each wrapper, the table stands for 121 gates clocking 4,350 of the
-block's 13,054 flops.
-
-The enable must settle before the gate's clock edge less the ICG's setup
-time. The gate sits above its gated subtree, so its clock pin sees the edge
-earlier than the flops that launch the enable. At SS the enable therefore has
-the following budget from the launching edge::
-
-    core_clk period                                       740.7 ps
-    setup uncertainty                                    - 22.2 ps
-    ICG setup (57 to 75 ps for 5 to 40 ps slews)         - 75.0 ps
-    lead of the gate's clock pin over its leaves         -100.0 ps
-    enable budget after the launching edge                543.5 ps
-
-Enables come from flops, or from a few gate levels after them. After
-synthesis of each unit the latest arrived at 554 ps in the engines (the step
-decode shared with the operand selects), at 420 ps in the taps and at 313 ps
-in the register unit. The wrappers' enables compare the BIST command with its
-registers four gate levels after the command's long wires, which reach the
-wrappers 329 to 386 ps after the controller's edge, so these 26 paths close
-only in fast cells. The flow times every gate's enable as a clock gating check.
-
-The flow places each gate in the middle of the flops that it clocks, after
-resizing, and copies it for every further cluster of at least eight leaves
-where the leaves span more than 40 um, so that each gated net stays short. The
-tree is then built through the gates and balances gated leaves against
-ungated ones. Hold from a gated flop to an ungated neighbour in a scan chain
-is timed like any other path, and no lockup latch is needed between them,
-because they share one clock.
-=======
 A gated flop resets only on an edge that its gate passes, so every gate's
 enable contains its bank's reset. The four-state reset simulation (``make
 reset-check``) checks this at the lengths above. Before it runs,
@@ -888,7 +823,72 @@ counts the gates of one unit copy. The share is the part of the cycles in
 which the gate is open, in the workload's power window (every engine
 refreshing) and in full-rate tracking with the refresh idle.
 
-=========  ==================================================  =====  ==================================================================  =========
+=========  ============================================  =====  ==================================================================  =================
+Unit       Gates                                         Flops  Enable                                                              Share (%)
+=========  ============================================  =====  ==================================================================  =================
+engine     ``u_gate_templates``                          32     steps 2 to 5, or either template register not zero                  16 / 0
+engine     ``u_gate_lag_sum``                            24     lag sum decoded                                                     13 / 0
+engine     ``u_gate_lags``                               54     lag 1, 2 or 3 finishing                                             10 / 0
+engine     ``u_gate_energy``                             18     lag 0 or an update finishing                                        13 / 0
+engine     ``u_gate_reflection``                         18     step 2, a reflection or update 2 finishing                          16 / 0
+engine     ``u_gate_coefficients``                       36     reflection 1 or 2, update 2 or 3 finishing                          13 / 0
+engine     ``u_gate_numerator``                          19     step 2 or 8, update 1 or 2, numerator 3 finishing                   16 / 0
+engine     ``u_gate_result``                             72     reset, step 28, or the write word not zero                          6 / 0
+fold       ``u_gate_take``                               147    sweep takes a context                                               14 / 14
+fold       ``u_gate_mean``                               42     divider result arrives                                              14 / 14
+fold       ``u_gate_dither``                             16     reset, or a statistics read                                         14 / 14
+refresh    ``u_gate_issue``                              55     reset, refresh enabled, refresh busy, or a read                     100 / 0
+refresh    ``u_gate_result``                             21     reset, or a tap write                                               26 / 0
+taps       ``u_gate_entry``                              128    table read lands in an entry (each entry keeps its select)          25 / 0
+taps       ``u_gate_word``                               83     reset, or a head word available                                     26 / 0
+registers  ``u_core.u_gate_access``                      49     request captured                                                    0 / 0
+registers  ``u_core.u_gate_staging``                     32     derivative write, first half                                        0 / 0
+registers  ``u_core.u_gate_configuration``               71     write of CONTROL, TARGET, PROJECT, FOLD or DEFAULT_VAR              0 / 0
+registers  ``u_core.u_gate_engine_settings``             144    write of a template or NOISE_FLOOR                                  0 / 0
+registers  ``u_core.u_gate_ecc_inject``                  32     write of ECC_INJECT, or the mask used                               0 / 0
+registers  ``u_core.gen_counter[k].u_gate_counter`` (8)  35     write of the counter, an event, or a carry pending                  0 to 15 / 0 to 15
+registers  ``u_core.u_gate_read_word``                   32     read word ready                                                     0 / 0
+registers  ``u_port.u_gate_request_word`` (``reg_clk``)  49     request accepted                                                    0 / 0
+registers  ``u_port.u_gate_read_data`` (``reg_clk``)     32     read completed                                                      0 / 0
+lanes      ``u_gate_hold``                               64     sweep takes a word, or a sweep word enters an empty entry           sweeps only
+lanes      ``u_gate_spare``                              64     a sweep word                                                        sweeps only
+wrappers   ``u_gate_bist`` (26)                          17     reset, or a BIST command field, check, expect or mismatch changing  0 / 0
+=========  ============================================  =====  ==================================================================  =================
+
+The shares of the engines, the fold and the wrappers are estimated from the
+RTL's schedule, those of the register unit, the refresh and the taps were
+counted over the workload's window in a simulation of the RTL, and the
+refresh-idle shares are estimated. With two gates in each lane, eight in each engine
+and one in each wrapper, the table stands for 121 gates clocking 4,350 of the
+block's 13,054 flops.
+
+The enable must settle before the gate's clock edge less the ICG's setup
+time. The gate sits above its gated subtree, so its clock pin sees the edge
+earlier than the flops that launch the enable. At SS the enable therefore has
+the following budget from the launching edge::
+
+    core_clk period                                       740.7 ps
+    setup uncertainty                                    - 22.2 ps
+    ICG setup (57 to 75 ps for 5 to 40 ps slews)         - 75.0 ps
+    lead of the gate's clock pin over its leaves         -100.0 ps
+    enable budget after the launching edge                543.5 ps
+
+Enables come from flops, or from a few gate levels after them. After
+synthesis of each unit the latest arrived at 554 ps in the engines (the step
+decode shared with the operand selects), at 420 ps in the taps and at 313 ps
+in the register unit. The wrappers' enables compare the BIST command with its
+registers four gate levels after the command's long wires, which reach the
+wrappers 329 to 386 ps after the controller's edge, so these 26 paths close
+only in fast cells. The flow times every gate's enable as a clock gating check.
+
+The flow places each gate in the middle of the flops that it clocks, after
+resizing, and copies it for every further cluster of at least eight leaves
+where the leaves span more than 40 um, so that each gated net stays short. The
+tree is then built through the gates and balances gated leaves against
+ungated ones. Hold from a gated flop to an ungated neighbour in a scan chain
+is timed like any other path, and no lockup latch is needed between them,
+because they share one clock.
+
 10 Test
 =======
 
