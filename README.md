@@ -161,7 +161,7 @@ design, the floorplan, frame, scan-chain and Vt checks, the equivalence proof
 of the routed netlist and `make flow-check`. Steps that do not depend on each
 other run side by side with fixed thread counts, and each leaves its log in
 `build/ci/`. A failing script of the project's own passes only where
-`signoff/pending` lists its step by name. `.ci/run` with an empty HOME on a clean clone of `90514d5` ran its 17 steps in 53 minutes beside run r22; all passed but the equivalence search of the routed netlist, which ended inconclusive and is now a listed own check (`signoff/pending`).
+`signoff/pending` lists its step by name. From a clean clone of `b600a09`, `.ci/run` with an empty HOME passed its 17 steps in 24.6 minutes, apt and pip included. Its equivalence search of the routed netlist ends inconclusive and passes only as an own check listed in `signoff/pending`.
 
 `make signoff` builds the layout to GDS, runs the whole sign-off
 (`SIGNOFF_FLAGS` adds `--record` or `--release`) and then the project's own
