@@ -10,6 +10,9 @@ include $(FLOW_ROOT)/tools/tools.mk
 FLOW_HOME    ?= /opt/orfs/flow
 FLOW_BUILD   ?= $(FLOW_ROOT)/build/flow
 FLOW_THREADS ?= 4
+# Layout stages run on a pinned thread count of their own, held in the stamps,
+# since the router's result may follow it; FLOW_THREADS serves the scripts.
+LAYOUT_THREADS ?= 4
 FLOW_RTL     ?= $(FLOW_ROOT)/rtl/files.f
 FLOW_SDC     ?= $(FLOW_ROOT)/constraints/urtite_mnt.sdc
 FLOW_PYTHON  ?= python3
@@ -27,7 +30,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	LOG_DIR=$(FLOW_LOGS) \
 	REPORTS_DIR=$(FLOW_REPORTS) \
 	OBJECTS_DIR=$(FLOW_BUILD)/objects \
-	NUM_CORES=$(FLOW_THREADS) \
+	NUM_CORES=$(LAYOUT_THREADS) \
 	OPENROAD_EXE=$(OPENROAD_EXE) \
 	RTL_FILE_LIST=$(FLOW_RTL) \
 	SDC_FILE=$(FLOW_SDC)
@@ -42,12 +45,12 @@ endef
 
 # write_def: database, DEF
 define write_def
-	@ODB_FILE=$(1) DEF_FILE=$(2) $(OPENROAD_EXE) -exit -no_init -threads $(FLOW_THREADS) $(FLOW_HOME)/scripts/write_def.tcl > $(2).log 2>&1 || { cat $(2).log; exit 1; }
+	@ODB_FILE=$(1) DEF_FILE=$(2) $(OPENROAD_EXE) -exit -no_init -threads $(LAYOUT_THREADS) $(FLOW_HOME)/scripts/write_def.tcl > $(2).log 2>&1 || { cat $(2).log; exit 1; }
 endef
 
 # write_netlist: database, Verilog
 define write_netlist
-	@ODB_FILE=$(1) VERILOG_FILE=$(2) $(OPENROAD_EXE) -exit -no_init -threads $(FLOW_THREADS) $(FLOW_MK_DIR)/netlist.tcl > $(2).log 2>&1 || { cat $(2).log; exit 1; }
+	@ODB_FILE=$(1) VERILOG_FILE=$(2) $(OPENROAD_EXE) -exit -no_init -threads $(LAYOUT_THREADS) $(FLOW_MK_DIR)/netlist.tcl > $(2).log 2>&1 || { cat $(2).log; exit 1; }
 endef
 
 # ============================================================================
@@ -63,7 +66,7 @@ define stamp
 	@mkdir -p $(FLOW_STAMPS)
 	@cat $(2) /dev/null > $@.next
 	@cd $(FLOW_ROOT) && sha256sum $(patsubst $(FLOW_ROOT)/%,%,$(1)) >> $@.next
-	@echo "$(FLOW_THREADS) $(OPENROAD_EXE)" >> $@.next
+	@echo "$(LAYOUT_THREADS) $(OPENROAD_EXE)" >> $@.next
 	@if cmp -s $@.next $@; then rm -f $@.next; else mv $@.next $@; fi
 endef
 
