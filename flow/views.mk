@@ -228,8 +228,8 @@ VIEWS_COMPARE        = $(FLOW_ROOT)/scripts/compare_views.py
 
 views-compare:
 	@mkdir -p $(VIEWS_WORK)
-	@$(FLOW_PYTHON) $(VIEWS_COMPARE) --release $(VIEWS_REFERENCE_DIR) --eco $(VIEWS_DIR) --design $(VIEWS_DESIGN) \
-		--corners $(VIEWS_CORNERS) --modes $(VIEWS_MODES) \
+	@$(FLOW_PYTHON) $(VIEWS_COMPARE) --reference $(VIEWS_REFERENCE_DIR) --revised $(VIEWS_DIR) --design $(VIEWS_DESIGN) \
+		--corners $(VIEWS_CORNERS) --modes $(VIEWS_MODES) --listing $(VIEWS_WORK)/compare_liberty.txt \
 		> $(VIEWS_WORK)/compare.log.next || { cat $(VIEWS_WORK)/compare.log.next; exit 1; }
 	@cat $(VIEWS_WORK)/compare.log.next
 	@mv $(VIEWS_WORK)/compare.log.next $(VIEWS_WORK)/compare.log
