@@ -50,6 +50,14 @@ class Report:
             return None
 
 
+def plural(count, noun):
+    if count == 1:
+        return f"{count} {noun}"
+    if noun.endswith("y"):
+        return f"{count} {noun[:-1]}ies"
+    return f"{count} {noun}{'es' if noun.endswith('ch') else 's'}"
+
+
 def folders(arguments):
     return dict(zip(LABELS, (arguments.reference, arguments.revised)))
 
@@ -176,7 +184,8 @@ def compare_lef(report, arguments):
             listed += [f"  revised   {check_views.microns(rect, units)}" for rect in added[:5]]
     count = sum(len(rects) for rects in new["obstructions"].values())
     state = "identical files" if same_file else ("same obstructions" if not listed else "obstructions differ")
-    report("lef obstructions", [], f"{count} rectangles on {len(new['obstructions'])} layers in the revised, {state}",
+    report("lef obstructions", [], f"{plural(count, 'rectangle')} on {plural(len(new['obstructions']), 'layer')} "
+           f"in the revised, {state}",
            listed)
 
 
@@ -306,15 +315,11 @@ def bank(instance):
     return re.sub(r"\[\d+\]$", "", register(instance))
 
 
-def plural(count, noun):
-    return f"{count} {noun}{'' if count == 1 else 's'}"
-
-
 def chain_figures(view):
     lengths = [chain["length"] for chain in view["chains"].values()]
     lockups = sum(chain["lockups"] for chain in view["chains"].values())
-    return (f"{len(lengths)} chains of {min(lengths, default=0)} to {max(lengths, default=0)} flops, "
-            f"{sum(lengths)} flops and {lockups} lockup latches")
+    return (f"{plural(len(lengths), 'chain')} of {min(lengths, default=0)} to {max(lengths, default=0)} flops, "
+            f"{plural(sum(lengths), 'flop')} and {plural(lockups, 'lockup latch')}")
 
 
 def scan_elements(report, old, new, expected):
@@ -613,7 +618,12 @@ def compare_liberty(report, arguments):
             name = f"{design}_{mode}_{corner}.lib"
             if not all(name in present[label] for label in LABELS):
                 continue
-            changes, structure, resampled = compare_library(arguments.reference / name, arguments.revised / name)
+            try:
+                changes, structure, resampled = compare_library(arguments.reference / name, arguments.revised / name)
+            except Exception as error:
+                report(f"liberty {mode} {corner}", [f"{type(error).__name__}: {error}"], "could not be compared")
+                within = False
+                continue
             ordered = {kind: sorted(changes[kind].values(), reverse=True) for kind in changes}
             listed = [change_line(kind, entry) for kind in ("time", "capacitance") for entry in ordered[kind]]
             listed += structure
@@ -629,10 +639,11 @@ def compare_liberty(report, arguments):
             within = within and not structure and not any(ordered.values())
 
             note = f", {resampled} tables at other index points resampled" if resampled else ""
-            summary = (f"{len(ordered['time'])} times differ, worst {change_text('time', worst(changes['time']))}, "
-                       f"{len(ordered['capacitance'])} capacitances differ, worst "
-                       f"{change_text('capacitance', worst(changes['capacitance']))}, {len(structure)} other entries "
-                       f"differ{note}")
+            summary = (f"{plural(len(ordered['time']), 'time')} changed, worst "
+                       f"{change_text('time', worst(changes['time']))}, "
+                       f"{plural(len(ordered['capacitance']), 'capacitance')} changed, worst "
+                       f"{change_text('capacitance', worst(changes['capacitance']))}, "
+                       f"{plural(len(structure), 'other entry')} changed{note}")
             report(f"liberty {mode} {corner}", faults, summary, listed, limit=None if listing is None else 12)
             if listing is not None:
                 listing.append(f"liberty {mode} {corner}: {summary}")
