@@ -275,7 +275,6 @@ def compare_pin_order(report, arguments):
     counts += [f"{len(pins)} {side}" for side, pins in sorted(new_edges.items())]
     report("pin order", faults, f"{', '.join(counts)}, header order, direction and width of every port, "
            "and the order of the abstract's signal pins along each edge")
-    return not faults
 
 
 # ============================================================================
@@ -395,11 +394,11 @@ def compare_scan(report, arguments):
             listed += [f"  {name} ({plural(count, 'flop')})" for name, count in sorted(banks.items())]
 
     same = old == new
-    report("scan view", [], f"{'same chains' if same else 'differs'}, {chain_figures(new)} in the revised",
+    report("scan view", [], f"{'same chains as the reference' if same else 'chains differ from the reference'}, "
+           f"{chain_figures(new)} in the revised",
            listed, limit=60)
     if arguments.scan_added is not None:
         scan_elements(report, old, new, set(arguments.scan_added))
-    return same
 
 
 # ============================================================================
@@ -603,13 +602,13 @@ def compare_liberty(report, arguments):
     faults += [f"{name}: in neither set" for name in expected
                if name not in present["reference"] and name not in present["revised"]]
     faults += [f"{name}: not of the modes and corners compared" for name in extra]
-    report("liberty files", faults, f"{len(expected)} models, {len(arguments.modes)} modes by "
-           f"{len(arguments.corners)} corners, in both sets")
+    report("liberty files", faults, f"{len(expected)} models of {plural(len(arguments.modes), 'mode')} by "
+           f"{plural(len(arguments.corners), 'corner')}, {len(present['reference'])} in the reference and "
+           f"{len(present['revised'])} in the revised")
 
     bound = arguments.eco_bound
     limits = {"time": bound, "capacitance": CAPACITANCE_SHARE}
     by_corner = {}
-    within = not faults
     listing = None if arguments.listing is None else [
         f"# Timing model differences written by compare_views.py, reference {arguments.reference}, "
         f"revised {arguments.revised}", ""]
@@ -622,7 +621,6 @@ def compare_liberty(report, arguments):
                 changes, structure, resampled = compare_library(arguments.reference / name, arguments.revised / name)
             except Exception as error:
                 report(f"liberty {mode} {corner}", [f"{type(error).__name__}: {error}"], "could not be compared")
-                within = False
                 continue
             ordered = {kind: sorted(changes[kind].values(), reverse=True) for kind in changes}
             listed = [change_line(kind, entry) for kind in ("time", "capacitance") for entry in ordered[kind]]
@@ -636,7 +634,6 @@ def compare_liberty(report, arguments):
                     if over:
                         text = f"{limit:g} ps" if kind == "time" else f"{100 * limit:g}%"
                         faults.append(f"{kind} changed by more than {text} in {len(over)} figures")
-            within = within and not structure and not any(ordered.values())
 
             note = f", {resampled} tables at other index points resampled" if resampled else ""
             summary = (f"{plural(len(ordered['time']), 'time')} changed, worst "
@@ -662,7 +659,6 @@ def compare_liberty(report, arguments):
         if (corner, "time") in by_corner:
             print(f"     {corner:<8} time {by_corner[(corner, 'time')][1]}")
             print(f"     {'':<8} capacitance {by_corner[(corner, 'capacitance')][1]}")
-    return within
 
 
 # ============================================================================

@@ -147,7 +147,7 @@ def test_same_views_pass(views):
     code, output = compare(*views)
     assert code == 0, output
     assert "views: 13 passed, 0 failed" in output
-    assert "scan view: same chains" in output
+    assert "scan view: same chains as the reference" in output
     assert f"{DESIGN}.lef" in output and sha256(views[1] / f"{DESIGN}.lef") in output
     assert "the top takes again: nothing" in output
 
@@ -168,7 +168,7 @@ def test_scan_difference_reported(views):
     revise(views[1], f"{DESIGN}.scan", scan_text(FLOPS[:1] + ["u_core.armed$_SDFFE_PP1P_"] + FLOPS[1:]))
     code, output = compare(*views)
     assert code == 0, output
-    assert "ok   scan view: differs" in output
+    assert "ok   scan view: chains differ from the reference" in output
     assert "chain 0: length 2 to 3" in output
     assert "1 flop of 1 register only in the revised:" in output and "u_core.armed (1 flop)" in output
 
