@@ -26,7 +26,11 @@ export ASAP7_USE_VT = LVT RVT SLVT
 # multipliers' carry-save trees, so adders are built from other cells.
 # DFFHQx4 has no scan twin. The platform assigns this list, so it is
 # overridden here rather than appended to.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* FAx1_ASAP7_75t_*
+# The weak xp cells stay barred by family, except the HB delay cells: hold
+# repair pads about 1,600 scan-in pins, and with BUFx2 and BUFx4 alone its
+# cells took 196 um2 (run r22); the delay cells give more delay per area.
+XP_FAMILIES = A*xp* FILLERxp* HAxp* INVxp* MAJIxp* NAND*xp* NOR*xp* O*xp* XNOR*xp* XOR*xp*
+override export DONT_USE_CELLS = *x1p*_ASAP7* $(addsuffix _ASAP7*,$(XP_FAMILIES)) SDF* ICG* DFFHQx4_ASAP7_75t_* FAx1_ASAP7_75t_*
 
 # Macros
 MACRO_MASTERS = fakeram7_128x64 fakeram7_256x32 fakeregfile_128x64
