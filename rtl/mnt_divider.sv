@@ -2,9 +2,12 @@
 // mnt_divider.sv    Pipelined saturating divider for the fold means
 // ============================================================================
 
-module mnt_divider (
-  input  logic             clk,
-  input  logic             result_clk,
+module mnt_divider #(
+  parameter int STAGES = 7
+) (
+  input  logic              entry_clk,
+  input  logic [STAGES-1:0] stage_clk,
+  input  logic              result_clk,
   input  logic [1:0][27:0] dividend,
   input  logic [13:0]      divisor,
   output logic [1:0][12:0] quotient,
@@ -16,8 +19,6 @@ module mnt_divider (
   // divisor, so it fits 14 bits. The first stage finds quotient bit 12 by one
   // restoring step, and each later stage two bits by comparing against one, two
   // and three times the divisor at once, so no stage chains two subtractions.
-  localparam int STAGES = 7;
-
   // ==========================================================================
   // Steps
   // ==========================================================================
@@ -66,7 +67,10 @@ module mnt_divider (
   // ==========================================================================
 
   // The tail holds the dividend bits not yet used, high first, and takes in the
-  // quotient bits from the bottom, two a stage.
+  // quotient bits from the bottom, two a stage. Every stage of these arrays is
+  // on its own gated clock, which the linter reports although each element has
+  // one driver.
+  /* verilator lint_off MULTIDRIVEN */
   logic [13:0] stage_divisor [STAGES];
   logic [15:0] stage_triple [STAGES];
   logic [13:0] stage_partial [2][STAGES];
@@ -75,21 +79,26 @@ module mnt_divider (
   // memory with fourteen write ports.
   logic [1:0][STAGES-1:0] stage_top_bit;
   logic [1:0][STAGES-1:0] stage_saturated;
+  /* verilator lint_on MULTIDRIVEN */
 
   // The inputs are registered on entry, so that the wires from the fold's sums end
-  // in flops and not in the first step.
+  // in flops and not in the first step. The caller gates entry_clk and every
+  // stage_clk, passing an edge only in the cycle after the stage's sources loaded.
   logic [1:0][27:0] entry_dividend;
   logic [13:0]      entry_divisor;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge entry_clk) begin
     entry_dividend <= dividend;
     entry_divisor  <= divisor;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[0]) begin
     stage_divisor[0] <= entry_divisor;
     stage_triple[0]  <= {2'b00, entry_divisor} + {1'b0, entry_divisor, 1'b0};
-    for (int s = 1; s < STAGES; s++) begin
+  end
+
+  for (genvar s = 1; s < STAGES; s++) begin : gen_divisor
+    always_ff @(posedge stage_clk[s]) begin
       stage_divisor[s] <= stage_divisor[s-1];
       stage_triple[s]  <= stage_triple[s-1];
     end
@@ -102,7 +111,7 @@ module mnt_divider (
 
     assign first_step = radix2_step(entry_dividend[i][26:13], entry_dividend[i][12], entry_divisor);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk[0]) begin
       stage_saturated[i][0] <= entry_dividend[i][27:13] >= {1'b0, entry_divisor};
       stage_top_bit[i][0]   <= first_step[14];
       stage_partial[i][0]   <= first_step[13:0];
@@ -116,7 +125,7 @@ module mnt_divider (
       assign step = radix4_step(stage_partial[i][s-1], stage_tail[i][s-1][11:10],
                                 stage_divisor[s-1], stage_triple[s-1]);
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge stage_clk[s]) begin
         stage_saturated[i][s] <= stage_saturated[i][s-1];
         stage_top_bit[i][s]   <= stage_top_bit[i][s-1];
         stage_partial[i][s]   <= step[13:0];

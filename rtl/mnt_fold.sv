@@ -173,7 +173,30 @@ module mnt_fold (
     end
   end
 
+  // Sum bank
+  // From here to the blend every stage is clocked only in the cycle after one of
+  // its sources loaded, which a registered copy of the sources' enables marks.
+  // Each copy is set by reset, so that a source loaded in the cycle in which
+  // reset clears the valid chain still reaches the stages behind it.
+  logic sum_enable;
+  logic sum_clk;
+
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sum_enable <= 1'b1;
+    end else begin
+      sum_enable <= take_enable;
+    end
+  end
+
+  mnt_clock_gate u_gate_sum (
+    .clk         (clk),
+    .enable      (sum_enable),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
     sum_addr   <= take_addr;
     sum_last   <= take_last;
     sum_count  <= 14'(pair[0].count) + 14'(pair[1].count);
@@ -195,7 +218,10 @@ module mnt_fold (
   logic [DIVIDE_STAGES-1:0] divide_valid;
   logic [DIVIDE_STAGES-1:0] divide_enough;
   logic [DIVIDE_STAGES-1:0] divide_last;
+  // Each element of divide_addr is on its stage's gated clock.
+  /* verilator lint_off MULTIDRIVEN */
   logic [11:0] divide_addr [DIVIDE_STAGES];
+  /* verilator lint_on MULTIDRIVEN */
 
   assign enough = (sum_count != 14'd0) & (sum_count >= {2'b00, min_count});
 
@@ -207,12 +233,51 @@ module mnt_fold (
     end
   end
 
+  // divide_enough stays on the free clock, because it follows min_count, which
+  // a register write can change in any cycle.
   always_ff @(posedge clk) begin
     divide_enough <= {divide_enough[DIVIDE_STAGES-2:0], enough};
-    divide_last   <= {divide_last[DIVIDE_STAGES-2:0], sum_last};
+  end
+
+  // Entry and stage banks
+  logic                     entry_enable;
+  logic                     entry_clk;
+  logic [DIVIDE_STAGES-2:0] stage_enable;
+  logic [DIVIDE_STAGES-2:0] stage_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_enable <= 1'b1;
+      stage_enable <= '1;
+    end else begin
+      entry_enable <= sum_enable;
+      stage_enable <= {stage_enable[DIVIDE_STAGES-3:0], entry_enable};
+    end
+  end
+
+  mnt_clock_gate u_gate_entry (
+    .clk         (clk),
+    .enable      (entry_enable),
+    .test_enable (scan_en),
+    .gated_clk   (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
+    divide_last[0] <= sum_last;
     divide_addr[0] <= sum_addr;
-    for (int s = 1; s < DIVIDE_STAGES; s++) begin
-      divide_addr[s] <= divide_addr[s-1];
+  end
+
+  for (genvar s = 0; s < DIVIDE_STAGES - 1; s++) begin : gen_stage
+    mnt_clock_gate u_gate_stage (
+      .clk         (clk),
+      .enable      (stage_enable[s]),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clk[s])
+    );
+
+    always_ff @(posedge stage_clk[s]) begin
+      divide_last[s+1] <= divide_last[s];
+      divide_addr[s+1] <= divide_addr[s];
     end
   end
 
@@ -239,7 +304,8 @@ module mnt_fold (
   );
 
   mnt_divider u_divider (
-    .clk        (clk),
+    .entry_clk  (entry_clk),
+    .stage_clk  (stage_clk),
     .result_clk (mean_clk),
     .dividend   ({sum_width, sum_jitter}),
     .divisor    (sum_count),
