@@ -430,29 +430,101 @@ module mnt_fold (
     end
   end
 
+  // Lookup, check, return and old banks
+  // The targets follow the means, the LFSR and alpha. lookup_access follows
+  // st_rd, which can be high only while mean_valid is.
+  logic target_loaded;
+  logic lookup_enable;
+  logic lookup_clk;
+  logic check_enable;
+  logic check_clk;
+  logic return_enable;
+  logic return_clk;
+  logic old_enable;
+  logic old_clk;
+
   always_ff @(posedge clk) begin
-    lookup_access     <= st_rd;
-    lookup_last       <= mean_last;
-    lookup_addr       <= mean_addr;
-    lookup_jitter     <= jitter_target;
-    lookup_width      <= width_target;
-    check_access      <= lookup_access;
-    check_last        <= lookup_last;
-    check_addr        <= lookup_addr;
-    check_jitter      <= lookup_jitter;
-    check_width       <= lookup_width;
-    return_access     <= check_access;
-    return_last       <= check_last;
-    return_addr       <= check_addr;
-    return_jitter     <= check_jitter;
-    return_width      <= check_width;
+    if (!rst_n) begin
+      target_loaded <= 1'b1;
+      check_enable  <= 1'b1;
+      return_enable <= 1'b1;
+      old_enable    <= 1'b1;
+    end else begin
+      target_loaded <= mean_enable | dither_enable | (cfg_alpha != alpha);
+      check_enable  <= lookup_enable;
+      return_enable <= check_enable;
+      old_enable    <= return_enable;
+    end
+  end
+
+  assign lookup_enable = target_loaded | mean_valid;
+
+  mnt_clock_gate u_gate_lookup (
+    .clk         (clk),
+    .enable      (lookup_enable),
+    .test_enable (scan_en),
+    .gated_clk   (lookup_clk)
+  );
+
+  mnt_clock_gate u_gate_check (
+    .clk         (clk),
+    .enable      (check_enable),
+    .test_enable (scan_en),
+    .gated_clk   (check_clk)
+  );
+
+  mnt_clock_gate u_gate_return (
+    .clk         (clk),
+    .enable      (return_enable),
+    .test_enable (scan_en),
+    .gated_clk   (return_clk)
+  );
+
+  mnt_clock_gate u_gate_old (
+    .clk         (clk),
+    .enable      (old_enable),
+    .test_enable (scan_en),
+    .gated_clk   (old_clk)
+  );
+
+  always_ff @(posedge lookup_clk) begin
+    lookup_access <= st_rd;
+    lookup_last   <= mean_last;
+    lookup_addr   <= mean_addr;
+    lookup_jitter <= jitter_target;
+    lookup_width  <= width_target;
+  end
+
+  always_ff @(posedge check_clk) begin
+    check_access <= lookup_access;
+    check_last   <= lookup_last;
+    check_addr   <= lookup_addr;
+    check_jitter <= lookup_jitter;
+    check_width  <= lookup_width;
+  end
+
+  always_ff @(posedge return_clk) begin
+    return_access <= check_access;
+    return_last   <= check_last;
+    return_addr   <= check_addr;
+    return_jitter <= check_jitter;
+    return_width  <= check_width;
+  end
+
+  always_ff @(posedge old_clk) begin
     old_access        <= return_access;
     old_last          <= return_last;
     old_addr          <= return_addr;
     old_jitter_target <= return_jitter;
     old_width_target  <= return_width;
-    old_jitter        <= st_rd_data[12:0];
-    old_width         <= st_rd_data[25:13];
+  end
+
+  // The old variances follow the statistics read data, which also changes on
+  // refresh and register reads, so they and the sums after them stay on the
+  // free clock.
+  always_ff @(posedge clk) begin
+    old_jitter <= st_rd_data[12:0];
+    old_width  <= st_rd_data[25:13];
   end
 
   function automatic logic signed [14:0] blend_step(input logic [13:0] target,
@@ -480,22 +552,58 @@ module mnt_fold (
     end
   end
 
-  always_ff @(posedge clk) begin
-    step_access     <= old_access;
-    step_last       <= old_last;
-    step_addr       <= old_addr;
-    step_jitter     <= blend_step(old_jitter_target, old_jitter, alpha);
-    step_width      <= blend_step(old_width_target, old_width, alpha);
-    step_old_jitter <= old_jitter;
-    step_old_width  <= old_width;
-  end
-
   logic        new_valid;
   logic        new_access;
   logic        new_last;
   logic [11:0] new_addr;
   logic [12:0] new_jitter;
   logic [12:0] new_width;
+
+  // Writeback bank
+  // One gate serves the step and new stages, open in both of their cycles. The
+  // step registers keep their own condition, so that they never reload in the
+  // new stage's cycle, which the proof would have to trace two stages back.
+  logic step_loaded;
+  logic new_loaded;
+  logic writeback_enable;
+  logic writeback_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      step_loaded <= 1'b1;
+      new_loaded  <= 1'b1;
+    end else begin
+      step_loaded <= old_enable;
+      new_loaded  <= step_loaded;
+    end
+  end
+
+  assign writeback_enable = step_loaded | new_loaded;
+
+  mnt_clock_gate u_gate_writeback (
+    .clk         (clk),
+    .enable      (writeback_enable),
+    .test_enable (scan_en),
+    .gated_clk   (writeback_clk)
+  );
+
+  always_ff @(posedge writeback_clk) begin
+    if (step_loaded) begin
+      step_access <= old_access;
+      step_last   <= old_last;
+      step_addr   <= old_addr;
+    end
+    new_access  <= step_access;
+    new_last    <= step_last;
+    new_addr    <= step_addr;
+  end
+
+  always_ff @(posedge clk) begin
+    step_jitter     <= blend_step(old_jitter_target, old_jitter, alpha);
+    step_width      <= blend_step(old_width_target, old_width, alpha);
+    step_old_jitter <= old_jitter;
+    step_old_width  <= old_width;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -506,9 +614,6 @@ module mnt_fold (
   end
 
   always_ff @(posedge clk) begin
-    new_access <= step_access;
-    new_last   <= step_last;
-    new_addr   <= step_addr;
     new_jitter <= 13'(signed'({2'b00, step_old_jitter}) + step_jitter);
     new_width  <= 13'(signed'({2'b00, step_old_width}) + step_width);
   end
