@@ -173,7 +173,30 @@ module mnt_fold (
     end
   end
 
+  // Sum bank
+  // From here to the blend every stage is clocked only in the cycle after one of
+  // its sources loaded, which a registered copy of the sources' enables marks.
+  // Each copy is set by reset, so that a source loaded in the cycle in which
+  // reset clears the valid chain still reaches the stages behind it.
+  logic sum_enable;
+  logic sum_clk;
+
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sum_enable <= 1'b1;
+    end else begin
+      sum_enable <= take_enable;
+    end
+  end
+
+  mnt_clock_gate u_gate_sum (
+    .clk         (clk),
+    .enable      (sum_enable),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
     sum_addr   <= take_addr;
     sum_last   <= take_last;
     sum_count  <= 14'(pair[0].count) + 14'(pair[1].count);
@@ -195,7 +218,10 @@ module mnt_fold (
   logic [DIVIDE_STAGES-1:0] divide_valid;
   logic [DIVIDE_STAGES-1:0] divide_enough;
   logic [DIVIDE_STAGES-1:0] divide_last;
+  // Each element of divide_addr is on its stage's gated clock.
+  /* verilator lint_off MULTIDRIVEN */
   logic [11:0] divide_addr [DIVIDE_STAGES];
+  /* verilator lint_on MULTIDRIVEN */
 
   assign enough = (sum_count != 14'd0) & (sum_count >= {2'b00, min_count});
 
@@ -207,12 +233,51 @@ module mnt_fold (
     end
   end
 
+  // divide_enough stays on the free clock, because it follows min_count, which
+  // a register write can change in any cycle.
   always_ff @(posedge clk) begin
     divide_enough <= {divide_enough[DIVIDE_STAGES-2:0], enough};
-    divide_last   <= {divide_last[DIVIDE_STAGES-2:0], sum_last};
+  end
+
+  // Entry and stage banks
+  logic                     entry_enable;
+  logic                     entry_clk;
+  logic [DIVIDE_STAGES-2:0] stage_enable;
+  logic [DIVIDE_STAGES-2:0] stage_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_enable <= 1'b1;
+      stage_enable <= '1;
+    end else begin
+      entry_enable <= sum_enable;
+      stage_enable <= {stage_enable[DIVIDE_STAGES-3:0], entry_enable};
+    end
+  end
+
+  mnt_clock_gate u_gate_entry (
+    .clk         (clk),
+    .enable      (entry_enable),
+    .test_enable (scan_en),
+    .gated_clk   (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
+    divide_last[0] <= sum_last;
     divide_addr[0] <= sum_addr;
-    for (int s = 1; s < DIVIDE_STAGES; s++) begin
-      divide_addr[s] <= divide_addr[s-1];
+  end
+
+  for (genvar s = 0; s < DIVIDE_STAGES - 1; s++) begin : gen_stage
+    mnt_clock_gate u_gate_stage (
+      .clk         (clk),
+      .enable      (stage_enable[s]),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clk[s])
+    );
+
+    always_ff @(posedge stage_clk[s]) begin
+      divide_last[s+1] <= divide_last[s];
+      divide_addr[s+1] <= divide_addr[s];
     end
   end
 
@@ -239,7 +304,8 @@ module mnt_fold (
   );
 
   mnt_divider u_divider (
-    .clk        (clk),
+    .entry_clk  (entry_clk),
+    .stage_clk  (stage_clk),
     .result_clk (mean_clk),
     .dividend   ({sum_width, sum_jitter}),
     .divisor    (sum_count),
@@ -364,29 +430,101 @@ module mnt_fold (
     end
   end
 
+  // Lookup, check, return and old banks
+  // The targets follow the means, the LFSR and alpha. lookup_access follows
+  // st_rd, which can be high only while mean_valid is.
+  logic target_loaded;
+  logic lookup_enable;
+  logic lookup_clk;
+  logic check_enable;
+  logic check_clk;
+  logic return_enable;
+  logic return_clk;
+  logic old_enable;
+  logic old_clk;
+
   always_ff @(posedge clk) begin
-    lookup_access     <= st_rd;
-    lookup_last       <= mean_last;
-    lookup_addr       <= mean_addr;
-    lookup_jitter     <= jitter_target;
-    lookup_width      <= width_target;
-    check_access      <= lookup_access;
-    check_last        <= lookup_last;
-    check_addr        <= lookup_addr;
-    check_jitter      <= lookup_jitter;
-    check_width       <= lookup_width;
-    return_access     <= check_access;
-    return_last       <= check_last;
-    return_addr       <= check_addr;
-    return_jitter     <= check_jitter;
-    return_width      <= check_width;
+    if (!rst_n) begin
+      target_loaded <= 1'b1;
+      check_enable  <= 1'b1;
+      return_enable <= 1'b1;
+      old_enable    <= 1'b1;
+    end else begin
+      target_loaded <= mean_enable | dither_enable | (cfg_alpha != alpha);
+      check_enable  <= lookup_enable;
+      return_enable <= check_enable;
+      old_enable    <= return_enable;
+    end
+  end
+
+  assign lookup_enable = target_loaded | mean_valid;
+
+  mnt_clock_gate u_gate_lookup (
+    .clk         (clk),
+    .enable      (lookup_enable),
+    .test_enable (scan_en),
+    .gated_clk   (lookup_clk)
+  );
+
+  mnt_clock_gate u_gate_check (
+    .clk         (clk),
+    .enable      (check_enable),
+    .test_enable (scan_en),
+    .gated_clk   (check_clk)
+  );
+
+  mnt_clock_gate u_gate_return (
+    .clk         (clk),
+    .enable      (return_enable),
+    .test_enable (scan_en),
+    .gated_clk   (return_clk)
+  );
+
+  mnt_clock_gate u_gate_old (
+    .clk         (clk),
+    .enable      (old_enable),
+    .test_enable (scan_en),
+    .gated_clk   (old_clk)
+  );
+
+  always_ff @(posedge lookup_clk) begin
+    lookup_access <= st_rd;
+    lookup_last   <= mean_last;
+    lookup_addr   <= mean_addr;
+    lookup_jitter <= jitter_target;
+    lookup_width  <= width_target;
+  end
+
+  always_ff @(posedge check_clk) begin
+    check_access <= lookup_access;
+    check_last   <= lookup_last;
+    check_addr   <= lookup_addr;
+    check_jitter <= lookup_jitter;
+    check_width  <= lookup_width;
+  end
+
+  always_ff @(posedge return_clk) begin
+    return_access <= check_access;
+    return_last   <= check_last;
+    return_addr   <= check_addr;
+    return_jitter <= check_jitter;
+    return_width  <= check_width;
+  end
+
+  always_ff @(posedge old_clk) begin
     old_access        <= return_access;
     old_last          <= return_last;
     old_addr          <= return_addr;
     old_jitter_target <= return_jitter;
     old_width_target  <= return_width;
-    old_jitter        <= st_rd_data[12:0];
-    old_width         <= st_rd_data[25:13];
+  end
+
+  // The old variances follow the statistics read data, which also changes on
+  // refresh and register reads, so they and the sums after them stay on the
+  // free clock.
+  always_ff @(posedge clk) begin
+    old_jitter <= st_rd_data[12:0];
+    old_width  <= st_rd_data[25:13];
   end
 
   function automatic logic signed [14:0] blend_step(input logic [13:0] target,
@@ -414,22 +552,58 @@ module mnt_fold (
     end
   end
 
-  always_ff @(posedge clk) begin
-    step_access     <= old_access;
-    step_last       <= old_last;
-    step_addr       <= old_addr;
-    step_jitter     <= blend_step(old_jitter_target, old_jitter, alpha);
-    step_width      <= blend_step(old_width_target, old_width, alpha);
-    step_old_jitter <= old_jitter;
-    step_old_width  <= old_width;
-  end
-
   logic        new_valid;
   logic        new_access;
   logic        new_last;
   logic [11:0] new_addr;
   logic [12:0] new_jitter;
   logic [12:0] new_width;
+
+  // Writeback bank
+  // One gate serves the step and new stages, open in both of their cycles. The
+  // step registers keep their own condition, so that they never reload in the
+  // new stage's cycle, which the proof would have to trace two stages back.
+  logic step_loaded;
+  logic new_loaded;
+  logic writeback_enable;
+  logic writeback_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      step_loaded <= 1'b1;
+      new_loaded  <= 1'b1;
+    end else begin
+      step_loaded <= old_enable;
+      new_loaded  <= step_loaded;
+    end
+  end
+
+  assign writeback_enable = step_loaded | new_loaded;
+
+  mnt_clock_gate u_gate_writeback (
+    .clk         (clk),
+    .enable      (writeback_enable),
+    .test_enable (scan_en),
+    .gated_clk   (writeback_clk)
+  );
+
+  always_ff @(posedge writeback_clk) begin
+    if (step_loaded) begin
+      step_access <= old_access;
+      step_last   <= old_last;
+      step_addr   <= old_addr;
+    end
+    new_access  <= step_access;
+    new_last    <= step_last;
+    new_addr    <= step_addr;
+  end
+
+  always_ff @(posedge clk) begin
+    step_jitter     <= blend_step(old_jitter_target, old_jitter, alpha);
+    step_width      <= blend_step(old_width_target, old_width, alpha);
+    step_old_jitter <= old_jitter;
+    step_old_width  <= old_width;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -440,9 +614,6 @@ module mnt_fold (
   end
 
   always_ff @(posedge clk) begin
-    new_access <= step_access;
-    new_last   <= step_last;
-    new_addr   <= step_addr;
     new_jitter <= 13'(signed'({2'b00, step_old_jitter}) + step_jitter);
     new_width  <= 13'(signed'({2'b00, step_old_width}) + step_width);
   end
