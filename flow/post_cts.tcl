@@ -81,14 +81,14 @@ foreach inst [$block getInsts] {
   }
   dict set gates [$inst getName] $leaves
   foreach leaf $leaves {
-    dict set gated $leaf 1
+    dict set gated [string map {\\ {}} $leaf] 1
   }
 }
 
 set ungated {}
 foreach pin [get_pins -hierarchical * -filter "is_register_clock==1"] {
   set clocks [get_property $pin clocks]
-  if { [llength $clocks] && [get_name [lindex $clocks 0]] eq "core_clk" && ![dict exists $gated [get_full_name $pin]] } {
+  if { [llength $clocks] && [get_name [lindex $clocks 0]] eq "core_clk" && ![dict exists $gated [string map {\\ {}} [get_full_name $pin]]] } {
     lappend ungated [get_property $pin arrival_max_rise]
   }
 }
