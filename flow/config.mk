@@ -117,10 +117,13 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/grid_check.tcl
 # Clock tree
 # ============================================================================
 
-# LVT buffers of one strong size, with the clock wires priced on M5, keep
-# the insertion delay short without adding to the SLVT share.
+# LVT buffers, with the clock wires priced on M5, keep the insertion delay
+# short without adding to the SLVT share. With three sizes the leaves take
+# BUFx6f: on the gated RTL the tree's buffers drew 4.16 mW of internal power
+# against 4.66 with BUFx12f alone, at the same switching power, 28.0 ps of
+# skew against 24.7 and 16 um2 less area (estimate at the typical corner).
 export PRE_CTS_TCL  = $(FLOW_DIR)/pre_cts.tcl
-export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+export CTS_BUF_LIST = BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 
 # Timing repair after the tree runs in the hook, against the constraints
 # read again with the propagated clocks.
