@@ -160,14 +160,34 @@ module mnt_engine #(
   logic [4:0]         energy_shift;
   logic [16:0]        energy_mantissa;
   logic [16:0]        inverse;
+  logic               divisor_enable;
+  logic               normalized_enable;
+  logic               divisor_clk;
+  logic               normalized_clk;
+
+  mnt_clock_gate u_gate_divisor (
+    .clk         (clk),
+    .enable      (divisor_enable),
+    .test_enable (scan_en),
+    .gated_clk   (divisor_clk)
+  );
+
+  mnt_clock_gate u_gate_normalized (
+    .clk         (clk),
+    .enable      (normalized_enable),
+    .test_enable (scan_en),
+    .gated_clk   (normalized_clk)
+  );
 
   mnt_reciprocal u_reciprocal (
-    .clk      (clk),
-    .divisor  (energy_q),
-    .invalid  (energy_invalid),
-    .shift    (energy_shift),
-    .mantissa (energy_mantissa),
-    .inverse  (inverse)
+    .clk            (clk),
+    .divisor_clk    (divisor_clk),
+    .normalized_clk (normalized_clk),
+    .divisor        (energy_q),
+    .invalid        (energy_invalid),
+    .shift          (energy_shift),
+    .mantissa       (energy_mantissa),
+    .inverse        (inverse)
   );
 
   // ==========================================================================
@@ -400,7 +420,7 @@ module mnt_engine #(
   logic        below_range;
 
   // reach[n] is set when the reflection drops n or more product bits
-  always_ff @(posedge clk) begin
+  always_ff @(posedge normalized_clk) begin
     reflect_shift <= 5'd18 - energy_shift;
     for (int bits = 3; bits <= 18; bits++) begin
       reach[bits] <= (5'd18 - energy_shift) >= 5'(bits);
@@ -572,6 +592,31 @@ module mnt_engine #(
       numerator_q <= 19'($signed(updated[2]));
     end
   end
+
+  // ==========================================================================
+  // Reciprocal enables
+  // ==========================================================================
+
+  // The normalized divisor and the registers fed from it have no load condition of
+  // their own in the reference design. They can change only on the edge after their
+  // source has loaded, so each gate is opened by a registered copy of the load before
+  // it. Both copies are set during the reset, so that the stages take their first
+  // defined values from their sources as a free-running pipeline would.
+  logic energy_loaded;
+  logic divisor_loaded;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      energy_loaded  <= 1'b1;
+      divisor_loaded <= 1'b1;
+    end else begin
+      energy_loaded  <= energy_enable;
+      divisor_loaded <= divisor_enable;
+    end
+  end
+
+  assign divisor_enable    = energy_loaded;
+  assign normalized_enable = divisor_loaded;
 
   // ==========================================================================
   // Tap word

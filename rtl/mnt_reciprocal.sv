@@ -4,6 +4,8 @@
 
 module mnt_reciprocal (
   input  logic        clk,
+  input  logic        divisor_clk,
+  input  logic        normalized_clk,
   input  logic [17:0] divisor,
   output logic        invalid,
   output logic [4:0]  shift,
@@ -13,7 +15,8 @@ module mnt_reciprocal (
 
   // The divisor must come straight from a register. invalid, shift and mantissa follow
   // it by one cycle and inverse by three, with 1 / divisor = inverse * 2^(shift - 32)
-  // for 1 <= divisor <= 131071.
+  // for 1 <= divisor <= 131071. divisor_clk must pass every edge after the divisor
+  // changes, and normalized_clk every edge after divisor_clk passes.
 
   // ==========================================================================
   // Normalize and seed
@@ -72,7 +75,7 @@ module mnt_reciprocal (
   logic [15:0] seed_q;
   logic [15:0] shortfall_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge divisor_clk) begin
     invalid     <= divisor[17] | (divisor == '0);
     shift       <= shift_next;
     mantissa    <= mantissa_next;
@@ -180,7 +183,10 @@ module mnt_reciprocal (
 
   always_ff @(posedge clk) begin
     error_q <= residue[22:15];
-    seed_r  <= seed_q;
+  end
+
+  always_ff @(posedge normalized_clk) begin
+    seed_r <= seed_q;
   end
 
   // ==========================================================================
