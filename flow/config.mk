@@ -134,9 +134,13 @@ export CTS_SDC_FILE          := $(SDC_FILE)
 # Setup is repaired to 20 ps, so that sign-off's slack stays above 10 ps.
 export SETUP_SLACK_MARGIN = 20
 
-# Hold is repaired to 10 ps beyond the 8 ps uncertainty at both corners.
-# Extraction took up to 0.5 ps of it back at the final report.
-export HOLD_SLACK_MARGIN = 10
+# Hold is repaired beyond the 8 ps uncertainty at both corners, after the
+# tree and at the global route, only at the ends under the margin
+# (pre_grt.tcl). Routing took up to 3 ps of it back: with 10 ps, 239 ends fell
+# under the 12 ps of the repair after routing, which then added 249 buffers;
+# with 15 ps, 7 ends and 7 buffers (run r23).
+export HOLD_SLACK_MARGIN = 15
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_grt.tcl
 
 # ============================================================================
 # Routing

@@ -76,7 +76,7 @@ SYNTH_INPUTS     = $(FLOW_RTL) $(FLOW_RTL_SOURCES) $(FLOW_SDC) $(TOOLS_DIR)/synt
 FLOORPLAN_INPUTS = $(addprefix $(FLOW_MK_DIR)/,floorplan.tcl scan_swap.tcl macros.tcl pins.tcl taps.tcl pdn.tcl bumps.tcl config.mk)
 PLACE_INPUTS     = $(addprefix $(FLOW_MK_DIR)/,bank_channels.tcl release_channels.tcl clock_gates.tcl scan_stitch.tcl port_buffers.tcl grid_check.tcl config.mk)
 CTS_INPUTS       = $(addprefix $(FLOW_MK_DIR)/,pre_cts.tcl post_cts.tcl config.mk)
-GRT_INPUTS       = $(FLOW_MK_DIR)/config.mk
+GRT_INPUTS       = $(addprefix $(FLOW_MK_DIR)/,pre_grt.tcl config.mk)
 ROUTE_INPUTS     = $(addprefix $(FLOW_MK_DIR)/,eco_hold.tcl config.mk)
 FINAL_INPUTS     = $(addprefix $(FLOW_MK_DIR)/,layer_rc.tcl config.mk)
 

@@ -132,7 +132,7 @@ utl::info FLW 955 [format "Ungated core_clk leaves %d at %.1f to %.1f ps (mean %
 # Repair at both corners
 # ============================================================================
 
-repair_timing_helper
+repair_timing_helper {*}$::env(HOLD_REPAIR_ARGS)
 detailed_placement
 check_placement -verbose
 
