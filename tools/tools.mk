@@ -19,8 +19,8 @@ SYNTH_MAKE_ARGS = YOSYS_EXE=$(shell command -v $(GATESYN)) RUN_YOSYS_ARGS=$(TOOL
 OPENROAD_EXE := $(shell command -v $(LAYPNR))
 
 # laypnr's repair_timing pads hold endpoints that already meet the margin as
-# well, unless told -hold_missed_only. The hold repair after routing passes
-# these options on.
+# well, unless told -hold_missed_only. The hold repairs after the tree, at
+# the global route and after routing pass these options on.
 export HOLD_REPAIR_ARGS = -hold_missed_only
 
 # Stock OpenROAD, sign-off's own timer and extractor: the hand-off parasitics
