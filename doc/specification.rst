@@ -805,13 +805,29 @@ idle cycle, the enable also holds while the register is not zero. With each
 gate read as a load enable, the 1.2 RTL equals the 1.1 RTL register by
 register (section 13.2).
 
+A pipeline register that 1.1 loads on every edge changes only in the cycle
+after a register of its input cone loads. Such a bank is gated by a delayed
+enable: a flop that registers the load enables of the bank's sources, so that
+the gate opens in the cycle after they load, and that is set while the unit's
+reset is held, so that the gate passes during and just after reset. From
+reset on, the bank then holds in every closed cycle the value that 1.1 would
+have loaded again. A chain of stages takes one such flop for each stage, each
+the copy of the one before it. The proof closes these registers by induction
+over up to three cycles, from states in which both designs have agreed as
+long, as after a reset.
+
 The following are never gated:
 
-- a flop that 1.1 loads on every edge, even where its value is used only part
-  of the time, because a gate would change what it holds in the other cycles
-  (the multiplier and reciprocal pipelines of the engines, the divider and
-  blend pipelines of the fold, the statistics unit's time-sliced registers,
-  the address selects and gathered words of the register unit);
+- a flop that 1.1 loads on every edge from sources that change in most
+  cycles, or whose sources no delayed enable covers cheaply (the statistics
+  unit's time-sliced registers, the address selects and gathered words of the
+  register unit, the fold's 108 read-data registers, which follow the
+  statistics read data, changing in 60% of the workload's cycles, and the
+  fold's copies of ``cfg_alpha`` and ``min_count``);
+- the engines' three multiplier pipelines (216 flops an engine) and the
+  reciprocal's ``inverse`` and ``error_q`` stages: their delayed enables were
+  written, but the proof did not close on their carry-save trees, which it
+  must show to give equal results in two cycles with equal inputs;
 - synchronizer and reset-synchronizer stages, and the handshake flops of the
   register-port crossing;
 - the TAP and its data registers;
@@ -834,9 +850,20 @@ engine     ``u_gate_reflection``                         18     step 2, a reflec
 engine     ``u_gate_coefficients``                       36     reflection 1 or 2, update 2 or 3 finishing                          13 / 0
 engine     ``u_gate_numerator``                          19     step 2 or 8, update 1 or 2, numerator 3 finishing                   16 / 0
 engine     ``u_gate_result``                             72     reset, step 28, or the write word not zero                          6 / 0
+engine     ``u_gate_divisor``                            55     reset, or ``energy_q`` loaded in the cycle before                   13 / 0
+engine     ``u_gate_normalized``                         37     reset, or the divisor stage loaded in the cycle before              13 / 0
 fold       ``u_gate_take``                               147    sweep takes a context                                               14 / 14
 fold       ``u_gate_mean``                               42     divider result arrives                                              14 / 14
 fold       ``u_gate_dither``                             16     reset, or a statistics read                                         14 / 14
+fold       ``u_gate_sum``                                83     reset, or the take bank loaded in the cycle before                  15 / 15
+fold       ``u_gate_entry``                              83     reset, or the sum stage loaded in the cycle before                  15 / 15
+fold       ``gen_stage[s].u_gate_stage`` (7)             99     reset, or the stage before loaded in the cycle before               14 to 15 / 15
+fold       ``u_gate_lookup``                             42     a target loaded in the cycle before (a mean, a dither step, a       32 / 33
+                                                                reset or ``cfg_alpha`` changing), or a mean valid
+fold       ``u_gate_check``                              42     reset, or the lookup stage loaded in the cycle before               33 / 34
+fold       ``u_gate_return``                             42     reset, or the check stage loaded in the cycle before                32 / 34
+fold       ``u_gate_old``                                42     reset, or the return stage loaded in the cycle before               32 / 33
+fold       ``u_gate_writeback``                          28     reset, or the old stage loaded in either of the two cycles before   38 / 39
 refresh    ``u_gate_issue``                              55     reset, refresh enabled, refresh busy, or a read                     100 / 0
 refresh    ``u_gate_result``                             21     reset, or a tap write                                               26 / 0
 taps       ``u_gate_entry``                              128    table read lands in an entry (each entry keeps its select)          25 / 0
@@ -855,12 +882,13 @@ lanes      ``u_gate_spare``                              64     a sweep word    
 wrappers   ``u_gate_bist`` (26)                          17     reset, or a BIST command field, check, expect or mismatch changing  0 / 0
 =========  ============================================  =====  ==================================================================  =================
 
-The shares of the engines, the fold and the wrappers are estimated from the
-RTL's schedule, those of the register unit, the refresh and the taps were
-counted over the workload's window in a simulation of the RTL, and the
-refresh-idle shares are estimated. With two gates in each lane, eight in each engine
-and one in each wrapper, the table stands for 121 gates clocking 4,350 of the
-block's 13,054 flops.
+The shares of the engines, the fold's take, mean and dither banks and the
+wrappers are estimated from the RTL's schedule; those of the fold's delayed
+banks were counted in a simulation of the RTL over both windows, those of the
+register unit, the refresh and the taps over the workload's window, and the
+other refresh-idle shares are estimated. With two gates in each lane, ten in
+each engine and one in each wrapper, the table stands for 151 gates clocking
+6,141 of the block's 13,085 flops (31 of them the delayed enables).
 
 The enable must settle before the gate's clock edge less the ICG's setup
 time. The gate sits above its gated subtree, so its clock pin sees the edge
