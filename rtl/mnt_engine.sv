@@ -162,8 +162,10 @@ module mnt_engine #(
   logic [16:0]        inverse;
   logic               divisor_enable;
   logic               normalized_enable;
+  logic               inverse_enable;
   logic               divisor_clk;
   logic               normalized_clk;
+  logic               inverse_clk;
 
   mnt_clock_gate u_gate_divisor (
     .clk         (clk),
@@ -179,10 +181,17 @@ module mnt_engine #(
     .gated_clk   (normalized_clk)
   );
 
+  mnt_clock_gate u_gate_inverse (
+    .clk         (clk),
+    .enable      (inverse_enable),
+    .test_enable (scan_en),
+    .gated_clk   (inverse_clk)
+  );
+
   mnt_reciprocal u_reciprocal (
-    .clk            (clk),
     .divisor_clk    (divisor_clk),
     .normalized_clk (normalized_clk),
+    .inverse_clk    (inverse_clk),
     .divisor        (energy_q),
     .invalid        (energy_invalid),
     .shift          (energy_shift),
@@ -303,6 +312,7 @@ module mnt_engine #(
   logic [35:0] addend       [3];
   logic [2:0]  negate;
   logic [35:0] product      [3];
+  logic [2:0]  operands_loaded;
 
   // lags: TJ[k] * jitter + floor * 2^12 (lag 0) and TW[k] * width
   // reflections: inverse * numerator
@@ -351,8 +361,20 @@ module mnt_engine #(
   end
 
   for (genvar unit = 0; unit < 3; unit++) begin : gen_multiplier
+    logic carry_save_enable;
+    logic carry_save_clk;
+
+    assign carry_save_enable = operands_loaded[unit];
+
+    mnt_clock_gate u_gate_carry_save (
+      .clk         (clk),
+      .enable      (carry_save_enable),
+      .test_enable (scan_en),
+      .gated_clk   (carry_save_clk)
+    );
+
     mnt_multiplier u_multiplier (
-      .clk          (clk),
+      .clk          (carry_save_clk),
       .multiplicand (multiplicand[unit]),
       .multiplier   (multiplier[unit]),
       .addend       (addend[unit]),
@@ -604,19 +626,88 @@ module mnt_engine #(
   // defined values from their sources as a free-running pipeline would.
   logic energy_loaded;
   logic divisor_loaded;
+  logic normalized_loaded;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      energy_loaded  <= 1'b1;
-      divisor_loaded <= 1'b1;
+      energy_loaded     <= 1'b1;
+      divisor_loaded    <= 1'b1;
+      normalized_loaded <= 1'b1;
     end else begin
-      energy_loaded  <= energy_enable;
-      divisor_loaded <= divisor_enable;
+      energy_loaded     <= energy_enable;
+      divisor_loaded    <= divisor_enable;
+      normalized_loaded <= normalized_enable;
     end
   end
 
   assign divisor_enable    = energy_loaded;
   assign normalized_enable = divisor_loaded;
+  assign inverse_enable    = normalized_loaded;
+
+  // ==========================================================================
+  // Multiplier enables
+  // ==========================================================================
+
+  // The carry-save registers load on every edge in the reference design, so each
+  // multiplier's gate is opened by a registered flag of its operands changing: a gated
+  // source loading, or a select flop taking a new value. A source behind a select
+  // counts only when the select will pass it on the next cycle. The floor needs no
+  // term, because add_floor is high for single cycles, each of which it enters by
+  // changing. The flags are set during the reset, like the reciprocal's.
+  logic       decode_lag0;
+  logic       decode_update1;
+  logic       decode_update2;
+  logic       decode_update3;
+  logic       decode_numerator3;
+  logic [2:0] operands_changing;
+
+  assign decode_lag0       = (step_next == LAG0);
+  assign decode_update1    = (step_next == UPDATE1);
+  assign decode_update2    = (step_next == UPDATE2);
+  assign decode_update3    = (step_next == UPDATE3);
+  assign decode_numerator3 = (step_next == NUMERATOR3);
+
+  // unit 0
+  assign operands_changing[0] = templates_enable
+                             || numerator_enable
+                             || (inverse_enable && issue_reflect)
+                             || ((reflection_enable || energy_enable) && issue_update)
+                             || (pick_inverse != issue_reflect)
+                             || (pick_reflection != issue_update)
+                             || (add_energy != issue_update)
+                             || (negate_update[0] != issue_update)
+                             || (add_floor != decode_lag0);
+
+  // unit 1
+  assign operands_changing[1] = templates_enable
+                             || reflection_enable
+                             || (lags_enable && decode_update1)
+                             || (coefficients_enable && (decode_update2 || decode_update3))
+                             || (pick_lag1[1] != decode_update1)
+                             || (add_lag2 != decode_update1)
+                             || (pick_coefficient1[1] != decode_update2)
+                             || (pick_coefficient2 != decode_update3)
+                             || (add_coefficient1 != (decode_update2 || decode_update3))
+                             || (negate_update[1] != issue_update);
+
+  // unit 2
+  assign operands_changing[2] = reflection_enable
+                             || (lags_enable && decode_update2)
+                             || (coefficients_enable && (decode_update3 || decode_numerator3))
+                             || (numerator_enable && decode_numerator3)
+                             || (pick_lag1[2] != decode_update2)
+                             || (add_lag3 != decode_update2)
+                             || (pick_coefficient1[2] != (decode_update3 || decode_numerator3))
+                             || (add_coefficient2 != decode_update3)
+                             || (add_numerator != decode_numerator3);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      operands_loaded <= '1;
+    end else begin
+      operands_loaded <= operands_changing;
+    end
+  end
 
   // ==========================================================================
   // Tap word

@@ -12,7 +12,8 @@ module mnt_multiplier (
 );
 
   // product = addend + (negate ? -1 : 1) * multiplicand * multiplier, modulo 2^36,
-  // one cycle after the operands
+  // one cycle after the operands. clk may be a gated clock, provided that it passes
+  // every edge after the operands change.
 
   // Every partial product is biased by 2^19 so that it needs no sign extension. The
   // sum of the biases, -2^19 * (4^9 - 1) / 3, sits above bit 18 and shares a row with

@@ -3,9 +3,9 @@
 // ============================================================================
 
 module mnt_reciprocal (
-  input  logic        clk,
   input  logic        divisor_clk,
   input  logic        normalized_clk,
+  input  logic        inverse_clk,
   input  logic [17:0] divisor,
   output logic        invalid,
   output logic [4:0]  shift,
@@ -16,7 +16,8 @@ module mnt_reciprocal (
   // The divisor must come straight from a register. invalid, shift and mantissa follow
   // it by one cycle and inverse by three, with 1 / divisor = inverse * 2^(shift - 32)
   // for 1 <= divisor <= 131071. divisor_clk must pass every edge after the divisor
-  // changes, and normalized_clk every edge after divisor_clk passes.
+  // changes, normalized_clk every edge after divisor_clk passes, and inverse_clk every
+  // edge after normalized_clk passes.
 
   // ==========================================================================
   // Normalize and seed
@@ -181,12 +182,9 @@ module mnt_reciprocal (
   logic signed [7:0] error_q;
   logic [15:0]       seed_r;
 
-  always_ff @(posedge clk) begin
-    error_q <= residue[22:15];
-  end
-
   always_ff @(posedge normalized_clk) begin
-    seed_r <= seed_q;
+    error_q <= residue[22:15];
+    seed_r  <= seed_q;
   end
 
   // ==========================================================================
@@ -239,7 +237,7 @@ module mnt_reciprocal (
 
   assign update = update_sum + update_carry;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge inverse_clk) begin
     inverse <= update[32:16];
   end
 
