@@ -7,11 +7,15 @@ GATING_REFERENCE  ?= 7e200fe
 GATING_TEST_BUILD ?= build/gating_proof_tests
 GATING_TEST_JOBS  ?= 2
 
+include scripts/prove_engine_gating.mk
+
 .PHONY: prove-gating prove-gating-test
 
-# The log and the one-line verdict land in GATING_BUILD.
-prove-gating:
-	$(PYTHON) scripts/prove_gating.py --reference $(GATING_REFERENCE) --build $(GATING_BUILD)
+# The log and the one-line verdict land in GATING_BUILD. The engines' pipeline
+# gates are read as open, as the engine proof allows.
+prove-gating: prove-engine-gating
+	$(PYTHON) scripts/prove_gating.py --reference $(GATING_REFERENCE) --build $(GATING_BUILD) \
+		--engine-verdict $(ENGINE_GATING_BUILD)/verdict.txt
 
 # Samples of the CSR unit, two of which must fail, and an unreadable reference
 prove-gating-test:

@@ -4,6 +4,8 @@
 # ============================================================================
 
 import argparse
+import hashlib
+import re
 import resource
 import shutil
 import subprocess
@@ -38,6 +40,8 @@ def arguments():
     parser.add_argument("--top", default="urtite_mnt")
     parser.add_argument("--parameter", action="append", help="top parameter, ENGINES=8 unless given")
     parser.add_argument("--tie-low", action="append", help="input held at 0 in both designs, scan_en unless given")
+    parser.add_argument("--engine-verdict", help="verdict of the engine gating proof, whose gates are then read as open")
+    parser.add_argument("--engine-scope", default=r"gen_engine\[\d+\]\.u_engine\.", help="engine instance prefix")
     options = parser.parse_args()
     options.parameter = options.parameter or ["ENGINES=8"]
     options.tie_low = options.tie_low or ["scan_en"]
@@ -78,6 +82,53 @@ def file_list(root, listing):
                 raise SystemExit(f"{listing} names {line}, which is missing under {root}")
             paths.append(str(path))
     return paths
+
+
+def sources_digest(root):
+    """Hash of every RTL and model source, so that a verdict names the design it holds for."""
+    sources = [Path(path) for path in file_list(root, "rtl/files.f") + file_list(root, "models/files.f")]
+    sources.append(root / "models" / "icg_cell.sv")
+    hasher = hashlib.sha256()
+    for path in sources:
+        hasher.update(path.relative_to(root).as_posix().encode() + b"\0" + path.read_bytes() + b"\0")
+    return hasher.hexdigest()[:16]
+
+
+def engine_gates(options, revised):
+    """Gates that the engine proof showed stable, by name and flop count, from a
+    verdict that passed on exactly the revised sources."""
+    if not options.engine_verdict:
+        return {}
+    path = Path(options.engine_verdict)
+    if not path.is_file():
+        raise SystemExit(f"engine proof verdict {path} is missing")
+    line = path.read_text().strip()
+    if not line.startswith("PROVED"):
+        raise SystemExit(f"engine proof did not pass: {line[:200]}")
+    sources = re.search(r"sources ([0-9a-f]+)", line)
+    if sources is None or sources.group(1) != sources_digest(revised):
+        raise SystemExit(f"engine proof verdict {path} is for other sources than {revised}")
+    listed = re.search(r"; gates (.+)$", line)
+    if listed is None:
+        raise SystemExit(f"engine proof verdict {path} lists no gates")
+    return {gate: int(count) for gate, count in (entry.split("=") for entry in listed.group(1).split())}
+
+
+def open_engine_gates(module, options, proved):
+    """Ties the enable of every gate that the engine proof covers high, in each engine.
+    That proof shows each such gate closed only on edges where its bank's operands
+    hold their previous values, and open on the edge after a reset cycle, so from the
+    second cycle after a reset the bank holds what it would hold with the gate open."""
+    opened = {}
+    for cell in cells_of(module, "\\" + GATE_CELL):
+        match = re.match(options.engine_scope, cell.name.str()[1:])
+        if match and cell.name.str()[1 + match.end():] in proved:
+            cell.setPort(name("\\ENA"), ys.SigSpec(ys.Const(1, 1)))
+            opened[cell.name.str()[1:]] = proved[cell.name.str()[1 + match.end():]]
+    engines = {re.match(options.engine_scope, gate_name).group(0) for gate_name in opened}
+    if not engines or len(opened) != len(engines) * len(proved):
+        raise SystemExit(f"the engine proof's gates are not all found in each of {len(engines)} engines")
+    return opened
 
 
 def extract_reference(options, build):
@@ -524,8 +575,9 @@ def main(options):
     verdict = build / "verdict.txt"
     verdict.write_text("RUNNING\n")
 
-    reference = extract_reference(options, build)
     revised = Path(options.revised).resolve()
+    proved_at_engine = engine_gates(options, revised)
+    reference = extract_reference(options, build)
     say(f"reference: rtl/ and models/ of commit {options.reference}")
     say(f"revised:   {revised}")
 
@@ -554,6 +606,7 @@ def main(options):
     gates = {}
     rewritten = {}
     registers = {}
+    opened = {}
     clocks = {}
     for tag in ("gold", "gate"):
         module = design.module(name("\\" + tag))
@@ -563,13 +616,20 @@ def main(options):
         for port in options.tie_low:
             tie_low(module, port)
         signals = SignalMap(module)
+        if tag == "gate" and proved_at_engine:
+            opened = open_engine_gates(module, options, proved_at_engine)
         gates[tag], rewritten[tag] = read_gates_as_enables(module, tag, signals)
         registers[tag], clocks[tag] = register_bits(module, signals, declared[tag])
     for tag, label in (("gold", "reference"), ("gate", "revised")):
         say(f"{label}: {len(registers[tag])} flop bits, {len(gates[tag])} gates read as enables "
             f"over {rewritten[tag]} flop bits")
     for gate_name, count in sorted(gates["gate"].items()):
-        say(f"  gate {gate_name}: {count} flop bits")
+        if gate_name in opened:
+            if count != opened[gate_name]:
+                raise SystemExit(f"gate {gate_name} clocks {count} flop bits, the engine proof {opened[gate_name]}")
+            say(f"  gate {gate_name}: {count} flop bits, read as open: proved at engine level")
+        else:
+            say(f"  gate {gate_name}: {count} flop bits")
 
     # Register pairing by name, on the same clock and edge
     nets = {tag: {entry: key for key, names in registers[tag].items() for entry in names} for tag in registers}
@@ -623,7 +683,11 @@ def main(options):
     memory = resource.getrusage(resource.RUSAGE_SELF).ru_maxrss / 1024 / 1024
     failed = len(result["left"])
     passed = not failed and not missing
-    figures = (f"{len(gates['gate'])} gates read as enables, {rewritten['gate']} flops rewritten, "
+    if opened:
+        say(f"{len(opened)} gates over {sum(opened.values())} flop bits read as open, proved at engine level "
+            f"by {options.engine_verdict}: from the second cycle after a reset, as the induction points")
+    figures = (f"{len(gates['gate'])} gates read as enables ({len(opened)} of them open, proved at engine level), "
+               f"{rewritten['gate']} flops rewritten, "
                f"{result['points'] - failed} of {result['points']} points proved ({result['structural']} merged, "
                f"{result['simple']} by SAT, {result['induction']} by induction), "
                f"{len(failed_flops)} flops unproven, {len(missing)} reference flops unpaired or reclocked, "
