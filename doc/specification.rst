@@ -814,7 +814,12 @@ reset on, the bank then holds in every closed cycle the value that 1.1 would
 have loaded again. A chain of stages takes one such flop for each stage, each
 the copy of the one before it. The proof closes these registers by induction
 over up to three cycles, from states in which both designs have agreed as
-long, as after a reset.
+long, as after a reset. For the engines' multipliers and the reciprocal's
+later stages an engine-level proof comes first: from any state after one
+reset cycle, each of these gates is open in the cycle after every reset cycle,
+and whenever it is closed every operand bit of its bank holds its previous
+value (property-directed reachability on the engine, ``make
+prove-engine-gating``). The block's proof then reads those gates as open.
 
 The following are never gated:
 
@@ -824,10 +829,6 @@ The following are never gated:
   register unit, the fold's 108 read-data registers, which follow the
   statistics read data, changing in 60% of the workload's cycles, and the
   fold's copies of ``cfg_alpha`` and ``min_count``);
-- the engines' three multiplier pipelines (216 flops an engine) and the
-  reciprocal's ``inverse`` and ``error_q`` stages: their delayed enables were
-  written, but the proof did not close on their carry-save trees, which it
-  must show to give equal results in two cycles with equal inputs;
 - synchronizer and reset-synchronizer stages, and the handshake flops of the
   register-port crossing;
 - the TAP and its data registers;
@@ -851,7 +852,10 @@ engine     ``u_gate_coefficients``                       36     reflection 1 or 
 engine     ``u_gate_numerator``                          19     step 2 or 8, update 1 or 2, numerator 3 finishing                   16 / 0
 engine     ``u_gate_result``                             72     reset, step 28, or the write word not zero                          6 / 0
 engine     ``u_gate_divisor``                            55     reset, or ``energy_q`` loaded in the cycle before                   13 / 0
-engine     ``u_gate_normalized``                         37     reset, or the divisor stage loaded in the cycle before              13 / 0
+engine     ``u_gate_normalized``                         45     reset, or the divisor stage loaded in the cycle before              12 / 0
+engine     ``u_gate_inverse``                            17     reset, or the normalized stage loaded in the cycle before           12 / 0
+engine     ``gen_multiplier[u].u_gate_carry_save`` (3)   72     reset, or an operand of the multiplier loaded or its select         62, 37, 25 / 0
+                                                                changing in the cycle before
 fold       ``u_gate_take``                               147    sweep takes a context                                               14 / 14
 fold       ``u_gate_mean``                               42     divider result arrives                                              14 / 14
 fold       ``u_gate_dither``                             16     reset, or a statistics read                                         14 / 14
@@ -886,9 +890,11 @@ The shares of the engines, the fold's take, mean and dither banks and the
 wrappers are estimated from the RTL's schedule; those of the fold's delayed
 banks were counted in a simulation of the RTL over both windows, those of the
 register unit, the refresh and the taps over the workload's window, and the
-other refresh-idle shares are estimated. With two gates in each lane, ten in
-each engine and one in each wrapper, the table stands for 151 gates clocking
-6,141 of the block's 13,085 flops (31 of them the delayed enables).
+other refresh-idle shares are estimated; the multipliers' shares are counted
+in busy cycles of one engine and scaled by its 93% busy share. With two gates
+in each lane, fourteen in each engine and one in each wrapper, the table
+stands for 183 gates clocking 8,069 of the block's 13,117 flops (63 of them
+the delayed enables).
 
 The enable must settle before the gate's clock edge less the ICG's setup
 time. The gate sits above its gated subtree, so its clock pin sees the edge
