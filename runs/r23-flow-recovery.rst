@@ -99,3 +99,33 @@ a branch of their own. Before commit ``6a27642`` the report counted every
 gated leaf among the ungated ones as well, because the database escapes the
 brackets in names that the timer leaves bare; run r22's "12,837 ungated
 leaves" included its 4,350 gated ones.
+
+5 Multiplier pipelines gated
+============================
+
+Run int2 took the RTL of commit ``b013e16`` (the engines' three multiplier
+pipelines, the reciprocal's inverse and error stages gated as well) through
+hmo15's settings: design area 24,670 um2, cell area 15,740.6 um2 (hold cells
+130.4, clock tree 159.5, clock gates 85.3, flops 4,782.1, other buffers
+268.5, other inverters 908.9, other logic 9,405.9), flow setup +26.00 ps, 14
+tracks of first global route overflow and 10 hold buffers after routing.
+8,038 leaves sit behind 325 clock gates and 5,062 are free.
+
+``make power-breakdown`` on it, with the flow's extraction, gave 113.49 mW
+over the workload window (logic 41.88 mW) and 28.12 mW of logic with the
+refresh idle: 10.2% and 36.4% below release 1.1 (run r19). The following
+table gives the largest changes against run int, in mW.
+
+=====================================  ==========  ==========  ===========  ===========
+Item                                   int, work   int2, work  int, idle    int2, idle
+=====================================  ==========  ==========  ===========  ===========
+An engine's register clock pins        0.53        0.30        0.53         0.09
+The clock tree                         7.87        6.90        7.50         6.04
+All register clock pins                11.96       10.11       11.45        8.30
+Total                                  116.28      113.49      101.88       97.17
+=====================================  ==========  ==========  ===========  ===========
+
+The main line's layout of this RTL (run r25) is built with the same inputs
+and settings, and the flow repeats itself exactly at a pinned thread count
+(the main line's build of ``47103d9`` matched run hmo15 in every figure
+above), so these figures stand for it until sign-off's own are in.
