@@ -448,11 +448,18 @@ floorplan and pin order stay valid.
 The block's IDCODE stays 32'h1A7E_1003, because its version field counts
 revisions that firmware can see, and release 1.2 has none. Release 1.2 has
 its own scan view and its own pattern set, since its chains are stitched
-anew and 4,350 of its flops sit behind clock gates. The block's IDCODE does not
+anew and 8,069 of its flops sit behind clock gates. The block's IDCODE does not
 tell 1.1 from 1.2, so a test program must choose the scan view and patterns
 by the SoC's own revision, which identifies the die.
 
 The hand-off views of release 1.2 have not been written yet. Until ``make
 views`` has run on the signed-off layout and ``make views-compare`` has
 compared them with release 1.1's, the top level must not take any view of
-release 1.2.
+release 1.2. At commit ``65c5c60`` release 1.1's views come from ``make
+views-eco``; ``make views-compare VIEWS_REFERENCE_DIR=<that folder>`` then
+fails if a pin of the abstract, the outline or the pin order differs, or if a
+timing model is missing, and lists every other difference of the timing
+models with its size (worst first, the whole list in
+``compare_liberty.txt`` of the work folder) and the scan view's chains
+against the reference's, which are expected to differ. What the top takes
+again follows from that list.
