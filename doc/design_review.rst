@@ -17,9 +17,10 @@ S1 to S5 from the second. Rows E1 to E3 are the defects of release 1.0 that
 release 1.1 corrects, found by reading the released RTL against the interface
 specification, and rows V1 to V6 come from the review of the release 1.1 ECO
 plan, which was held before its scripts were written. Rows P1 to P5 come from
-the review of release 1.2's clock gating plan, and rows G1 to G5 from a second
+the review of release 1.2's clock gating plan, rows G1 to G5 from a second
 review of that plan as specified (specification section 9.6) against the
-requirements and the gated RTL.
+requirements and the gated RTL, and rows G6 to G9 from a review of the
+pipelines gated by delayed enables.
 
 A testbench run is named by its plusargs (``+test=NAME``), a layout run by its
 record (run r05), a script of the project by its make target, and an RTL
@@ -241,4 +242,68 @@ assertion by its label. The assertions are checked in every testbench run.
 | G5  | low      | The gates' table mixed totals and    | Flops are given per gate; the      | Review of specification section 9.6.     |
 |     |          | per-gate counts, and cited a section | proof is named by its make target. |                                          |
 |     |          | that does not exist.                 |                                    |                                          |
++-----+----------+--------------------------------------+------------------------------------+------------------------------------------+
+| G6  | low      | A reset in mid-operation is covered, | Open. This RTL meets the           | Open. A bounded proof of the fold and    |
+|     |          | since both designs agree before it,  | condition, because the valid       | the engine as built against release      |
+|     |          | but from an arbitrary start          | flags, the engine's ``step``,      | 1.1's, from one arbitrary common state   |
+|     |          | (power-up, or the end of a scan      | ``finish`` and select flops are    | through a single reset cycle and 12      |
+|     |          | test) equality with 1.1 is argued    | reset at that edge and nothing     | cycles deep (9 stages and the            |
+|     |          | and not proved. The block's          | enters the pipelines before the    | induction's 3), would cover it.          |
+|     |          | induction needs three cycles in      | initial sweeps end                 |                                          |
+|     |          | which both designs agree, and the    | (``pick_inverse`` rises at step 9  |                                          |
+|     |          | k-th stage of a delayed chain        | at the earliest). Specification    |                                          |
+|     |          | matches 1.1 only after the k-th edge | section 9.6 should state the depth |                                          |
+|     |          | that follows the reset's first edge  | and the condition.                 |                                          |
+|     |          | (9 for the divider's last stage, 6   |                                    |                                          |
+|     |          | for the blend's new stage). The      |                                    |                                          |
+|     |          | engine proof makes each of its banks |                                    |                                          |
+|     |          | follow its operands after the first  |                                    |                                          |
+|     |          | such edge, so the reciprocal's       |                                    |                                          |
+|     |          | inverse, three stages behind         |                                    |                                          |
+|     |          | ``energy_q``, matches after the      |                                    |                                          |
+|     |          | third. A register that sampled one   |                                    |                                          |
+|     |          | of these stages earlier would pass   |                                    |                                          |
+|     |          | both proofs.                         |                                    |                                          |
++-----+----------+--------------------------------------+------------------------------------+------------------------------------------+
+| G7  | low      | Specification section 9.6 says that  | Open. Both documents should name   | Review of specification section 9.6 and  |
+|     |          | with each gate read as a load enable | the two proofs and what each gate  | integration notes section 11.            |
+|     |          | the 1.2 RTL equals 1.1's register by | is read as, and the reference      |                                          |
+|     |          | register, and the integration notes  | should be dropped.                 |                                          |
+|     |          | (section 11) repeat it, but the      |                                    |                                          |
+|     |          | block's proof reads the 40 gates of  |                                    |                                          |
+|     |          | the engines' multipliers, normalized |                                    |                                          |
+|     |          | stages and inverses as open, on the  |                                    |                                          |
+|     |          | engine proof's verdict. The same     |                                    |                                          |
+|     |          | sentence cites a section 13.2, which |                                    |                                          |
+|     |          | the specification does not have.     |                                    |                                          |
++-----+----------+--------------------------------------+------------------------------------+------------------------------------------+
+| G8  | low      | The block's proof has never been     | Open. A case that drops the        | ``make prove-gating-test``, once the two |
+|     |          | seen to fail on a broken delayed     | ``cfg_alpha`` term of              | cases are added.                         |
+|     |          | enable. Its test cases are samples   | ``target_loaded`` should fail on   |                                          |
+|     |          | of the register unit (a missing      | the lookup bank, and one that      |                                          |
+|     |          | reset, a missing carry, an early     | resets ``sum_enable`` to 0 on the  |                                          |
+|     |          | copy, a changed wire), and only the  | sum bank, through a take in a      |                                          |
+|     |          | engine proof is tested with broken   | reset cycle.                       |                                          |
+|     |          | pipeline enables. The fold's 14      |                                    |                                          |
+|     |          | delayed gates and the engines'       |                                    |                                          |
+|     |          | divisor gates rest on the block's    |                                    |                                          |
+|     |          | induction alone, for example the     |                                    |                                          |
+|     |          | lookup gate's term for ``cfg_alpha`` |                                    |                                          |
+|     |          | changing, which a FOLD write needs   |                                    |                                          |
+|     |          | while no mean arrives.               |                                    |                                          |
++-----+----------+--------------------------------------+------------------------------------+------------------------------------------+
+| G9  | medium   | No run record or commit message      | Open. Each of these runs is needed | ``make prove-gating`` (with ``make       |
+|     |          | gives the verdict of ``make          | on the candidate RTL, recorded     | prove-engine-gating``), the locked bench |
+|     |          | prove-gating``, the locked bench,    | with its figures, before its gates | (``+test=workload`` among its 16 runs),  |
+|     |          | ``make reset-check`` or ``make       | count as closed.                   | ``make reset-check`` and ``make          |
+|     |          | scan-capture`` on the RTL with the   |                                    | scan-capture SCAN_STAGE=6_final`` on the |
+|     |          | multipliers' and inverses' gates     |                                    | candidate's layout.                      |
+|     |          | (commit ``be87a1d``). The last block |                                    |                                          |
+|     |          | proof recorded is of commit          |                                    |                                          |
+|     |          | ``41eb913`` (run r24, 150 gates),    |                                    |                                          |
+|     |          | and the last capture run saw 173     |                                    |                                          |
+|     |          | placed gates and 4,350 gated flops   |                                    |                                          |
+|     |          | (run r22), against 183 gates in the  |                                    |                                          |
+|     |          | RTL (325 placed in run r23) and      |                                    |                                          |
+|     |          | 8,069 gated flops now.               |                                    |                                          |
 +-----+----------+--------------------------------------+------------------------------------+------------------------------------------+
