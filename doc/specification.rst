@@ -803,7 +803,8 @@ and the bank's synchronous reset, because a gated flop takes its reset only on
 an edge that its gate passes. Where 1.1 loaded a register with zero in every
 idle cycle, the enable also holds while the register is not zero. With each
 gate read as a load enable, the 1.2 RTL equals the 1.1 RTL register by
-register (section 13.2).
+register (``make prove-gating``; the engines' pipeline gates are read as open
+on the engine-level proof below).
 
 A pipeline register that 1.1 loads on every edge changes only in the cycle
 after a register of its input cone loads. Such a bank is gated by a delayed
