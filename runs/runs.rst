@@ -43,6 +43,9 @@ r19   65c5c60  power baseline   n/a         n/a          n/a       n/a       n/a
 r20   5490704  GDS (1.1 RTL)    +14.0       0            +12.1     0         0      22,483         `r20-flow-hold-channels.rst`_
 r21   1c32743  GDS (gated RTL)  +7.1        0            +9.6      13        0      24,642 routed  `r21-gated-layouts.rst`_
 r22   90514d5  sign-off (FAIL)  +32.4       0            +7.3      3         0      24,717 routed  `r22-candidate-signoff.rst`_
+r23   47103d9  flow settings    +31.9       0            +4.9      3         0      24,752 routed  `r23-flow-recovery.rst`_
+r24   41eb913  stopped          +31.9       0            +4.9      3         0      24,752 routed  `r24-stopped-record.rst`_
+r25   be87a1d  sign-off (FAIL)  +26.0       0            n/a       14        0      24,670 routed  `r25-candidate-signoff.rst`_
 ====  =======  ===============  ==========  ===========  ========  ========  =====  =============  ======================================
 
 .. _r01-first-placement.rst: r01-first-placement.rst
@@ -67,3 +70,6 @@ r22   90514d5  sign-off (FAIL)  +32.4       0            +7.3      3         0  
 .. _r20-flow-hold-channels.rst: r20-flow-hold-channels.rst
 .. _r21-gated-layouts.rst: r21-gated-layouts.rst
 .. _r22-candidate-signoff.rst: r22-candidate-signoff.rst
+.. _r23-flow-recovery.rst: r23-flow-recovery.rst
+.. _r24-stopped-record.rst: r24-stopped-record.rst
+.. _r25-candidate-signoff.rst: r25-candidate-signoff.rst

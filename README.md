@@ -10,7 +10,7 @@ three-tap noise predictor and gain per context, and a double-buffered tap
 table streams the results back to the detector. The block has 26 SRAM macros,
 full scan, March C- memory BIST and an IEEE 1149.1 TAP.
 
-![Routed layout of release 1.2's candidate, run r22](runs/r22-routed.png)
+![Routed layout of release 1.2's candidate, run r25](runs/r25-routed.png)
 
 ## Releases
 
@@ -34,16 +34,14 @@ integration notes section 10).
 
 The main line builds release 1.2's design: release 1.1's function, rebuilt
 from RTL through the same flow with register clock gates, to recover power
-and area. Its RTL is release 1.1's (commit `7e200fe`) with 121 clock gates in
-front of 4,350 of the 13,054 flops (specification section 9.6). The testbench
-and its data are release 1.1's, locked. Release 1.1's ECO stage has left the
-main line's build and stays at `65c5c60`.
+and area. Its RTL is release 1.1's (commit `7e200fe`) with 183 clock gates in
+front of 8,069 of the 13,117 flops (specification section 9.6): banks gated on
+every condition under which release 1.1 changed them, and pipelines that
+release 1.1 loaded on every edge gated by delayed enables. The testbench and
+its data are release 1.1's, locked. Release 1.1's ECO stage has left the main
+line's build and stays at `65c5c60`.
 
-Release 1.2 is not signed off. Run r22 signed off its candidate layout with
-`--record` (commit `90514d5`, DEF `6e988e45cca78298`): SIGNOFF FAIL with 27 checks passed and only the goals failed (power 118.47 mW over 115, cell area 15,787 um2 over 15,722), both listed in `signoff/pending`. Its power
-misses the 115 mW goal and the idle-refresh logic power misses its 25%
-saving (below), and the release run from a clean checkout, the hand-off
-views and their comparison with release 1.1's were not run.
+Release 1.2 is not released. Run r25 judged its candidate layout with `--record` (commit `be87a1d`, DEF `dfbc2f88bff2f19c`): SIGNOFF FAIL, 26 checks passed; the power goal is met (112.96 mW), and the cell area goal (15,741 um2 over 15,722) and sign-off's RTL check failed, both listed in `signoff/pending`. The release run from a clean checkout, the hand-off views and their comparison with release 1.1's were not run.
 
 ## Outline
 
@@ -59,75 +57,96 @@ frame-check`).
 ## Targets and results of release 1.2
 
 Release 1.1's figures come from its release run r17 and its power baseline,
-run r19. Release 1.2's come from run r22 at commit `90514d5`, unless the
-row names another run.
+run r19. Release 1.2's come from run r25 at commit `be87a1d` (sign-off
+with `--record`) and from run r23's layout int2 of the same RTL and settings
+(flow extraction), as each row says.
 
 | Target | Required | Release 1.1 | Release 1.2 | Status |
 |---|---|---|---|---|
-| Power over the workload window | at most 115 mW (goal) | 126.3 mW | 118.47 mW | open |
-| Logic power, macros excluded, full-rate tracking with the refresh idle | at least 25% below 1.1's | 44.24 mW (r19) | 35.57 mW, 20% below | open |
-| Cell area (`cell_area_um2`) | not above 15,722 um2 (goal) | 15,722 um2 | 15,787 um2 | open |
-| Hold buffers added after routing | at most 200 | 537 in the rebuild r17 (736 in r10) | 45 | closed |
-| First global route overflow | 0 | 10 tracks | 3 tracks (flow, r22 layout) | open |
-| Setup at SS, every mode | at least +10 ps (goal) | +11.4 ps | +37.3 ps | closed |
-| Hold at FF, every mode | at least +10 ps (goal) | +12.6 ps | +11.5 ps | closed |
-| Equivalence with 1.1, gates read as load enables | proved | n/a | 80,910 of 80,910 points proved, every register paired (`make prove-gating`) | closed |
-| Locked bench, coverage, mutants | pass | pass | bench 16 of 16, coverage and mutants pass | closed |
-| Four-state reset of every gated bank, each reset alone | reset within the minimum length | n/a | 1,648 gated reset flops behind 52 gates known and at reset after all resets (80 ns), 1,616 after `core_rst_n` alone (40 ns), 32 after `reg_rst_n` alone (40 ns) | closed |
-| Scan: 16 chains, shift and capture through gated flops | pass, every gate seen passing and blocking | 16 chains | 16 chains shift; capture 11 patterns, 173 of 173 placed gates and 4,350 gated flops seen passing and blocking | closed |
-| SLVT share | at most 28% | 12.6% | within 28% (`make vt-share`) | closed |
-| Static IR drop | 2.4% per rail | 1.82% | sign-off ir passed | closed (estimate) |
-| Throughput, refresh, latency, BIST | 4.0, 4,096, 32, 30,000 | 4.0, 3,944, 29, 5,396 | 4.0, 3,944, 29, 5,395 (bench) | closed |
-| Kept frame of 1.1 | outline, pins, macros, bumps, M8/M9 | n/a | `make frame-check` passes | closed |
+| Power over the workload window | at most 115 mW (goal) | 126.3 mW | 112.96 mW (r25, sign-off) | met |
+| Logic power, macros excluded, full-rate tracking with the refresh idle | at least 25% below 1.1's | 44.24 mW (r19) | 27.80 mW (r25, sign-off extraction), 37.2% below | met |
+| Cell area (`cell_area_um2`) | not above 15,722 um2 (goal) | 15,722 um2 | 15,741 um2 (r25) | open |
+| Hold buffers added after routing | at most 200 | 537 in the rebuild r17 (736 in r10) | 10 (r25) | met |
+| First global route overflow | 0 | 10 tracks | 14 tracks (r25; 2 to 20 over run r23's layouts) | open |
+| Setup at SS, every mode | at least +10 ps (goal) | +11.4 ps | +35.9 ps (r25); +35.9 ps worst path of `make worst-paths` | met |
+| Hold at FF, every mode | at least +10 ps (goal) | +12.6 ps | +10.1 ps (r25); +10.1 ps worst path in shift | met |
+| Sign-off's RTL check | pass | pass | fails: the fold divider's stage arrays load on seven gated clocks (`signoff/pending`) | open |
+| Equivalence with 1.1, gates read as load enables | proved | n/a | 80,877 of 80,877 points proved, 40 engine pipeline gates proved at engine level first (`make prove-gating`, on commit `8bd1bfd`'s RTL, equal to `be87a1d`'s) | met |
+| Locked bench, coverage, mutants | pass | pass | bench 16 of 16, coverage, mutants and gatesim 22 of 22 (r25) | met |
+| Four-state reset of every gated bank, each reset alone | reset within the minimum length | n/a | 1,648 gated reset flops behind 52 gates at reset after all resets (80 ns), 1,616 after `core_rst_n` alone (40 ns), 32 after `reg_rst_n` alone (40 ns) (r25) | met |
+| Scan: 16 chains, shift and capture through gated flops | pass, every gate seen passing and blocking | 16 chains | 16 chains of 816 to 817 flops shift through 293 placed gates (r25); capture not finished in r25 (r22: 173 of 173 placed gates seen passing and blocking) | open (capture) |
+| SLVT share | at most 28% | 12.6% | 16.1% (r25) | met |
+| Static IR drop | 2.4% per rail | 1.82% | sign-off ir passed (r25) | met (estimate) |
+| Throughput, refresh, latency, BIST | 4.0, 4,096, 32, 30,000 | 4.0, 3,944, 29, 5,396 | 4.0, 3,944, 29 (bench) | met |
+| Kept frame of 1.1 | outline, pins, macros, bumps, M8/M9 | n/a | `make frame-check` passes (r25) | met |
 | Hand-off views compared with 1.1's | LEF pins identical, differences listed | n/a | not run | open |
 | Release | `make signoff SIGNOFF_FLAGS=--release` from a clean checkout | r17 | not run | open |
 
-Power is the open target. Gating per the plan's rule (a gate opens on every
-condition under which release 1.1 changed its flops) leaves every register
-that release 1.1 loads on every edge on the free clock: the engines'
-multiplier and reciprocal pipelines, the lanes' pipeline, the fold's divider
-and blend, and the statistics unit's time-sliced registers. With the refresh
-idle the engines' pipelines alone still draw about 5 mW of clock-pin power.
-Gating those on the operations that use them was tried for the lanes (949 of
-1,027 flops a lane, their shares 47 to 63% of the workload), and a lane-level
-proof and 10.2 million cycles of side-by-side simulation found no difference
-at the ports or at any clocked macro pin. It was not taken: its registers
-differ from release 1.1's in idle cycles, so it breaks the register-paired
-proof that the plan requires, and it changes the plan's rule, which would need
-its own review. That and a lighter clock tree are the next attempts.
+Attempts on the open targets, each in `runs/`:
+
+- Power: bank gating on every 1.1 load condition (r22, 118.47 mW); the
+  fold's and the engines' divisor pipelines by delayed enables, with smaller
+  clock leaf buffers (r23 int, 116.28 mW); the engines' multiplier pipelines
+  as well (r23 int2, 113.49 mW with the flow's extraction).
+- Cell area: a 12 ps setup margin (r23 m12, no gain), the router spending
+  spare slack (r23 spend, no gain), the kit's HB delay cells for hold (r23 hb,
+  -96 um2 on r22's RTL), smaller clock leaf buffers (buf6, -16 um2 of tree),
+  hold padding only under the margin (hmo, hmo15). The gated pipelines' 63
+  enable flops, 62 gates with their copies and their clock leaves add back
+  about as much; the setup repair after the tree varies by about 50 um2 from
+  run to run with the same settings.
+- First global route overflow: density 0.60, 0.56, 0.52 (r21), the layer
+  adjustment lowered on M4 to M7 (r23), and each later layout: 2 to 20
+  single-track edges over the derated capacity, each with free tracks,
+  scattered over the engine band and the macro edges, moving from run to run.
 
 ## What is closed and what is open
 
 Closed for release 1.2: the plan in the specification (section 9.6) with
 its two reviews (design review rows P1 to P5 and G1 to G5); the clock gates
 in the RTL of the engines, fold, refresh, taps, registers, lanes and memory
-wrappers; the proof of the RTL against release 1.1's (`make prove-gating`,
-in CI, seen to fail on an enable without its reset or its counter carries);
-the locked bench at 16 of 16; the four-state reset check of every gated
-bank for each reset alone; the scan checks with gated flops; the flow's hold
-repair (only endpoints under its 12 ps margin), the statistics channels and
-the clock gate placement (run r20); the kept frame check; the power breakdown
-by unit and kind (`make power-breakdown`) on release 1.1 (run r19) and on
-the candidate (run r22); and release 1.1's hand-off (run r18).
+wrappers, the pipelines among them by delayed enables; the proof of the RTL
+against release 1.1's (`make prove-gating`, with the engine-level proof of
+the multipliers' and reciprocal's gates first, in CI, seen to fail on an
+enable without its reset or its counter carries and on three broken
+pipeline enables); the locked bench at 16 of 16; the four-state reset check
+of every gated bank for each reset alone; the flow's hold repair, padding only
+the ends under its margins (7 to 10 buffers after routing); the statistics
+channels and the clock gate placement (run r20); the kept frame check; the
+power breakdown by unit and kind (`make power-breakdown`) on release 1.1
+(run r19) and on the gated layouts (runs r22 and r23); and release 1.1's
+hand-off (run r18).
 
 Open:
 
-- Power, idle-refresh logic power and the first global route's overflow miss
-  their targets (above, and `signoff/pending`).
-- Release 1.2's release run, its hand-off views, their comparison with
-  release 1.1's, the ten worst paths per mode and the clock report of the
-  final layout have not been run, so release 1.2 is not released and the
-  top level takes none of its views.
+- Sign-off's RTL check fails on run r25's RTL: the fold divider's stage
+  arrays and `divide_addr` load entry by entry on seven gated clocks, which
+  its RTL reader cannot map (`signoff/pending`); the RTL is to hold one
+  register per stage. Sign-off's equiv check passes.
+- The scan capture simulation and the netlist BIST run had not finished on
+  run r25's layout when it was recorded.
+- The cell area and the first global route's overflow miss their targets
+  (above, and `signoff/pending`).
+- Release 1.2's release run from a clean checkout, its hand-off views, their
+  comparison with release 1.1's (`make views-compare`, rewritten for it and
+  tested on release 1.0 against 1.1), the ten worst paths per mode and the
+  power breakdown on sign-off's extraction of the final layout have not been
+  run, so release 1.2 is not released and the top level takes none of its
+  views.
+- `make prove-gating-test` fails 1 of its 7 cases: the gated sample of the
+  register unit proves, but gives 272 flops rewritten where the test expects
+  456, since the memory write-port change of `6b11847`; the cause of the
+  difference has not been looked into.
+- `make prove-gating` now takes about 45 minutes and 2.2 GB; the
+  multipliers' gates are proved at engine level from any state after one
+  reset cycle, and the block's points by induction hold once both designs
+  have agreed for three cycles, as after a reset. It reads `scan_en` at 0;
+  shift is covered by the shift simulation.
 - Every path through a macro, and the macros' power and drop, rest on
   typical-only views (with 1.5 mW counted for each macro), so those figures
   are estimates.
-- The gating proof's induction is not needed today (every point closes by
-  merging or SAT), but points it proves by induction hold only after both
-  designs agree for three cycles. It reads `scan_en` at 0; shift is covered
-  by the shift simulation.
-- The flow stamps hold the thread count, so a make with another
-  `FLOW_THREADS` rebuilds every stage; run r22's own scripts ran on a
-  rebuild at three threads (section 3 of its record).
+- The equivalence search of the gated routed netlist ends inconclusive
+  (`signoff/pending`); sign-off's own equiv and rtl checks pass.
 - Release 1.1's open items stand as its note gives them.
 - The IDCODE's manufacturer field (11'h001) is a placeholder for the code
   that the SoC owner assigns.
