@@ -74,7 +74,7 @@ vt-share           pass, SLVT 16.1% of the routed instances (limit 28%)
 check-scan         pass, 16 chains of 816 to 817 flops, 13,067 in all
 scan-view          pass, 12 lockup latches
 scan-shift         16 of 16 chains pass, 7,995 flops behind 293 placed gates
-scan-capture       not finished when this record was written
+scan-capture       11 patterns, 293 of 293 placed gates and 7,995 gated flops seen passing and blocking
 bist-netlist       not run when this record was written
 =================  ==================================================================
 

@@ -74,7 +74,7 @@ with `--record`) and from run r23's layout int2 of the same RTL and settings
 | Equivalence with 1.1, gates read as load enables | proved | n/a | 80,877 of 80,877 points proved, 40 engine pipeline gates proved at engine level first (`make prove-gating`, on commit `8bd1bfd`'s RTL, equal to `be87a1d`'s) | met |
 | Locked bench, coverage, mutants | pass | pass | bench 16 of 16, coverage, mutants and gatesim 22 of 22 (r25) | met |
 | Four-state reset of every gated bank, each reset alone | reset within the minimum length | n/a | 1,648 gated reset flops behind 52 gates at reset after all resets (80 ns), 1,616 after `core_rst_n` alone (40 ns), 32 after `reg_rst_n` alone (40 ns) (r25) | met |
-| Scan: 16 chains, shift and capture through gated flops | pass, every gate seen passing and blocking | 16 chains | 16 chains of 816 to 817 flops shift through 293 placed gates (r25); capture not finished in r25 (r22: 173 of 173 placed gates seen passing and blocking) | open (capture) |
+| Scan: 16 chains, shift and capture through gated flops | pass, every gate seen passing and blocking | 16 chains | 16 chains of 816 to 817 flops shift; capture 11 patterns, 293 of 293 placed gates and 7,995 gated flops seen passing and blocking (r25) | met |
 | SLVT share | at most 28% | 12.6% | 16.1% (r25) | met |
 | Static IR drop | 2.4% per rail | 1.82% | sign-off ir passed (r25) | met (estimate) |
 | Throughput, refresh, latency, BIST | 4.0, 4,096, 32, 30,000 | 4.0, 3,944, 29, 5,396 | 4.0, 3,944, 29 (bench) | met |
@@ -123,8 +123,8 @@ Open:
   arrays and `divide_addr` load entry by entry on seven gated clocks, which
   its RTL reader cannot map (`signoff/pending`); the RTL is to hold one
   register per stage. Sign-off's equiv check passes.
-- The scan capture simulation and the netlist BIST run had not finished on
-  run r25's layout when it was recorded.
+- The netlist BIST run had not finished on run r25's layout when it was
+  recorded.
 - The cell area and the first global route's overflow miss their targets
   (above, and `signoff/pending`).
 - Release 1.2's release run from a clean checkout, its hand-off views, their
