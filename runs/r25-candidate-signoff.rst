@@ -75,7 +75,7 @@ check-scan         pass, 16 chains of 816 to 817 flops, 13,067 in all
 scan-view          pass, 12 lockup latches
 scan-shift         16 of 16 chains pass, 7,995 flops behind 293 placed gates
 scan-capture       11 patterns, 293 of 293 placed gates and 7,995 gated flops seen passing and blocking
-bist-netlist       not run when this record was written
+bist-netlist       started, stopped while its simulation was compiling; no result
 =================  ==================================================================
 
 The proof of this RTL against release 1.1's, the bench, lint and the reset

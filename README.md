@@ -123,8 +123,8 @@ Open:
   arrays and `divide_addr` load entry by entry on seven gated clocks, which
   its RTL reader cannot map (`signoff/pending`); the RTL is to hold one
   register per stage. Sign-off's equiv check passes.
-- The netlist BIST run had not finished on run r25's layout when it was
-  recorded.
+- The netlist BIST run on run r25's layout was stopped before it finished,
+  so it has no result on this layout (it passed on run r22's).
 - The cell area and the first global route's overflow miss their targets
   (above, and `signoff/pending`).
 - Release 1.2's release run from a clean checkout, its hand-off views, their
