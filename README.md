@@ -180,7 +180,7 @@ design, the floorplan, frame, scan-chain and Vt checks, the equivalence proof
 of the routed netlist and `make flow-check`. Steps that do not depend on each
 other run side by side with fixed thread counts, and each leaves its log in
 `build/ci/`. A failing script of the project's own passes only where
-`signoff/pending` lists its step by name. From a clean clone of `fab7fb4`, `.ci/run` with an empty HOME passed its 17 steps in 48 minutes, apt and pip included (41.1 minutes of steps, the gating proof the longest at 41.0). Its equivalence search of the routed netlist ends inconclusive and passes only as an own check listed in `signoff/pending`. Commits after `be87a1d`, the RTL of run r25, change documents, records, the pending list and `scripts/cell_area.py` only.
+`signoff/pending` lists its step by name. From a clean clone of `fab7fb4`, `.ci/run` with an empty HOME passed its 17 steps in 48 minutes, apt and pip included (41.1 minutes of steps, the gating proof the longest at 41.0). Its equivalence search of the routed netlist ends inconclusive and passes only as an own check listed in `signoff/pending`. Commits after `be87a1d`, the RTL of run r25, change documents, records and the pending list only.
 
 `make signoff` builds the layout to GDS, runs the whole sign-off
 (`SIGNOFF_FLAGS` adds `--record` or `--release`) and then the project's own
