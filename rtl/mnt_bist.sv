@@ -187,22 +187,29 @@ module mnt_bist
   // Result
   // ==========================================================================
 
+  logic finish;
+
+  assign finish = (state == BIST_DRAIN) && (drain == DRAIN_CYCLES);
+
   always_ff @(posedge clk) begin
     if (!core_rst_n || !run_sync) begin
       done <= 1'b0;
-      pass <= 1'b0;
-    end else if (state == BIST_DRAIN && drain == DRAIN_CYCLES) begin
+    end else if (finish) begin
       done <= 1'b1;
-      pass <= (fail_map == '0);
     end
   end
 
+  // The test clock sees done through a synchronizer, up to two of its edges
+  // after done falls. Pass and the fail map therefore hold through a core
+  // reset and the fall of the run level, which clear done, and change only
+  // when a run starts and when it ends. Before the first run they are unknown,
+  // and done masks them.
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (start && state == BIST_IDLE) begin
+      pass      <= 1'b0;
       fail_held <= '0;
-    end else if (start && state == BIST_IDLE) begin
-      fail_held <= '0;
-    end else if (state == BIST_DRAIN && drain == DRAIN_CYCLES) begin
+    end else if (core_rst_n && run_sync && finish) begin
+      pass      <= (fail_map == '0);
       fail_held <= fail_map;
     end
   end

@@ -35,6 +35,8 @@ def arguments():
     parser = argparse.ArgumentParser(description="Prove the gated RTL equal to a reference RTL")
     parser.add_argument("--reference", default="7e200fe", help="commit whose rtl/ and models/ are the reference")
     parser.add_argument("--repository", default=str(ROOT), help="repository that holds the reference commit")
+    parser.add_argument("--reference-patch", action="append", default=[],
+                        help="patch applied to the reference, for a mend made in both releases")
     parser.add_argument("--revised", default=str(ROOT), help="folder holding the revised rtl/ and models/")
     parser.add_argument("--build", default=str(ROOT / "build" / "prove_gating"))
     parser.add_argument("--top", default="urtite_mnt")
@@ -141,6 +143,11 @@ def extract_reference(options, build):
     if archive.returncode != 0:
         raise SystemExit(f"reference commit {options.reference} can't be read: {archive.stderr.decode().strip()}")
     subprocess.run(["tar", "-x", "-C", str(folder)], input=archive.stdout, check=True)
+    for patch in options.reference_patch:
+        applied = subprocess.run(["patch", "-p1", "--forward", "--batch", "-i", str(Path(patch).resolve())],
+                                 cwd=folder, capture_output=True, text=True)
+        if applied.returncode != 0:
+            raise SystemExit(f"patch {patch} does not apply to the reference: {(applied.stdout + applied.stderr).strip()}")
     return folder
 
 
@@ -578,7 +585,8 @@ def main(options):
     revised = Path(options.revised).resolve()
     proved_at_engine = engine_gates(options, revised)
     reference = extract_reference(options, build)
-    say(f"reference: rtl/ and models/ of commit {options.reference}")
+    say(f"reference: rtl/ and models/ of commit {options.reference}"
+        + "".join(f", patched by {patch}" for patch in options.reference_patch))
     say(f"revised:   {revised}")
 
     # Black boxes

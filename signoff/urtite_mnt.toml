@@ -75,7 +75,7 @@ reason = "levels of the register-port handshake, the core's reset state, and the
 [[crossing]]
 scheme = "qualified"
 from   = ["u_regs.u_port.hold_*", "u_regs.u_core.hold_rdata*", "u_bist.pass*", "u_bist.fail_held*"]
-reason = "held words: address, data and write flag are copied once the synchronized request is seen, the read word once the synchronized acknowledge is seen, and the BIST result is read only while the synchronized done is high"
+reason = "held words: address, data and write flag are copied once the synchronized request is seen, the read word once the synchronized acknowledge is seen, and the BIST result, which changes only when a run starts or ends, is read only while the synchronized done is high"
 
 [[crossing]]
 scheme = "reset"
