@@ -83,11 +83,12 @@ so a field that is already in progress when a core reset or a BIST run ends is
 ignored, its end included, until ``smp_sector`` has been seen low. Such a field
 tracks and drops no transition, requests no fold, and changes neither ZONES nor
 FIELD_COUNT. The logic leaves a core reset two to three ``core_clk`` edges after
-``core_rst_n`` rises (section 7.3), so a field that rises within that time is
-also in progress at the end of the reset and is ignored, as is a field that
-rises before a BIST hold has ended. In release 1.0 the first high sample after
-the reset counted as a rise, and the rest of the field was tracked in the zone
-that ``smp_zone`` showed in that cycle.
+``core_rst_n`` rises (section 7.3), and a BIST hold five to six ``core_clk``
+edges after the ``jtag_tck`` edge that lowers the run level. A field that rises
+before then is also in progress at the end of the reset or the hold and is
+ignored. In release 1.0 the first high sample after the reset counted as a
+rise, and the rest of the field was tracked in the zone that ``smp_zone``
+showed in that cycle.
 
 A transition is tracked when d[n] differs from d[n-1] in a cycle of the field.
 Its context is {d[n-4], d[n-3], d[n-2], d[n], d[n+1], d[n+2], d[n+3]}, and the
@@ -205,7 +206,8 @@ Address               Name                Access  Reset                  Fields
 16'h0000              ID                  RO      32'h4D4E_0100          identification
 16'h0001              CONTROL             RW      32'h0000_0003          [0] track_en, [1] refresh_en
 16'h0002              STATUS              RO      live                   [0] init_busy, [1] fold_busy, [2] refresh_busy, [3] stream_busy, [4] bist_hold
-16'h0003              ZONES               RO      32'h0000_0000          [4:0] latest field zone, [12:8] refresh zone, [20:16] zone of the streamed table
+16'h0003              ZONES               RO      32'h0000_0000          [4:0] latest field zone, [12:8] zone of the refresh in progress, or of the last one
+                                                                         started, [20:16] zone of the streamed table
 16'h0004              TARGET              RW      32'h00F0_2040          [7:0] t0, [15:8] t1, [23:16] t2, signed
 16'h0005              PROJECT             RW      32'h0000_0004          [3:0] shift
 16'h0006              FOLD                RW      32'h0000_0013          [2:0] alpha, [15:4] min_count
@@ -228,17 +230,22 @@ Address               Name                Access  Reset                  Fields
 16'h0026              FOLDED_TRANSITIONS  CNT     0                      sum of N over folded contexts
 16'h0027              MERGED_COUNT        CNT     0                      field ends that replaced a waiting fold
 16'h0028              REFRESH_COUNT       CNT     0                      completed tap tables
-16'h0029              REFRESH_CYCLES      RO      0                      first read to last tap write of the last completed refresh
+16'h0029              REFRESH_CYCLES      RO      0                      last completed refresh, from the read of context 0 after the last restart to
+                                                                         the last tap write
 16'h002A              ENGINE_INFO         RO      ``ENGINES`` in [15:8]  [7:0] longest statistics read to tap write, [15:8] ``ENGINES``
 16'h0030              ECC_INJECT          RW      0                      XOR mask for the next register write to STATS
 16'h1000 to 16'h13FF  DERIV               RW      none                   derivative tables
 16'h2000 to 16'h2FFF  STATS               RW      DEFAULT_VAR            statistics words
 ====================  ==================  ======  =====================  ================================================================================
 
-STATUS.init_busy is 1 while the initial sweeps run. DEFAULT_VAR is the value
-that the initial sweeps write and that a double error reads as. A core reset
-restores its reset value, so a written value reaches the stored words only
-through the initial sweeps after a BIST run or through STATS writes.
+STATUS.init_busy is 1 while the initial sweeps run. STATUS.fold_busy is 1 from
+a field end until its sweep has written back, refresh_busy from a refresh's
+start to its last tap write, and stream_busy from the swap to the last word
+moved. In the two cycles between a table's last tap write and its swap all
+three may read 0. DEFAULT_VAR is the value that the initial sweeps write and
+that a double error reads as. A core reset restores its reset value, so a
+written value reaches the stored words only through the initial sweeps after a
+BIST run or through STATS writes.
 DROP_COUNT counts transitions dropped at the 4,095 stop and while tracking is
 not accepted. SAT_COUNT counts each clipped mean, so a context can add two.
 ENGINE_INFO[7:0] is the longest latency seen since the core reset.
@@ -248,9 +255,10 @@ ENGINE_INFO[7:0] is the longest latency seen since the core reset.
 
 A derivative word is addressed as 16'h1000 + lane x 16'h100 + context x 2 +
 half. Half 0 is bits [31:0] (jitter taps) and half 1 is bits [63:32] (width
-taps). A write of half 0 goes to a staging register only. A write of half 1
-writes the whole word {``reg_wdata``, staging} to the table, so half 0 must be
-written first. A read returns the addressed half from the table.
+taps). A write of half 0 goes to a staging register only, and it is served at
+once, without waiting for a free lane cycle. A write of half 1 writes the whole
+word {``reg_wdata``, staging} to the table, so half 0 must be written first. A
+read returns the addressed half from the table.
 
 A statistics word is addressed as 16'h2000 + zone x 128 + context. A read
 returns the decoded data in bits [25:0] (a double error reads as DEFAULT_VAR)
@@ -268,11 +276,14 @@ Other addresses ignore writes and read 0, and they are acknowledged.
 5.1 Instructions and data registers
 -----------------------------------
 
-The TAP follows IEEE 1149.1 on ``jtag_tck``. It is reset by ``jtag_trst_n``
-or by five ``jtag_tck`` cycles with ``jtag_tms`` high, and the reset, like
-every pass through Test-Logic-Reset, selects IDCODE and sets the run level
-to 0. After ``jtag_trst_n`` rises the TAP ignores ``jtag_tms`` at the first
-three rising edges of ``jtag_tck`` (section 7.3). ``jtag_tms`` and
+The TAP follows IEEE 1149.1 on ``jtag_tck``. It is reset by ``jtag_trst_n``,
+which, unlike the asynchronous TRST* of IEEE 1149.1, acts only at ``jtag_tck``
+edges, so ``jtag_tck`` must run while it is low (section 7.2), also where the
+TAP is not used. It is also reset by five ``jtag_tck`` cycles with
+``jtag_tms`` high, and the reset, like every pass through Test-Logic-Reset,
+selects IDCODE and sets the run level to 0. The TAP may ignore ``jtag_tms`` at
+up to the first three rising edges of ``jtag_tck`` after ``jtag_trst_n``
+rises, so ``jtag_tms`` must be high at them (section 7.3). ``jtag_tms`` and
 ``jtag_tdi`` are sampled at the rising edge, and ``jtag_tdo`` changes on the
 falling edge and is 0 outside Shift-IR and Shift-DR. Every register shifts
 from ``jtag_tdi`` into its top bit towards ``jtag_tdo`` at bit 0, so bit 0
@@ -335,9 +346,10 @@ The run level is 1 from the update that sets it until an update that clears
 it or a TAP reset. While it is 1 the functional units are held in reset (BIST
 hold). While done is 0 the whole of MBIST_STATUS captures 0, so pass and the
 fail map are seen only together with done. Done is cleared when the run level
-falls and by a core reset, and pass and the fail map hold still while done is
-1. A run clears every fail bit when it starts. The macro behind each fail bit
-is given in the table below.
+falls and by a core reset. Pass and the fail map change only when a run starts,
+which clears them, and when it ends, which loads its result, so a capture that
+shows done also shows the result of that run. The macro behind each fail bit is
+given in the table below.
 
 ==========  =========  ======================================  ======================  ===========================  ==============================
 Status bit  Map index  Macro instance                          Kit macro               Use                          Test
@@ -395,7 +407,7 @@ Step                     Start state       TMS before  Scan  Bits  TDI          
 The steps do the following:
 
 - ``reset_hold`` keeps the TAP in Test-Logic-Reset through the three edges at
-  which it ignores TMS after ``jtag_trst_n``. Without ``jtag_trst_n``, five
+  which it may ignore TMS after ``jtag_trst_n``. Without ``jtag_trst_n``, five
   cycles of TMS high reset the TAP instead, and the sequence is two cycles
   longer.
 - ``idcode_read`` reads IDCODE, the instruction after the reset, and shows
@@ -419,10 +431,10 @@ The steps do the following:
   0. A fail bit 2 + i that is set names macro i of section 5.1, so a stuck
   cell in statistics bank 0 (map index 8) reads 28'h000_0401.
 - ``release_instruction`` and ``run_level_low`` lower the run level, whose
-  capture shows 1. Done and pass clear, and the functional units restart
-  with the initial sweeps, which re-initialize the statistics to DEFAULT_VAR
-  and clear the accumulators. ``clear_instruction`` and ``status_cleared``
-  read MBIST_STATUS back as 0.
+  capture shows 1. Done clears, which masks pass and the fail map, and the
+  functional units restart with the initial sweeps, which re-initialize the
+  statistics to DEFAULT_VAR and clear the accumulators. ``clear_instruction``
+  and ``status_cleared`` read MBIST_STATUS back as 0.
 
 After the sequence the derivative tables must be reloaded through the register
 port, because the run has overwritten them (section 7.4). Register accesses to
@@ -657,10 +669,10 @@ access that starts in the first cycle after a reset ends is served normally:
 - A register request raised in the first ``reg_clk`` cycle after
   ``reg_rst_n`` or ``core_rst_n`` rises is held by the four-phase handshake
   until the logic can take it, and is then performed and acknowledged.
-- The TAP ignores ``jtag_tms`` at the first three rising edges of ``jtag_tck``
-  after ``jtag_trst_n`` rises and stays in Test-Logic-Reset. An access that
-  begins with ``jtag_tms`` high for those three cycles, as it leaves
-  Test-Logic-Reset in any case, is served normally.
+- The TAP may ignore ``jtag_tms`` at up to the first three rising edges of
+  ``jtag_tck`` after ``jtag_trst_n`` rises, so ``jtag_tms`` must be high at
+  them. An access that begins with ``jtag_tms`` high for those three cycles,
+  as it leaves Test-Logic-Reset in any case, is served normally.
 - DERIV and STATS accesses after a core reset are acknowledged once the
   initial sweeps have ended (about 256 core cycles).
 

@@ -565,9 +565,9 @@ With E engines, issue interval S and latency L, context 127 goes to engine
 
     refresh_cycles = 2 * (127 mod E) + (ceil(128/E) - 1) * S + L
 
-from the first statistics read to the last tap write. With S = 30 and L = 29
-the figures are as below, all within the requirement of 4,096 cycles times
-engines.
+from the read of context 0 after the last restart to the last tap write. With
+S = 30 and L = 29 the figures are as below, all within the requirement of 4,096
+cycles times engines.
 
 =  ===========  =========  ==============  =====  =======
 E  ceil(128/E)  127 mod E  refresh_cycles  x E    4,096/E
@@ -1040,16 +1040,22 @@ Check                  Result
 
 The TAP (``u_jtag``) follows IEEE 1149.1 on ``jtag_tck``, with a 4-bit
 instruction register and the data registers IDCODE, BYPASS, MBIST_CTRL and
-MBIST_STATUS. Its instruction codes, the fields of every register, the macro
-behind each fail bit, and the sequence that runs the BIST and reads its
+MBIST_STATUS. Unlike the asynchronous TRST* of the standard, ``jtag_trst_n``
+acts only at ``jtag_tck`` edges, because it passes a synchronizer like every
+reset (section 9.4). Its instruction codes, the fields of every register, the
+macro behind each fail bit, and the sequence that runs the BIST and reads its
 result are given in the interface specification (section 5).
 
-Done crosses into ``jtag_tck`` through a two-flop synchronizer. Pass and the
-fail map stay in core-clock registers (``u_bist``), which are loaded when done
-rises and hold still while it is high, so a capture that shows done also shows
-a settled result, and MBIST_STATUS captures 0 while the synchronized done is
-0. Each macro's fail bit is sticky in its wrapper from the start of a run,
-which clears it, to the next start.
+Done crosses into ``jtag_tck`` through a two-flop synchronizer, so a capture
+can still show done after it has fallen, for as long as the synchronizer holds
+the old level. Pass and the fail map stay in core-clock registers (``u_bist``)
+that have no reset. They change only when a run starts, which clears them, and
+when it ends, which loads them as done rises, so they hold through a core reset
+and the fall of the run level. A capture that shows done therefore also shows
+the result of that run. MBIST_STATUS captures 0 while the synchronized done is
+0, which also masks pass and the fail map before the first run, when they are
+unknown. Each macro's fail bit is sticky in its wrapper from the start of a
+run, which clears it, to the next start.
 
 10.3 Memory BIST
 ----------------

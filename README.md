@@ -8,7 +8,8 @@ onto each context's jitter and width derivatives, a fold unit turns the sums
 into per-zone variances protected by SEC-DED, eight synthesis engines solve a
 three-tap noise predictor and gain per context, and a double-buffered tap
 table streams the results back to the detector. The block has 26 SRAM macros,
-full scan, March C- memory BIST and an IEEE 1149.1 TAP.
+full scan, March C- memory BIST and an IEEE 1149.1 TAP, except that its reset
+`jtag_trst_n` is synchronous to `jtag_tck`.
 
 ![Routed layout of release 1.2's candidate, run r25](runs/r25-routed.png)
 
