@@ -17,6 +17,33 @@ reset-check: $(RESET_FLOPS)
 	grep -q "RESET CHECK PASS" $(RESET_CHECK_LOG)
 
 # ============================================================================
+# Core reset around an MBIST_STATUS capture
+# ============================================================================
+
+STATUS_TREE    ?= $(ROOT)
+STATUS_BUILD   ?= $(STATUS_TREE)/build/bist_status
+STATUS_ENGINES  = 8 2
+
+.PHONY: bist-status
+
+# Both engine counts run even after a failure, and the target fails if
+# either did. The simulator exits 1 on $error.
+bist-status:
+	@mkdir -p $(STATUS_BUILD)
+	@failed=0; \
+	for count in $(STATUS_ENGINES); do \
+		log=$(STATUS_BUILD)/engines$$count.log; \
+		( cd $(STATUS_TREE) && $(SIM_CMD) models/icg_cell.sv -f models/files.f -f rtl/files.f tests/bist/status_reset_tb.sv \
+			--top status_reset_tb -G ENGINES=$$count --seed 1 --threads 2 --build-threads 2 ) > $$log 2>&1; \
+		if [ $$? -eq 0 ] && grep -q "^STATUS RESET PASS" $$log; then \
+			grep "^STATUS RESET" $$log; \
+		else \
+			grep "STATUS RESET" $$log | head -n 20; tail -n 5 $$log; failed=1; \
+		fi; \
+	done; \
+	test $$failed -eq 0
+
+# ============================================================================
 # Bench runs from a file list
 # ============================================================================
 
