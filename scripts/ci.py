@@ -44,6 +44,7 @@ STEPS = [
     Step("script-tests", ["script-tests"], 1, 1),
     Step("lint", ["lint"], 1, 1),
     Step("reset", ["reset-check"], 2, 1, own=True),
+    Step("bist-status", ["bist-status"], 2, 1, own=True),
     Step("bist-sequence", ["check-bist-sequence"], 1, 1, own=True),
     Step("floorplan", ["floorplan-check"], 1, 1, after=("place",), layout=True, own=True),
     Step("flow-check", ["flow-check"], 1, 1, after=("flow",), layout=True),
