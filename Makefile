@@ -42,7 +42,7 @@ model:
 	$(PYTHON) -m pytest -q model
 
 script-tests:
-	$(PYTHON) -m pytest -q tests/pin_openings tests/compare_views
+	$(PYTHON) -m pytest -q tests/pin_openings tests/compare_views tests/ci_report
 
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \

@@ -10,6 +10,7 @@ import sys
 import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+BUILD = os.path.join(ROOT, "build")
 LOGS = os.path.join(ROOT, "build", "ci")
 STAMPS = os.path.join(ROOT, "build", "flow", "stamps")
 
@@ -20,7 +21,8 @@ MEMORY_GB = float(os.environ.get("CI_MEMORY_GB", "40"))
 
 
 class Step:
-    def __init__(self, name, target, threads, memory_gb, after=(), layout=False, own=False):
+    def __init__(self, name, target, threads, memory_gb, after=(), layout=False, own=False,
+                 verdict=None, listable=None):
         self.name = name
         self.target = target
         self.threads = threads
@@ -28,12 +30,16 @@ class Step:
         self.after = after
         self.layout = layout
         self.own = own
+        self.verdict = verdict
+        self.listable = listable or {}
 
 
 # Steps in order of priority: name, make target and its variables, threads,
 # peak memory in GB, the steps it waits for, whether it reads the layout as
 # built, and whether it is one of the project's own checks, which
-# signoff/pending may list by its name
+# signoff/pending may list by its name. A step with a verdict file (under
+# build/) passes on PROVED alone, and signoff/pending may list only the
+# verdicts that the step maps to keys of their own, never the step's name.
 STEPS = [
     Step("place", ["place", "FLOW_THREADS=4"], 4, 2),
     Step("early", ["early", "JOBS=4"], 4, 5, after=("place",), layout=True),
@@ -51,7 +57,8 @@ STEPS = [
     Step("scan", ["check-scan", "SCAN_STAGE=6_final"], 1, 1, after=("flow",), layout=True, own=True),
     Step("vt-share", ["vt-share"], 1, 1, after=("flow",), layout=True, own=True),
     Step("frame", ["frame-check"], 1, 1, after=("flow",), layout=True, own=True),
-    Step("equivalence", ["equiv"], 4, 3, after=("flow",), layout=True, own=True),
+    Step("equivalence", ["equiv"], 4, 3, after=("flow",), layout=True,
+         verdict="equiv/verdict.txt", listable={"INCONCLUSIVE": "equivalence-inconclusive"}),
     Step("gating-proof", ["prove-gating"], 1, 2),
 ]
 
@@ -83,12 +90,35 @@ def command(step):
     return ["make", "--no-print-directory"] + step.target + options
 
 
-def report(step, passed, minutes, log, misses):
-    if not passed and step.own and step.name in misses:
-        print(f"OPEN  {step.name:12s} {minutes:6.1f} min  {log}", flush=True)
-        print(f"    listed in signoff/pending: {misses[step.name]}", flush=True)
+def read_verdict(step, build=None):
+    """The one word of a step's verdict file, or None if it has no such word."""
+    try:
+        with open(os.path.join(build or BUILD, step.verdict)) as handle:
+            words = handle.read().split()
+    except (OSError, UnicodeDecodeError):
+        return None
+    return words[0] if len(words) == 1 else None
+
+
+def clear_verdict(step, build=None):
+    """A verdict left by an earlier run must not stand for this one."""
+    path = os.path.join(build or BUILD, step.verdict)
+    if os.path.lexists(path):
+        os.remove(path)
+
+
+def report(step, passed, minutes, log, misses, verdict=None):
+    key = step.name if step.own else None
+    note = ""
+    if step.verdict:
+        passed = passed and verdict == "PROVED"
+        key = step.listable.get(verdict)
+        note = f"  verdict {verdict}" if verdict else f"  no verdict in build/{step.verdict}"
+    if not passed and key in misses:
+        print(f"OPEN  {step.name:12s} {minutes:6.1f} min  {log}{note}", flush=True)
+        print(f"    listed in signoff/pending as {key}: {misses[key]}", flush=True)
         return True
-    print(f"{'PASS' if passed else 'FAIL'}  {step.name:12s} {minutes:6.1f} min  {log}", flush=True)
+    print(f"{'PASS' if passed else 'FAIL'}  {step.name:12s} {minutes:6.1f} min  {log}{note}", flush=True)
     if not passed:
         with open(log) as handle:
             lines = handle.readlines()
@@ -131,6 +161,8 @@ def main():
             if running and (threads + step.threads > THREADS or memory + step.memory_gb > MEMORY_GB):
                 continue
             waiting.remove(step)
+            if step.verdict:
+                clear_verdict(step)
             handle = open(log, "w")
             arguments = command(step)
             handle.write(" ".join(arguments) + "\n")
@@ -147,7 +179,8 @@ def main():
             handle.close()
             running.remove(entry)
             minutes = (time.time() - start) / 60.0
-            results[step.name] = report(step, process.returncode == 0, minutes, log, misses)
+            verdict = read_verdict(step) if step.verdict else None
+            results[step.name] = report(step, process.returncode == 0, minutes, log, misses, verdict)
 
     passed = sum(results.values())
     failed = len(results) - passed
