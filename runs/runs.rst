@@ -46,6 +46,7 @@ r22   90514d5  sign-off (FAIL)  +32.4       0            +7.3      3         0  
 r23   47103d9  flow settings    +31.9       0            +4.9      3         0      24,752 routed  `r23-flow-recovery.rst`_
 r24   41eb913  stopped          +31.9       0            +4.9      3         0      24,752 routed  `r24-stopped-record.rst`_
 r25   be87a1d  sign-off (FAIL)  +26.0       0            n/a       14        0      24,670 routed  `r25-candidate-signoff.rst`_
+r26   f5f0883  sign-off (OPEN)  +18.9       0            +12.8     8         0      24,700 routed  `r26-status-hold-signoff.rst`_
 ====  =======  ===============  ==========  ===========  ========  ========  =====  =============  ======================================
 
 .. _r01-first-placement.rst: r01-first-placement.rst
@@ -73,3 +74,4 @@ r25   be87a1d  sign-off (FAIL)  +26.0       0            n/a       14        0  
 .. _r23-flow-recovery.rst: r23-flow-recovery.rst
 .. _r24-stopped-record.rst: r24-stopped-record.rst
 .. _r25-candidate-signoff.rst: r25-candidate-signoff.rst
+.. _r26-status-hold-signoff.rst: r26-status-hold-signoff.rst
