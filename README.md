@@ -207,7 +207,7 @@ miss, under the key `equivalence-inconclusive`, which `signoff/pending` does
 not hold. From a clean clone of `42eeb26`, `.ci/run` with an empty HOME
 passed its 18 steps in 22 minutes, apt and pip included (21.8 minutes of
 steps, the gating proof the longest at 21.6, the equivalence step PROVED).
-Commits after `42eeb26` change the README and run records only.
+Commits after `42eeb26` change documents and run records only.
 
 `make signoff` builds the layout to GDS, runs the whole sign-off
 (`SIGNOFF_FLAGS` adds `--record` or `--release`) and then the project's own
