@@ -597,11 +597,12 @@ of every crossing.
 +------------------------+--------------------------+--------------------------+--------------------------+
 | Side                   | ``core_rst_n`` alone     | ``reg_rst_n`` alone      | ``jtag_trst_n`` alone    |
 +========================+==========================+==========================+==========================+
-| Core units and CSRs    | All core logic is reset: | Unchanged.               | Unchanged unless a BIST  |
-|                        | CSRs and counters to     |                          | run or hold was on. Then |
-|                        | reset values, units      |                          | the run ends and the     |
-|                        | idle, BIST controller    |                          | units restart with the   |
-|                        | idle. Initial sweeps     |                          | initial sweeps.          |
+| Core units and CSRs    | All core logic but the   | Unchanged.               | Unchanged unless a BIST  |
+|                        | BIST result is reset:    |                          | run or hold was on. Then |
+|                        | CSRs and counters to     |                          | the run ends and the     |
+|                        | reset values, units      |                          | units restart with the   |
+|                        | idle, BIST controller    |                          | initial sweeps.          |
+|                        | idle. Initial sweeps     |                          |                          |
 |                        | follow.                  |                          |                          |
 +------------------------+--------------------------+--------------------------+--------------------------+
 | Register port, core    | Acknowledge level low. A | An access already seen   | Unchanged.               |
@@ -620,8 +621,10 @@ of every crossing.
 |                        | normally.                |                          |                          |
 +------------------------+--------------------------+--------------------------+--------------------------+
 | BIST, core side        | Run aborted without      | Unchanged.               | The run level falls,     |
-|                        | done. No new run starts, |                          | which ends a run or a    |
-|                        | because the core's copy  |                          | hold normally.           |
+|                        | done. Done clears, and   |                          | which ends a run or a    |
+|                        | pass and the fail map    |                          | hold normally.           |
+|                        | hold. No new run starts, |                          |                          |
+|                        | because the core's copy  |                          |                          |
 |                        | of the run level is      |                          |                          |
 |                        | loaded during the reset. |                          |                          |
 |                        | The hold stays while the |                          |                          |
