@@ -434,9 +434,14 @@ chain's test patterns must be generated again from the new scan view.
 
 Release 1.2 is a new implementation of release 1.1's function, rebuilt from
 RTL through the same flow with register clock gates (specification section
-9.6). No port, register, TAP instruction or outcome of the interface
-specification changes. The 1.2 RTL equals release 1.1's register by register
-with each clock gate read as a load enable (``make prove-gating``).
+9.6). No port, register or TAP instruction changes. One outcome does: in
+release 1.1 an MBIST_STATUS capture up to two ``jtag_tck`` edges after a core
+reset began could read done without its result (28'h000_0001), and in
+release 1.2 it reads 28'h000_0003 or 28'h000_0000, because pass and the fail
+map hold until the next run starts (specification section 10.2). With that
+change made in release 1.1's RTL as well, the 1.2 RTL equals release 1.1's
+register by register with each clock gate read as a load enable (``make
+prove-gating``).
 
 The outline, every pin's position, layer and order, the 26 macros' positions
 and orientations, and the bump and M8/M9 grid are kept from release 1.1.

@@ -804,7 +804,8 @@ an edge that its gate passes. Where 1.1 loaded a register with zero in every
 idle cycle, the enable also holds while the register is not zero. With each
 gate read as a load enable, the 1.2 RTL equals the 1.1 RTL register by
 register (``make prove-gating``; the engines' pipeline gates are read as open
-on the engine-level proof below).
+on the engine-level proof below, and the 1.1 RTL first takes the BIST result
+hold of section 10.2, which it lacks).
 
 A pipeline register that 1.1 loads on every edge changes only in the cycle
 after a register of its input cone loads. Such a bank is gated by a delayed
