@@ -204,10 +204,10 @@ counts, and each leaves its log in `build/ci/`. A failing script of the project'
 on a proof: a difference, a missing netlist, a failed reference or any other
 error fails CI, and only a search without an answer could stand as a listed
 miss, under the key `equivalence-inconclusive`, which `signoff/pending` does
-not hold. From a clean clone of `42eeb26`, `.ci/run` with an empty HOME
-passed its 18 steps in 22 minutes, apt and pip included (21.8 minutes of
-steps, the gating proof the longest at 21.6, the equivalence step PROVED).
-Commits after `42eeb26` change documents and run records only.
+not hold. From a clean clone of `136a1ef`, `.ci/run` with an empty HOME
+passed its 18 steps in 23 minutes, apt and pip included (20.2 minutes of
+steps, the equivalence step PROVED). Commits after `136a1ef` change the
+README only.
 
 `make signoff` builds the layout to GDS, runs the whole sign-off
 (`SIGNOFF_FLAGS` adds `--record` or `--release`) and then the project's own
